@@ -1,0 +1,116 @@
+SHELL := bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+NUM_BANKS ?= 4
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
+
+# build/ is a link to a cache on the development machines and a plain folder elsewhere
+$(shell [ -d build ] || { [ -L build ] && mkdir -p "$$(readlink build)"; } || mkdir -p build)
+STAMPS := build/stamps
+
+# sources
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/rau_func.sdc
+SHIFT_SDC := constraints/rau_shift.sdc
+PAIR_FUNC_SDC := constraints/rau_pair_func.sdc
+PAIR_SHIFT_SDC := constraints/rau_pair_shift.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# kit views, slow corner first, SRAMs last
+KIT := $(FLOW_HOME)/platforms/asap7
+kit_libs = $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+           $(KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+           $(KIT)/lib/NLDM/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+           $(KIT)/lib/NLDM/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+           $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+SRAM_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib $(KIT)/lib/NLDM/fakeram7_256x34.lib
+SRAM_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x34.lef
+SYNTH_LIBS := $(call kit_libs,LVT,SS) $(SRAM_LIBS)
+SYNTH_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(SRAM_LEFS)
+EQUIV_LIBS := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS) $(call kit_libs,RVT,SS) $(SRAM_LIBS)
+
+# stage outputs
+RAU_SYNTH := build/rau/synth/rau.synth.v
+PAIR_SYNTH := build/rau_pair/synth/rau_pair.synth.v
+RAU_NETLIST := $(RAU_SYNTH)
+RAU_FUNC_SDC := $(FUNC_SDC)
+
+# a stage that depends on $(STAMPS)/NAME is redone when the content of its inputs or the words change
+# $(call content_stamp,NAME,INPUT FILES,WORDS)
+define content_stamp
+$(STAMPS)/$(1): $(filter-out FORCE,$(2)) FORCE
+	@scripts/stamp $$@ $(2) -- $(3)
+endef
+
+include $(sort $(wildcard tools/*.mk))
+-include flow/flow.mk
+-include model/model.mk
+-include tests/tests.mk
+
+# the last netlist of the layout flow, and what the early sign-off of each level reads
+PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.placed.v)
+EARLY_RAU ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.def,$(RAU_SYNTH))
+EARLY_PAIR ?= $(PAIR_SYNTH)
+LAYOUT_TARGETS := $(if $(wildcard flow/flow.mk),place equiv-placed)
+CHECK_TARGETS := $(if $(wildcard flow/flow.mk),phys-check phys-check-negative) $(if $(wildcard tests/tests.mk),tests)
+
+.PHONY: all ci synth equiv equiv-placed early bench clean help FORCE
+FORCE:
+
+all: synth equiv $(LAYOUT_TARGETS) early
+
+ci: bench synth equiv $(LAYOUT_TARGETS) early $(CHECK_TARGETS)
+
+help:
+	@echo "make synth         synthesis of rau and rau_pair (NUM_BANKS=$(NUM_BANKS))"
+	@echo "make equiv         equivalence of the synthesized rau with the RTL"
+	@echo "make equiv-placed  equivalence of the placed rau with the RTL, scan held off"
+	@echo "make early         early sign-off of the constraints on both levels"
+	@echo "make bench         sign-off of the design files and the testbench"
+	@echo "make model         protocol and pipeline models"
+	@echo "make all           every stage above and the layout stages"
+	@echo "make ci            the checks of every landing"
+
+# synthesis
+synth: $(RAU_SYNTH) $(PAIR_SYNTH)
+
+$(eval $(call content_stamp,rau.synth,$(RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) NUM_BANKS=$(NUM_BANKS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
+
+$(RAU_SYNTH): $(STAMPS)/rau.synth
+	$(call synthesize,rau,$(@D),$(FUNC_SDC),NUM_BANKS=$(NUM_BANKS),)
+
+$(eval $(call content_stamp,rau_pair.synth,$(RTL_FILES) $(PAIR_FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) NUM_BANKS=$(NUM_BANKS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
+
+# rau is a hardened macro inside the pair, so it stays a black box here
+$(PAIR_SYNTH): $(STAMPS)/rau_pair.synth
+	$(call synthesize,rau_pair,$(@D),$(PAIR_FUNC_SDC),NUM_BANKS=$(NUM_BANKS),rau)
+
+# equivalence
+equiv: build/rau/equiv/synth/pass
+
+$(eval $(call content_stamp,rau.equiv,$(RAU_SYNTH) $(RTL_FILES) $(EQUIV_SCRIPTS) $(EQUIV_SYNTH_JOB),$(TOOL_VERSIONS) NUM_BANKS=$(NUM_BANKS) $(EQUIV_LIBS)))
+
+build/rau/equiv/synth/pass: $(STAMPS)/rau.equiv
+	$(call prove_equal,rau,$(@D),$(RAU_SYNTH),build/rau/synth/stages,$(EQUIV_SYNTH_JOB),NUM_BANKS=$(NUM_BANKS))
+
+equiv-placed: build/rau/equiv/placed/pass
+
+$(eval $(call content_stamp,rau.equiv_placed,$(PLACED_NETLIST) $(RAU_SYNTH) $(RTL_FILES) $(EQUIV_SCRIPTS) $(EQUIV_LAYOUT_JOB),$(TOOL_VERSIONS) NUM_BANKS=$(NUM_BANKS) $(EQUIV_LIBS)))
+
+# the scan outputs are driven by the chains only in the layout, so they are compared in neither design
+build/rau/equiv/placed/pass: $(STAMPS)/rau.equiv_placed
+	$(call prove_equal,rau,$(@D),$(PLACED_NETLIST),build/rau/synth/stages,$(EQUIV_LAYOUT_JOB),NUM_BANKS=$(NUM_BANKS),scan_out)
+
+# sign-off
+early: $(EARLY_RAU) $(EARLY_PAIR)
+	$(SIGNOFF) run signoff/rau.toml --early $(EARLY_RAU) --out build/signoff/rau.early
+	$(SIGNOFF) run signoff/rau_pair.toml --early $(EARLY_PAIR) --out build/signoff/rau_pair.early
+
+bench:
+	$(SIGNOFF) run signoff/rau.toml --only lock,design,bench --out build/signoff/bench
+
+clean:
+	rm -rf build/rau build/rau_pair build/signoff $(STAMPS)
