@@ -1,0 +1,200 @@
+Brivet-RAU block specification
+==============================
+
+Brivet-RAU is the remote-store atomic accumulator of one tile of a 256-tile
+graph processor. It takes FP32 add-stores from the tile router, combines
+updates to the same address in pending-sum banks and sends the combined sums
+on to home memory. It also carries the compute tiles' 256-bit broadcast bus
+and its 16 sideband bits from its west edge to its east edge. The block is
+hardened once as an ASAP7 macro at 850 MHz and placed in every tile, abutted
+to its neighbours.
+
+The behaviour at the ports, the flit formats, the registers and the outcome
+of every collision are given in the interface manual (Brivet-RAU interface).
+This document gives the implementation: units, pipeline, memories, clocking,
+floorplan and the sizes and margins derived from the targets.
+
+Targets
+-------
+
+================================= ==============================================
+Item                              Target
+================================= ==============================================
+clock                             ``clk``, 850 MHz (1,176 ps) at SS, 0.63 V,
+                                  100 C; hold also at FF
+modes                             ``func`` (850 MHz) and ``shift`` (100 MHz,
+                                  ``scan_en`` at 1)
+uncertainty                       setup 35 ps, hold 10 ps
+on-chip variation                 5% early and late, 10% on the SRAMs, which
+                                  have a typical view only
+ingress, egress budgets           470 ps input, 530 ps output delay
+through-bus budgets               590 ps at each edge, minimum delay 0
+clock tree                        insertion delay at most 350 ps, skew at most
+                                  80 ps, SRAM clock pins included
+outline                           1.4 times as wide as tall, 54% starting
+                                  utilization
+layers                            signals on M1 to M7, M8 and M9 for power
+threshold voltage                 LVT by default, SLVT on at most 28% of cells
+static IR drop                    1.5% per rail inside the macro
+throughput                        one add-store a cycle spread over the banks,
+                                  one every two cycles to one address
+lone add-store latency            SRAM write within 8 cycles of the flit
+================================= ==============================================
+
+Units
+-----
+
+================== ==================== ===========================================================
+Unit               Module               Function
+================== ==================== ===========================================================
+reset tree         ``rau_reset``        pin register and two register stages of fixed depth
+through bus        ``rau_through``      west and east register stages, no reset
+ingress            ``rau_ingress``      four-entry flit buffer, credit return
+dispatch           ``rau_dispatch``     decode, bank split, in-order hand-off to the bank queues
+bank               ``rau_bank``         queue, issue, SRAMs, forward network, adder, eviction buffer
+adder              ``rau_fp32_add``     two-stage binary32 adder
+flush sequencer    ``rau_flush``        flag stores, idle flush, epoch counter
+configuration      ``rau_config``       configuration and status registers, status reply
+egress             ``rau_egress``       arbitration, address rebuild, output register, credits
+wrappers           ``rau_sram_data``,   the SRAM macros and the ICG cell
+                   ``rau_sram_tag``,
+                   ``rau_clock_gate``
+================== ==================== ===========================================================
+
+Bank pipeline
+-------------
+
+Each bank has one single-port data SRAM (``fakeram_256x128``, four words a
+line) and one single-port tag SRAM (``fakeram7_256x34``: tag, four valid
+bits and the epoch), read and written at the same edges. The stages of a
+lone add-store whose flit is on ingress in cycle 0 are:
+
+===== ===== ===============================================================
+Stage Cycle Work
+===== ===== ===============================================================
+IN    0     flit sampled into the ingress buffer
+DC    1     decode, bank split, push into the bank queue
+IS    2     issue: hazard and port checks, SRAM address and enable from
+            registers
+RD    3     SRAM read data, tag compare, forward select, old line captured
+A1    4     operand from the forward mux, unpack, align and add
+A2    5     normalize, round, pack, merge into the line
+WB    6     line and tag entry written, dirty bit updated
+===== ===== ===============================================================
+
+With three or five banks a divider stage (DV) follows DC, so the write moves
+from the seventh to the eighth edge.
+
+An operation may not issue in the cycle after one to the same set index. One
+issued two or three cycles after one to the same set index takes the line
+from the WB register or from the second forward register, and needs no SRAM
+read. One issued four cycles after an add-store to the same set index waits
+one cycle for the write port, and later ones read the written line from the
+SRAM. A read never issues on the edge of a pending write. These rules make
+the forwarding loop two cycles long, so one address can be updated every
+second cycle.
+
+The dirty bits (one register per set) decide whether a line is present. A
+line read from the SRAM of a set whose dirty bit is clear is empty, so reset
+clears no SRAM. A conflict miss, or a hit on a line two or more epochs old,
+sends the old line to the four-entry eviction buffer and starts a new line.
+An add-store issues only while the free eviction entries exceed the issued
+operations that may still evict. A sweep issues only while one entry more is
+free, so that a lone add-store always finds room.
+
+A sweep is an operation without an addend. It uses the issue and forwarding
+rules of an add-store, passes a dirty line to the eviction buffer, clears the
+dirty bit and leaves an empty line in WB for later operations to forward. It
+writes no SRAM. Flag stores and the idle flush sweep every dirty set. The
+aging sweeper visits the dirty sets in turn on free issue cycles and evicts
+lines two or more epochs old. It takes a cycle after 64 cycles of backlog
+without a free one, and skips a set that the issue rules block. A sweep never
+issues in the cycle in which an add-store is pushed into its bank.
+
+Sizes and margins
+-----------------
+
+Stage budget
+~~~~~~~~~~~~
+
+Of the 1,176 ps period, 35 ps of setup uncertainty leave 1,141 ps. With the
+5% late derate and about 80 ps of clock-to-output and setup, a register to
+register stage has about 1,000 ps of logic. The RD stage starts at the SRAM
+output, 218 ps after the clock with 10% derate (240 ps), which leaves about
+830 ps for the tag compare, forward select and line capture.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, so the
+insertion delay lies outside them.
+
+============================== ============== ===============================
+Path                           Outside delay  Inside budget
+============================== ============== ===============================
+router inputs to first register  470 ps       about 650 ps
+register to router outputs       530 ps       about 600 ps
+through bus, each side           590 ps       about 550 ps
+============================== ============== ===============================
+
+The register outputs ``ig_credit``, ``eg_valid`` and ``eg_flit`` come from
+registers next to the south edge. Across two abutted instances the shared
+edge uses 551 + 551 ps of the 1,141 ps, which leaves about 40 ps for the
+clock offset between neighbours. For hold, both through-bus ports have a
+minimum delay of zero, so each instance holds its own half.
+
+Outline
+~~~~~~~
+
+With four banks the SRAMs take 4 x (16.72 x 84.00 + 8.93 x 42.00) = 7,118 um2.
+The outline is set from the first synthesis so that the standard-cell area
+entering global placement plus the SRAM area fill 54% of the core, in a core
+1.4 times as wide as tall. Each bank column is 16.72 + 15 + 8.93 um wide, with
+2 um halos between the columns and at their ends and a 5 um register column
+at each edge, 182.6 um in all.
+
+Epochs
+~~~~~~
+
+A pass of the aging sweeper over 256 sets takes at most 256 x 64 = 16,384
+cycles. A 4-bit epoch wraps after 16 windows, so the window must be at least
+16,384 / 8 = 2,048 cycles for a line to be visited well within the two epochs
+that make it old. A 3-bit epoch doubles that to 4,096 cycles.
+
+Clocks, reset and scan
+----------------------
+
+There is one clock, ``clk``. Every register is a scan flip-flop, stitched
+after placement into 16 chains by location. Clock gates are ICG cells behind
+``rau_clock_gate``, with the test enable on ``scan_en``. They gate the queue
+entries, the bank pipeline registers, the eviction buffers, the ingress
+buffer entries and the egress output register. The through bus is not gated.
+
+The tree starts at the ``clk`` pin in the middle of the south edge. The SRAM
+clock pins are taken off the macro tree and hung on the register tree about
+40 ps ahead of the registers, because the SRAM inputs need 55 ps of hold with
+the derate, which a register's clock-to-output at FF does not give.
+
+``rst_n`` is captured in a pin register and distributed through two register
+stages, so every register clears at the same edge and the minimum reset
+length is three cycles. The link ends are reset from the pin register and
+``eg_credit`` is captured without reset, so that credits returned in the
+first cycle after reset are counted.
+
+Floorplan
+---------
+
+The SRAMs stand against the north edge in one column per bank. In each column
+the data SRAM is mirrored so that its pins face east and the tag SRAM faces
+west, across a logic channel of about 15 um that holds the bank's RD, A1, A2
+and WB stages. The bank queues and issue logic sit under their columns,
+ingress and dispatch at the middle of the south edge, egress and the flush
+sequencer to its right. The through-bus registers form a column along each of
+the west and east edges, and the bus crosses over the SRAMs on M6.
+
+The router pins are on the south edge and the through-bus pins on M4 and M6
+at identical offsets on the west and east edges, within the height of the
+SRAM band. The north edge has no pins. The power grid has M1 and M2 rails, M5
+straps that reach the SRAMs' M4 supply pins, and an M8 and M9 mesh with the
+supply pins on M9. M8 straps stand at identical offsets at the west and east
+edges, so abutted instances join.
