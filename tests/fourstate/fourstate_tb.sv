@@ -110,11 +110,12 @@ module fourstate_tb;
       error("through bus differs from the west side two cycles earlier");
     end
 
-    if (ig_credit === 1'b1) begin
+    // the router's ends of both links are reset with the block
+    if (cycle >= reset_end && ig_credit === 1'b1) begin
       ig_credits_received++;
       credit_cycles.push_back(cycle);
     end
-    if (eg_valid === 1'b1) begin
+    if (cycle >= reset_end && eg_valid === 1'b1) begin
       eg_flits_received++;
       received.push_back(eg_flit);
       if (eg_flit[191:190] === 2'd1) begin

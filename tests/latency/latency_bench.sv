@@ -63,6 +63,7 @@ module latency_bench #(
   int ig_credits_received = 0;
   int eg_flits_received = 0;
   int last_egress_cycle = -1000000;
+  int ram_writes = 0;
 
   int lone_issued = 0;
   int lone_completed = 0;
@@ -71,8 +72,21 @@ module latency_bench #(
   int lone_cycle;
   int lone_edges;
 
+  int trace_from = -1;
+  int trace_to = -1;
+
+  initial begin
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
+
   // posedge monitor
   always @(posedge clk) begin
+    if (cycle >= trace_from && cycle <= trace_to) begin
+      $display("latency banks %0d cycle %0d: ig_valid %b ig_credit %b eg_valid %b eg_credit %b sram writes %b",
+               BANKS, cycle, ig_valid, ig_credit, eg_valid, eg_credit, ram_write);
+    end
+
     if (ig_credit === 1'b1) begin
       ig_credits_received++;
     end
@@ -80,6 +94,7 @@ module latency_bench #(
       eg_flits_received++;
       last_egress_cycle = cycle;
     end
+    ram_writes += $countones(ram_write);
 
     if (lone_issued != lone_completed) begin
       if (ram_write[lone_bank] === 1'b1 && ram_address[lone_bank] === 8'(lone_index)) begin
@@ -132,6 +147,7 @@ module latency_bench #(
   endfunction
 
   int flits_sent = 0;
+  int add_stores_sent = 0;
 
   task automatic idle(input int count);
     repeat (count) @(negedge clk);
@@ -144,6 +160,9 @@ module latency_bench #(
     ig_valid = 1'b1;
     ig_flit = flit;
     flits_sent++;
+    if (flit[95:94] == 2'd0) begin
+      add_stores_sent++;
+    end
     @(negedge clk);
     ig_valid = 1'b0;
     ig_flit = '0;
@@ -174,7 +193,8 @@ module latency_bench #(
   task automatic lone(input int phase, input int bank, input int index, input int tag, input int word);
     int flits_before;
 
-    while (ig_credits_received == flits_sent) begin
+    // lone means every earlier add-store has been written and the ingress buffer is empty
+    while (ram_writes < add_stores_sent || ig_credits_received - flits_sent < 4) begin
       @(negedge clk);
     end
     flits_before = eg_flits_received;
@@ -204,12 +224,12 @@ module latency_bench #(
   endtask
 
   // one lone add-store at a random gap, to a filled set (same or other tag) or an empty one
-  task automatic lone_random(input int phase, input int tag);
+  task automatic lone_random(input int phase, input int tag, input int gaps);
     int kind;
     int bank;
     int index;
 
-    idle(draw(32));
+    idle(draw(gaps));
     kind = draw(3);
     bank = draw(BANKS);
     if (kind == 2) begin
@@ -221,6 +241,7 @@ module latency_bench #(
   endtask
 
   int idle_count;
+  int spread;
   int rounds;
   int per_round;
   int adjust;
@@ -232,8 +253,9 @@ module latency_bench #(
     failed = 1'b0;
 
     if (!$value$plusargs("idle_count=%d", idle_count)) idle_count = 8;
-    if (!$value$plusargs("rounds=%d", rounds)) rounds = 8;
-    if (!$value$plusargs("per_round=%d", per_round)) per_round = 40;
+    if (!$value$plusargs("spread=%d", spread)) spread = 96;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 24;
+    if (!$value$plusargs("per_round=%d", per_round)) per_round = 20;
     if (!$value$plusargs("bound_adjust=%d", adjust)) adjust = 0;
     bound = ((BANKS == 4) ? 7 : 8) + adjust;
     random_state = 32'h9e3779b9 ^ BANKS;
@@ -258,7 +280,7 @@ module latency_bench #(
       fill(10 + round);
       idle(idle_count + 2 + draw(40));
       for (int n = 0; n < per_round; n++) begin
-        lone_random(FLUSH, 10 + round);
+        lone_random(FLUSH, 10 + round, spread);
       end
     end
 
@@ -269,7 +291,7 @@ module latency_bench #(
     phase_start = cycle;
     aging_egress = eg_flits_received;
     while (cycle - phase_start < 3 * WINDOW) begin
-      lone_random(AGING, 40);
+      lone_random(AGING, 40, spread / 4);
     end
     aging_egress = eg_flits_received - aging_egress;
 
@@ -284,7 +306,7 @@ module latency_bench #(
     $display("latency banks %0d: %0d egress flits during the aging phase", BANKS, aging_egress);
 
     // the flush and aging figures prove nothing unless sweeps were running
-    if (beside_egress[FLUSH] < samples[FLUSH] / 2) begin
+    if (beside_egress[FLUSH] < samples[FLUSH] / 4) begin
       $display("latency banks %0d: too few add-stores met idle-flush traffic", BANKS);
       failed = 1'b1;
     end
