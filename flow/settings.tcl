@@ -1,0 +1,46 @@
+# kit
+set platform_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set vt_flavors {L SL}
+set liberty_corner SS
+set data_sram fakeram_256x128
+set tag_sram fakeram7_256x34
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+# placement and repair add no SLVT cells, so that their share stays where synthesis left it
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set thread_count 8
+
+# floorplan
+set target_utilization 0.54
+set die_aspect_ratio 1.4
+set core_margin 1.08
+set bank_counts_handled {3 4}
+set sram_halo 2.0
+set min_channel_width 13.0
+set register_column_width 5.0
+
+# pins
+set edge_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set clock_pin_layer M7
+set edge_pin_pitch 0.576
+set scan_pin_share 0.12
+set ingress_pin_span {0.22 0.47}
+set egress_pin_span {0.53 0.86}
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.3}
+set m8_strap {1.6 1.0 10.8 2.0}
+set m9_strap {1.6 1.0 10.8 2.0}
+set tap_distance 25
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set placement_density 0.62
+
+# scan
+set scan_chain_count 16
+set scan_band_height 2.7
