@@ -18,6 +18,7 @@ TESTS_DESIGN := $(TESTS_RTL) $(filter-out $(TESTS_RTL),$(TESTS_MODELS))
 LATENCY_ARGS ?=
 RATE_ARGS ?=
 FOURSTATE_ARGS ?=
+FOURSTATE_BANKS ?= 3 4 5
 FOURSTATE_SEEDS ?= 1 2
 
 .PHONY: tests test-latency test-rate test-fourstate
@@ -40,11 +41,14 @@ test-rate:
 	cd $(TESTS_BUILD)/rate && $(SIM_RUN) $(SIM_THREADS) $(TESTS_THREADS) $(TESTS_DESIGN) \
 	  $(TESTS_DIR)/rate/rate_bench.sv $(TESTS_DIR)/rate/rate_tb.sv $(SIM_TOP) rate_tb $(RATE_ARGS)
 
-# from unknown registers, then from random two-state starts of the block
+# from unknown registers at every bank count, then from random two-state starts of the block
 test-fourstate:
 	mkdir -p $(TESTS_BUILD)/fourstate
-	cd $(TESTS_BUILD)/fourstate && $(SIM_RUN) $(SIM_THREADS) $(TESTS_THREADS) $(TESTS_DESIGN) \
-	  $(TESTS_DIR)/fourstate/fourstate_tb.sv $(SIM_TOP) fourstate_tb $(FOURSTATE_ARGS)
+	cd $(TESTS_BUILD)/fourstate && for banks in $(FOURSTATE_BANKS); do \
+	  echo "four-state start, $$banks banks"; \
+	  $(SIM_RUN) $(SIM_THREADS) $(TESTS_THREADS) $(TESTS_DESIGN) $(TESTS_DIR)/fourstate/fourstate_tb.sv \
+	    $(SIM_TOP) fourstate_tb $(SIM_PARAMETER) BANKS=$$banks $(FOURSTATE_ARGS) || exit 1; \
+	done
 	cd $(TESTS_BUILD)/fourstate && for seed in $(FOURSTATE_SEEDS); do \
 	  echo "random start $$seed"; \
 	  $(SIM_RUN) $(SIM_THREADS) $(TESTS_THREADS) $(call SIM_RANDOM_START,$$seed,rau) $(TESTS_DESIGN) \

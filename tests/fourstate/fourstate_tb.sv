@@ -1,9 +1,10 @@
-module fourstate_tb;
+module fourstate_tb #(
+  parameter int BANKS = 4
+);
 
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int BANKS = 4;
   localparam int RESET_START = 2;
 
   logic clk = 1'b0;
