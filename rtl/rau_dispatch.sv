@@ -38,7 +38,6 @@ module rau_dispatch #(
   logic [1:0]                kind;
   logic [35:0]               line;
   logic [2:0]                bank;
-  logic [35:0]               base;
   logic                      decode;
   logic                      lane_free;
   logic                      lane_empty;
@@ -56,8 +55,7 @@ module rau_dispatch #(
     .NUM_BANKS (NUM_BANKS)
   ) u_modulo (
     .line (line),
-    .bank (bank),
-    .base (base)
+    .bank (bank)
   );
 
   // decode stage
@@ -78,7 +76,8 @@ module rau_dispatch #(
       .NUM_BANKS      (NUM_BANKS),
       .QUOTIENT_WIDTH (QUOTIENT_WIDTH)
     ) u_divide (
-      .base     (base),
+      .line     (line),
+      .bank     (bank),
       .quotient (quotient)
     );
 
@@ -96,7 +95,7 @@ module rau_dispatch #(
     assign push_value = head_flit[71:40];
   end else begin : g_divided
     logic                      held_q;
-    logic [35:0]               held_base_q;
+    logic [35:0]               held_line_q;
     logic [2:0]                held_bank_q;
     logic [1:0]                held_word_q;
     logic [31:0]               held_value_q;
@@ -129,7 +128,7 @@ module rau_dispatch #(
 
     always_ff @(posedge clk) begin
       if (add_go) begin
-        held_base_q  <= base;
+        held_line_q  <= line;
         held_bank_q  <= bank;
         held_word_q  <= head_flit[3:2];
         held_value_q <= head_flit[71:40];
@@ -140,7 +139,8 @@ module rau_dispatch #(
       .NUM_BANKS      (NUM_BANKS),
       .QUOTIENT_WIDTH (QUOTIENT_WIDTH)
     ) u_divide (
-      .base     (held_base_q),
+      .line     (held_line_q),
+      .bank     (held_bank_q),
       .quotient (quotient)
     );
 

@@ -50,7 +50,7 @@ module rau_egress #(
   logic [NUM_BANKS-1:0]      granted;
   logic [3:0]                line_mask;
   logic [127:0]              line_data;
-  logic [QUOTIENT_WIDTH-1:0] quotient;
+  logic [NUM_BANKS-1:0][35:0] head_line;
   logic [35:0]               line;
   logic [191:0]              line_flit;
   logic [191:0]              flag_flit;
@@ -97,7 +97,7 @@ module rau_egress #(
   end
 
   // flag first, then the status reply, then lines
-  assign send      = !link_stop && credit_ready && (flag_valid || reply_valid || grant_found);
+  assign send      = !link_rst && credit_ready && (flag_valid || reply_valid || grant_found);
   assign flag_pop  = send && flag_valid;
   assign reply_pop = send && !flag_valid && reply_valid;
   assign line_pop  = send && !flag_valid && !reply_valid;
@@ -111,25 +111,27 @@ module rau_egress #(
     end
   end
 
+  // line address of every head entry, ahead of the grant
+  for (genvar i = 0; i < NUM_BANKS; i++) begin : g_line
+    if (NUM_BANKS == 4) begin : g_concat
+      assign head_line[i] = {evict_quotient[i], 2'(i)};
+    end else begin : g_multiply
+      assign head_line[i] = 36'(evict_quotient[i]) * 36'(NUM_BANKS) + 36'(i);
+    end
+  end
+
   // granted head entry
   always_comb begin
-    quotient  = '0;
+    line      = '0;
     line_mask = '0;
     line_data = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
       if (granted[i]) begin
-        quotient  = quotient | evict_quotient[i];
+        line      = line | head_line[i];
         line_mask = line_mask | evict_mask[i];
         line_data = line_data | evict_data[i];
       end
     end
-  end
-
-  // line address rebuild
-  if (NUM_BANKS == 4) begin : g_concat
-    assign line = {quotient, grant[1:0]};
-  end else begin : g_multiply
-    assign line = 36'(quotient) * 36'(NUM_BANKS) + 36'(grant);
   end
 
   // flit formats
@@ -163,6 +165,8 @@ module rau_egress #(
     flit_q <= next_flit;
   end
 
+  // A flit taken in the first cycle of a reset is dropped here. It is lost
+  // with everything else, and rst_n stays off the wide send logic.
   always_ff @(posedge clk) begin
     if (link_stop) begin
       valid_q <= 1'b0;

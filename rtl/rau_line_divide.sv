@@ -2,21 +2,38 @@ module rau_line_divide #(
   parameter int NUM_BANKS      = 4,
   parameter int QUOTIENT_WIDTH = 34
 ) (
-  // the quotient depends on the low bits of the base only
+  // the quotient depends on the low bits of the line only
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]               base,
+  input  logic [35:0]               line,
+  input  logic [2:0]                bank,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [QUOTIENT_WIDTH-1:0] quotient
 );
 
   if (NUM_BANKS == 4) begin : g_shift
-    assign quotient = base[QUOTIENT_WIDTH+1:2];
+    assign quotient = line[QUOTIENT_WIDTH+1:2];
   end else begin : g_inverse
-    // The base is an exact multiple of the bank count, so its quotient is
-    // the product with the bank count's inverse modulo 2^QUOTIENT_WIDTH.
+    // Line minus bank is an exact multiple of the bank count, so the
+    // quotient is that difference times the inverse of the bank count
+    // modulo 2^QUOTIENT_WIDTH. The bank term is folded into one constant,
+    // which joins the partial products of the multiplier.
     localparam logic [35:0] INVERSE = (NUM_BANKS == 3) ? 36'hAAAAAAAAB : 36'hCCCCCCCCD;
 
-    assign quotient = base[QUOTIENT_WIDTH-1:0] * INVERSE[QUOTIENT_WIDTH-1:0];
+    logic [QUOTIENT_WIDTH-1:0] inverse;
+    logic [QUOTIENT_WIDTH-1:0] offset;
+
+    assign inverse = INVERSE[QUOTIENT_WIDTH-1:0];
+
+    always_comb begin
+      offset = '0;
+      for (int b = 1; b < NUM_BANKS; b++) begin
+        if (bank == 3'(b)) begin
+          offset = QUOTIENT_WIDTH'(0) - QUOTIENT_WIDTH'(b) * inverse;
+        end
+      end
+    end
+
+    assign quotient = line[QUOTIENT_WIDTH-1:0] * inverse + offset;
   end
 
 endmodule

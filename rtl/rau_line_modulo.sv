@@ -1,9 +1,11 @@
 module rau_line_modulo #(
   parameter int NUM_BANKS = 4
 ) (
+  // four banks take the two low bits
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0] line,
-  output logic [2:0]  bank,
-  output logic [35:0] base
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [2:0]  bank
 );
 
   if (NUM_BANKS == 4) begin : g_split
@@ -33,7 +35,5 @@ module rau_line_modulo #(
 
     assign bank = 3'(folded % 5'(NUM_BANKS));
   end
-
-  assign base = line - 36'(bank);
 
 endmodule
