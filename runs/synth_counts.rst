@@ -28,12 +28,8 @@ With four banks the count is 12% under the planned 44,000 synthesized
 cells, and the standard-cell area is 5,878 um2 against the planned
 6,800 um2. The plan expected about 52,000 cells after placement, so the
 placed count should come out near 46,000 if placement adds a similar share.
-Synthesis reported one line of the estimate for the four-bank build:
-
-.. code-block:: text
-
-   38919 cells, 11057 of them registers, area 12843.9; the clock of 1176 ps
-   is met with 18 ps to spare, by an estimate of the layout
+The lines of the synthesis and equivalence logs behind these figures are kept
+in the tools folder (``logs/first_synthesis.txt``).
 
 The latest path runs in every bank from the forward select register of A1
 (``a1_forward_wb``) through the operand mux into the adder register
