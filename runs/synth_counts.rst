@@ -44,10 +44,28 @@ the polarity of the RTL.
 The synthesized four-bank netlist was proved equal to the RTL by
 ``make equiv`` (exit 0, eight SRAMs compared at their pins).
 
+Committed sources
+-----------------
+
+Once the bank was committed, the RTL of commit 827131c was synthesized again
+in the same way, with four banks:
+
+=========================== ==========
+Figure                      4 banks
+=========================== ==========
+cells                       39,023
+registers                   11,057
+clock gates                 81
+standard-cell area (um2)    5,889
+slack by the estimate (ps)  0
+=========================== ==========
+
+The count moved by 104 cells. The forward loop of A1 is still the latest
+path, now with no margin by the estimate of synthesis.
+
 Not checked
 -----------
 
-The count was taken before the bank RTL was committed, so it must be taken
-again from the committed sources. No SLVT cells were allowed, and the share
-that placement and repair may need is not known yet. Timing rests on the
-estimate of synthesis, not on a placed layout.
+No SLVT cells were allowed, and the share that placement and repair may need
+is not known yet. Timing rests on the estimate of synthesis, not on a placed
+layout.
