@@ -32,8 +32,9 @@ module rau_bank #(
   localparam logic [1:0] KIND_FLUSH = 2'd1;
   localparam logic [1:0] KIND_AGE = 2'd2;
 
-  // The sweeper takes its slot after 56 cycles of backlog rather than 64, so that the
-  // few cycles it may then wait for the port still leave a pass of 256 sets within 16,384 cycles.
+  // The sweeper takes its slot after 56 cycles of backlog rather than 64. It may then wait up
+  // to four more for the writes ahead of it to leave the port, and a pass of 256 sets must
+  // still finish within 16,384 cycles (256 x 61 = 15,616).
   localparam int FORCE_LIMIT = 56;
 
   // pipeline state used by the issue checks
@@ -133,7 +134,9 @@ module rau_bank #(
   assign sweep_index = flush_pending ? flush_pointer : aging_pointer;
   assign sweep_kind = flush_pending ? KIND_FLUSH : KIND_AGE;
 
-  // set index hazards
+  // set index hazards. A sweep stays off the set of an add-store being pushed, which then
+  // issues in the next cycle without a set-index wait, while other sets are free to sweep.
+
   logic head_same_rd;
   logic head_same_a1;
   logic head_same_a2;
@@ -160,6 +163,7 @@ module rau_bank #(
   assign sweep_room = {1'b0, evict_free} >= may_evict + 4'd2;
 
   // issue select
+  logic       head_ready;
   logic [5:0] backlog_count;
   logic       force_sweep;
   logic       sweep_issue;
@@ -170,17 +174,18 @@ module rau_bank #(
   logic       issue_same_a2;
   logic       issue_read;
 
+  assign head_ready = head_valid
+                   && !head_same_rd
+                   && (head_same_a1 || head_same_a2 || !port_busy)
+                   && add_room;
   assign force_sweep = sweep_pending && backlog_count >= 6'(FORCE_LIMIT);
   assign sweep_issue = sweep_pending
                     && !sweep_same_rd
                     && (sweep_same_a1 || sweep_same_a2 || !port_busy)
                     && sweep_room
-                    && (force_sweep || (!head_valid && !push_valid));
-  assign add_issue = head_valid
-                  && !head_same_rd
-                  && (head_same_a1 || head_same_a2 || !port_busy)
-                  && add_room
-                  && !force_sweep;
+                    && !(push_valid && push_index == sweep_index)
+                    && (force_sweep || !head_ready);
+  assign add_issue = head_ready && !force_sweep;
 
   assign issue_valid = add_issue || sweep_issue;
   assign issue_kind = sweep_issue ? sweep_kind : KIND_ADD;

@@ -161,6 +161,16 @@ module tb_bank;
     end
   end
 
+  longint unsigned trace_from = 0;
+  longint unsigned trace_to = 0;
+
+  always @(negedge clk)
+    if (cycle >= trace_from && cycle < trace_to)
+      $display("trace %0d: push %b ready %b head %b/%0d add %b sweep %b force %b pend %b count %0d free %0d may %0d busy %b rd %b/%0d q %0d",
+               cycle, push_valid, push_ready, u_bank.head_valid, u_bank.head_index, u_bank.add_issue, u_bank.sweep_issue,
+               u_bank.force_sweep, u_bank.sweep_pending, u_bank.backlog_count, u_bank.evict_free, u_bank.may_evict,
+               u_bank.port_busy, u_bank.rd_valid, u_bank.rd_index, u_bank.u_queue.count);
+
   // stimulus helpers, each called and returning at a falling edge
   function automatic logic [31:0] random_value();
     logic [31:0] value;
@@ -267,6 +277,8 @@ module tb_bank;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     void'($urandom(seed));
 
     wait_cycles(4);
@@ -378,6 +390,8 @@ module tb_bank;
         push(TAG_WIDTH'(22 + n % 5), 8'($urandom), 2'($urandom), random_value());
     end
     drain();
+    if (ready_low != ready_before)
+      fail($sformatf("the stream stalled behind sweeps for %0d cycles", ready_low - ready_before));
     aging_on = 1'b0;
     flush_all();
 
@@ -392,7 +406,8 @@ module tb_bank;
     flush_start = 1'b0;
     for (int n = 0; n < 40; n++) begin
       wait_cycles($urandom_range(6, 20));
-      watch_index = 8'($urandom);
+      // half of them go to the set that a sweep is about to take
+      watch_index = n % 2 == 0 ? u_bank.sweep_index : 8'($urandom);
       watch_cycle = cycle;
       watch_active = 1'b1;
       watch_latency = -1;
