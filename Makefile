@@ -55,12 +55,12 @@ PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.pl
 EARLY_RAU ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.def,$(RAU_SYNTH))
 EARLY_PAIR ?= $(PAIR_SYNTH)
 LAYOUT_TARGETS := $(if $(wildcard flow/flow.mk),place equiv-placed)
+CHECK_TARGETS := $(if $(wildcard flow/flow.mk),phys-check phys-check-negative) $(if $(wildcard tests/tests.mk),tests)
 
 # the last layout stage writes its netlist and DEF beside the database
 ifneq ($(PHYS_DIR),)
 $(PHYS_DIR)/5_repair.v $(PHYS_DIR)/5_repair.def: $(PHYS_DIR)/5_repair.odb
 endif
-CHECK_TARGETS := $(if $(wildcard flow/flow.mk),phys-check phys-check-negative) $(if $(wildcard tests/tests.mk),tests)
 
 .PHONY: all ci synth equiv equiv-placed early bench clean help FORCE
 FORCE:
