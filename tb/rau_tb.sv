@@ -1,0 +1,1254 @@
+`timescale 1ns/1ps
+
+module rau_tb;
+
+  localparam logic [31:0] CANONICAL_NAN = 32'h7fc0_0000;
+  localparam int INGRESS_ENTRIES = 4;
+  localparam int EGRESS_CREDITS = 15;
+  localparam int LONGEST_SWEEP_PASS = 16384;
+  localparam int SWEEP_SLOT_WAIT = 64;
+
+  localparam logic [1:0] KIND_ADD = 2'd0;
+  localparam logic [1:0] KIND_FLAG = 2'd1;
+  localparam logic [1:0] KIND_CONFIG = 2'd2;
+  localparam logic [1:0] KIND_STATUS = 2'd3;
+
+  logic clk = 1'b1;
+  logic rst_n = 1'b0;
+  logic ig_valid = 1'b0;
+  logic [95:0] ig_flit = '0;
+  logic ig_credit;
+  logic eg_valid;
+  logic [191:0] eg_flit;
+  logic eg_credit = 1'b0;
+  logic [255:0] thru_w_data = '0;
+  logic [15:0] thru_w_side = '0;
+  logic [255:0] thru_e_data;
+  logic [15:0] thru_e_side;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  rau dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ig_valid(ig_valid),
+    .ig_flit(ig_flit),
+    .ig_credit(ig_credit),
+    .eg_valid(eg_valid),
+    .eg_flit(eg_flit),
+    .eg_credit(eg_credit),
+    .thru_w_data(thru_w_data),
+    .thru_w_side(thru_w_side),
+    .thru_e_data(thru_e_data),
+    .thru_e_side(thru_e_side),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clock and watchdog
+
+  real period_ns;
+  longint watchdog_cycles = 30000;
+  longint rising_edges = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    rising_edges = rising_edges + 1;
+    if (rising_edges > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: no end after %0d cycles", rising_edges);
+      $fatal(1, "watchdog");
+    end
+  end
+
+  // run settings
+
+  string test_name;
+  int unsigned seed;
+  int num_banks;
+  int unsigned min_window;
+  bit junk_inputs = 1'b1;
+
+  // fp32 addition
+
+  function automatic bit is_nan(logic [31:0] x);
+    return x[30:23] == 8'hff && x[22:0] != 0;
+  endfunction
+
+  function automatic bit is_inf(logic [31:0] x);
+    return x[30:23] == 8'hff && x[22:0] == 0;
+  endfunction
+
+  function automatic logic [31:0] canonical(logic [31:0] x);
+    if (x[30:23] == 8'h00)
+      return {x[31], 31'd0};
+    if (is_nan(x))
+      return CANONICAL_NAN;
+    return x;
+  endfunction
+
+  function automatic logic [31:0] fadd(logic [31:0] a_in, logic [31:0] b_in);
+    logic [31:0] a, b, major, minor;
+    logic [63:0] major_mant, minor_mant, sum, remainder, half, mant;
+    logic sign;
+    int distance, msb, shift, exponent;
+
+    a = canonical(a_in);
+    b = canonical(b_in);
+
+    // specials
+    if (is_nan(a) || is_nan(b))
+      return CANONICAL_NAN;
+    if (is_inf(a) && is_inf(b))
+      return (a[31] == b[31]) ? a : CANONICAL_NAN;
+    if (is_inf(a))
+      return a;
+    if (is_inf(b))
+      return b;
+    if (a[30:0] == 0 && b[30:0] == 0)
+      return {a[31] & b[31], 31'd0};
+    if (a[30:0] == 0)
+      return b;
+    if (b[30:0] == 0)
+      return a;
+
+    // align below 27 guard bits
+    if (a[30:0] >= b[30:0]) begin
+      major = a;
+      minor = b;
+    end else begin
+      major = b;
+      minor = a;
+    end
+    major_mant = {41'd1, major[22:0]} << 27;
+    minor_mant = {41'd1, minor[22:0]};
+    distance = int'(major[30:23]) - int'(minor[30:23]);
+    // beyond 27 bits the smaller operand is under a quarter ulp, so a sticky bit rounds the same
+    if (distance <= 27)
+      minor_mant = minor_mant << (27 - distance);
+    else
+      minor_mant = 64'd1;
+
+    if (major[31] == minor[31])
+      sum = major_mant + minor_mant;
+    else
+      sum = major_mant - minor_mant;
+    if (sum == 0)
+      return 32'd0;
+    sign = major[31];
+
+    // normalize and round to nearest even
+    msb = 63;
+    while (!sum[msb])
+      msb--;
+    exponent = int'(major[30:23]) + msb - 50;
+    if (msb > 23) begin
+      shift = msb - 23;
+      remainder = sum & ((64'd1 << shift) - 1);
+      half = 64'd1 << (shift - 1);
+      mant = sum >> shift;
+      if (remainder > half || (remainder == half && mant[0]))
+        mant = mant + 1;
+      if (mant[24]) begin
+        mant = mant >> 1;
+        exponent = exponent + 1;
+      end
+    end else begin
+      mant = sum << (23 - msb);
+    end
+
+    if (exponent >= 255)
+      return {sign, 8'hff, 23'd0};
+    if (exponent <= 0)
+      return {sign, 31'd0};
+    return {sign, exponent[7:0], mant[22:0]};
+  endfunction
+
+  // n quarters as fp32, exact for n below 2^24
+  function automatic logic [31:0] quarters(int unsigned n);
+    int msb;
+    logic [31:0] shifted;
+    msb = 31;
+    while (!n[msb])
+      msb--;
+    shifted = n << (23 - msb);
+    return {1'b0, 8'(127 + msb - 2), shifted[22:0]};
+  endfunction
+
+  function automatic logic [31:0] small_value();
+    return quarters($urandom_range(64, 1));
+  endfunction
+
+  // cycle state
+
+  longint cycle = 0;
+  int reset_left = 0;
+  bit reset_seen_low = 1'b0;
+  longint reset_start = -100;
+  longint reset_end = -100;
+  bit initial_reset_done = 1'b0;
+
+  logic [255:0] thru_data_history [2];
+  logic [15:0] thru_side_history [2];
+
+  // ingress side of the router
+
+  typedef struct {
+    logic [95:0] flit;
+    int gap;
+  } ingress_item_t;
+
+  ingress_item_t ig_queue [$];
+  int ig_credits = 0;
+  int ig_rate = 100;
+  longint ig_last_send = -1000;
+  longint first_send_after_reset = -1;
+  longint ingress_sent_total = 0;
+  longint adds_total = 0;
+  longint adds_since_reset = 0;
+  longint term_sequence = 0;
+
+  // egress side of the router
+
+  typedef enum {CREDIT_PROMPT, CREDIT_WITHHOLD, CREDIT_RANDOM, CREDIT_BURST, CREDIT_MANUAL} credit_mode_t;
+
+  credit_mode_t credit_mode = CREDIT_PROMPT;
+  int credit_rate = 50;
+  int burst_period = 64;
+  int burst_length = 8;
+  int credit_grant = 0;
+  bit pulse_in_reset = 1'b0;
+  int eg_held = 0;
+  int eg_usable = 0;
+  bit pulse_now = 1'b0;
+  bit pulse_delay_1 = 1'b0;
+  bit pulse_delay_2 = 1'b0;
+  longint lines_seen = 0;
+  longint flags_seen = 0;
+  longint egress_total = 0;
+
+  // scoreboard
+
+  typedef bit [37:0] word_address_t;
+
+  typedef struct packed {
+    logic [31:0] value;
+    longint sequence_number;
+    longint arrival;
+  } term_t;
+
+  typedef struct {
+    logic [95:0] flit;
+    longint sequence_number;
+  } flag_expect_t;
+
+  typedef struct {
+    logic [39:0] address;
+    int number;
+    logic [31:0] value;
+    longint lines_low;
+    longint flags_low;
+  } status_expect_t;
+
+  term_t terms [word_address_t][$];
+  int positions [word_address_t][$];
+  flag_expect_t flag_expect [$];
+  status_expect_t status_expect [$];
+  int unsigned window_register = 0;
+  int unsigned idle_register = 0;
+  longint pending_limit = 0;
+
+  task automatic fail(string message);
+    $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
+    $fatal(1, "%s", message);
+  endtask
+
+  function automatic string show_terms(word_address_t address);
+    string text;
+    text = "";
+    if (!terms.exists(address))
+      return "none";
+    foreach (positions[address][i])
+      text = {text, $sformatf(" position %0d", positions[address][i])};
+    text = {text, " terms"};
+    foreach (terms[address][i])
+      if (i < 12)
+        text = {text, $sformatf(" %h", terms[address][i].value)};
+    if (terms[address].size() > 12)
+      text = {text, $sformatf(" ... (%0d)", terms[address].size())};
+    return text;
+  endfunction
+
+  function automatic void record_term(logic [39:0] address, logic [31:0] value);
+    word_address_t key;
+    term_t term;
+    key = address[39:2];
+    term.value = value;
+    term.sequence_number = term_sequence;
+    term.arrival = cycle;
+    term_sequence++;
+    if (!terms.exists(key)) begin
+      terms[key] = {};
+      positions[key] = {0};
+    end
+    terms[key].push_back(term);
+  endfunction
+
+  // drop the terms that every candidate position has passed
+  function automatic void trim(word_address_t key);
+    int lowest;
+    lowest = positions[key][0];
+    foreach (positions[key][i])
+      if (positions[key][i] < lowest)
+        lowest = positions[key][i];
+    repeat (lowest)
+      void'(terms[key].pop_front());
+    foreach (positions[key][i])
+      positions[key][i] -= lowest;
+    if (terms[key].size() == 0) begin
+      terms.delete(key);
+      positions.delete(key);
+    end
+  endfunction
+
+  // A sum may match folds of several lengths when a term is absorbed by
+  // rounding, so every length that matches is kept as a candidate.
+  task automatic check_word(word_address_t key, logic [31:0] value);
+    int next [$];
+    logic [31:0] fold;
+    bit known;
+    if (!terms.exists(key)) begin
+      fail($sformatf("partial sum %h for address %h with no pending term", value, {key, 2'b00}));
+      return;
+    end
+    foreach (positions[key][i]) begin
+      for (int k = positions[key][i]; k < terms[key].size(); k++) begin
+        if (k == positions[key][i])
+          fold = canonical(terms[key][k].value);
+        else
+          fold = fadd(fold, terms[key][k].value);
+        if (fold == value) begin
+          known = 1'b0;
+          foreach (next[j])
+            if (next[j] == k + 1)
+              known = 1'b1;
+          if (!known)
+            next.push_back(k + 1);
+        end
+      end
+    end
+    if (next.size() == 0) begin
+      fail($sformatf("partial sum %h for address %h matches no in-order fold of pending terms:%s",
+                     value, {key, 2'b00}, show_terms(key)));
+      return;
+    end
+    positions[key] = next;
+    trim(key);
+  endtask
+
+  // every term older than the flag must have left, and none newer
+  task automatic check_flag_order(longint flag_sequence);
+    word_address_t keys [$];
+    int boundary;
+    bit found;
+    foreach (terms[key])
+      keys.push_back(key);
+    foreach (keys[n]) begin
+      boundary = 0;
+      while (boundary < terms[keys[n]].size() && terms[keys[n]][boundary].sequence_number < flag_sequence)
+        boundary++;
+      found = 1'b0;
+      foreach (positions[keys[n]][i])
+        if (positions[keys[n]][i] == boundary)
+          found = 1'b1;
+      if (!found) begin
+        fail($sformatf("flag store left with address %h not at its %0d older terms:%s",
+                       {keys[n], 2'b00}, boundary, show_terms(keys[n])));
+        return;
+      end
+      positions[keys[n]] = {boundary};
+      trim(keys[n]);
+    end
+  endtask
+
+  task automatic check_pending_time();
+    foreach (terms[key])
+      if (cycle - terms[key][0].arrival > pending_limit) begin
+        fail($sformatf("term %h of address %h pending since cycle %0d, over %0d cycles",
+                       terms[key][0].value, {key, 2'b00}, terms[key][0].arrival, pending_limit));
+        return;
+      end
+  endtask
+
+  // ingress decode as the block must see it
+
+  task automatic ingress_accepted(logic [95:0] flit);
+    logic [1:0] kind;
+    logic [31:0] data;
+    logic [39:0] address;
+    status_expect_t status;
+    kind = flit[95:94];
+    data = flit[71:40];
+    address = flit[39:0];
+    ingress_sent_total++;
+    ig_last_send = cycle;
+    if (first_send_after_reset < 0)
+      first_send_after_reset = cycle;
+
+    case (kind)
+      KIND_ADD: begin
+        record_term(address, data);
+        adds_since_reset++;
+        adds_total++;
+      end
+      KIND_FLAG: flag_expect.push_back('{flit: flit, sequence_number: term_sequence});
+      KIND_CONFIG: begin
+        if (address[3:0] == 4'd0) begin
+          window_register = data[23:0];
+          if (window_register != 0 && window_register < min_window)
+            window_register = min_window;
+        end else if (address[3:0] == 4'd1) begin
+          idle_register = data[15:0];
+        end
+      end
+      KIND_STATUS: begin
+        status.address = address;
+        status.number = address[3:0];
+        status.lines_low = lines_seen;
+        status.flags_low = flags_seen;
+        case (address[3:0])
+          4'd0: status.value = window_register;
+          4'd1: status.value = idle_register;
+          4'd2: status.value = adds_since_reset[31:0];
+          default: status.value = 32'd0;
+        endcase
+        status_expect.push_back(status);
+      end
+    endcase
+  endtask
+
+  task automatic check_egress(logic [191:0] flit);
+    logic [1:0] kind;
+    logic [3:0] mask;
+    logic [39:0] address;
+    logic [127:0] data;
+    logic [31:0] word;
+    flag_expect_t flag;
+    status_expect_t status;
+    logic [39:0] flag_address;
+    longint low, high;
+    kind = flit[191:190];
+    mask = flit[171:168];
+    address = flit[167:128];
+    data = flit[127:0];
+    egress_total++;
+
+    if ($isunknown(flit)) begin
+      fail($sformatf("egress flit has unknown bits: %h", flit));
+      return;
+    end
+    if (flit[189:172] != 0) begin
+      fail($sformatf("egress reserved bits set: %h", flit));
+      return;
+    end
+
+    case (kind)
+      2'd0: begin
+        if (address[3:0] != 0 || mask == 0) begin
+          fail($sformatf("combined add-store with bad address or empty mask: %h", flit));
+          return;
+        end
+        for (int i = 0; i < 4; i++) begin
+          word = data[32 * i +: 32];
+          if (mask[i])
+            check_word({address[39:4], 2'(i)}, word);
+          else if (word != 0)
+            fail($sformatf("combined add-store word %0d outside the mask is not zero: %h", i, flit));
+        end
+        lines_seen++;
+      end
+
+      2'd1: begin
+        if (flag_expect.size() == 0) begin
+          fail($sformatf("flag store that was never sent: %h", flit));
+          return;
+        end
+        flag = flag_expect.pop_front();
+        flag_address = {flag.flit[39:2], 2'b00};
+        if (address != flag_address || mask != 4'b0001 << flag.flit[3:2] ||
+            data != {96'd0, flag.flit[71:40]} << (32 * flag.flit[3:2])) begin
+          fail($sformatf("flag store %h does not match the one sent, %h", flit, flag.flit));
+          return;
+        end
+        check_flag_order(flag.sequence_number);
+        flags_seen++;
+      end
+
+      2'd2: begin
+        if (status_expect.size() == 0) begin
+          fail($sformatf("status reply with no status read: %h", flit));
+          return;
+        end
+        status = status_expect.pop_front();
+        if (address != status.address || mask != 4'b0001 || data[127:32] != 0) begin
+          fail($sformatf("status reply %h has wrong fields for read of %h", flit, status.address));
+          return;
+        end
+        if (status.number == 3 || status.number == 4) begin
+          low = (status.number == 3) ? status.lines_low : status.flags_low;
+          high = (status.number == 3) ? lines_seen : flags_seen;
+          if (longint'(data[31:0]) < low || longint'(data[31:0]) > high)
+            fail($sformatf("status register %0d reads %0d, outside %0d to %0d", status.number, data[31:0], low, high));
+        end else if (data[31:0] != status.value) begin
+          fail($sformatf("status register %0d reads %h, expected %h", status.number, data[31:0], status.value));
+        end
+      end
+
+      default: fail($sformatf("egress flit of unused kind 3: %h", flit));
+    endcase
+  endtask
+
+  task automatic clear_for_reset();
+    terms.delete();
+    positions.delete();
+    flag_expect.delete();
+    status_expect.delete();
+    ig_queue.delete();
+    ig_credits = 0;
+    eg_held = 0;
+    eg_usable = 0;
+    pulse_now = 1'b0;
+    pulse_delay_1 = 1'b0;
+    pulse_delay_2 = 1'b0;
+    adds_since_reset = 0;
+    lines_seen = 0;
+    flags_seen = 0;
+    window_register = 0;
+    idle_register = 0;
+    first_send_after_reset = -1;
+  endtask
+
+  // inputs for the current cycle
+
+  task automatic drive();
+    bit want;
+
+    if (reset_left > 0) begin
+      rst_n = 1'b0;
+      reset_left--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    for (int i = 0; i < 8; i++)
+      thru_w_data[32 * i +: 32] = $urandom;
+    thru_w_side = 16'($urandom);
+    scan_en = 1'b0;
+    scan_in = junk_inputs ? 16'($urandom) : 16'd0;
+
+    ig_valid = 1'b0;
+    if (junk_inputs)
+      ig_flit = {$urandom, $urandom, $urandom};
+    if (rst_n && ig_queue.size() > 0 && ig_credits > 0 &&
+        cycle > ig_last_send + ig_queue[0].gap &&
+        (ig_rate >= 100 || $urandom_range(99) < ig_rate)) begin
+      ig_valid = 1'b1;
+      ig_flit = ig_queue[0].flit;
+      void'(ig_queue.pop_front());
+      ig_credits--;
+      ingress_accepted(ig_flit);
+    end
+
+    want = 1'b0;
+    if (!rst_n) begin
+      want = pulse_in_reset;
+    end else begin
+      case (credit_mode)
+        CREDIT_PROMPT: want = 1'b1;
+        CREDIT_WITHHOLD: want = 1'b0;
+        CREDIT_RANDOM: want = $urandom_range(99) < credit_rate;
+        CREDIT_BURST: want = (cycle % burst_period) < burst_length;
+        CREDIT_MANUAL: want = credit_grant > 0;
+      endcase
+      if (eg_held >= EGRESS_CREDITS)
+        want = 1'b0;
+    end
+    eg_credit = want;
+    pulse_now = rst_n && want;
+    if (pulse_now) begin
+      eg_held++;
+      if (credit_mode == CREDIT_MANUAL)
+        credit_grant--;
+    end
+  endtask
+
+  // outputs of the current cycle
+
+  task automatic monitor();
+    bit judged;
+    judged = initial_reset_done || (reset_seen_low && cycle > reset_start);
+
+    // through bus
+    if (cycle >= 2 && (thru_e_data !== thru_data_history[1] || thru_e_side !== thru_side_history[1]))
+      fail($sformatf("through bus: east %h/%h, expected %h/%h from cycle %0d", thru_e_side, thru_e_data,
+                     thru_side_history[1], thru_data_history[1], cycle - 2));
+    thru_data_history[1] = thru_data_history[0];
+    thru_side_history[1] = thru_side_history[0];
+    thru_data_history[0] = thru_w_data;
+    thru_side_history[0] = thru_w_side;
+
+    // reset cycle table
+    if (!rst_n) begin
+      if (!reset_seen_low)
+        reset_start = cycle;
+      if (cycle >= reset_start + 1 && (eg_valid !== 1'b0 || ig_credit !== 1'b0))
+        fail($sformatf("eg_valid %b ig_credit %b in reset cycle %0d", eg_valid, ig_credit, cycle - reset_start));
+    end else begin
+      if (reset_seen_low) begin
+        reset_end = cycle;
+        initial_reset_done = 1'b1;
+        if (reset_end - reset_start < 3)
+          fail("bench drove a reset shorter than the minimum");
+      end
+      if (cycle <= reset_end + 1 && (eg_valid !== 1'b0 || ig_credit !== 1'b0))
+        fail($sformatf("eg_valid %b ig_credit %b in cycle e+%0d", eg_valid, ig_credit, cycle - reset_end));
+      if (cycle >= reset_end + 2 && cycle <= reset_end + 5 && ig_credit !== 1'b1)
+        fail($sformatf("no ingress credit in cycle e+%0d", cycle - reset_end));
+    end
+    reset_seen_low = !rst_n;
+
+    if (judged && ($isunknown(eg_valid) || $isunknown(ig_credit)))
+      fail($sformatf("eg_valid %b ig_credit %b unknown", eg_valid, ig_credit));
+
+    // ingress credits
+    if (rst_n && ig_credit === 1'b1) begin
+      ig_credits++;
+      if (ig_credits > INGRESS_ENTRIES)
+        fail("more ingress credits returned than flits sent plus four");
+    end
+
+    // egress credits and flits
+    eg_usable += pulse_delay_2;
+    if (judged && eg_valid === 1'b1) begin
+      if (eg_usable <= 0)
+        fail($sformatf("eg_valid without an egress credit: %h", eg_flit));
+      eg_usable--;
+      eg_held--;
+      check_egress(eg_flit);
+    end
+    pulse_delay_2 = pulse_delay_1;
+    pulse_delay_1 = pulse_now;
+
+    if (pending_limit > 0 && cycle % 128 == 0)
+      check_pending_time();
+
+    if (!rst_n)
+      clear_for_reset();
+  endtask
+
+  always @(negedge clk) begin
+    drive();
+    monitor();
+    cycle++;
+  end
+
+  // test code runs after each rising edge and sets up the next cycle
+  task automatic tick();
+    @(posedge clk);
+  endtask
+
+  // flits
+
+  function automatic logic [95:0] make_flit(logic [1:0] kind, logic [31:0] data, logic [39:0] address);
+    logic [21:0] reserved;
+    reserved = junk_inputs ? 22'($urandom) : 22'd0;
+    return {kind, reserved, data, address};
+  endfunction
+
+  function automatic logic [39:0] word_address(longint line, int word);
+    logic [39:0] address;
+    address = {line[35:0], 2'(word), 2'b00};
+    if (junk_inputs)
+      address[1:0] = 2'($urandom);
+    return address;
+  endfunction
+
+  function automatic logic [95:0] add_store(logic [39:0] address, logic [31:0] value);
+    return make_flit(KIND_ADD, value, address);
+  endfunction
+
+  function automatic logic [95:0] flag_store(logic [39:0] address, logic [31:0] value);
+    return make_flit(KIND_FLAG, value, address);
+  endfunction
+
+  function automatic logic [95:0] config_write(int number, logic [31:0] value);
+    logic [39:0] address;
+    address = {36'd0, 4'(number)};
+    if (junk_inputs)
+      address[39:4] = {$urandom, $urandom};
+    return make_flit(KIND_CONFIG, value, address);
+  endfunction
+
+  function automatic logic [95:0] status_read(int number);
+    logic [39:0] address;
+    address = {36'd0, 4'(number)};
+    if (junk_inputs)
+      address[39:4] = {$urandom, $urandom};
+    return make_flit(KIND_STATUS, $urandom, address);
+  endfunction
+
+  function automatic logic [95:0] any_flag();
+    return flag_store(word_address(longint'($urandom_range(1 << 20)), $urandom_range(3)), $urandom);
+  endfunction
+
+  task automatic send(logic [95:0] flit, int gap = 0);
+    ingress_item_t item;
+    item.flit = flit;
+    item.gap = gap;
+    ig_queue.push_back(item);
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (ig_queue.size() > 0 || flag_expect.size() > 0 || status_expect.size() > 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no progress in %0d cycles: %0d flits queued, %0d flags and %0d replies due",
+                       limit, ig_queue.size(), flag_expect.size(), status_expect.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic flush_and_wait(int limit = 6000);
+    send(any_flag());
+    wait_quiet(limit);
+  endtask
+
+  // traffic patterns
+
+  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_BANK_ZERO} pattern_t;
+
+  longint spread_line = 64'h10_0000;
+  longint hot_line = 64'h20_0040;
+  longint set_line = 64'h30_0007;
+  longint region_line = 64'h40_0000;
+  longint stream_index = 0;
+
+  function automatic longint same_set(longint line, int tag_step);
+    return line + longint'(tag_step) * num_banks * 256;
+  endfunction
+
+  function automatic logic [95:0] mixed_add();
+    int choice;
+    choice = $urandom_range(99);
+    if (choice < 30) begin
+      spread_line++;
+      return add_store(word_address(spread_line, $urandom_range(3)), small_value());
+    end
+    if (choice < 50)
+      return add_store(word_address(hot_line + $urandom_range(3), 0), small_value());
+    if (choice < 62)
+      return add_store(word_address(hot_line, $urandom_range(3)), small_value());
+    if (choice < 78)
+      return add_store(word_address(same_set(set_line, $urandom_range(3)), $urandom_range(3)), small_value());
+    return add_store(word_address(region_line + $urandom_range(63), $urandom_range(3)), small_value());
+  endfunction
+
+  function automatic logic [95:0] mixed_flit();
+    int choice;
+    int number;
+    choice = $urandom_range(999);
+    if (choice < 2)
+      return any_flag();
+    if (choice < 14) begin
+      number = ($urandom_range(3) == 0) ? $urandom_range(15) : $urandom_range(1);
+      case ($urandom_range(3))
+        0: return config_write(number, 0);
+        1: return config_write(number, {$urandom} & 32'hff00_07ff);
+        2: return config_write(number, $urandom_range(9000, 2000) | 32'hff00_0000 * $urandom_range(1));
+        default: return config_write(number, $urandom_range(200, 8) | 32'hffff_0000 * $urandom_range(1));
+      endcase
+    end
+    if (choice < 44)
+      return status_read($urandom_range(7));
+    return mixed_add();
+  endfunction
+
+  function automatic logic [95:0] pattern_flit(pattern_t pattern);
+    case (pattern)
+      PATTERN_SPREAD: begin
+        spread_line++;
+        return add_store(word_address(spread_line, int'(spread_line % 4)), small_value());
+      end
+      PATTERN_SINGLE: return add_store(word_address(hot_line, 1), small_value());
+      PATTERN_WORKLOAD: begin
+        if ($urandom_range(999) < 15)
+          return status_read($urandom_range(4, 2));
+        return mixed_add();
+      end
+      PATTERN_MIXED: return mixed_flit();
+      PATTERN_SAME_SET:
+        return add_store(word_address(same_set(set_line, $urandom_range(2)), $urandom_range(3)), small_value());
+      PATTERN_BANK_ZERO: begin
+        stream_index++;
+        return add_store(word_address(longint'(stream_index % 128) * num_banks, $urandom_range(3)), small_value());
+      end
+      default: return any_flag();
+    endcase
+  endfunction
+
+  task automatic traffic(pattern_t pattern, int cycles);
+    repeat (cycles) begin
+      while (ig_queue.size() < INGRESS_ENTRIES)
+        send(pattern_flit(pattern));
+      tick();
+    end
+  endtask
+
+  task automatic random_credit_mode(bit heavy);
+    case ($urandom_range(heavy ? 5 : 3))
+      0: credit_mode = CREDIT_PROMPT;
+      1: begin
+        credit_mode = CREDIT_RANDOM;
+        credit_rate = $urandom_range(90, 20);
+      end
+      2: begin
+        credit_mode = CREDIT_BURST;
+        burst_period = $urandom_range(80, 16);
+        burst_length = $urandom_range(burst_period / 2, 1);
+      end
+      3: credit_mode = CREDIT_PROMPT;
+      4: begin
+        credit_mode = CREDIT_RANDOM;
+        credit_rate = $urandom_range(15, 3);
+      end
+      default: credit_mode = CREDIT_WITHHOLD;
+    endcase
+  endtask
+
+  // runs
+
+  task automatic measure(pattern_t pattern, string figure, int goal);
+    longint start;
+    traffic(pattern, 200);
+    start = adds_total;
+    traffic(pattern, 1000);
+    $display("FIGURE %s %0d", figure, adds_total - start);
+    if (adds_total - start < goal)
+      fail($sformatf("%s is %0d, below %0d", figure, adds_total - start, goal));
+  endtask
+
+  task automatic run_workload();
+    junk_inputs = 1'b0;
+    watchdog_cycles = 12000;
+    credit_mode = CREDIT_PROMPT;
+
+    measure(PATTERN_SPREAD, "spread_adds_per_kcycle", 1000);
+    ig_queue.delete();
+    flush_and_wait();
+    measure(PATTERN_SINGLE, "single_adds_per_kcycle", 500);
+    ig_queue.delete();
+    flush_and_wait();
+
+    // mix for power
+    send(config_write(0, 8192));
+    send(config_write(1, 256));
+    credit_mode = CREDIT_RANDOM;
+    credit_rate = 90;
+    traffic(PATTERN_WORKLOAD, 1500);
+    send(any_flag());
+    traffic(PATTERN_WORKLOAD, 1500);
+  endtask
+
+  task automatic run_mixed();
+    bit heavy;
+    heavy = $test$plusargs("heavy");
+    watchdog_cycles = 16000;
+    send(config_write(0, $urandom_range(2047, 1)));
+    send(config_write(1, $urandom_range(120, 16)));
+    repeat (14) begin
+      random_credit_mode(heavy);
+      ig_rate = ($urandom_range(2) == 0) ? 30 : 100;
+      traffic(PATTERN_MIXED, $urandom_range(700, 250));
+      if ($urandom_range(3) == 0) begin
+        credit_mode = CREDIT_PROMPT;
+        ig_queue.delete();
+        repeat ($urandom_range(160, 20))
+          tick();
+      end
+    end
+    ig_rate = 100;
+  endtask
+
+  task automatic run_reset();
+    int variant;
+    longint expect_first;
+    watchdog_cycles = 12000;
+    for (int iteration = 0; iteration < 9; iteration++) begin
+      region_line = 64'h50_0000 + iteration * 64'h1000;
+      hot_line = 64'h60_0040 + iteration * 64'h1000;
+      send(config_write(0, 5000 + iteration));
+      send(config_write(1, 300));
+      send(status_read(0));
+      random_credit_mode(1'b0);
+      traffic(PATTERN_MIXED, $urandom_range(400, 100));
+      if (iteration % 4 == 3) begin
+        credit_mode = CREDIT_WITHHOLD;
+        send(any_flag());
+        repeat ($urandom_range(40, 5))
+          tick();
+      end
+
+      // reset at the minimum length
+      variant = iteration % 3;
+      pulse_in_reset = variant == 1;
+      credit_grant = 1;
+      credit_mode = (variant == 0) ? CREDIT_MANUAL : (variant == 1) ? CREDIT_WITHHOLD : CREDIT_PROMPT;
+      reset_left = 3;
+      repeat (3)
+        tick();
+      pulse_in_reset = 1'b0;
+      expect_first = cycle + 3;
+
+      // first flit as soon as the first credit arrives
+      if (variant == 2) begin
+        for (int i = 0; i < 24; i++)
+          send(add_store(word_address(hot_line + i % 5, i % 4), small_value()));
+      end else begin
+        send(status_read(2));
+        send(status_read(0));
+        send(status_read(1));
+      end
+      while (first_send_after_reset < 0 && cycle < expect_first + 4)
+        tick();
+      if (first_send_after_reset != expect_first)
+        fail($sformatf("first ingress flit after reset went in cycle e+%0d", first_send_after_reset - expect_first + 3));
+
+      case (variant)
+        0: begin
+          // the single credit returned in cycle e must carry the first reply
+          repeat (40)
+            tick();
+          if (status_expect.size() != 2)
+            fail($sformatf("egress credit returned in cycle e was not counted: %0d replies due", status_expect.size()));
+          credit_mode = CREDIT_PROMPT;
+        end
+        1: begin
+          // credits returned during reset are lost, so nothing may leave yet
+          repeat (40)
+            tick();
+          credit_mode = CREDIT_MANUAL;
+          credit_grant = 1;
+          repeat (20)
+            tick();
+          if (status_expect.size() != 2)
+            fail("first status reply did not leave with one credit after reset");
+          credit_mode = CREDIT_PROMPT;
+        end
+        default: repeat (60)
+          tick();
+      endcase
+      wait_quiet(2000);
+    end
+  endtask
+
+  task automatic run_window();
+    longint lonely_start;
+    longint lonely_lines [$];
+    watchdog_cycles = 32000;
+    credit_mode = CREDIT_PROMPT;
+    send(config_write(0, 100));
+    send(config_write(1, 24));
+    send(status_read(0));
+    send(status_read(1));
+    wait_quiet(200);
+    pending_limit = 2 * window_register + LONGEST_SWEEP_PASS + SWEEP_SLOT_WAIT + 128;
+
+    // single address with idle flushes
+    repeat (6) begin
+      traffic(PATTERN_SINGLE, 400);
+      ig_queue.delete();
+      repeat ($urandom_range(40, 25))
+        tick();
+    end
+
+    // same set, several tags
+    repeat (6) begin
+      traffic(PATTERN_SAME_SET, 400);
+      ig_queue.delete();
+      repeat ($urandom_range(40, 25))
+        tick();
+    end
+
+    // lines that only the aging sweeper of a saturated bank can take
+    for (int i = 0; i < 4; i++) begin
+      lonely_lines.push_back(longint'(200 + i) * num_banks);
+      lonely_lines.push_back(longint'(200 + i) * num_banks + 1);
+    end
+    foreach (lonely_lines[i])
+      send(add_store(word_address(lonely_lines[i], i % 4), small_value()));
+    lonely_start = cycle;
+    traffic(PATTERN_BANK_ZERO, int'(2 * window_register + LONGEST_SWEEP_PASS + SWEEP_SLOT_WAIT + 64));
+    foreach (lonely_lines[i])
+      for (int word = 0; word < 4; word++)
+        if (terms.exists({lonely_lines[i][35:0], 2'(word)}))
+          fail($sformatf("line %h still pending %0d cycles after its update", lonely_lines[i], cycle - lonely_start));
+    ig_queue.delete();
+  endtask
+
+  localparam logic [31:0] CORNERS [24] = '{
+    32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h807f_ffff, 32'h0080_0000, 32'h8080_0000,
+    32'h0080_0001, 32'h3f80_0000, 32'hbf80_0000, 32'h3f80_0001, 32'h3fc0_0000, 32'h4040_0000,
+    32'h4b80_0000, 32'hcb80_0001, 32'h3380_0000, 32'h3400_0000, 32'h7f7f_ffff, 32'hff7f_ffff,
+    32'h7f00_0000, 32'h7f80_0000, 32'hff80_0000, 32'h7fc0_0000, 32'h7f80_0001, 32'hffff_ffff};
+
+  function automatic logic [31:0] corner(int index);
+    return CORNERS[index];
+  endfunction
+
+  task automatic run_fp();
+    logic [95:0] vectors [1024];
+    logic [31:0] pair_a [$];
+    logic [31:0] pair_b [$];
+    logic [31:0] result;
+    string path;
+    int batch;
+    watchdog_cycles = 16000;
+
+    // adder against the reference vectors
+    if (!$value$plusargs("vectors=%s", path))
+      path = "tests/cases/fp_add.hex";
+    foreach (vectors[i])
+      vectors[i] = '1;
+    $readmemh(path, vectors);
+    foreach (vectors[i]) begin
+      if (vectors[i] == '1) begin
+        fail($sformatf("%s holds fewer than 1024 vectors", path));
+        return;
+      end
+      result = fadd(vectors[i][95:64], vectors[i][63:32]);
+      if (result != vectors[i][31:0]) begin
+        fail($sformatf("bench adder: %h + %h gives %h, vector %0d expects %h",
+                       vectors[i][95:64], vectors[i][63:32], result, i, vectors[i][31:0]));
+        return;
+      end
+    end
+    $display("adder matches %0d vectors of %s", $size(vectors), path);
+
+    // pairs through the block, one flag store per batch
+    for (int i = 0; i < 24; i++)
+      for (int j = 0; j < 24; j++) begin
+        pair_a.push_back(corner(i));
+        pair_b.push_back(corner(j));
+      end
+    foreach (vectors[i]) begin
+      pair_a.push_back(vectors[i][95:64]);
+      pair_b.push_back(vectors[i][63:32]);
+    end
+    batch = 0;
+    for (int start = 0; start < pair_a.size(); start += 64) begin
+      credit_mode = (batch % 3 == 2) ? CREDIT_RANDOM : CREDIT_PROMPT;
+      credit_rate = 30;
+      if (batch % 2 == 0) begin
+        for (int k = start; k < start + 64 && k < pair_a.size(); k++) begin
+          send(add_store(word_address(64'h70_0000 + (k - start) / 4, k % 4), pair_a[k]));
+          send(add_store(word_address(64'h70_0000 + (k - start) / 4, k % 4), pair_b[k]));
+        end
+      end else begin
+        for (int k = start; k < start + 64 && k < pair_a.size(); k++)
+          send(add_store(word_address(64'h70_0000 + (k - start) / 4, k % 4), pair_a[k]));
+        for (int k = start; k < start + 64 && k < pair_a.size(); k++)
+          send(add_store(word_address(64'h70_0000 + (k - start) / 4, k % 4), pair_b[k]));
+      end
+      send(any_flag());
+      batch++;
+    end
+
+    // single updates are stored in canonical form
+    for (int i = 0; i < 24; i++)
+      send(add_store(word_address(64'h71_0000 + i, 2), corner(i)));
+    send(any_flag());
+
+    // cancellation, then a third term
+    for (int i = 0; i < 24; i++) begin
+      send(add_store(word_address(64'h72_0000 + i, 0), corner(i)));
+      send(add_store(word_address(64'h72_0000 + i, 0), corner(i) ^ 32'h8000_0000));
+      send(add_store(word_address(64'h72_0000 + i, 0), corner(23 - i)));
+    end
+    wait_quiet(14000);
+  endtask
+
+  task automatic run_collide();
+    longint line;
+    int filler;
+    watchdog_cycles = 12000;
+    filler = 0;
+    for (int gap = 0; gap <= 5; gap++) begin
+      for (int pattern = 0; pattern < 6; pattern++) begin
+        if (gap % 2 == 0) begin
+          credit_mode = CREDIT_PROMPT;
+        end else begin
+          credit_mode = CREDIT_BURST;
+          burst_period = 40;
+          burst_length = 3;
+        end
+        line = 64'h80_0000 + gap * 64'h100 + pattern * 8 * num_banks;
+        for (int i = 0; i < 8; i++) begin
+          case (pattern)
+            0: send(add_store(word_address(line, 2), small_value()), gap);
+            1: begin
+              // gaps filled with add-stores to the other banks
+              send(add_store(word_address(line, 2), small_value()));
+              for (int f = 0; f < gap; f++) begin
+                filler++;
+                send(add_store(word_address(64'h90_0000 + filler * num_banks + 1 + f % (num_banks - 1), f % 4), small_value()));
+              end
+            end
+            2: send(add_store(word_address(line, i % 4), small_value()), gap);
+            3: send(add_store(word_address(same_set(line, i % 2), 1), small_value()), gap);
+            4: send(add_store(word_address(same_set(line, i % 3), i % 4), small_value()), gap);
+            default: send(add_store(word_address(same_set(line, (i / 2) % 2), i % 2), small_value()), gap);
+          endcase
+        end
+        while (ig_queue.size() > 0)
+          tick();
+      end
+      if (gap % 2 == 1)
+        flush_and_wait();
+    end
+
+    // eviction buffers full while the same set keeps missing
+    credit_mode = CREDIT_WITHHOLD;
+    for (int i = 0; i < 24; i++)
+      send(add_store(word_address(same_set(64'h88_0003, i % 6), i % 4), small_value()));
+    repeat (120)
+      tick();
+    credit_mode = CREDIT_BURST;
+    burst_period = 30;
+    burst_length = 2;
+    wait_quiet(3000);
+  endtask
+
+  task automatic run_flags();
+    longint sent_at;
+    watchdog_cycles = 14000;
+
+    // flag store behind full eviction buffers, credits in bursts
+    for (int iteration = 0; iteration < 4; iteration++) begin
+      credit_mode = CREDIT_WITHHOLD;
+      for (int tag = 0; tag < 6; tag++)
+        for (int bank = 0; bank < num_banks; bank++)
+          send(add_store(word_address(same_set(64'hA0_0010 + bank, tag), tag % 4), small_value()));
+      send(any_flag());
+      for (int tag = 0; tag < 6; tag++)
+        for (int bank = 0; bank < num_banks; bank++)
+          send(add_store(word_address(same_set(64'hA0_0010 + bank, 5 - tag), tag % 4), small_value()));
+      send(status_read(4));
+      send(status_read(3));
+      repeat (100)
+        tick();
+      if (iteration % 2 == 0) begin
+        credit_mode = CREDIT_BURST;
+        burst_period = 50;
+        burst_length = 3;
+      end else begin
+        credit_mode = CREDIT_RANDOM;
+        credit_rate = 8;
+      end
+      wait_quiet(4000);
+    end
+
+    // flags back to back, with nothing pending, and after configuration
+    credit_mode = CREDIT_RANDOM;
+    credit_rate = 60;
+    send(add_store(word_address(64'hA1_0000, 3), small_value()));
+    send(any_flag());
+    send(any_flag());
+    send(config_write(0, 3000));
+    send(any_flag());
+    send(status_read(0));
+    send(status_read(4));
+    wait_quiet(3000);
+
+    // one pending status reply does not hold ingress, a second one does
+    credit_mode = CREDIT_WITHHOLD;
+    repeat (eg_held)
+      send(status_read(2));
+    wait_quiet(200);
+    send(status_read(2));
+    for (int i = 0; i < 20; i++)
+      send(add_store(word_address(64'hA2_0000 + i, i % 4), small_value()));
+    repeat (60)
+      tick();
+    if (ig_queue.size() != 0)
+      fail($sformatf("one pending status reply held ingress: %0d flits still queued", ig_queue.size()));
+    send(status_read(3));
+    for (int i = 0; i < 8; i++)
+      send(add_store(word_address(64'hA2_0100 + i, i % 4), small_value()));
+    while (ig_queue.size() > 8)
+      tick();
+    sent_at = ingress_sent_total;
+    repeat (80)
+      tick();
+    if (ingress_sent_total - sent_at > INGRESS_ENTRIES)
+      fail($sformatf("%0d flits went in behind a second status read while a reply waited",
+                     ingress_sent_total - sent_at));
+    credit_mode = CREDIT_MANUAL;
+    credit_grant = 1;
+    sent_at = ingress_sent_total;
+    repeat (40)
+      tick();
+    if (ingress_sent_total == sent_at)
+      fail("ingress did not resume after the first status reply left");
+    credit_mode = CREDIT_PROMPT;
+    wait_quiet(2000);
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("banks=%d", num_banks))
+      num_banks = 4;
+    void'($urandom(seed));
+    min_window = (num_banks == 3) ? 4096 : 2048;
+
+    reset_left = 4;
+    repeat (12)
+      tick();
+
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "reset": run_reset();
+      "window": run_window();
+      "fp": run_fp();
+      "collide": run_collide();
+      "flags": run_flags();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // every term must leave before a last flag store
+    pending_limit = 0;
+    credit_mode = CREDIT_PROMPT;
+    ig_rate = 100;
+    flush_and_wait();
+    repeat (32)
+      tick();
+    if (terms.num() != 0)
+      fail($sformatf("%0d addresses still hold terms after the last flag store", terms.num()));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
