@@ -56,6 +56,7 @@ module rau_bank #(
   logic [31:0]            a1_value;
   logic                   a1_forward_wb;
   logic                   a1_forward_wb2;
+  logic [11:0]            a1_word_select;
 
   logic                   a2_valid;
   logic [1:0]             a2_kind;
@@ -85,6 +86,7 @@ module rau_bank #(
   logic [EPOCH_WIDTH-1:0] wb2_epoch;
 
   logic [255:0]           dirty;
+  logic [255:0]           dirty_after;
   logic [2:0]             evict_free;
 
   // queue
@@ -127,9 +129,12 @@ module rau_bank #(
   logic [7:0] sweep_index;
   logic [1:0] sweep_kind;
 
-  assign flush_pending = flush_active && dirty[flush_pointer];
+  logic       flush_dirty;
+  logic       aging_dirty;
+
+  assign flush_pending = flush_active && flush_dirty;
   assign aging_blocked = rd_valid && rd_index == aging_pointer;
-  assign aging_pending = aging_on && dirty[aging_pointer] && !aging_blocked;
+  assign aging_pending = aging_on && aging_dirty && !aging_blocked;
   assign sweep_pending = flush_pending || aging_pending;
   assign sweep_index = flush_pending ? flush_pointer : aging_pointer;
   assign sweep_kind = flush_pending ? KIND_FLUSH : KIND_AGE;
@@ -195,6 +200,12 @@ module rau_bank #(
   assign issue_read = issue_valid && !issue_same_a1 && !issue_same_a2;
 
   // sweep pointers and backlog
+  logic flush_advance;
+  logic aging_advance;
+
+  assign flush_advance = flush_active && (!flush_dirty || (sweep_issue && flush_pending));
+  assign aging_advance = aging_on && (!aging_dirty || aging_blocked || (sweep_issue && !flush_pending));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_active <= 1'b0;
@@ -202,7 +213,7 @@ module rau_bank #(
     end else if (flush_start) begin
       flush_active <= 1'b1;
       flush_pointer <= 8'd0;
-    end else if (flush_active && (!dirty[flush_pointer] || (sweep_issue && flush_pending))) begin
+    end else if (flush_advance) begin
       flush_pointer <= flush_pointer + 8'd1;
       if (flush_pointer == 8'd255)
         flush_active <= 1'b0;
@@ -212,8 +223,36 @@ module rau_bank #(
   always_ff @(posedge clk) begin
     if (rst)
       aging_pointer <= 8'd0;
-    else if (aging_on && (!dirty[aging_pointer] || aging_blocked || (sweep_issue && !flush_pending)))
+    else if (aging_advance)
       aging_pointer <= aging_pointer + 8'd1;
+  end
+
+  // The dirty bits under both pointers are looked up a cycle ahead, for the set under the
+  // pointer and the next one, to keep the 256-way selects out of the issue decision.
+  logic [7:0] flush_following;
+  logic [7:0] aging_following;
+  logic       flush_stay_dirty;
+  logic       flush_next_dirty;
+  logic       flush_first_dirty;
+  logic       aging_stay_dirty;
+  logic       aging_next_dirty;
+
+  assign flush_following = flush_pointer + 8'd1;
+  assign aging_following = aging_pointer + 8'd1;
+  assign flush_stay_dirty = dirty_after[flush_pointer];
+  assign flush_next_dirty = dirty_after[flush_following];
+  assign flush_first_dirty = dirty_after[0];
+  assign aging_stay_dirty = dirty_after[aging_pointer];
+  assign aging_next_dirty = dirty_after[aging_following];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_dirty <= 1'b0;
+      aging_dirty <= 1'b0;
+    end else begin
+      flush_dirty <= flush_start ? flush_first_dirty : flush_advance ? flush_next_dirty : flush_stay_dirty;
+      aging_dirty <= aging_advance ? aging_next_dirty : aging_stay_dirty;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -323,6 +362,19 @@ module rau_bank #(
       a1_valid <= rd_valid;
   end
 
+  // one select per source and word for the adder operand, to keep the line select fanout off it
+  logic [3:0] rd_word_decoded;
+  logic       rd_from_capture;
+
+  assign rd_word_decoded = 4'b0001 << rd_word;
+  assign rd_from_capture = !rd_forward_wb && !rd_forward_wb2;
+
+  always_ff @(posedge a1_clk) begin
+    a1_word_select <= {rd_word_decoded & {4{rd_from_capture}},
+                       rd_word_decoded & {4{rd_forward_wb2}},
+                       rd_word_decoded & {4{rd_forward_wb}}};
+  end
+
   always_ff @(posedge a1_clk) begin
     a1_kind <= rd_kind;
     a1_index <= rd_index;
@@ -356,6 +408,17 @@ module rau_bank #(
       operand_word_valid = capture_word_valid;
       operand_epoch = capture_epoch;
     end
+  end
+
+  logic [31:0] operand_word;
+
+  always_comb begin
+    operand_word = 32'd0;
+    for (int w = 0; w < 4; w++)
+      operand_word = operand_word
+                   | ({32{a1_word_select[w]}} & wb_data[32*w +: 32])
+                   | ({32{a1_word_select[4+w]}} & wb2_data[32*w +: 32])
+                   | ({32{a1_word_select[8+w]}} & capture_data[32*w +: 32]);
   end
 
   // hit, age and eviction, beside the adder
@@ -400,7 +463,7 @@ module rau_bank #(
     .clk    (clk),
     .scan_en(scan_en),
     .load   (a1_valid),
-    .augend (operand_data[32*a1_word +: 32]),
+    .augend (operand_word),
     .addend (a1_value),
     .sum    (sum)
   );
@@ -536,11 +599,17 @@ module rau_bank #(
   end
 
   // dirty bits, in pipeline order
+  always_comb begin
+    dirty_after = dirty;
+    if (wb_valid)
+      dirty_after[wb_index] = |wb_word_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       dirty <= '0;
-    else if (wb_valid)
-      dirty[wb_index] <= |wb_word_valid;
+    else
+      dirty <= dirty_after;
   end
 
   assign dirty_any = |dirty;

@@ -7,6 +7,19 @@ module rau_fp32_add (
   output logic [31:0] sum
 );
 
+  // Shift the mantissa of one operand to the exponent of the other, with guard, round and
+  // sticky bits below. Only the operand of smaller magnitude is used, and then the difference
+  // is never negative.
+  function automatic logic [26:0] align(input logic [30:0] operand, input logic [7:0] exponent);
+    logic [7:0]  difference;
+    logic [4:0]  distance;
+    logic [53:0] moved;
+    difference = exponent - operand[30:23];
+    distance = difference > 8'd27 ? 5'd27 : difference[4:0];
+    moved = {operand[30:23] != 8'd0, operand[22:0], 30'd0} >> distance;
+    return {moved[53:28], moved[27] | (|moved[26:0])};
+  endfunction
+
   // unpack, subnormal operands read as zero
   logic        augend_zero;
   logic        addend_zero;
@@ -30,37 +43,28 @@ module rau_fp32_add (
   assign augend_flushed = augend_zero ? {augend[31], 31'd0} : augend;
   assign addend_flushed = addend_zero ? {addend[31], 31'd0} : addend;
 
-  // order by magnitude
+  // align both ways at once, so that the magnitude compare only selects the result
   logic        swap;
   logic [31:0] greater;
-  logic [31:0] lesser;
-  logic [23:0] greater_mantissa;
-  logic [23:0] lesser_mantissa;
+  logic [26:0] augend_aligned;
+  logic [26:0] addend_aligned;
+  logic [26:0] aligned;
 
   assign swap = addend_flushed[30:0] > augend_flushed[30:0];
   assign greater = swap ? addend_flushed : augend_flushed;
-  assign lesser = swap ? augend_flushed : addend_flushed;
-  assign greater_mantissa = {greater[30:23] != 8'd0, greater[22:0]};
-  assign lesser_mantissa = {lesser[30:23] != 8'd0, lesser[22:0]};
 
-  // align with guard, round and sticky bits
-  logic [7:0]  exponent_difference;
-  logic [4:0]  shift;
-  logic [53:0] shifted;
-  logic [26:0] aligned;
+  assign augend_aligned = align(augend_flushed[30:0], addend_flushed[30:23]);
+  assign addend_aligned = align(addend_flushed[30:0], augend_flushed[30:23]);
 
-  assign exponent_difference = greater[30:23] - lesser[30:23];
-  assign shift = exponent_difference > 8'd27 ? 5'd27 : exponent_difference[4:0];
-  assign shifted = {lesser_mantissa, 30'd0} >> shift;
-  assign aligned = {shifted[53:28], shifted[27] | (|shifted[26:0])};
+  assign aligned = swap ? augend_aligned : addend_aligned;
 
   // add or subtract magnitudes
   logic        subtract;
   logic [27:0] greater_extended;
   logic [27:0] raw_sum;
 
-  assign subtract = greater[31] ^ lesser[31];
-  assign greater_extended = {1'b0, greater_mantissa, 3'b000};
+  assign subtract = augend_flushed[31] ^ addend_flushed[31];
+  assign greater_extended = {1'b0, greater[30:23] != 8'd0, greater[22:0], 3'b000};
   assign raw_sum = subtract ? greater_extended - {1'b0, aligned} : greater_extended + {1'b0, aligned};
 
   // special results
@@ -102,19 +106,27 @@ module rau_fp32_add (
   end
 
   // normalize
+  // normalize, each step shifts by a power of two while the top bits are zero
+  logic [27:0] step16;
+  logic [27:0] step8;
+  logic [27:0] step4;
+  logic [27:0] step2;
   logic [4:0]  leading_zeros;
   logic [26:0] normalized;
   logic [9:0]  normal_exponent;
 
-  always_comb begin
-    leading_zeros = 5'd28;
-    for (int i = 0; i < 28; i++)
-      if (stage_sum[i])
-        leading_zeros = 5'(27 - i);
-  end
+  assign leading_zeros[4] = stage_sum[27:12] == 16'd0;
+  assign step16 = leading_zeros[4] ? {stage_sum[11:0], 16'd0} : stage_sum;
+  assign leading_zeros[3] = step16[27:20] == 8'd0;
+  assign step8 = leading_zeros[3] ? {step16[19:0], 8'd0} : step16;
+  assign leading_zeros[2] = step8[27:24] == 4'd0;
+  assign step4 = leading_zeros[2] ? {step8[23:0], 4'd0} : step8;
+  assign leading_zeros[1] = step4[27:26] == 2'd0;
+  assign step2 = leading_zeros[1] ? {step4[25:0], 2'd0} : step4;
+  assign leading_zeros[0] = !step2[27];
 
-  // the leading one is shifted out of the top and stays implicit
-  assign normalized = 27'(stage_sum << leading_zeros);
+  // the leading one leaves the top and stays implicit
+  assign normalized = leading_zeros[0] ? {step2[25:0], 1'b0} : step2[26:0];
   assign normal_exponent = {2'b00, stage_exponent} + 10'd1 - {5'd0, leading_zeros};
 
   // round to nearest even

@@ -18,7 +18,7 @@ lint:
 
 fp32:
 	$(VERILATOR) --top-module tb_fp32_add -Mdir $(BUILD)/fp32 tb_fp32_add.sv fp32_reference.c $(RTL) $(MODELS)
-	$(BUILD)/fp32/Vtb_fp32_add +count=400000
+	$(BUILD)/fp32/Vtb_fp32_add +count=400000 +cases=$(abspath $(ROOT)/tests/cases/fp_add.hex)
 
 bank:
 	$(VERILATOR) --top-module tb_bank -Mdir $(BUILD)/bank4 tb_bank.sv fp32_reference.c $(RTL) $(MODELS)

@@ -48,8 +48,40 @@ module tb_fp32_add;
   logic        pending_valid = 1'b0;
   int          count = 400000;
 
+  logic [95:0] cases [1024];
+  string       case_file;
+
+  // directed cases, each {augend, addend, sum}
+  task automatic run_cases();
+    int loaded;
+    loaded = 0;
+    for (int i = 0; i < 1024; i++)
+      cases[i] = 'x;
+    $readmemh(case_file, cases);
+    for (int i = 0; i < 1024; i++) begin
+      if ($isunknown(cases[i]))
+        continue;
+      @(negedge clk);
+      augend = cases[i][95:64];
+      addend = cases[i][63:32];
+      load = 1'b1;
+      @(negedge clk);
+      load = 1'b0;
+      loaded++;
+      if (sum !== cases[i][31:0] || fp32_reference_add(augend, addend) != cases[i][31:0]) begin
+        errors++;
+        $display("case %0d: %h + %h gave %h, expected %h", i, augend, addend, sum, cases[i][31:0]);
+      end
+    end
+    $display("fp32 add: %0d directed cases", loaded);
+    if (loaded == 0)
+      errors++;
+  endtask
+
   initial begin
     void'($value$plusargs("count=%d", count));
+    if ($value$plusargs("cases=%s", case_file))
+      run_cases();
     load = 1'b0;
     augend = '0;
     addend = '0;
