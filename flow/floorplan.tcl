@@ -94,24 +94,45 @@ set data_width [expr {[[$db findMaster $data_sram] getWidth] / double($dbu)}]
 set data_height [expr {[[$db findMaster $data_sram] getHeight] / double($dbu)}]
 set tag_width [expr {[[$db findMaster $tag_sram] getWidth] / double($dbu)}]
 set tag_height [expr {[[$db findMaster $tag_sram] getHeight] / double($dbu)}]
-set channel_width [expr {($core_width - 2.0 * $register_column_width - $bank_count * ($data_width + $tag_width) \
-  - ($bank_count + 1) * $sram_halo) / $bank_count}]
+set stacked [expr {$bank_count in $stacked_bank_counts}]
+if {$stacked} {
+  set channel_width [expr {($core_width - 2.0 * $register_column_width - $sram_halo \
+    - $bank_count * $data_width) / $bank_count}]
+} else {
+  set channel_width [expr {($core_width - 2.0 * $register_column_width - $bank_count * ($data_width + $tag_width) \
+    - ($bank_count + 1) * $sram_halo) / $bank_count}]
+}
 if {$channel_width < $min_channel_width} {
   error [format "bank channels of %.2f um are narrower than %.1f um" $channel_width $min_channel_width]
 }
-puts [format "floorplan: %d bank columns, channel %.2f um between data and tag SRAM" $bank_count $channel_width]
 
 # place_macro moves pins onto tracks, upwards by up to one M4 pitch, so each macro is asked one pitch lower
 set core_top [expr {$m + $core_height}]
 set track_slack 0.048
 set x [expr {$m + $register_column_width + $sram_halo}]
-for {set bank 0} {$bank < $bank_count} {incr bank} {
-  place_macro -macro_name [[dict get $data_srams $bank] getName] \
-    -location [list $x [expr {$core_top - $data_height - $track_slack}]] -orientation MY
-  set x [expr {$x + $data_width + $channel_width}]
-  place_macro -macro_name [[dict get $tag_srams $bank] getName] \
-    -location [list $x [expr {$core_top - $tag_height - $track_slack}]] -orientation R0
-  set x [expr {$x + $tag_width + $sram_halo}]
+if {$stacked} {
+  # both SRAMs are mirrored so that their pins face east into the channel, and their pinless west
+  # edges line up, so the channel widens by the difference of the widths beside the tag SRAM
+  set tag_y [expr {$core_top - $data_height - $sram_halo - $tag_height - $track_slack}]
+  for {set bank 0} {$bank < $bank_count} {incr bank} {
+    place_macro -macro_name [[dict get $data_srams $bank] getName] \
+      -location [list $x [expr {$core_top - $data_height - $track_slack}]] -orientation MY
+    place_macro -macro_name [[dict get $tag_srams $bank] getName] -location [list $x $tag_y] -orientation MY
+    set x [expr {$x + $data_width + $channel_width}]
+  }
+  set band_height [expr {$data_height + $sram_halo + $tag_height}]
+  puts [format "floorplan: %d stacked bank columns, channel %.2f um east of each column" $bank_count $channel_width]
+} else {
+  for {set bank 0} {$bank < $bank_count} {incr bank} {
+    place_macro -macro_name [[dict get $data_srams $bank] getName] \
+      -location [list $x [expr {$core_top - $data_height - $track_slack}]] -orientation MY
+    set x [expr {$x + $data_width + $channel_width}]
+    place_macro -macro_name [[dict get $tag_srams $bank] getName] \
+      -location [list $x [expr {$core_top - $tag_height - $track_slack}]] -orientation R0
+    set x [expr {$x + $tag_width + $sram_halo}]
+  }
+  set band_height $data_height
+  puts [format "floorplan: %d bank columns, channel %.2f um between data and tag SRAM" $bank_count $channel_width]
 }
 foreach inst [concat [dict values $data_srams] [dict values $tag_srams]] {
   set box [$inst getBBox]
@@ -121,14 +142,17 @@ foreach inst [concat [dict values $data_srams] [dict values $tag_srams]] {
   $inst setPlacementStatus FIRM
 }
 check_macros $block
+set band_bottom [expr {$core_top - $band_height}]
+puts [format "floorplan: SRAM band %.2f um tall, %.2f um of core under it" $band_height [expr {$band_bottom - $m}]]
 
-# pinless sides face each other between columns
-set band_bottom [expr {$core_top - $data_height}]
-for {set bank 0} {$bank < $bank_count - 1} {incr bank} {
-  set tag_box [[dict get $tag_srams $bank] getBBox]
-  set data_box [[dict get $data_srams [expr {$bank + 1}]] getBBox]
-  create_blockage -region [list [expr {[$tag_box xMax] / double($dbu)}] $band_bottom \
-    [expr {[$data_box xMin] / double($dbu)}] $core_top]
+# pinless sides face each other between side-by-side columns
+if {!$stacked} {
+  for {set bank 0} {$bank < $bank_count - 1} {incr bank} {
+    set tag_box [[dict get $tag_srams $bank] getBBox]
+    set data_box [[dict get $data_srams [expr {$bank + 1}]] getBBox]
+    create_blockage -region [list [expr {[$tag_box xMax] / double($dbu)}] $band_bottom \
+      [expr {[$data_box xMin] / double($dbu)}] $core_top]
+  }
 }
 
 # through-bus register columns

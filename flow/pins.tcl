@@ -14,10 +14,10 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set bus_bits [llength [port_names {thru_w_data* thru_w_side*}]]
 set pins_per_layer [expr {($bus_bits + [llength $edge_pin_layers] - 1) / [llength $edge_pin_layers]}]
 set bus_span [expr {$pins_per_layer * $edge_pin_pitch}]
-if {$bus_span > $data_height} {
-  error "the through bus needs [format %.1f $bus_span] um of edge, the SRAM band has [format %.1f $data_height] um"
+if {$bus_span > $band_height} {
+  error "the through bus needs [format %.1f $bus_span] um of edge, the SRAM band has [format %.1f $band_height] um"
 }
-set bus_bottom [expr {$band_bottom + ($data_height - $bus_span) / 2.0}]
+set bus_bottom [expr {$band_bottom + ($band_height - $bus_span) / 2.0}]
 set layer_step [expr {$edge_pin_pitch / [llength $edge_pin_layers]}]
 foreach prefix {thru_w thru_e} x [list 0 $die_width] {
   set names [concat [port_names ${prefix}_data*] [port_names ${prefix}_side*]]

@@ -15,7 +15,9 @@ set thread_count 8
 set target_utilization 0.54
 set die_aspect_ratio 1.4
 set core_margin 1.08
-set bank_counts_handled {3 4}
+set bank_counts_handled {3 4 5}
+# with five banks the row is too short for both SRAMs, so each tag SRAM stands under its data SRAM
+set stacked_bank_counts {5}
 set sram_halo 2.0
 set min_channel_width 13.0
 set register_column_width 5.0

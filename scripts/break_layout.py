@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a placed DEF with three faults that the floorplan check must find."""
+"""Writes a copy of a placed DEF with four faults that the floorplan check must find."""
 
 import re
 import sys
@@ -15,6 +15,11 @@ def main(source, target):
     # the first data SRAM left unmirrored
     sram = re.search(r"(- \S+ fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \) )FN", text)
     text = text[:sram.start()] + sram.group(1) + "N" + text[sram.end():]
+
+    # the first tag SRAM turned about its vertical axis, so its pins face away from the channel
+    tag = re.search(r"(- \S+ fakeram7_256x34 \+ FIXED \( -?\d+ -?\d+ \) )(F?N)\b", text)
+    turned = "N" if tag.group(2) == "FN" else "FN"
+    text = text[:tag.start()] + tag.group(1) + turned + text[tag.end():]
 
     # one scan input taken off its chain
     nets = text.index("\nNETS ")

@@ -12,7 +12,7 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
 SRAM_HALO = 2.0
-CHANNEL_RANGE = (13.0, 20.0)
+CHANNEL_RANGE = {"side by side": (13.0, 20.0), "stacked": (13.0, 25.0)}
 REGISTER_COLUMN_RANGE = (4.0, 6.0)
 CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
@@ -20,7 +20,14 @@ SUPPLY_PIN_LAYER = "M9"
 ABUTMENT_SUPPLY_LAYER = "M8"
 DATA_SRAM = "fakeram_256x128"
 TAG_SRAM = "fakeram7_256x34"
-ORIENTATION = {DATA_SRAM: "FN", TAG_SRAM: "N"}
+ORIENTATION = {
+    "side by side": {DATA_SRAM: "FN", TAG_SRAM: "N"},
+    "stacked": {DATA_SRAM: "FN", TAG_SRAM: "FN"},
+}
+PIN_SIDE = {
+    "side by side": {DATA_SRAM: "east", TAG_SRAM: "west"},
+    "stacked": {DATA_SRAM: "east", TAG_SRAM: "east"},
+}
 BUFFER_LIKE = re.compile(r"^(BUF|HB\d|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 
@@ -52,6 +59,29 @@ def read_lef_sizes(paths):
             elif len(words) >= 4 and words[0] == "SIZE" and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_pin_edges(path):
+    """Edge of an unrotated macro (west or east) that holds all its signal pins."""
+    width = None
+    edges = set()
+    pin = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            width = float(words[1])
+        elif words[0] == "PIN":
+            pin = words[1]
+        elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+            pin = None
+        elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words[0] == "RECT" and pin:
+            x_low, x_high = float(words[1]), float(words[3])
+            edges.add("west" if x_low < 0.001 else "east" if abs(x_high - width) < 0.001 else "inside")
+    return edges
 
 
 def statements(lines):
@@ -179,43 +209,76 @@ def utilization(layout, sizes):
     return area / ((x_high - x_low) * (y_high - y_low))
 
 
-def check_macros(layout, sizes, settings):
-    x_low, y_low, x_high, y_high = layout.core()
-    macros = []
-    for name, (master, x, y, orient) in layout.components.items():
-        if master in ORIENTATION:
-            macros.append((x, name, master, orient))
-            if orient != ORIENTATION[master]:
-                fault("macro %s has orientation %s, expected %s" % (name, orient, ORIENTATION[master]))
-            top = cell_box(layout, sizes, name)[3]
-            if abs(top - y_high) > 0.1:
-                fault("macro %s ends at y %.3f, not against the north edge of the core at %.3f" % (name, top, y_high))
-    macros.sort()
-    masters = [macro[2] for macro in macros]
-    banks = len(macros) // 2
-    if masters != [DATA_SRAM, TAG_SRAM] * banks or banks == 0:
-        fault("macros do not stand as data and tag SRAM pairs from west to east: %s" % masters)
-        return None
-    for bank in range(banks):
-        data_box = cell_box(layout, sizes, macros[2 * bank][1])
-        tag_box = cell_box(layout, sizes, macros[2 * bank + 1][1])
-        channel = tag_box[0] - data_box[2]
-        if not CHANNEL_RANGE[0] <= channel <= CHANNEL_RANGE[1]:
-            fault("bank %d channel is %.2f um wide" % (bank, channel))
-    print("macros: %d banks, channels %s um" % (banks, ", ".join(
-        "%.2f" % (cell_box(layout, sizes, macros[2 * b + 1][1])[0] - cell_box(layout, sizes, macros[2 * b][1])[2])
-        for b in range(banks))))
+def facing(edges, orient):
+    if orient in ("FN", "S"):
+        return {{"west": "east", "east": "west"}.get(edge, edge) for edge in edges}
+    return edges
 
-    halo = float(settings["sram_halo"]) - 0.001
-    boxes = [cell_box(layout, sizes, macro[1]) for macro in macros]
+
+def check_macros(layout, sizes, settings, pin_edges):
+    x_low, y_low, x_high, y_high = layout.core()
+    data = sorted((x, name) for name, (master, x, y, orient) in layout.components.items() if master == DATA_SRAM)
+    tags = sorted((x, name) for name, (master, x, y, orient) in layout.components.items() if master == TAG_SRAM)
+    banks = len(data)
+    if banks == 0 or len(tags) != banks:
+        fault("%d data and %d tag SRAMs, expected one of each per bank" % (banks, len(tags)))
+        return None
+    style = "stacked" if str(banks) in settings["stacked_bank_counts"].split() else "side by side"
+    halo = float(settings["sram_halo"])
+    print("macros: %d banks, %s" % (banks, style))
+
+    for _, name in data + tags:
+        master, x, y, orient = layout.components[name]
+        if orient != ORIENTATION[style][master]:
+            fault("macro %s has orientation %s, expected %s" % (name, orient, ORIENTATION[style][master]))
+        sides = facing(pin_edges[master], orient)
+        if sides != {PIN_SIDE[style][master]}:
+            fault("macro %s pins face %s, not the %s side of its channel" % (
+                name, " and ".join(sorted(sides)), PIN_SIDE[style][master]))
+
+    # channels run from the pin edge of one column to the next macro or the east register column
+    channels = []
+    if style == "stacked":
+        for bank, ((_, data_name), (_, tag_name)) in enumerate(zip(data, tags)):
+            data_box = cell_box(layout, sizes, data_name)
+            tag_box = cell_box(layout, sizes, tag_name)
+            if abs(data_box[3] - y_high) > 0.1:
+                fault("data SRAM %s ends at y %.3f, not against the north edge at %.3f" % (data_name, data_box[3], y_high))
+            if abs(tag_box[0] - data_box[0]) > 0.05:
+                fault("tag SRAM %s starts at x %.3f, not under the west edge of %s at %.3f" % (
+                    tag_name, tag_box[0], data_name, data_box[0]))
+            gap = data_box[1] - tag_box[3]
+            if not halo - 0.1 <= gap <= halo + 0.1:
+                fault("tag SRAM %s stands %.3f um under its data SRAM, not one halo of %.1f um" % (tag_name, gap, halo))
+            end = cell_box(layout, sizes, data[bank + 1][1])[0] if bank + 1 < banks else \
+                x_high - float(settings["register_column_width"])
+            channels.append(end - data_box[2])
+    else:
+        for (_, data_name), (_, tag_name) in zip(data, tags):
+            data_box = cell_box(layout, sizes, data_name)
+            tag_box = cell_box(layout, sizes, tag_name)
+            for name, box in ((data_name, data_box), (tag_name, tag_box)):
+                if abs(box[3] - y_high) > 0.1:
+                    fault("macro %s ends at y %.3f, not against the north edge at %.3f" % (name, box[3], y_high))
+            channels.append(tag_box[0] - data_box[2])
+        columns = sorted(data + tags)
+        if [layout.components[name][0] for _, name in columns] != [DATA_SRAM, TAG_SRAM] * banks:
+            fault("macros do not stand as data and tag SRAM pairs from west to east")
+    low, high = CHANNEL_RANGE[style]
+    for bank, channel in enumerate(channels):
+        if not low <= channel <= high:
+            fault("bank %d channel is %.2f um wide, outside %.0f to %.0f um" % (bank, channel, low, high))
+    print("macros: channels %s um" % ", ".join("%.2f" % channel for channel in channels))
+
+    boxes = [cell_box(layout, sizes, name) for _, name in data + tags]
     intruders = []
     for name, (master, x, y, orient) in layout.components.items():
-        if master in ORIENTATION or x is None:
+        if master in (DATA_SRAM, TAG_SRAM) or x is None:
             continue
         box = cell_box(layout, sizes, name)
         for macro_box in boxes:
-            if box[0] < macro_box[2] + halo and macro_box[0] - halo < box[2] and \
-               box[1] < macro_box[3] + halo and macro_box[1] - halo < box[3]:
+            if box[0] < macro_box[2] + halo - 0.001 and macro_box[0] - halo + 0.001 < box[2] and \
+               box[1] < macro_box[3] + halo - 0.001 and macro_box[1] - halo + 0.001 < box[3]:
                 intruders.append(name)
     if intruders:
         fault("%d cells lie within the SRAM halo, such as %s" % (len(intruders), intruders[:5]))
@@ -433,6 +496,7 @@ def main():
     lefs = [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in settings["vt_flavors"].split()]
     lefs += [os.path.join(platform, name + ".lef") for name in (DATA_SRAM, TAG_SRAM)]
     sizes = read_lef_sizes(lefs)
+    pin_edges = {name: read_pin_edges(os.path.join(platform, name + ".lef")) for name in (DATA_SRAM, TAG_SRAM)}
     check_settings(settings)
 
     start = Def(args.start)
@@ -454,7 +518,7 @@ def main():
     for net, layer in layout.upper_wires[:10]:
         fault("net %s is routed on %s" % (net, layer))
 
-    band = check_macros(layout, sizes, settings)
+    band = check_macros(layout, sizes, settings, pin_edges)
     check_pins(layout, band)
     check_register_columns(layout, sizes, settings)
     check_scan(layout, args.chains)
