@@ -98,6 +98,7 @@ module rau_bank #(
   logic [31:0]            head_value;
   logic                   add_issue;
 
+  // issue needs only the head of the queue, not its fill level
   /* verilator lint_off PINCONNECTEMPTY */
   rau_bank_queue #(
     .WIDTH(OP_WIDTH),
@@ -128,7 +129,6 @@ module rau_bank #(
   logic       sweep_pending;
   logic [7:0] sweep_index;
   logic [1:0] sweep_kind;
-
   logic       flush_dirty;
   logic       aging_dirty;
 
@@ -139,9 +139,7 @@ module rau_bank #(
   assign sweep_index = flush_pending ? flush_pointer : aging_pointer;
   assign sweep_kind = flush_pending ? KIND_FLUSH : KIND_AGE;
 
-  // set index hazards. A sweep stays off the set of an add-store being pushed, which then
-  // issues in the next cycle without a set-index wait, while other sets are free to sweep.
-
+  // set index hazards
   logic head_same_rd;
   logic head_same_a1;
   logic head_same_a2;
@@ -188,6 +186,7 @@ module rau_bank #(
                     && !sweep_same_rd
                     && (sweep_same_a1 || sweep_same_a2 || !port_busy)
                     && sweep_room
+                    // keep off the set of an add-store being pushed, so that it can issue next cycle
                     && !(push_valid && push_index == sweep_index)
                     && (force_sweep || !head_ready);
   assign add_issue = head_ready && !force_sweep;
@@ -373,9 +372,6 @@ module rau_bank #(
     a1_word_select <= {rd_word_decoded & {4{rd_from_capture}},
                        rd_word_decoded & {4{rd_forward_wb2}},
                        rd_word_decoded & {4{rd_forward_wb}}};
-  end
-
-  always_ff @(posedge a1_clk) begin
     a1_kind <= rd_kind;
     a1_index <= rd_index;
     a1_tag <= rd_tag;

@@ -465,6 +465,25 @@ module tb_bank;
     saturated_aging();
     flush_all();
 
+    // the SRAMs keep their lines over a reset, and only the cleared dirty bits make them empty
+    phase("reset in mid-traffic");
+    aging_on = 1'b1;
+    for (int n = 0; n < 300; n++)
+      push(TAG_WIDTH'($urandom_range(0, 1)), 8'($urandom_range(0, 15)), 2'($urandom), random_value());
+    rst = 1'b1;
+    wait_cycles(3);
+    terms.delete();
+    consumed.delete();
+    rst = 1'b0;
+    if (dirty_any || !idle || !evict_empty)
+      fail("state left over after reset");
+    evictions_before = evictions;
+    for (int n = 0; n < 300; n++)
+      push(TAG_WIDTH'($urandom_range(0, 1)), 8'($urandom_range(0, 15)), 2'($urandom), random_value());
+    aging_on = 1'b0;
+    drain();
+    flush_all();
+
     $display("bank: %0d evictions checked, %0d errors", evictions, errors);
     if (errors != 0)
       $fatal(1, "bank unit test failed");
