@@ -74,6 +74,7 @@ module rau_tb;
   int num_banks;
   int unsigned min_window;
   bit junk_inputs = 1'b1;
+  bit trace = $test$plusargs("trace");
 
   // fp32 addition
 
@@ -232,6 +233,7 @@ module rau_tb;
   longint lines_seen = 0;
   longint flags_seen = 0;
   longint egress_total = 0;
+  longint eg_last_flit = -1;
 
   // scoreboard
 
@@ -397,6 +399,8 @@ module rau_tb;
     data = flit[71:40];
     address = flit[39:0];
     ingress_sent_total++;
+    if (trace)
+      $display("%0d in  %h", cycle, flit);
     ig_last_send = cycle;
     if (first_send_after_reset < 0)
       first_send_after_reset = cycle;
@@ -448,6 +452,9 @@ module rau_tb;
     address = flit[167:128];
     data = flit[127:0];
     egress_total++;
+    if (trace)
+      $display("%0d out %h", cycle, flit);
+    eg_last_flit = cycle;
 
     if ($isunknown(flit)) begin
       fail($sformatf("egress flit has unknown bits: %h", flit));
@@ -721,8 +728,9 @@ module rau_tb;
       tick();
       waited++;
       if (waited > limit) begin
-        fail($sformatf("no progress in %0d cycles: %0d flits queued, %0d flags and %0d replies due",
-                       limit, ig_queue.size(), flag_expect.size(), status_expect.size()));
+        fail($sformatf("no progress in %0d cycles: %0d flits queued, %0d flags and %0d replies due, %0d ingress and %0d egress credits held, last flit in at %0d and out at %0d",
+                       limit, ig_queue.size(), flag_expect.size(), status_expect.size(),
+                       ig_credits, eg_held, ig_last_send, eg_last_flit));
         return;
       end
     end
