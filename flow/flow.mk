@@ -10,13 +10,14 @@ PHYS_ENV = RAU_NETLIST=$(abspath $(RAU_NETLIST)) RAU_FUNC_SDC=$(abspath $(RAU_FU
 PHYS_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl
 PHYS_TIMING := $(RAU_FUNC_SDC) $(SDC_HELPER)
 PHYS_WORDS = $(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) NUM_BANKS=$(NUM_BANKS)
+PHYS_STAMP := $(subst /,_,$(PHYS_DIR))
 
 # each stage is redone when its scripts, the inputs it reads or the stamp of the stage before change content
 # $(call phys_stage,STAGE,SCRIPT,OTHER INPUTS,STAGE BEFORE)
 define phys_stage
-$$(eval $$(call content_stamp,phys.$(1),$(FLOW_DIR)/$(2) $(3) $(PHYS_COMMON) $(if $(4),$(STAMPS)/phys.$(4)),$(PHYS_WORDS)))
+$$(eval $$(call content_stamp,$(PHYS_STAMP).$(1),$(FLOW_DIR)/$(2) $(3) $(PHYS_COMMON) $(if $(4),$(STAMPS)/$(PHYS_STAMP).$(4)),$(PHYS_WORDS)))
 
-$(PHYS_DIR)/$(1).odb: $(STAMPS)/phys.$(1) $(if $(4),$(PHYS_DIR)/$(4).odb)
+$(PHYS_DIR)/$(1).odb: $(STAMPS)/$(PHYS_STAMP).$(1) $(if $(4),$(PHYS_DIR)/$(4).odb)
 	@mkdir -p $(PHYS_DIR)/logs $(PHYS_DIR)/reports
 	@echo "phys: $(1)"
 	@$(PHYS_ENV) $(PHYS_RUN) $(FLOW_DIR)/$(2) > $(PHYS_DIR)/logs/$(1).log 2>&1 || \
