@@ -234,6 +234,7 @@ module rau_tb;
   longint flags_seen = 0;
   longint egress_total = 0;
   longint eg_last_flit = -1;
+  longint stall_start = 0;
 
   // scoreboard
 
@@ -651,6 +652,14 @@ module rau_tb;
     end
     pulse_delay_2 = pulse_delay_1;
     pulse_delay_1 = pulse_now;
+
+    // A due flag store or reply must move while the block holds credits.
+    // 2,000 cycles covers a full flag sweep that finds no dirty line.
+    if (flag_expect.size() + status_expect.size() == 0 || eg_held == 0)
+      stall_start = cycle;
+    else if (cycle - stall_start > 2000 && cycle - eg_last_flit > 2000)
+      fail($sformatf("egress stalled since cycle %0d with %0d credits held, %0d flags and %0d replies due, last flit out at %0d",
+                     stall_start, eg_held, flag_expect.size(), status_expect.size(), eg_last_flit));
 
     if (pending_limit > 0 && cycle % 128 == 0)
       check_pending_time();
