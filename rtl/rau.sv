@@ -1,5 +1,5 @@
 module rau #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -200,7 +200,9 @@ module rau #(
     .epoch          (epoch)
   );
 
-  assign aging_on = window != 24'd0;
+  // aging pauses while a flag store drains, or its sweeps keep some bank busy
+  // forever and the flag store is never released
+  assign aging_on = window != 24'd0 && !flush_busy;
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_bank
     rau_bank #(

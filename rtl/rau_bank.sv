@@ -199,9 +199,13 @@ module rau_bank #(
   assign issue_read = issue_valid && !issue_same_a1 && !issue_same_a2;
 
   // sweep pointers and backlog
+  logic flush_begin;
   logic flush_advance;
   logic aging_advance;
 
+  // a flush that is already running finishes its pass, so that idle flushes
+  // between sparse flits still reach the last sets
+  assign flush_begin = flush_start && !flush_active;
   assign flush_advance = flush_active && (!flush_dirty || (sweep_issue && flush_pending));
   assign aging_advance = aging_on && (!aging_dirty || aging_blocked || (sweep_issue && !flush_pending));
 
@@ -209,7 +213,7 @@ module rau_bank #(
     if (rst) begin
       flush_active <= 1'b0;
       flush_pointer <= 8'd0;
-    end else if (flush_start) begin
+    end else if (flush_begin) begin
       flush_active <= 1'b1;
       flush_pointer <= 8'd0;
     end else if (flush_advance) begin
@@ -249,7 +253,7 @@ module rau_bank #(
       flush_dirty <= 1'b0;
       aging_dirty <= 1'b0;
     end else begin
-      flush_dirty <= flush_start ? flush_first_dirty : flush_advance ? flush_next_dirty : flush_stay_dirty;
+      flush_dirty <= flush_begin ? flush_first_dirty : flush_advance ? flush_next_dirty : flush_stay_dirty;
       aging_dirty <= aging_advance ? aging_next_dirty : aging_stay_dirty;
     end
   end

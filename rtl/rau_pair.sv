@@ -1,6 +1,4 @@
-module rau_pair #(
-  parameter int NUM_BANKS = 4
-) (
+module rau_pair (
   input  logic         clk,
 
   input  logic         w_rst_n,
@@ -34,9 +32,7 @@ module rau_pair #(
   logic [255:0] middle_data;
   logic [15:0]  middle_side;
 
-  rau #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_west (
+  rau u_west (
     .clk         (clk),
     .rst_n       (w_rst_n),
     .ig_valid    (w_ig_valid),
@@ -54,9 +50,7 @@ module rau_pair #(
     .scan_out    (w_scan_out)
   );
 
-  rau #(
-    .NUM_BANKS (NUM_BANKS)
-  ) u_east (
+  rau u_east (
     .clk         (clk),
     .rst_n       (e_rst_n),
     .ig_valid    (e_ig_valid),
