@@ -2,7 +2,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-NUM_BANKS ?= 4
+NUM_BANKS ?= 5
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff

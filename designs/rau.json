@@ -1,0 +1,77 @@
+{
+  "top": "rau",
+  "files": [
+    "rtl/rau.sv",
+    "rtl/rau_bank.sv",
+    "rtl/rau_bank_queue.sv",
+    "rtl/rau_clock_gate.sv",
+    "rtl/rau_config.sv",
+    "rtl/rau_dispatch.sv",
+    "rtl/rau_egress.sv",
+    "rtl/rau_evict_buffer.sv",
+    "rtl/rau_flush.sv",
+    "rtl/rau_fp32_add.sv",
+    "rtl/rau_ingress.sv",
+    "rtl/rau_line_divide.sv",
+    "rtl/rau_line_modulo.sv",
+    "rtl/rau_reset.sv",
+    "rtl/rau_sram_data.sv",
+    "rtl/rau_sram_tag.sv",
+    "rtl/rau_through.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rau_tb",
+    "files": [
+      "tb/rau_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/fp_add.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +banks=5",
+      "+test=mixed +seed=1 +banks=5",
+      "+test=mixed +seed=2 +banks=5",
+      "+test=reset +seed=3 +banks=5",
+      "+test=window +seed=4 +banks=5",
+      "+test=fp +banks=5",
+      "+test=collide +seed=5 +banks=5",
+      "+test=flags +seed=6 +banks=5"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rau_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rau_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,49 @@
+include = "signoff/rau_pair.limits.toml"
+design = "designs/rau_pair.json"
+
+[files]
+synth = "build/rau_pair/synth/rau_pair.synth.v"
+def = "build/rau_pair/final/rau_pair.def"
+gds = "build/rau_pair/final/rau_pair.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rau_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rau_pair_shift.sdc"]
+
+# the accumulator is hardened once and placed twice; its views come from its own layout
+[[macro]]
+name = "rau"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.v"]
+
+[[inserted]]
+hold = { w_scan_en = 0, e_scan_en = 0 }
+ports = ["w_scan_in*", "w_scan_out*", "e_scan_in*", "e_scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched inside each instance after its placement"
+
+# the pair's own netlist holds only port buffers, so the corners name the library of the port driver
+[[corner]]
+name = "SS"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "TT"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "FF"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
