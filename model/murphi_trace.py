@@ -72,7 +72,7 @@ def main():
     args = parser.parse_args()
     with open(args.log) as log:
         text = log.read()
-    error = re.search(r"error trace for the error:\s*\n\s*(.*)", text)
+    error = re.search(r"error trace for the error:\s*\n\s*(.*)", text) or re.search(r"(liveness property .* violated):", text)
     if not error:
         print("no counterexample in %s" % args.log)
         return 1
