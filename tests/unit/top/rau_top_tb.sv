@@ -621,6 +621,26 @@ module rau_top_tb #(
     send_queue.push_back(config_write(1, 32'd0));
     drain(200);
 
+    // aging at the smallest window and the idle flush, with flags between
+    send_queue.push_back(config_write(0, 32'd1));
+    send_queue.push_back(config_write(1, 32'd24));
+    egress_policy = 1;
+    ingress_rate  = 60;
+    for (int i = 0; i < 3000; i++) begin
+      if ($urandom_range(700) == 0) begin
+        send_queue.push_back(flag_store(40'h3500_0000 + 40'(4 * i), 32'(i)));
+      end else if ($urandom_range(1) == 0) begin
+        send_queue.push_back(add_store(pick_address(40), ONE));
+      end else begin
+        send_queue.push_back(add_store({36'h5000 + 36'($urandom_range(4095)), 2'($urandom), 2'd0}, ONE));
+      end
+    end
+    send_queue.push_back(flag_store(40'h3600_0000, 32'h4));
+    drain(60000);
+    send_queue.push_back(config_write(0, 32'd0));
+    send_queue.push_back(config_write(1, 32'd0));
+    drain(200);
+
     // reset, first flit at the earliest cycle
     first_flit_check();
     drain(200);
