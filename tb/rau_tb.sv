@@ -257,11 +257,14 @@ module rau_tb;
     logic [31:0] value;
     longint lines_low;
     longint flags_low;
+    int flags_ahead;
   } status_expect_t;
 
   term_t terms [word_address_t][$];
   int positions [word_address_t][$];
   flag_expect_t flag_expect [$];
+  longint lines_at_flag [$];
+  int flags_in = 0;
   status_expect_t status_expect [$];
   int unsigned window_register = 0;
   int unsigned idle_register = 0;
@@ -412,7 +415,10 @@ module rau_tb;
         adds_since_reset++;
         adds_total++;
       end
-      KIND_FLAG: flag_expect.push_back('{flit: flit, sequence_number: term_sequence});
+      KIND_FLAG: begin
+        flag_expect.push_back('{flit: flit, sequence_number: term_sequence});
+        flags_in++;
+      end
       KIND_CONFIG: begin
         if (address[3:0] == 4'd0) begin
           window_register = data[23:0];
@@ -427,6 +433,7 @@ module rau_tb;
         status.number = address[3:0];
         status.lines_low = lines_seen;
         status.flags_low = flags_seen;
+        status.flags_ahead = flags_in;
         case (address[3:0])
           4'd0: status.value = window_register;
           4'd1: status.value = idle_register;
@@ -495,6 +502,7 @@ module rau_tb;
           return;
         end
         check_flag_order(flag.sequence_number);
+        lines_at_flag.push_back(lines_seen);
         flags_seen++;
       end
 
@@ -507,6 +515,17 @@ module rau_tb;
         if (address != status.address || mask != 4'b0001 || data[127:32] != 0) begin
           fail($sformatf("status reply %h has wrong fields for read of %h", flit, status.address));
           return;
+        end
+        // a status read waits behind every older flag store, and so does its value
+        if (status.flags_ahead > lines_at_flag.size()) begin
+          fail($sformatf("status reply %h left before an older flag store", flit));
+          return;
+        end
+        if (status.flags_ahead > 0) begin
+          if (status.lines_low < lines_at_flag[status.flags_ahead - 1])
+            status.lines_low = lines_at_flag[status.flags_ahead - 1];
+          if (status.flags_low < status.flags_ahead)
+            status.flags_low = status.flags_ahead;
         end
         if (status.number == 3 || status.number == 4) begin
           low = (status.number == 3) ? status.lines_low : status.flags_low;
@@ -527,6 +546,8 @@ module rau_tb;
     positions.delete();
     flag_expect.delete();
     status_expect.delete();
+    lines_at_flag.delete();
+    flags_in = 0;
     ig_queue.delete();
     ig_credits = 0;
     eg_held = 0;
@@ -1005,6 +1026,25 @@ module rau_tb;
       repeat ($urandom_range(40, 25))
         tick();
     end
+
+    // an idle flush empties the block without a flag store
+    for (int i = 0; i < 40; i++)
+      send(add_store(word_address(same_set(set_line + i, i % 3), i % 4), small_value()));
+    while (ig_queue.size() > 0)
+      tick();
+    repeat (idle_register + 1500)
+      tick();
+    if (terms.num() != 0)
+      fail($sformatf("%0d addresses still pending %0d cycles into an idle period", terms.num(), idle_register + 1500));
+
+    // the idle counter restarts at the next flit
+    send(add_store(word_address(hot_line, 0), small_value()));
+    while (ig_queue.size() > 0)
+      tick();
+    repeat (idle_register + 1500)
+      tick();
+    if (terms.num() != 0)
+      fail("a second idle period did not flush the block");
 
     // lines that only the aging sweeper of a saturated bank can take
     for (int i = 0; i < 4; i++) begin
