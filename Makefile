@@ -115,7 +115,7 @@ early: $(EARLY_RAU) $(EARLY_PAIR)
 	$(SIGNOFF) run signoff/rau_pair.toml --early $(EARLY_PAIR) --out build/signoff/rau_pair.early
 
 bench:
-	$(SIGNOFF) run signoff/rau.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/rau.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 clean:
 	rm -rf build/rau build/rau_pair build/signoff $(STAMPS)
