@@ -21,6 +21,10 @@ module rau_line_divide #(
 
     logic [QUOTIENT_WIDTH-1:0] inverse;
     logic [QUOTIENT_WIDTH-1:0] offset;
+    // its low bits come from the narrow product below
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [QUOTIENT_WIDTH-1:0] product;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign inverse = INVERSE[QUOTIENT_WIDTH-1:0];
 
@@ -33,7 +37,12 @@ module rau_line_divide #(
       end
     end
 
-    assign quotient = line[QUOTIENT_WIDTH-1:0] * inverse + offset;
+    assign product = line[QUOTIENT_WIDTH-1:0] * inverse + offset;
+
+    // The set index has a narrow product of its own, because the bank
+    // decodes it in the same cycle and the full product settles late.
+    assign quotient[QUOTIENT_WIDTH-1:8] = product[QUOTIENT_WIDTH-1:8];
+    assign quotient[7:0]                = line[7:0] * inverse[7:0] + offset[7:0];
   end
 
 endmodule
