@@ -38,6 +38,7 @@ module rau_dispatch #(
   logic [1:0]                kind;
   logic [35:0]               line;
   logic [2:0]                bank;
+  logic [7:0]                index_base;
   logic                      decode;
   logic                      lane_free;
   logic                      lane_empty;
@@ -54,8 +55,9 @@ module rau_dispatch #(
   rau_line_modulo #(
     .NUM_BANKS (NUM_BANKS)
   ) u_modulo (
-    .line (line),
-    .bank (bank)
+    .line       (line),
+    .bank       (bank),
+    .index_base (index_base)
   );
 
   // decode stage
@@ -76,9 +78,10 @@ module rau_dispatch #(
       .NUM_BANKS      (NUM_BANKS),
       .QUOTIENT_WIDTH (QUOTIENT_WIDTH)
     ) u_divide (
-      .line     (line),
-      .bank     (bank),
-      .quotient (quotient)
+      .line       (line),
+      .bank       (bank),
+      .index_base (index_base),
+      .quotient   (quotient)
     );
 
     assign lane_free  = 1'b1;
@@ -97,6 +100,7 @@ module rau_dispatch #(
     logic                      held_q;
     logic [35:0]               held_line_q;
     logic [2:0]                held_bank_q;
+    logic [7:0]                held_index_q;
     logic [1:0]                held_word_q;
     logic [31:0]               held_value_q;
     logic                      held_ready;
@@ -130,6 +134,7 @@ module rau_dispatch #(
       if (add_go) begin
         held_line_q  <= line;
         held_bank_q  <= bank;
+        held_index_q <= index_base;
         held_word_q  <= head_flit[3:2];
         held_value_q <= head_flit[71:40];
       end
@@ -139,9 +144,10 @@ module rau_dispatch #(
       .NUM_BANKS      (NUM_BANKS),
       .QUOTIENT_WIDTH (QUOTIENT_WIDTH)
     ) u_divide (
-      .line     (held_line_q),
-      .bank     (held_bank_q),
-      .quotient (quotient)
+      .line       (held_line_q),
+      .bank       (held_bank_q),
+      .index_base (held_index_q),
+      .quotient   (quotient)
     );
 
     for (genvar i = 0; i < NUM_BANKS; i++) begin : g_push

@@ -6,6 +6,7 @@ module rau_line_divide #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0]               line,
   input  logic [2:0]                bank,
+  input  logic [7:0]                index_base,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [QUOTIENT_WIDTH-1:0] quotient
 );
@@ -39,10 +40,11 @@ module rau_line_divide #(
 
     assign product = line[QUOTIENT_WIDTH-1:0] * inverse + offset;
 
-    // The set index has a narrow product of its own, because the bank
-    // decodes it in the same cycle and the full product settles late.
+    // The set index starts from the product of the line's low byte, formed
+    // in the decode stage, because the banks decode it in the cycle of the
+    // push and the full product settles late.
     assign quotient[QUOTIENT_WIDTH-1:8] = product[QUOTIENT_WIDTH-1:8];
-    assign quotient[7:0]                = line[7:0] * inverse[7:0] + offset[7:0];
+    assign quotient[7:0]                = index_base + offset[7:0];
   end
 
 endmodule

@@ -2,19 +2,20 @@ module line_split_tb;
 
   logic [35:0] line;
   logic [2:0]  bank [3:5];
+  logic [7:0]  index_base [3:5];
   logic [34:0] quotient_3;
   logic [33:0] quotient_4;
   logic [33:0] quotient_5;
   int          errors;
   int          checked;
 
-  rau_line_modulo #(.NUM_BANKS(3)) u_modulo_3 (.line(line), .bank(bank[3]));
-  rau_line_modulo #(.NUM_BANKS(4)) u_modulo_4 (.line(line), .bank(bank[4]));
-  rau_line_modulo #(.NUM_BANKS(5)) u_modulo_5 (.line(line), .bank(bank[5]));
+  rau_line_modulo #(.NUM_BANKS(3)) u_modulo_3 (.line(line), .bank(bank[3]), .index_base(index_base[3]));
+  rau_line_modulo #(.NUM_BANKS(4)) u_modulo_4 (.line(line), .bank(bank[4]), .index_base(index_base[4]));
+  rau_line_modulo #(.NUM_BANKS(5)) u_modulo_5 (.line(line), .bank(bank[5]), .index_base(index_base[5]));
 
-  rau_line_divide #(.NUM_BANKS(3), .QUOTIENT_WIDTH(35)) u_divide_3 (.line(line), .bank(bank[3]), .quotient(quotient_3));
-  rau_line_divide #(.NUM_BANKS(4), .QUOTIENT_WIDTH(34)) u_divide_4 (.line(line), .bank(bank[4]), .quotient(quotient_4));
-  rau_line_divide #(.NUM_BANKS(5), .QUOTIENT_WIDTH(34)) u_divide_5 (.line(line), .bank(bank[5]), .quotient(quotient_5));
+  rau_line_divide #(.NUM_BANKS(3), .QUOTIENT_WIDTH(35)) u_divide_3 (.line(line), .bank(bank[3]), .index_base(index_base[3]), .quotient(quotient_3));
+  rau_line_divide #(.NUM_BANKS(4), .QUOTIENT_WIDTH(34)) u_divide_4 (.line(line), .bank(bank[4]), .index_base(index_base[4]), .quotient(quotient_4));
+  rau_line_divide #(.NUM_BANKS(5), .QUOTIENT_WIDTH(34)) u_divide_5 (.line(line), .bank(bank[5]), .index_base(index_base[5]), .quotient(quotient_5));
 
   // compare with exact integer division
   task automatic check(input logic [35:0] value);
