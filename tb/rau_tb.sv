@@ -323,7 +323,7 @@ module rau_tb;
     end
   endfunction
 
-  // A sum may match folds of several lengths when a term is absorbed by
+  // a sum may match folds of several lengths when a term is absorbed by
   // rounding, so every length that matches is kept as a candidate.
   task automatic check_word(word_address_t key, logic [31:0] value);
     int next [$];
@@ -674,7 +674,7 @@ module rau_tb;
     pulse_delay_2 = pulse_delay_1;
     pulse_delay_1 = pulse_now;
 
-    // A due flag store or reply must move while the block holds credits.
+    // a due flag store or reply must move while the block holds credits.
     // 2,000 cycles covers a full flag sweep that finds no dirty line.
     if (flag_expect.size() + status_expect.size() == 0 || eg_held == 0)
       stall_start = cycle;
@@ -781,8 +781,11 @@ module rau_tb;
   longint region_line = 64'h40_0000;
   longint stream_index = 0;
 
-  function automatic longint same_set(longint line, int tag_step);
-    return line + longint'(tag_step) * num_banks * 256;
+  // tags of one set that differ in low, middle and high bits
+  localparam longint TAG_STEPS [6] = '{0, 1, 128, 8193, 64'h200_0000, 64'h155_5555};
+
+  function automatic longint same_set(longint line, int tag_index);
+    return line + TAG_STEPS[tag_index] * num_banks * 256;
   endfunction
 
   function automatic logic [95:0] mixed_add();
@@ -1046,11 +1049,21 @@ module rau_tb;
     if (terms.num() != 0)
       fail("a second idle period did not flush the block");
 
+    // a count above the low byte of the idle counter
+    send(config_write(1, 300));
+    for (int i = 0; i < 20; i++)
+      send(add_store(word_address(region_line + i * 7, i % 4), small_value()));
+    while (ig_queue.size() > 0)
+      tick();
+    repeat (300 + 1500)
+      tick();
+    if (terms.num() != 0)
+      fail("an idle flush count of 300 did not flush the block");
+
     // lines that only the aging sweeper of a saturated bank can take
-    for (int i = 0; i < 4; i++) begin
-      lonely_lines.push_back(longint'(200 + i) * num_banks);
-      lonely_lines.push_back(longint'(200 + i) * num_banks + 1);
-    end
+    for (int i = 0; i < 2; i++)
+      for (int bank = 0; bank < num_banks; bank++)
+        lonely_lines.push_back(longint'(200 + i) * num_banks + bank);
     foreach (lonely_lines[i])
       send(add_store(word_address(lonely_lines[i], i % 4), small_value()));
     lonely_start = cycle;
@@ -1171,7 +1184,7 @@ module rau_tb;
               end
             end
             2: send(add_store(word_address(line, i % 4), small_value()), gap);
-            3: send(add_store(word_address(same_set(line, i % 2), 1), small_value()), gap);
+            3: send(add_store(word_address(same_set(line, (i % 2) * 2), 1), small_value()), gap);
             4: send(add_store(word_address(same_set(line, i % 3), i % 4), small_value()), gap);
             default: send(add_store(word_address(same_set(line, (i / 2) % 2), i % 2), small_value()), gap);
           endcase
@@ -1182,6 +1195,14 @@ module rau_tb;
       if (gap % 2 == 1)
         flush_and_wait();
     end
+
+    // deep bank queues, one bank at a time
+    for (int bank = 0; bank < num_banks; bank++) begin
+      line = 64'h8A_0000 - 64'h8A_0000 % num_banks + bank;
+      for (int i = 0; i < 12; i++)
+        send(add_store(word_address(line + (i % 3) * num_banks * (i % 2), i % 4), small_value()));
+    end
+    flush_and_wait();
 
     // eviction buffers full while the same set keeps missing
     credit_mode = CREDIT_WITHHOLD;
@@ -1205,6 +1226,7 @@ module rau_tb;
       for (int tag = 0; tag < 6; tag++)
         for (int bank = 0; bank < num_banks; bank++)
           send(add_store(word_address(same_set(64'hA0_0010 + bank, tag), tag % 4), small_value()));
+      send(status_read(2));
       send(any_flag());
       for (int tag = 0; tag < 6; tag++)
         for (int bank = 0; bank < num_banks; bank++)
