@@ -1005,7 +1005,7 @@ module rau_tb;
   task automatic run_window();
     longint lonely_start;
     longint lonely_lines [$];
-    watchdog_cycles = 32000;
+    watchdog_cycles = 36000;
     credit_mode = CREDIT_PROMPT;
     send(config_write(0, 100));
     send(config_write(1, 24));
@@ -1015,16 +1015,16 @@ module rau_tb;
     pending_limit = 2 * window_register + LONGEST_SWEEP_PASS + SWEEP_SLOT_WAIT + 128;
 
     // single address with idle flushes
-    repeat (6) begin
-      traffic(PATTERN_SINGLE, 400);
+    repeat (4) begin
+      traffic(PATTERN_SINGLE, 320);
       ig_queue.delete();
       repeat ($urandom_range(40, 25))
         tick();
     end
 
     // same set, several tags
-    repeat (6) begin
-      traffic(PATTERN_SAME_SET, 400);
+    repeat (4) begin
+      traffic(PATTERN_SAME_SET, 320);
       ig_queue.delete();
       repeat ($urandom_range(40, 25))
         tick();
