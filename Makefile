@@ -91,7 +91,7 @@ $(eval $(call content_stamp,rau_pair.synth,$(RTL_FILES) $(PAIR_FUNC_SDC) $(SDC_H
 
 # rau is a hardened macro inside the pair, so it stays a black box here
 $(PAIR_SYNTH): $(STAMPS)/rau_pair.synth
-	$(call synthesize,rau_pair,$(@D),$(PAIR_FUNC_SDC),NUM_BANKS=$(NUM_BANKS),rau)
+	$(call synthesize,rau_pair,$(@D),$(PAIR_FUNC_SDC),,rau)
 
 # equivalence
 equiv: build/rau/equiv/synth/pass
