@@ -119,3 +119,8 @@ bench:
 
 clean:
 	rm -rf build/rau build/rau_pair build/signoff $(STAMPS)
+
+# the picture in the README, drawn from the placed layout and reduced
+.PHONY: readme-image
+readme-image: layout-image
+	convert $(PHYS_DIR)/rau_placed.png -resize 600x -colors 64 doc/images/rau_placed.png

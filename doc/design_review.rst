@@ -2,42 +2,27 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and again
-later by reading the plan alone. Each row gives the failing case, its
-severity, the fix now in the specification, and the test or run that covers
-it. A cover marked *planned* has not run yet.
+later by reading the plan alone. Further cases came from the models and the
+tests. Each row gives the failing case, its severity, the fix now in the
+specification and the RTL, and the test or run that covers it.
 
-======= ======== ============================================== ================================================ ==========================================
-Case    Severity Failing case                                   Fix                                              Cover
-======= ======== ============================================== ================================================ ==========================================
-DR-1    high     A sweep clears a line while later add-stores   A sweep is a bank operation under the issue and  bank pipeline model (every term leaves
-                 carry forwarded copies of it, so a sum leaves  forwarding rules and leaves an empty line in WB  once); bench run ``test=window``
-                 twice or is lost
-DR-2    high     Sweeps push a lone add-store past its          Only a flag store holds ingress, add-stores win  latency test at 3, 4 and 5 banks with
-                 eight-cycle write                              the port, sweeps write no SRAM and never issue   sweeps active
-                                                                beside a push
-DR-3    high     A reset of one instance clears the through     The through-bus registers have no reset          bench run ``test=reset`` checks every
-                 bus and breaks it for the tiles further east                                                    through-bus cycle
-DR-4    high     Hold on the shared edge of two instances at    Minimum delay of zero on both through-bus ports  hold at FF in sign-off; flat timing of
-                 FF is hidden by each instance's own run        so each instance holds its own half             ``rau_pair`` (planned)
-DR-5    medium   Egress credits returned just after reset are   Link ends reset from the pin register,           bench run ``test=reset``; message model
-                 lost in the reset tree                         ``eg_credit`` captured without reset
-DR-6    medium   The age epoch wraps before a busy bank's       Read-only sweeps, a pass within 16,384 cycles,   bench run ``test=window``; the longest
-                 sweeper comes round                            smallest window 2,048 (4,096 with 3 banks)      pending time in the interface manual
-DR-7    medium   The bank columns do not fit the width, and     15 um channels with shared halos, 182.6 um; a    floorplan check in CI; first placement
-                 five banks do not fit at all                   separate five-bank floorplan
-DR-8    medium   Hold at the SRAM inputs at FF                  SRAM clock pins about 40 ps ahead of the         hold at FF in sign-off (planned); skew
-                                                                registers, room for delay cells in the channels  measurement with SRAM pins (planned)
-DR-9    none     Output budgets thought to include the clock    Not a fault: budgets count from the mean clock   sign-off timing check
-                 insertion delay                                arrival
-DR-10   high     A flag store finds no dirty set after an idle  The flag store is released only when every       message model; bench run ``test=flag``
-                 flush and overtakes lines still waiting in     queue, pipeline, sweep and eviction buffer is    with egress credits withheld
-                 the eviction buffers                           empty and no dirty line remains
-DR-11   high     The eviction-room rule ignores the issuing     Issue only while free entries exceed the issued  bank pipeline model; bank unit test
-                 operation, so a conflict miss with a full      operations that may still evict                  with a full eviction buffer
-                 buffer loses a line
-DR-12   medium   A stream to one address blocks the aging       An add-store that hits a line two or more        bank pipeline model; bench run
-                 sweeper at its set, so other lines of the      epochs old evicts it; the sweeper skips a        ``test=window``
-                 bank are never aged                            blocked set
-DR-13   medium   Sweeps keep every eviction entry busy, so a    A sweep leaves one entry free for add-stores     latency test with sweeps active
-                 lone add-store misses its eight cycles
-======= ======== ============================================== ================================================ ==========================================
+.. csv-table::
+   :header: "Case", "Severity", "Failing case", "Fix", "Cover"
+   :widths: 6, 8, 30, 30, 26
+
+   "DR-1", "high", "A sweep clears a line while later add-stores carry forwarded copies of it, so a sum leaves twice or is lost", "A sweep is a bank operation under the issue and forwarding rules and leaves an empty line in WB", "bank pipeline model (data check); bench run test=window"
+   "DR-2", "high", "Sweeps push a lone add-store past its eight-cycle write", "Only a flag store holds ingress, add-stores win the port, sweeps write no SRAM and do not delay a lone add-store", "latency test at 3, 4 and 5 banks with idle-flush and aging sweeps: 7th edge with 4 banks, 8th with 3 and 5"
+   "DR-3", "high", "A reset of one instance clears the through bus and breaks it for the tiles further east", "The through-bus registers have no reset", "bench run test=reset compares every through-bus cycle; pair unit test (21 resets of each instance)"
+   "DR-4", "high", "Hold on the shared edge of two instances at FF is hidden by each instance's own run", "Minimum delay of zero on both through-bus ports, so each instance holds its own half", "early sign-off holds the minimum delays; hold at FF and flat pair timing not run yet"
+   "DR-5", "medium", "Egress credits returned just after reset are lost in the reset tree", "Link ends reset from the pin register, eg_credit captured without reset", "bench run test=reset; link model (fault: counter on the tree, liveness violated)"
+   "DR-6", "medium", "The age epoch wraps before a busy bank's sweeper comes round", "Read-only sweeps, a pass within 16,384 cycles, smallest window 2,048 (4,096 with 3 banks)", "bench run test=window; bank unit test (pass of 15,441 to 15,500 cycles under a blocking stream)"
+   "DR-7", "medium", "The bank columns do not fit the width, and five banks do not fit at all", "Side-by-side columns for 3 and 4 banks, tag SRAM under data SRAM for 5", "floorplan check in CI; placement of 4 and 5 banks (run record Bank count)"
+   "DR-8", "medium", "Hold at the SRAM inputs at FF", "SRAM clock pins about 40 ps ahead of the registers, room for delay cells in the channels", "not run yet (no clock tree)"
+   "DR-9", "none", "Output budgets thought to include the clock insertion delay", "Not a fault: budgets count from the mean clock arrival", "early sign-off sdc check"
+   "DR-10", "high", "After an idle flush has emptied every set, a flag store finds nothing to sweep and overtakes lines still waiting in the eviction buffers", "The flag store is released only when every queue, pipeline, sweep and eviction buffer is empty and no dirty line remains", "link model (fault gives a counterexample); bench run test=flags with egress credits withheld; top unit test (fault caught)"
+   "DR-11", "high", "The eviction-room rule ignores the issuing operation, so a conflict miss with a full buffer loses a line", "Issue only while free entries exceed the issued operations that may still evict", "bank pipeline model (fault overflows the buffer); bank unit test with egress held (fault caught)"
+   "DR-12", "medium", "A stream to one address blocks the aging sweeper at its set, so other lines of the bank are never aged", "An add-store that hits a line two or more epochs old evicts it, and the sweeper skips a set blocked by the previous cycle's operation", "bank pipeline model (fault gives a counterexample); bank unit test (fault caught)"
+   "DR-13", "medium", "Sweeps keep every eviction entry busy, so a lone add-store misses its eight cycles", "A sweep leaves one entry free for add-stores", "bank pipeline model (fault gives a counterexample); latency test with sweeps active"
+   "DR-14", "medium", "An idle flush restarted at set 0 in every idle period, so under sparse traffic the upper sets were never flushed", "A running flush finishes its pass", "scratch probe only (run record Flag store release); no committed test yet"
+   "DR-15", "medium", "With aging on, some bank always had a sweep in flight, so a flag store waiting for every bank to be idle was never released", "Aging pauses while a flag store is in progress", "bench run test=mixed, seed 2, with five banks"
+   "DR-16", "medium", "An aging sweeper that skips a set blocked by the write port or the eviction room can leave an old line for a further pass", "The sweeper skips only a set held by the previous cycle's operation and waits on port and room", "bank pipeline model; the RTL skips only on the previous cycle's set (read, not tested)"

@@ -106,16 +106,12 @@ Bits      Field
 [127:0]   Data, word *i* in bits [32 *i* + 31 : 32 *i*]
 ========= ==========================================================
 
-================== ======================= ================== ===================
-Kind               Address                 Word mask          Data
-================== ======================= ================== ===================
-combined add-store line address, [3:0] = 0 words that hold a   partial sums, zero
-                                           partial sum        where the mask is 0
-flag store         flag address, [1:0] = 0 one bit, word      flag value in its
-                                           address [3:2]      word, others zero
-status reply       address field of the    ``0001``           register value in
-                   status read                                word 0, others zero
-================== ======================= ================== ===================
+.. csv-table::
+   :header: "Kind", "Address", "Word mask", "Data"
+
+   "combined add-store", "line address, [3:0] = 0", "words that hold a partial sum", "partial sums, zero where the mask is 0"
+   "flag store", "flag address, [1:0] = 0", "one bit, word address [3:2]", "flag value in its word, others zero"
+   "status reply", "address field of the status read", "``0001``", "register value in word 0, others zero"
 
 Home memory adds each word of a combined add-store whose mask bit is set to
 the word it holds.
@@ -258,10 +254,14 @@ The accumulate window sets the epoch period. A free-running epoch number
 first update. An aging sweeper in each bank visits the dirty sets in turn
 and evicts a line whose age (current epoch minus its epoch, modulo the epoch
 range) is two or more. The sweeper uses port cycles that add-stores leave
-free; when its bank has had add-stores waiting and no free cycle for 64
-cycles, it takes one cycle. A set that an add-store stream keeps blocked is
-skipped and the sweeper moves on, and such a stream evicts its own old line
-when it hits it. A full pass over 256 sets takes at most 16,384 cycles.
+free. When its bank has had add-stores waiting and no free cycle for 56
+cycles, it takes one cycle. The limit is 56 rather than 64 because a forced
+visit can still wait up to four cycles for the write port, and 256 visits
+must fit in 16,384 cycles. A set that the operation of the previous cycle
+holds is skipped and the sweeper moves on; such a stream evicts its own old
+line when it hits it. The sweeper waits, and does not skip, on the write
+port and on the eviction room. A full pass over 256 sets takes at most
+16,384 cycles.
 
 Idle flush
 ~~~~~~~~~~
@@ -352,8 +352,8 @@ idle flush or aging sweep against an add-store  The sweep takes the line as the 
                                                 that issued before the sweep leave in the evicted line,
                                                 terms after it start a new line. Every term reaches egress
                                                 exactly once.
-sweeps against a lone add-store                 Sweeps never issue while an add-store for the bank is being
-                                                decoded, and leave an eviction entry free, so the lone
+sweeps against a lone add-store                 A sweep never issues to the set of an add-store being pushed
+                                                into its bank, and leaves an eviction entry free, so the lone
                                                 add-store keeps its latency.
 configuration write in mid-traffic              Takes effect for every flit behind it.
 status read with egress blocked                 The reply waits for a credit; a second status read holds

@@ -107,9 +107,12 @@ rules of an add-store, passes a dirty line to the eviction buffer, clears the
 dirty bit and leaves an empty line in WB for later operations to forward. It
 writes no SRAM. Flag stores and the idle flush sweep every dirty set. The
 aging sweeper visits the dirty sets in turn on free issue cycles and evicts
-lines two or more epochs old. It takes a cycle after 64 cycles of backlog
-without a free one, and skips a set that the issue rules block. A sweep never
-issues in the cycle in which an add-store is pushed into its bank.
+lines two or more epochs old. It takes a cycle after 56 cycles of backlog
+without a free one, because a forced visit can still wait four cycles for
+the write port and a pass must fit in 16,384 cycles. It skips a set held by
+the operation of the previous cycle. A sweep never issues to the set of an
+add-store that is being pushed into its bank in the same cycle, so the
+add-store issues in the next cycle without a set-index wait.
 
 Sizes and margins
 -----------------
@@ -129,13 +132,13 @@ Port budgets
 Port delays count from the mean clock arrival at the registers, so the
 insertion delay lies outside them.
 
-============================== ============== ===============================
-Path                           Outside delay  Inside budget
-============================== ============== ===============================
-router inputs to first register  470 ps       about 650 ps
-register to router outputs       530 ps       about 600 ps
-through bus, each side           590 ps       about 550 ps
-============================== ============== ===============================
+================================ ============== ===============
+Path                             Outside delay  Inside budget
+================================ ============== ===============
+router inputs to first register  470 ps         about 650 ps
+register to router outputs       530 ps         about 600 ps
+through bus, each side           590 ps         about 550 ps
+================================ ============== ===============
 
 The register outputs ``ig_credit``, ``eg_valid`` and ``eg_flit`` come from
 registers next to the south edge. Across two abutted instances the shared
@@ -157,7 +160,8 @@ Epochs
 ~~~~~~
 
 A pass of the aging sweeper over 256 sets takes at most 256 x 64 = 16,384
-cycles. A 4-bit epoch wraps after 16 windows, so the window must be at least
+cycles, because a forced visit comes after 56 cycles of backlog and can wait
+a few cycles more for the write port. A 4-bit epoch wraps after 16 windows, so the window must be at least
 16,384 / 8 = 2,048 cycles for a line to be visited well within the two epochs
 that make it old. A 3-bit epoch doubles that to 4,096 cycles.
 

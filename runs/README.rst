@@ -1,0 +1,18 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS with
+ideal clocks unless the stage is later. Hold, routing overflow and DRC are
+given once the stage that measures them has run.
+
+.. csv-table::
+   :header: "Run", "Commit", "Stage", "Banks", "WNS (ps)", "TNS (ps)", "Hold (ps)", "Overflow", "DRC", "Cells", "Std. area (um2)"
+
+   "first synthesis", "28d7403", "synthesis", "3, 4, 5", "+8, +18, +5 (estimate)", "--", "--", "--", "--", "31,881, 38,919, 49,801", "4,763, 5,878, 7,405"
+   "four-bank placement", "827131c", "repair", "4", "+73.9", "0", "--", "0 (estimate)", "--", "40,571", "6,876"
+   "bank-count choice", "4369df3", "repair", "4, 5", "+83.0, +55.2", "0, 0", "--", "0 (estimate)", "--", "39,717, 52,872", "--, 8,882"
+   "landing checks", "e4ee71f", "repair", "5", "+47.1", "0", "--", "0 (estimate)", "--", "53,035", "8,869"
+
+Records: ``synth_counts.rst`` (first synthesis), ``bank_count.rst`` (four
+or five banks), ``flag_release.rst`` (a flag store held forever by aging
+sweeps, and an idle flush that never finished).
