@@ -1160,8 +1160,10 @@ module rau_tb;
   task automatic run_collide();
     longint line;
     int filler;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 24000;
     filler = 0;
+    // Lines of tag 0, so that the other tags of a set differ from it in
+    // single bits and a forwarded tag with a bit stuck at 0 aliases.
     for (int gap = 0; gap <= 5; gap++) begin
       for (int pattern = 0; pattern < 6; pattern++) begin
         if (gap % 2 == 0) begin
@@ -1171,26 +1173,29 @@ module rau_tb;
           burst_period = 40;
           burst_length = 3;
         end
-        line = 64'h80_0000 + gap * 64'h100 + pattern * 8 * num_banks;
-        for (int i = 0; i < 8; i++) begin
-          case (pattern)
-            0: send(add_store(word_address(line, 2), small_value()), gap);
-            1: begin
-              // gaps filled with add-stores to the other banks
-              send(add_store(word_address(line, 2), small_value()));
-              for (int f = 0; f < gap; f++) begin
-                filler++;
-                send(add_store(word_address(64'h90_0000 + filler * num_banks + 1 + f % (num_banks - 1), f % 4), small_value()));
+        for (int bank = 0; bank < num_banks; bank++) begin
+          line = longint'(gap * 6 + pattern + 16) * num_banks + bank;
+          for (int i = 0; i < 6; i++) begin
+            case (pattern)
+              0: send(add_store(word_address(line, 2), small_value()), gap);
+              1: begin
+                // gaps filled with add-stores to the other banks
+                send(add_store(word_address(line, 2), small_value()));
+                for (int f = 0; f < gap; f++) begin
+                  filler++;
+                  send(add_store(word_address(64'h90_0000 + filler * num_banks + (bank + 1 + f % (num_banks - 1)) % num_banks,
+                                              f % 4), small_value()));
+                end
               end
-            end
-            2: send(add_store(word_address(line, i % 4), small_value()), gap);
-            3: send(add_store(word_address(same_set(line, (i % 2) * 2), 1), small_value()), gap);
-            4: send(add_store(word_address(same_set(line, i % 3), i % 4), small_value()), gap);
-            default: send(add_store(word_address(same_set(line, (i / 2) % 2), i % 2), small_value()), gap);
-          endcase
+              2: send(add_store(word_address(line, i % 4), small_value()), gap);
+              3: send(add_store(word_address(same_set(line, (i % 2 == 0) ? 2 : 0), 1), small_value()), gap);
+              4: send(add_store(word_address(same_set(line, i % 3), i % 4), small_value()), gap);
+              default: send(add_store(word_address(same_set(line, (i / 2) % 2), i % 2), small_value()), gap);
+            endcase
+          end
+          while (ig_queue.size() > 0)
+            tick();
         end
-        while (ig_queue.size() > 0)
-          tick();
       end
       if (gap % 2 == 1)
         flush_and_wait();
@@ -1290,6 +1295,22 @@ module rau_tb;
       fail("ingress did not resume after the first status reply left");
     credit_mode = CREDIT_PROMPT;
     wait_quiet(2000);
+
+    // a status reply and a flag store both waiting for the same credit
+    flush_and_wait();
+    credit_mode = CREDIT_WITHHOLD;
+    repeat (eg_held)
+      send(status_read(2));
+    wait_quiet(200);
+    send(status_read(4));
+    send(any_flag());
+    send(status_read(4));
+    repeat (700)
+      tick();
+    credit_mode = CREDIT_MANUAL;
+    credit_grant = 3;
+    wait_quiet(200);
+    credit_mode = CREDIT_PROMPT;
   endtask
 
   initial begin : main
