@@ -219,6 +219,13 @@ flag released on an empty sweep     32,081     0         flag store sent before 
 aging skips on port and room        114,945    1         old line still pending after a full aging pass
 =================================== ========== ========= ======================================================
 
+Two further runs are not part of ``make model``. With two words per line the
+bank pipeline model reaches 14,260,000 states in 228 s without an error, but
+the drain check had not finished after a further ten minutes and was stopped,
+so that size is checked for safety only. The drain check of the bank model
+was seen to fail on a copy with the idle flush, the flag store and the epoch
+advance removed, where dirty lines can never leave.
+
 The room fault overflows a buffer of two entries only after three evictions
 with egress blocked, and three terms give at most two. That run therefore sets
 the depth to one, where the reserve leaves no entry for sweeps.
