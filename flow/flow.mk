@@ -30,7 +30,10 @@ $(eval $(call phys_stage,3_place,place.tcl,$(PHYS_TIMING),2_scan_swap))
 $(eval $(call phys_stage,4_scan_stitch,scan_stitch.tcl,,3_place))
 $(eval $(call phys_stage,5_repair,repair.tcl,$(PHYS_TIMING),4_scan_stitch))
 
-.PHONY: floorplan place phys-check phys-check-negative layout-image
+# clock tree and routing, outside the landing checks
+$(eval $(call phys_stage,6_cts,cts.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,5_repair))
+
+.PHONY: floorplan place cts phys-check phys-check-negative layout-image
 
 floorplan: $(PHYS_DIR)/1_floorplan.odb
 
@@ -38,6 +41,9 @@ place: $(PHYS_DIR)/5_repair.odb
 	@grep -h "^phys:" $(PHYS_DIR)/reports/*.rpt 2>/dev/null || true
 
 PHYS_CHECK_ARGS = --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def --chains $(PHYS_DIR)/scan_chains.txt
+
+cts: $(PHYS_DIR)/6_cts.odb
+	@grep -h "^phys:" $(PHYS_DIR)/reports/6_*.rpt
 
 phys-check: $(PHYS_DIR)/5_repair.odb
 	$(PYTHON) scripts/check_floorplan.py $(PHYS_CHECK_ARGS) --placed $(PHYS_DIR)/5_repair.def

@@ -46,3 +46,26 @@ set placement_density 0.62
 # scan
 set scan_chain_count 16
 set scan_band_height 2.7
+
+# clock tree
+set timing_corners {SS FF}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_route_layers M5-M7
+# the SRAM clock pins are fed this far ahead of the mean register arrival at SS, in ps
+set sram_clock_lead 40.0
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_radius 120.0
+set sram_tap_trials 16
+
+# timing repair
+# the kit's delay cells are barred with the other weak cells, but take half the hold buffers that plain buffers do
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set setup_margin 10.0
+set hold_margin 3.0
+
+# routing
+set route_bottom_layer M2
+set route_top_layer M7
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
