@@ -46,6 +46,7 @@
       "+test=workload +banks=5",
       "+test=mixed +seed=1 +banks=5",
       "+test=mixed +seed=2 +banks=5",
+      "+test=mixed +seed=3 +heavy +banks=5",
       "+test=reset +seed=3 +banks=5",
       "+test=window +seed=4 +banks=5",
       "+test=fp +banks=5",

@@ -17,7 +17,7 @@ Parameters
 ============= ======= ========================================================
 Name          Default Meaning
 ============= ======= ========================================================
-``NUM_BANKS`` 4       Number of accumulate banks, 3, 4 or 5.
+``NUM_BANKS`` 5       Number of accumulate banks, 3, 4 or 5.
 ============= ======= ========================================================
 
 Ports of ``rau``
