@@ -5,7 +5,7 @@ SCAN_CHAINS ?= $(SCAN_LAYOUT)/scan_chains.txt
 SCAN_BUILD ?= build/scan
 SCAN_THREADS ?= $(if $(THREADS),$(THREADS),4)
 SCAN_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_SRAM_MODELS := $(abspath $(wildcard $(SCAN_DIR)/../../tb/models/fakeram*.v))
+SCAN_SRAM_MODELS := $(abspath $(wildcard tb/models/fakeram*.v))
 SCAN_ARGS ?=
 
 # simulator run in a folder: folder, netlist, plusargs
