@@ -68,7 +68,7 @@ FORCE:
 
 all: synth equiv $(LAYOUT_TARGETS) early
 
-ci: bench synth equiv $(LAYOUT_TARGETS) early $(CHECK_TARGETS)
+ci: bench synth equiv $(LAYOUT_TARGETS) early $(CHECK_TARGETS) targets scan-sim scan-sim-negative
 
 help:
 	@echo "make synth         synthesis of rau and rau_pair (NUM_BANKS=$(NUM_BANKS))"
@@ -125,3 +125,8 @@ clean:
 .PHONY: readme-image
 readme-image: layout-image
 	convert $(PHYS_DIR)/rau_placed.png -resize 600x -colors 64 doc/images/rau_placed.png
+
+# layout targets that sign-off does not measure: utilization, threshold-voltage mix, aspect ratio, pin pairs
+.PHONY: targets
+targets: $(PHYS_DIR)/5_repair.odb
+	$(PYTHON) scripts/check_targets.py --start $(PHYS_DIR)/2_scan_swap.def --layout $(PHYS_DIR)/5_repair.def --netlist $(PHYS_DIR)/5_repair.v
