@@ -32,8 +32,32 @@ $(eval $(call phys_stage,5_repair,repair.tcl,$(PHYS_TIMING),4_scan_stitch))
 
 # clock tree and routing, outside the landing checks
 $(eval $(call phys_stage,6_cts,cts.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,5_repair))
+$(eval $(call phys_stage,7_global_route,global_route.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,6_cts))
+$(eval $(call phys_stage,8_detailed_route,detailed_route.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,7_global_route))
+$(eval $(call phys_stage,9_finish,finish.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,8_detailed_route))
 
-.PHONY: floorplan place cts phys-check phys-check-negative layout-image
+$(PHYS_DIR)/9_finish.def $(PHYS_DIR)/9_finish.spef $(PHYS_DIR)/9_finish.v: $(PHYS_DIR)/9_finish.odb
+
+# final layout for sign-off: the DEF as written, and the GDS merged with the kit's cell layouts
+FINAL_DIR ?= build/rau/final
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEFS)
+KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT ?= klayout
+
+$(FINAL_DIR)/rau.def: $(PHYS_DIR)/9_finish.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FINAL_DIR)/rau.gds: $(FINAL_DIR)/rau.def scripts/def_to_gds.py
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd top=rau
+
+# the clock tree of the final layout at SS, TT and FF, SRAM clock pins included
+CLOCK_CHECK_RUN = CLOCK_CHECK_DEF=$(abspath $(FINAL_DIR)/rau.def) CLOCK_CHECK_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) \
+  RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) $(OPENROAD) -no_init -exit scripts/clock_tree_check.tcl
+
+.PHONY: floorplan place cts global-route route final clock-tree-check clock-tree-check-negative phys-check phys-check-negative layout-image
 
 floorplan: $(PHYS_DIR)/1_floorplan.odb
 
@@ -44,6 +68,29 @@ PHYS_CHECK_ARGS = --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan
 
 cts: $(PHYS_DIR)/6_cts.odb
 	@grep -h "^phys:" $(PHYS_DIR)/reports/6_*.rpt
+
+global-route: $(PHYS_DIR)/7_global_route.odb
+	@grep -h "^phys:" $(PHYS_DIR)/reports/7_*.rpt
+
+route: $(PHYS_DIR)/8_detailed_route.odb
+	@grep -h "^phys:" $(PHYS_DIR)/reports/8_*.rpt
+
+final: $(FINAL_DIR)/rau.def $(FINAL_DIR)/rau.gds
+	@grep -h "^phys:" $(PHYS_DIR)/reports/9_*.rpt
+
+clock-tree-check: $(FINAL_DIR)/rau.def $(PHYS_DIR)/9_finish.spef
+	$(CLOCK_CHECK_RUN) 2>&1 | tee $(PHYS_DIR)/reports/clock_tree_check.log | grep "^clock tree:"; exit $${PIPESTATUS[0]}
+
+# a skew limit of 20 ps, which the tree cannot meet, must fail the check
+clock-tree-check-negative: $(FINAL_DIR)/rau.def $(PHYS_DIR)/9_finish.spef
+	@if CLOCK_MAX_SKEW=20 $(CLOCK_CHECK_RUN) > $(PHYS_DIR)/reports/clock_tree_check_negative.log 2>&1; then \
+	  grep "^clock tree:" $(PHYS_DIR)/reports/clock_tree_check_negative.log; \
+	  echo "clock-tree-check-negative: a skew limit of 20 ps passed"; exit 1; \
+	fi
+	@grep -q "^clock tree: FAIL.* skew .* over 20.0 ps" $(PHYS_DIR)/reports/clock_tree_check_negative.log || \
+	  { tail -n 20 $(PHYS_DIR)/reports/clock_tree_check_negative.log; echo "clock-tree-check-negative: no skew failure reported"; exit 1; }
+	@grep "^clock tree: FAIL" $(PHYS_DIR)/reports/clock_tree_check_negative.log
+	@echo "clock-tree-check-negative: the tighter limit was rejected"
 
 phys-check: $(PHYS_DIR)/5_repair.odb
 	$(PYTHON) scripts/check_floorplan.py $(PHYS_CHECK_ARGS) --placed $(PHYS_DIR)/5_repair.def
