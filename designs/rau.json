@@ -49,6 +49,8 @@
       "+test=mixed +seed=3 +heavy +banks=5",
       "+test=reset +seed=3 +banks=5",
       "+test=window +seed=4 +banks=5",
+      "+test=window +seed=10 +banks=5",
+      "+test=idle +seed=7 +banks=5",
       "+test=fp +banks=5",
       "+test=collide +seed=5 +banks=5",
       "+test=flags +seed=6 +banks=5"

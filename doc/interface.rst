@@ -263,13 +263,34 @@ line when it hits it. The sweeper waits, and does not skip, on the write
 port and on the eviction room. A full pass over 256 sets takes at most
 16,384 cycles.
 
+A line is evicted by aging only after the epoch has advanced twice since its
+first update, and two advances are a window apart. With the window at *W*, a
+line that leaves egress for its age (not for a conflict miss, a flag store or
+an idle flush) therefore leaves at least *W* cycles after its first update.
+A window of 0 stops the epoch and the sweeper. Lines that were already
+evicted still leave, and after that a line leaves only on a conflict miss, a
+flag store, an idle flush, or a hit by an add-store while it was already two
+or more epochs old.
+
 Idle flush
 ~~~~~~~~~~
 
 The idle flush count starts a sweep of every dirty set in every bank after
 that many consecutive cycles with ``ig_valid`` at 0. The idle counter restarts
-at the next ingress flit, so an idle block flushes once. An idle flush does
-not hold ingress and sends no flag store.
+at the next ingress flit, so an idle block flushes once. A flush that has
+started finishes its pass over the 256 sets of every bank. The flit that ends
+the idle period does not stop the pass, and a later idle period does not
+restart it while it runs, so sparse flits cannot keep the flush away from the
+upper sets. A line first updated in a set that the pass has already visited
+waits for a later flush. An idle flush does not hold ingress and sends no flag
+store.
+
+With an idle flush count of *C*, egress credits returned promptly and *N*
+dirty lines in the block, each of these lines has left egress within
+*C* + 256 + *N* + 64 cycles of the last ingress flit before the idle period,
+whatever flits follow it. Each bank visits one set a cycle and waits for
+eviction room only in cycles in which egress sends another line. The 64
+cycles cover the pipeline, the credit loop and the start of the flush.
 
 Longest pending time
 ~~~~~~~~~~~~~~~~~~~~

@@ -269,6 +269,8 @@ module rau_tb;
   int unsigned window_register = 0;
   int unsigned idle_register = 0;
   longint pending_limit = 0;
+  longint min_line_age = 0;
+  longint lines_held_from = -1;
 
   task automatic fail(string message);
     $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
@@ -455,6 +457,8 @@ module rau_tb;
     status_expect_t status;
     logic [39:0] flag_address;
     longint low, high;
+    longint first_update;
+    word_address_t key;
     kind = flit[191:190];
     mask = flit[171:168];
     address = flit[167:128];
@@ -479,6 +483,22 @@ module rau_tb;
           fail($sformatf("combined add-store with bad address or empty mask: %h", flit));
           return;
         end
+
+        // only a conflict miss, a flag store or an idle flush may move a line while these are set
+        if (lines_held_from >= 0 && cycle >= lines_held_from)
+          fail($sformatf("line %h left with aging and the idle flush off and no conflict or flag store", address));
+        if (min_line_age > 0) begin
+          first_update = cycle;
+          for (int i = 0; i < 4; i++) begin
+            key = {address[39:4], 2'(i)};
+            if (mask[i] && terms.exists(key) && terms[key][0].arrival < first_update)
+              first_update = terms[key][0].arrival;
+          end
+          if (cycle - first_update < min_line_age)
+            fail($sformatf("line %h aged out %0d cycles after its first term, under the window of %0d",
+                           address, cycle - first_update, min_line_age));
+        end
+
         for (int i = 0; i < 4; i++) begin
           word = data[32 * i +: 32];
           if (mask[i])
@@ -773,13 +793,14 @@ module rau_tb;
 
   // traffic patterns
 
-  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_BANK_ZERO} pattern_t;
+  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_ONE_BANK} pattern_t;
 
   longint spread_line = 64'h10_0000;
   longint hot_line = 64'h20_0040;
   longint set_line = 64'h30_0007;
   longint region_line = 64'h40_0000;
   longint stream_index = 0;
+  int stream_bank = 0;
 
   // tags of one set that differ in low, middle and high bits
   localparam longint TAG_STEPS [6] = '{0, 1, 128, 8193, 64'h200_0000, 64'h155_5555};
@@ -839,9 +860,10 @@ module rau_tb;
       PATTERN_MIXED: return mixed_flit();
       PATTERN_SAME_SET:
         return add_store(word_address(same_set(set_line, $urandom_range(2)), $urandom_range(3)), small_value());
-      PATTERN_BANK_ZERO: begin
+      PATTERN_ONE_BANK: begin
         stream_index++;
-        return add_store(word_address(longint'(stream_index % 128) * num_banks, $urandom_range(3)), small_value());
+        return add_store(word_address(longint'(stream_index % 128) * num_banks + stream_bank, $urandom_range(3)),
+                         small_value());
       end
       default: return any_flag();
     endcase
@@ -1005,7 +1027,11 @@ module rau_tb;
   task automatic run_window();
     longint lonely_start;
     longint lonely_lines [$];
-    watchdog_cycles = 36000;
+    longint pair_line;
+    longint phase_start;
+    longint lines_before;
+    watchdog_cycles = 60000;
+    stream_bank = seed % num_banks;
     credit_mode = CREDIT_PROMPT;
     send(config_write(0, 100));
     send(config_write(1, 24));
@@ -1060,6 +1086,31 @@ module rau_tb;
     if (terms.num() != 0)
       fail("an idle flush count of 300 did not flush the block");
 
+    // no line ages out before a window has passed since its first term
+    flush_and_wait();
+    send(config_write(1, 0));
+    wait_quiet(200);
+    min_line_age = window_register;
+    pair_line = longint'(num_banks) * 256 * 50;
+    phase_start = cycle;
+    while (cycle - phase_start < 3 * window_register + 200) begin
+      for (int k = 0; k < 4; k++) begin
+        send(add_store(word_address(pair_line, k), small_value()));
+        send(add_store(word_address(pair_line, k), small_value()), 2 + k % 2);
+        pair_line++;
+      end
+      while (ig_queue.size() > 0)
+        tick();
+      repeat ($urandom_range(24, 8))
+        tick();
+    end
+    repeat (2 * window_register + 600)
+      tick();
+    if (terms.num() != 0)
+      fail($sformatf("%0d words of forwarded pairs did not age out", terms.num()));
+    min_line_age = 0;
+    send(config_write(1, 24));
+
     // lines that only the aging sweeper of a saturated bank can take
     for (int i = 0; i < 2; i++)
       for (int bank = 0; bank < num_banks; bank++)
@@ -1067,12 +1118,84 @@ module rau_tb;
     foreach (lonely_lines[i])
       send(add_store(word_address(lonely_lines[i], i % 4), small_value()));
     lonely_start = cycle;
-    traffic(PATTERN_BANK_ZERO, int'(2 * window_register + LONGEST_SWEEP_PASS + SWEEP_SLOT_WAIT + 64));
+    traffic(PATTERN_ONE_BANK, int'(2 * window_register + LONGEST_SWEEP_PASS + SWEEP_SLOT_WAIT + 64));
     foreach (lonely_lines[i])
       for (int word = 0; word < 4; word++)
         if (terms.exists({lonely_lines[i][35:0], 2'(word)}))
           fail($sformatf("line %h still pending %0d cycles after its update", lonely_lines[i], cycle - lonely_start));
     ig_queue.delete();
+
+    // a window of 0 stops aging, and lines it has not reached stay pending
+    wait_quiet(400);
+    flush_and_wait();
+    send(config_write(1, 0));
+    send(config_write(0, window_register));
+    lines_before = lines_seen;
+    fill_lines(longint'(num_banks) * 256 * 60, num_banks * 256);
+    phase_start = cycle;
+    while (lines_seen == lines_before && cycle - phase_start < 2 * window_register + 600)
+      tick();
+    if (lines_seen == lines_before)
+      fail("no line aged out of a full block");
+    send(config_write(0, 0));
+    lines_held_from = cycle + 100;
+    repeat (1500)
+      tick();
+    lines_held_from = -1;
+    if (terms.num() < num_banks * 128)
+      fail($sformatf("only %0d lines were left pending when the window was set to 0", terms.num()));
+  endtask
+
+  // lines of an aligned base map to distinct sets, highest set first
+  task automatic fill_lines(longint first, int count);
+    for (int i = count - 1; i >= 0; i--)
+      send(add_store(word_address(first + i, i % 4), small_value()));
+    while (ig_queue.size() > 0)
+      tick();
+  endtask
+
+  task automatic sparse_idle_flush(int count, int spacing);
+    longint start;
+    longint bound;
+    longint lines_before;
+    lines_before = lines_seen;
+    send(config_write(1, 8));
+    while (ig_queue.size() > 0)
+      tick();
+    start = cycle;
+    bound = 8 + 256 + count + 64;
+    while (terms.num() > 0 && cycle - start < bound) begin
+      send(config_write(5, $urandom), spacing - 1);
+      while (ig_queue.size() > 0)
+        tick();
+    end
+    $display("idle flush with a flit every %0d cycles: %0d of %0d lines in %0d cycles",
+             spacing, lines_seen - lines_before, count, cycle - start);
+    if (terms.num() != 0)
+      fail($sformatf("idle flush with a flit every %0d cycles left %0d of %0d lines pending after %0d cycles",
+                     spacing, terms.num(), count, bound));
+    send(config_write(1, 0));
+  endtask
+
+  task automatic run_idle();
+    int count;
+    watchdog_cycles = 12000;
+    credit_mode = CREDIT_PROMPT;
+    count = 768;
+
+    // with aging and the idle flush off, from reset on, every line stays
+    lines_held_from = cycle;
+    fill_lines(longint'(num_banks) * 256 * 40, count);
+    repeat (400)
+      tick();
+    if (terms.num() != count)
+      fail($sformatf("%0d of %0d lines pending with aging and the idle flush off", terms.num(), count));
+    lines_held_from = -1;
+
+    // a running flush is not restarted by the flits between idle periods
+    sparse_idle_flush(count, 20);
+    fill_lines(longint'(num_banks) * 256 * 41, count);
+    sparse_idle_flush(count, 100);
   endtask
 
   localparam logic [31:0] CORNERS [24] = '{
@@ -1332,6 +1455,7 @@ module rau_tb;
       "mixed": run_mixed();
       "reset": run_reset();
       "window": run_window();
+      "idle": run_idle();
       "fp": run_fp();
       "collide": run_collide();
       "flags": run_flags();
