@@ -183,7 +183,10 @@ Add-stores are taken from ingress in order, one a cycle. A bank can complete
 one add-store every two cycles to one line, and one a cycle on average over
 different lines when they arrive no faster than one every two cycles. With
 addresses spread over the banks the block accepts one add-store every cycle;
-with every add-store to one address it accepts one every two cycles.
+with every add-store to one address it accepts one every two cycles. Two lines
+of one bank updated in turn, one flit a cycle, also complete at one a cycle
+with aging on, because the aging sweeper skips the set of the previous cycle's
+operation and visits no clean set.
 
 Flag stores
 ~~~~~~~~~~~

@@ -793,7 +793,7 @@ module rau_tb;
 
   // traffic patterns
 
-  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_ONE_BANK} pattern_t;
+  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_ONE_BANK, PATTERN_PAIR} pattern_t;
 
   longint spread_line = 64'h10_0000;
   longint hot_line = 64'h20_0040;
@@ -860,6 +860,11 @@ module rau_tb;
       PATTERN_MIXED: return mixed_flit();
       PATTERN_SAME_SET:
         return add_store(word_address(same_set(set_line, $urandom_range(2)), $urandom_range(3)), small_value());
+      PATTERN_PAIR: begin
+        stream_index++;
+        return add_store(word_address(64'h50_0000 - 64'h50_0000 % num_banks + stream_bank
+                                      + (stream_index % 2) * num_banks, 1), small_value());
+      end
       PATTERN_ONE_BANK: begin
         stream_index++;
         return add_store(word_address(longint'(stream_index % 128) * num_banks + stream_bank, $urandom_range(3)),
@@ -911,8 +916,10 @@ module rau_tb;
   endtask
 
   task automatic run_workload();
+    longint start;
+    longint lowest;
     junk_inputs = 1'b0;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     credit_mode = CREDIT_PROMPT;
 
     measure(PATTERN_SPREAD, "spread_adds_per_kcycle", 1000);
@@ -920,6 +927,24 @@ module rau_tb;
     flush_and_wait();
     measure(PATTERN_SINGLE, "single_adds_per_kcycle", 500);
     ig_queue.delete();
+    flush_and_wait();
+
+    // two lines of one bank fill every issue cycle, which the sweeper must leave alone
+    send(config_write(0, 1));
+    lowest = 1000;
+    for (int bank = 0; bank < num_banks; bank++) begin
+      stream_bank = bank;
+      traffic(PATTERN_PAIR, 200);
+      start = adds_total;
+      traffic(PATTERN_PAIR, 1000);
+      if (adds_total - start < lowest)
+        lowest = adds_total - start;
+      ig_queue.delete();
+    end
+    $display("FIGURE pair_adds_per_kcycle %0d", lowest);
+    if (lowest < 995)
+      fail($sformatf("two lines of one bank with aging on took %0d add-stores in 1,000 cycles", lowest));
+    send(config_write(0, 0));
     flush_and_wait();
 
     // mix for power
@@ -1198,6 +1223,95 @@ module rau_tb;
     sparse_idle_flush(count, 100);
   endtask
 
+  task automatic use_up_credits();
+    credit_mode = CREDIT_WITHHOLD;
+    repeat (eg_held)
+      send(status_read(2));
+    wait_quiet(400);
+  endtask
+
+  task automatic run_models();
+    longint first;
+    longint line;
+    watchdog_cycles = 30000;
+    credit_mode = CREDIT_PROMPT;
+    send(config_write(0, 1));
+    send(config_write(1, 0));
+    wait_quiet(200);
+    pending_limit = 2 * window_register + LONGEST_SWEEP_PASS + SWEEP_SLOT_WAIT + 128;
+
+    // sweeper meets the write of the set it visits
+    first = longint'(num_banks) * 256 * 70;
+    for (int pair = 0; pair < 128; pair++)
+      for (int bank = 0; bank < num_banks; bank++) begin
+        line = first + bank + 2 * pair * num_banks;
+        send(add_store(word_address(line, 0), small_value()), $urandom_range(6));
+        send(add_store(word_address(line + num_banks, 1), small_value()), 1);
+        send(add_store(word_address(line, 0), small_value()));
+      end
+    wait_quiet(6000);
+    repeat (2 * window_register + 600)
+      tick();
+    if (terms.num() != 0)
+      fail($sformatf("%0d words still pending two windows after the last sequence", terms.num()));
+
+    // eviction room with egress blocked, old lines hit while sweeps are in flight
+    use_up_credits();
+    first = longint'(num_banks) * 256 * 71;
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int set = 0; set < bank + 2; set++)
+        send(add_store(word_address(first + bank + set * num_banks, set % 4), small_value()));
+    wait_quiet(200);
+    repeat (2 * window_register + 400)
+      tick();
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int set = 0; set < bank + 2; set++)
+        send(add_store(word_address(first + bank + set * num_banks, set % 4), small_value()));
+    repeat (300)
+      tick();
+    credit_mode = CREDIT_RANDOM;
+    credit_rate = 10;
+    wait_quiet(2000);
+    flush_and_wait();
+
+    // flag store behind lines that an idle flush left in the eviction buffers
+    use_up_credits();
+    send(config_write(1, 8));
+    first = longint'(num_banks) * 256 * 72;
+    for (int i = 0; i < 2 * num_banks; i++)
+      send(add_store(word_address(first + i, i % 4), small_value()));
+    repeat (300)
+      tick();
+    send(any_flag());
+    for (int i = 0; i < 2 * num_banks; i++)
+      send(add_store(word_address(first + i, i % 4), small_value()));
+    repeat (300)
+      tick();
+    credit_mode = CREDIT_MANUAL;
+    credit_grant = 2 * num_banks + 1;
+    wait_quiet(400);
+    if (lines_at_flag.size() == 0 || lines_at_flag[$] != lines_seen)
+      fail("a line left between the flag store and the credits that followed it");
+    credit_mode = CREDIT_PROMPT;
+    send(config_write(1, 0));
+    flush_and_wait();
+
+    // egress credits returned in the first cycles after reset carry lines and a flag store
+    pending_limit = 0;
+    credit_mode = CREDIT_MANUAL;
+    credit_grant = 3;
+    reset_left = 3;
+    repeat (3)
+      tick();
+    send(add_store(word_address(first, 0), small_value()));
+    send(add_store(word_address(first + 1, 0), small_value()));
+    send(any_flag());
+    wait_quiet(2000);
+    if (lines_seen != 2 || flags_seen != 1)
+      fail($sformatf("%0d lines and %0d flag stores left on the three credits of cycles e to e+2", lines_seen, flags_seen));
+    credit_mode = CREDIT_PROMPT;
+  endtask
+
   localparam logic [31:0] CORNERS [24] = '{
     32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h807f_ffff, 32'h0080_0000, 32'h8080_0000,
     32'h0080_0001, 32'h3f80_0000, 32'hbf80_0000, 32'h3f80_0001, 32'h3fc0_0000, 32'h4040_0000,
@@ -1456,6 +1570,7 @@ module rau_tb;
       "reset": run_reset();
       "window": run_window();
       "idle": run_idle();
+      "models": run_models();
       "fp": run_fp();
       "collide": run_collide();
       "flags": run_flags();
