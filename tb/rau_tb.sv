@@ -1171,7 +1171,8 @@ module rau_tb;
       fail($sformatf("only %0d lines were left pending when the window was set to 0", terms.num()));
   endtask
 
-  // lines of an aligned base map to distinct sets, highest set first
+  // lines of an aligned base map to distinct sets, written highest set first so that a
+  // flush running up from set 0 would meet lines already written
   task automatic fill_lines(longint first, int count);
     for (int i = count - 1; i >= 0; i--)
       send(add_store(word_address(first + i, i % 4), small_value()));
