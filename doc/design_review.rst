@@ -23,6 +23,6 @@ specification and the RTL, and the test or run that covers it.
    "DR-11", "high", "The eviction-room rule ignores the issuing operation, so a conflict miss with a full buffer loses a line", "Issue only while free entries exceed the issued operations that may still evict", "bank pipeline model (fault overflows the buffer); bank unit test with egress held (fault caught)"
    "DR-12", "medium", "A stream to one address blocks the aging sweeper at its set, so other lines of the bank are never aged", "An add-store that hits a line two or more epochs old evicts it, and the sweeper skips a set blocked by the previous cycle's operation", "bank pipeline model (fault gives a counterexample); bank unit test (fault caught)"
    "DR-13", "medium", "Sweeps keep every eviction entry busy, so a lone add-store misses its eight cycles", "A sweep leaves one entry free for add-stores", "bank pipeline model (fault gives a counterexample); latency test with sweeps active"
-   "DR-14", "medium", "An idle flush restarted at set 0 in every idle period, so under sparse traffic the upper sets were never flushed", "A running flush finishes its pass", "scratch probe only (run record Flag store release); no committed test yet"
+   "DR-14", "medium", "An idle flush restarted at set 0 in every idle period, so under sparse traffic the upper sets were never flushed", "A running flush finishes its pass", "bench run test=idle (one flit every 20 and every 100 cycles), seen to fail on a copy without the fix"
    "DR-15", "medium", "With aging on, some bank always had a sweep in flight, so a flag store waiting for every bank to be idle was never released", "Aging pauses while a flag store is in progress", "bench run test=mixed, seed 2, with five banks"
-   "DR-16", "medium", "An aging sweeper that skips a set blocked by the write port or the eviction room can leave an old line for a further pass", "The sweeper skips only a set held by the previous cycle's operation and waits on port and room", "bank pipeline model; the RTL skips only on the previous cycle's set (read, not tested)"
+   "DR-16", "medium", "An aging sweeper that skips a set blocked by the write port or the eviction room can leave an old line for a further pass", "The sweeper skips only a set held by the previous cycle's operation and waits on port and room", "bank pipeline model; bench run test=models replays the counterexample, and run test=window catches a sweeper that skips (mutant)"
