@@ -143,12 +143,16 @@ foreach pin $sram_clock_pins {
 # port budgets now count from the mean register arrival of the built tree
 source $flow_dir/constraints.tcl
 set_propagated_clock [all_clocks]
+source $flow_dir/ports.tcl
+puts "ports: [buffer_bare_ports $block $port_buffer] buffered"
+global_connect
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement
 check_macros $block

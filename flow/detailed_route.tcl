@@ -5,8 +5,6 @@ set_thread_count $thread_count
 
 read_db $::env(PHYS_DIR)/7_global_route.odb
 source $flow_dir/corners.tcl
-set ::clock_tree_built 1
-source $flow_dir/constraints.tcl
 source [file join $platform_dir setRC.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set block [ord::get_db_block]
@@ -14,6 +12,9 @@ set block [ord::get_db_block]
 set out $::env(PHYS_DIR)
 set reports $out/reports
 global_route -congestion_report_file $reports/8_detailed_route_congestion.rpt
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
 
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
   -output_drc $reports/8_detailed_route_drc.rpt -verbose 1

@@ -5,8 +5,6 @@ set_thread_count $thread_count
 
 read_db $::env(PHYS_DIR)/8_detailed_route.odb
 source $flow_dir/corners.tcl
-set ::clock_tree_built 1
-source $flow_dir/constraints.tcl
 set block [ord::get_db_block]
 
 filler_placement $fill_cells
@@ -24,7 +22,8 @@ write_verilog $out/9_finish.v
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef $out/9_finish.spef
 read_spef $out/9_finish.spef
-set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
 
 set reports $out/reports
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
