@@ -1,0 +1,79 @@
+PAIR_DIR ?= build/pair
+PAIR_FINAL_DIR ?= build/rau_pair/final
+RAU_VIEWS_DIR ?= build/rau/views
+
+# the macro's abstract from its views, or until they exist a trial one written from its final DEF
+PAIR_RAU_LEF ?= $(if $(wildcard $(RAU_VIEWS_DIR)/rau.lef),$(RAU_VIEWS_DIR)/rau.lef,$(PAIR_DIR)/rau.lef)
+PAIR_SCRIPTS := flow_pair/settings.tcl
+PAIR_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_DIR=$(abspath $(PAIR_DIR)) PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) \
+  PAIR_NETLIST=$(abspath $(PAIR_SYNTH)) PAIR_THREADS=$(THREADS)
+
+$(PAIR_DIR)/rau.lef: $(FINAL_DIR)/rau.def flow_pair/abstract.tcl
+	@mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) PAIR_RAU_DEF=$(abspath $<) PAIR_TRIAL_LEF=$(abspath $@) \
+	  $(PNR_BATCH) flow_pair/abstract.tcl > $(PAIR_DIR)/abstract.log 2>&1
+
+# $(call pair_stage,STAGE,SCRIPT,OTHER INPUTS)
+define pair_stage
+$(PAIR_DIR)/$(1).def: flow_pair/$(2) $(3) $(PAIR_SCRIPTS)
+	@mkdir -p $(PAIR_DIR)
+	@echo "pair: $(1)"
+	@$(PAIR_ENV) $(PNR_BATCH) flow_pair/$(2) > $(PAIR_DIR)/$(1).log 2>&1 || \
+	  { tail -n 30 $(PAIR_DIR)/$(1).log; echo "pair: $(1) failed, see $(PAIR_DIR)/$(1).log"; exit 1; }
+	@grep -h -e "^outline:" -e "^pins:" -e "^power:" -e "^ports:" -e "^route:" $(PAIR_DIR)/$(1).log || true
+endef
+
+$(eval $(call pair_stage,1_floorplan,floorplan.tcl,$(PAIR_SYNTH) $(PAIR_RAU_LEF) flow_pair/tracks.tcl flow_pair/pins.tcl flow_pair/pdn.tcl))
+$(eval $(call pair_stage,2_place,place.tcl,$(PAIR_DIR)/1_floorplan.def))
+$(eval $(call pair_stage,3_route,route.tcl,$(PAIR_DIR)/2_place.def))
+$(eval $(call pair_stage,4_finish,finish.tcl,$(PAIR_DIR)/3_route.def))
+
+$(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef: $(PAIR_DIR)/4_finish.def
+
+# final layout: the DEF as written, and the GDS with the macro's own GDS placed twice as a cell
+$(PAIR_FINAL_DIR)/rau_pair.def: $(PAIR_DIR)/4_finish.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(PAIR_FINAL_DIR)/rau_pair.gds: $(PAIR_FINAL_DIR)/rau_pair.def $(FINAL_DIR)/rau.gds scripts/def_to_gds.py
+	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(PAIR_RAU_LEF))" \
+	  -rd cells="$(KIT_GDS) $(abspath $(FINAL_DIR)/rau.gds)" -rd top=rau_pair
+
+.PHONY: pair-layout pair-flat-timing pair-signoff
+
+pair-layout: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_FINAL_DIR)/rau_pair.gds
+
+# timing of the pair at each corner and mode, flat with the routed macro netlist and parasitics in both instances,
+# and with the macro's timing views in their place
+PAIR_FLAT_RUNS := SS.func SS.shift TT.func FF.func FF.shift
+PAIR_VIEW_RUNS := SS.func TT.func FF.func
+PAIR_FLAT_DIR := $(PAIR_DIR)/flat
+PAIR_TIMING_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) \
+  PAIR_SPEF=$(abspath $(PAIR_DIR)/4_finish.spef) RAU_NETLIST=$(abspath $(PHYS_DIR)/9_finish.v) \
+  RAU_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) RAU_VIEWS_DIR=$(abspath $(RAU_VIEWS_DIR)) \
+  PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) PAIR_THREADS=$(THREADS)
+PAIR_TIMING_INPUTS := $(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef scripts/pair_flat_timing.tcl \
+  $(PAIR_FUNC_SDC) $(PAIR_SHIFT_SDC)
+
+# $(call pair_timing,REPORT,CORNER.MODE,VIEWS)
+define pair_timing
+@mkdir -p $(@D)
+@$(PAIR_TIMING_ENV) PAIR_CORNER=$(basename $(2)) PAIR_MODE=$(subst .,,$(suffix $(2))) PAIR_VIEWS=$(3) \
+  PAIR_REPORT=$(abspath $(1)) $(PNR_BATCH) scripts/pair_flat_timing.tcl > $(basename $(1)).log 2>&1 || \
+  { grep -h -e "^flat:" -e "^views:" -e "Error" $(basename $(1)).log; exit 1; }
+endef
+
+$(PAIR_FLAT_DIR)/flat.%.rpt: $(PAIR_TIMING_INPUTS) $(PHYS_DIR)/9_finish.v $(PHYS_DIR)/9_finish.spef
+	$(call pair_timing,$@,$*,0)
+
+$(PAIR_FLAT_DIR)/views.%.rpt: $(PAIR_TIMING_INPUTS) $(PAIR_RAU_LEF) $(RAU_VIEWS_DIR)/rau_SS.lib $(RAU_VIEWS_DIR)/rau_TT.lib \
+    $(RAU_VIEWS_DIR)/rau_FF.lib
+	$(call pair_timing,$@,$*,1)
+
+pair-flat-timing: $(patsubst %,$(PAIR_FLAT_DIR)/flat.%.rpt,$(PAIR_FLAT_RUNS)) \
+    $(patsubst %,$(PAIR_FLAT_DIR)/views.%.rpt,$(PAIR_VIEW_RUNS))
+	@grep -h -e "^flat:" -e "^views:" $^
+
+pair-signoff: pair-layout $(PAIR_SYNTH)
+	$(SIGNOFF) run signoff/rau_pair.toml --out build/signoff/rau_pair.full

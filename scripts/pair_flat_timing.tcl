@@ -1,0 +1,99 @@
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set corner $::env(PAIR_CORNER)
+set mode $::env(PAIR_MODE)
+set use_views [expr {[info exists ::env(PAIR_VIEWS)] && $::env(PAIR_VIEWS)}]
+set_thread_count $::env(PAIR_THREADS)
+
+read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+foreach flavor {L SL} {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+}
+foreach flavor {LVT SLVT} {
+  foreach liberty [lsort [glob [file join $platform_dir lib NLDM asap7sc7p5t_*_${flavor}_${corner}_nldm_2*.lib*]]] {
+    read_liberty $liberty
+  }
+}
+
+# each instance is either the routed macro netlist with its own parasitics, or the macro's timing view
+if {$use_views} {
+  read_lef $::env(PAIR_RAU_LEF)
+  read_liberty [file join $::env(RAU_VIEWS_DIR) rau_$corner.lib]
+} else {
+  foreach sram {fakeram_256x128 fakeram7_256x34} {
+    read_lef [file join $platform_dir lef $sram.lef]
+    read_liberty [file join $platform_dir lib NLDM $sram.lib]
+  }
+  read_verilog $::env(RAU_NETLIST)
+}
+read_verilog $::env(PAIR_NETLIST)
+link_design -hier rau_pair
+
+read_spef $::env(PAIR_SPEF)
+if {!$use_views} {
+  foreach instance {u_west u_east} {
+    read_spef -path $instance $::env(RAU_SPEF)
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc [file join constraints rau_pair_$mode.sdc]
+set_propagated_clock [all_clocks]
+
+# the macro constraints carry these derates, which the pair's own leave out because it holds no SRAM
+if {!$use_views} {
+  set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x34}]
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+  set_timing_derate -early -cell_check 1.10 $sram_cells
+  set_timing_derate -late -cell_check 1.10 $sram_cells
+}
+
+# shared edge: the east column of u_west launches, the west column of u_east captures
+if {$use_views} {
+  set launch [get_pins {u_west/thru_e_data* u_west/thru_e_side*}]
+  set capture [get_pins {u_east/thru_w_data* u_east/thru_w_side*}]
+  set edge_args [list -through $launch -to $capture]
+} else {
+  set launch [get_cells {u_west/u_through.east_*}]
+  set capture [get_cells {u_east/u_through.west_*}]
+  set edge_args [list -from $launch -to $capture]
+}
+if {[llength $launch] != 272 || [llength $capture] != 272} {
+  error "shared edge: [llength $launch] launch and [llength $capture] capture objects, 272 each expected"
+}
+
+set report $::env(PAIR_REPORT)
+file delete $report
+set summary {}
+set missed {}
+foreach check {max min} name {setup hold} {
+  set paths [find_timing_paths {*}$edge_args -path_delay $check -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $paths] != 272} {
+    error "shared edge: [llength $paths] $name paths, 272 expected"
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  set edge_slack [sta::time_sta_ui [$worst slack]]
+  set design_slack [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+  lappend summary [format "%s %.1f ps (design %.1f ps)" $name $edge_slack $design_slack]
+  if {$edge_slack < 0} {
+    lappend missed $name
+  }
+  report_checks {*}$edge_args -path_delay $check -format full_clock_expanded -digits 1 >> $report
+}
+report_checks -path_delay max -digits 1 >> $report
+report_checks -path_delay min -digits 1 >> $report
+
+set source [expr {$use_views ? "views" : "flat"}]
+set line "$source: $mode $corner shared edge [join $summary {, }]"
+puts $line
+set file [open $report a]
+puts $file $line
+close $file
+if {[llength $missed] > 0} {
+  error "shared edge misses [join $missed { and }] in $mode at $corner"
+}
