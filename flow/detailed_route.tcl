@@ -1,5 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(PHYS_HOOK)]} {
+  source $::env(PHYS_HOOK)
+}
 source $flow_dir/checks.tcl
 set_thread_count $thread_count
 

@@ -6,7 +6,8 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 PHYS_RUN = $(if $(PNR_BATCH),$(PNR_BATCH),$(PNR) -exit)
 
-PHYS_ENV = RAU_NETLIST=$(abspath $(RAU_NETLIST)) RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) PHYS_DIR=$(abspath $(PHYS_DIR))
+PHYS_ENV = RAU_NETLIST=$(abspath $(RAU_NETLIST)) RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) PHYS_DIR=$(abspath $(PHYS_DIR)) \
+  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK)))
 PHYS_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl
 PHYS_TIMING := $(RAU_FUNC_SDC) $(SDC_HELPER)
 PHYS_WORDS = $(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) NUM_BANKS=$(NUM_BANKS)
@@ -31,10 +32,12 @@ $(eval $(call phys_stage,4_scan_stitch,scan_stitch.tcl,,3_place))
 $(eval $(call phys_stage,5_repair,repair.tcl,$(PHYS_TIMING),4_scan_stitch))
 
 # clock tree and routing, outside the landing checks
-$(eval $(call phys_stage,6_cts,cts.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,5_repair))
-$(eval $(call phys_stage,7_global_route,global_route.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,6_cts))
-$(eval $(call phys_stage,8_detailed_route,detailed_route.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,7_global_route))
-$(eval $(call phys_stage,9_finish,finish.tcl,$(PHYS_TIMING) $(FLOW_DIR)/corners.tcl,8_detailed_route))
+# the router's own settings for these stages come in through the hook file that the tool include names
+PHYS_ROUTE := $(PHYS_TIMING) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ports.tcl $(PHYS_HOOK)
+$(eval $(call phys_stage,6_cts,cts.tcl,$(PHYS_ROUTE),5_repair))
+$(eval $(call phys_stage,7_global_route,global_route.tcl,$(PHYS_ROUTE),6_cts))
+$(eval $(call phys_stage,8_detailed_route,detailed_route.tcl,$(PHYS_ROUTE),7_global_route))
+$(eval $(call phys_stage,9_finish,finish.tcl,$(PHYS_ROUTE),8_detailed_route))
 
 $(PHYS_DIR)/9_finish.def $(PHYS_DIR)/9_finish.spef $(PHYS_DIR)/9_finish.v: $(PHYS_DIR)/9_finish.odb
 

@@ -1,5 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+if {[info exists ::env(PHYS_HOOK)]} {
+  source $::env(PHYS_HOOK)
+}
 source $flow_dir/checks.tcl
 set_thread_count $thread_count
 
@@ -33,7 +36,7 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   detailed_placement
   tee -file $reports/7_global_route_round$round.log \
     {global_route -congestion_report_file $reports/7_global_route_congestion.rpt -verbose}

@@ -53,8 +53,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_route_layers M5-M7
-# the SRAM clock pins are fed this far ahead of the mean register arrival at SS, in ps
-set sram_clock_lead 40.0
+# the SRAM clock pins are fed this far ahead of the mean register arrival at SS, in ps; placement
+# estimates read the register tree about 15 ps faster than extraction, so 30 here gives about 45 routed
+set sram_clock_lead 30.0
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_tap_radius 120.0
 set sram_tap_trials 16
@@ -63,7 +64,8 @@ set sram_tap_trials 16
 # the kit's delay cells are barred with the other weak cells, but take half the hold buffers that plain buffers do
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 10.0
-set hold_margin 5.0
+set hold_margin 8.0
+set hold_repair_options {}
 set port_buffer BUFx2_ASAP7_75t_L
 
 # routing
