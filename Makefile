@@ -50,6 +50,7 @@ include $(sort $(wildcard tools/*.mk))
 -include model/model.mk
 -include tests/tests.mk
 -include tests/scan/scan.mk
+-include views/views.mk
 -include flow_pair/pair.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
