@@ -2,10 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $::env(PAIR_RAU_LEF)
-read_def $::env(PAIR_DIR)/3_route.def
+read_db $::env(PAIR_DIR)/3_route.odb
 
 filler_placement $fill_cells
 global_connect

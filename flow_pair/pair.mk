@@ -77,3 +77,21 @@ pair-flat-timing: $(patsubst %,$(PAIR_FLAT_DIR)/flat.%.rpt,$(PAIR_FLAT_RUNS)) \
 
 pair-signoff: pair-layout $(PAIR_SYNTH)
 	$(SIGNOFF) run signoff/rau_pair.toml --out build/signoff/rau_pair.full
+
+# the script must reject a pair whose shared edge has one bit cut between the instances
+PAIR_NEGATIVE_DIR := $(PAIR_FLAT_DIR)/negative
+.PHONY: pair-flat-timing-negative
+pair-flat-timing-negative: $(PAIR_TIMING_INPUTS) $(PHYS_DIR)/9_finish.v $(PHYS_DIR)/9_finish.spef
+	@mkdir -p $(PAIR_NEGATIVE_DIR)
+	@awk 'declared == 0 && /^ wire /{print " wire shared_edge_cut;"; declared = 1} \
+	  /^ rau u_east /{inside = 1} inside && /\.thru_w_data\(\{/{bus = 1} \
+	  bus && /\}\),$$/{sub(/[^ ,]+\}\),$$/, "shared_edge_cut}),"); bus = 0; inside = 0} {print}' \
+	  $(PAIR_DIR)/4_finish.v > $(PAIR_NEGATIVE_DIR)/4_finish.v
+	@if $(PAIR_TIMING_ENV) PAIR_NETLIST=$(abspath $(PAIR_NEGATIVE_DIR)/4_finish.v) PAIR_CORNER=FF PAIR_MODE=func \
+	    PAIR_VIEWS=0 PAIR_REPORT=$(abspath $(PAIR_NEGATIVE_DIR)/flat.rpt) $(PNR_BATCH) scripts/pair_flat_timing.tcl \
+	    > $(PAIR_NEGATIVE_DIR)/flat.log 2>&1; then \
+	  echo "pair-flat-timing-negative: the cut shared edge passed"; exit 1; \
+	fi
+	@grep -q "shared edge: 271 setup paths, 272 expected" $(PAIR_NEGATIVE_DIR)/flat.log || \
+	  { tail -n 20 $(PAIR_NEGATIVE_DIR)/flat.log; echo "pair-flat-timing-negative: no cut reported"; exit 1; }
+	@echo "pair-flat-timing-negative: the cut shared edge was rejected"

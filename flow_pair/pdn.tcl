@@ -23,9 +23,37 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 
-# the grid stops short of the macros, so each strap of the outer strips is carried on to the M8 pin that
-# the macro has at its edge, on the same net and at the same height
+# the grid stops short of the macros, so each M9 pin of a macro gets a strap of its own width, drawn from
+# the south strip, where it meets the M8 straps, up to the end of the pin
 set m8 [[$db getTech] findLayer M8]
+set m9 [[$db getTech] findLayer M9]
+set strip_bottom [expr {round($core_margin * $dbu)}]
+set east_box [[$block findInst u_east] getBBox]
+
+# under u_east the straps of the pair, on the lattice of u_west, lie 0.378 um from the macro's own and too
+# near the other net, so they are taken out and their M8 vias are placed again under the macro's straps
+set via_rows [dict create]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      if {$x < [$east_box xMin] || $x > [$east_box xMax]} continue
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M8"} continue
+        dict set via_rows [$net getName] [expr {([$sbox yMin] + [$sbox yMax]) / 2}] $via
+        odb::dbSBox_destroy $sbox
+      } elseif {[$sbox getTechLayer] eq $m9} {
+        odb::dbSBox_destroy $sbox
+      }
+    }
+  }
+  foreach bpin [[$block findBTerm [$net getName]] getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+}
+
+set straps 0
 set bridges 0
 foreach name {u_west u_east} edge {west east} {
   set inst [$block findInst $name]
@@ -36,21 +64,44 @@ foreach name {u_west u_east} edge {west east} {
     set swire [lindex [$net getSWires] 0]
     foreach shape [$iterm getGeometries] {
       lassign $shape layer box
-      if {$layer ne $m8} continue
-      if {$edge eq "west" && [$box xMin] != [$inst_box xMin]} continue
-      if {$edge eq "east" && [$box xMax] != [$inst_box xMax]} continue
-      if {$edge eq "west"} {
-        set x_low [expr {round($core_margin * $dbu)}]
-        set x_high [$inst_box xMin]
-      } else {
-        set x_low [$inst_box xMax]
-        set x_high [expr {[[$block getDieArea] xMax] - round($core_margin * $dbu)}]
+      if {$layer eq $m9} {
+        odb::dbSBox_create $swire $m9 [$box xMin] $strip_bottom [$box xMax] [$box yMax] STRIPE
+        if {$name eq "u_east" && [dict exists $via_rows [$net getName]]} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          dict for {y via} [dict get $via_rows [$net getName]] {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+          }
+        }
+        incr straps
+        continue
       }
-      odb::dbSBox_create $swire $m8 $x_low [$box yMin] $x_high [$box yMax] STRIPE
-      incr bridges
+
+      # an abstract that keeps the M8 pins at the outer edges gets the strip's straps carried on to them
+      if {$layer ne $m8} continue
+      if {$edge eq "west" && [$box xMin] == [$inst_box xMin]} {
+        odb::dbSBox_create $swire $m8 $strip_bottom [$box yMin] [$inst_box xMin] [$box yMax] STRIPE
+        incr bridges
+      } elseif {$edge eq "east" && [$box xMax] == [$inst_box xMax]} {
+        set die_right [expr {[[$block getDieArea] xMax] - $strip_bottom}]
+        odb::dbSBox_create $swire $m8 [$inst_box xMax] [$box yMin] $die_right [$box yMax] STRIPE
+        incr bridges
+      }
     }
   }
 }
-puts "power: $bridges M8 straps carried to the macro edges"
+puts "power: $straps M9 straps over the macro pins, $bridges M8 straps carried to the outer macro edges"
+
+# every M9 strap is a supply pin of the pair
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set bterm [$block findBTerm [$net getName]]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} continue
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $m9 [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      $pin setPlacementStatus FIRM
+    }
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -2,10 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $::env(PAIR_RAU_LEF)
-read_def $::env(PAIR_DIR)/1_floorplan.def
+read_db $::env(PAIR_DIR)/1_floorplan.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]

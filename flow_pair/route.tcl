@@ -2,10 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set_thread_count $thread_count
 
-read_lef $tech_lef
-read_lef $cell_lef
-read_lef $::env(PAIR_RAU_LEF)
-read_def $::env(PAIR_DIR)/2_place.def
+read_db $::env(PAIR_DIR)/2_place.odb
 
 set out $::env(PAIR_DIR)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -17,6 +17,9 @@ sdc = ["constraints/rau_pair_shift.sdc"]
 # the accumulator is hardened once and placed twice; its views come from its own layout
 [[macro]]
 name = "rau"
+lef = "build/rau/views/rau.lef"
+gds = "build/rau/final/rau.gds"
+lib = { slow = "build/rau/views/rau_SS.lib", typical = "build/rau/views/rau_TT.lib", fast = "build/rau/views/rau_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
