@@ -87,6 +87,7 @@ foreach check {max min} name {setup hold} {
 }
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
 
 set source [expr {$use_views ? "views" : "flat"}]
 set line "$source: $mode $corner shared edge [join $summary {, }]"
