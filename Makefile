@@ -118,7 +118,7 @@ early: $(EARLY_RAU) $(EARLY_PAIR)
 	$(SIGNOFF) run signoff/rau_pair.toml --early $(EARLY_PAIR) --out build/signoff/rau_pair.early
 
 bench:
-	$(SIGNOFF) run signoff/rau.toml --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run signoff/rau.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 clean:
 	rm -rf build/rau build/rau_pair build/signoff $(STAMPS)

@@ -149,12 +149,15 @@ minimum delay of zero, so each instance holds its own half.
 Outline
 ~~~~~~~
 
-With four banks the SRAMs take 4 x (16.72 x 84.00 + 8.93 x 42.00) = 7,118 um2.
+Each bank's SRAMs take 16.72 x 84.00 + 8.93 x 42.00 = 1,779.5 um2.
 The outline is set from the first synthesis so that the standard-cell area
 entering global placement plus the SRAM area fill 54% of the core, in a core
-1.4 times as wide as tall. Each bank column is 16.72 + 15 + 8.93 um wide, with
-2 um halos between the columns and at their ends and a 5 um register column
-at each edge, 182.6 um in all.
+1.4 times as wide as tall. With three or four banks each bank column is 16.72 + 15 + 8.93 um wide,
+with 2 um halos between the columns and at their ends and a 5 um register
+column at each edge, 182.6 um in all for four banks. Five such columns do not
+fit, so with five banks the tag SRAM stands under its data SRAM. The ten
+SRAMs of the five banks take 5 x 1,779.5 = 8,898 um2, and the outline comes to
+215.6 x 153.9 um.
 
 Epochs
 ~~~~~~
@@ -188,13 +191,18 @@ first cycle after reset are counted.
 Floorplan
 ---------
 
-The SRAMs stand against the north edge in one column per bank. In each column
-the data SRAM is mirrored so that its pins face east and the tag SRAM faces
-west, across a logic channel of about 15 um that holds the bank's RD, A1, A2
-and WB stages. The bank queues and issue logic sit under their columns,
-ingress and dispatch at the middle of the south edge, egress and the flush
-sequencer to its right. The through-bus registers form a column along each of
-the west and east edges, and the bus crosses over the SRAMs on M6.
+The SRAMs stand against the north edge in one column per bank. With five
+banks each column holds the data SRAM against the north edge and the tag
+SRAM directly under it, both mirrored so that their pins face east into the
+bank's logic channel, which holds the RD, A1, A2 and WB stages. The outline
+leaves about 43 um of width beyond five columns of 16.72 + 15 um and the two
+register columns, so the channels are widened evenly to about 23.6 um. The
+stacks are 128 um tall and leave about 22 um of rows under them for the bank
+queues, dispatch, ingress and egress, with ingress and dispatch at the middle
+of the south edge and egress to its right. With three or four banks the tag
+SRAM stands beside its data SRAM across the channel instead. The
+through-bus registers form a column along each of the west and east edges,
+and the bus crosses over the SRAMs on M6.
 
 The router pins are on the south edge and the through-bus pins on M4 and M6
 at identical offsets on the west and east edges, within the height of the
@@ -202,3 +210,20 @@ SRAM band. The north edge has no pins. The power grid has M1 and M2 rails, M5
 straps that reach the SRAMs' M4 supply pins, and an M8 and M9 mesh with the
 supply pins on M9. M8 straps stand at identical offsets at the west and east
 edges, so abutted instances join.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2584aad, with five banks. The outline is frozen
+with it:
+
+============== ==================
+Item           Value
+============== ==================
+die width      215.622 um
+die height     153.900 um
+die area       33,184 um2
+core area      32,391 um2
+============== ==================
+
+A later RTL change needs a reason from a report, a review or a failing test.
