@@ -39,7 +39,7 @@ $(eval $(call phys_stage,7_global_route,global_route.tcl,$(PHYS_ROUTE),6_cts))
 $(eval $(call phys_stage,8_detailed_route,detailed_route.tcl,$(PHYS_ROUTE),7_global_route))
 $(eval $(call phys_stage,9_finish,finish.tcl,$(PHYS_ROUTE),8_detailed_route))
 
-$(PHYS_DIR)/9_finish.def $(PHYS_DIR)/9_finish.spef $(PHYS_DIR)/9_finish.v: $(PHYS_DIR)/9_finish.odb
+$(PHYS_DIR)/9_finish.def $(PHYS_DIR)/9_finish.spef $(PHYS_DIR)/9_finish.v: $(PHYS_DIR)/9_finish.odb ;
 
 # final layout for sign-off: the DEF as written, and the GDS merged with the kit's cell layouts
 FINAL_DIR ?= build/rau/final

@@ -64,7 +64,7 @@ set sram_tap_trials 16
 # the kit's delay cells are barred with the other weak cells, but take half the hold buffers that plain buffers do
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set setup_margin 10.0
-set hold_margin 8.0
+set hold_margin 12.0
 set hold_repair_options {}
 set port_buffer BUFx2_ASAP7_75t_L
 
