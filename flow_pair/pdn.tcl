@@ -18,7 +18,8 @@ set offset [expr {fmod($west_strip + $macro_strap_offset, $pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# a via stack the full height of an M8 strap leaves M6 pads taller than the widest M6 shape allowed (0.64 um)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen

@@ -12,7 +12,12 @@ given once the stage that measures them has run.
    "four-bank placement", "827131c", "repair", "4", "+73.9", "0", "--", "0 (estimate)", "--", "40,571", "6,876"
    "bank-count choice", "4369df3", "repair", "4, 5", "+83.0, +55.2", "0, 0", "--", "0 (estimate)", "--", "39,717, 52,872", "--, 8,882"
    "landing checks", "e4ee71f", "repair", "5", "+47.1", "0", "--", "0 (estimate)", "--", "53,035", "8,869"
+   "pair, first layout", "0c9b8cb", "route, pair", "5", "+38.0 (flat)", "0", "+2.2 (flat, FF)", "0", "0 (router)", "1,199", "88.0"
 
 Records: ``synth_counts.rst`` (first synthesis), ``bank_count.rst`` (four
 or five banks), ``flag_release.rst`` (a flag store held forever by aging
-sweeps, and an idle flush that never finished).
+sweeps, and an idle flush that never finished), ``pair_first.rst`` (layout,
+flat timing and sign-off of two abutted instances).
+
+The pair's row counts its own cells (port and clock buffers) and gives the
+timing of the whole pair, flat with the routed macro in both instances.
