@@ -87,9 +87,23 @@ of the netlist, and the script rejects it (271 setup paths, 272 expected).
 Sign-off
 --------
 
-``signoff run signoff/rau_pair.toml`` gave the misses listed in
-``signoff/pending``. The layout checks pass: placement, macros, grid, routing
-and, with 272 nets joined by abutment, no open.
+``signoff run signoff/rau_pair.toml`` ended FAIL, with 15 checks passed and
+the misses listed in ``signoff/pending``. Placement, macros, grid, routing
+and LVS pass, and the routing trace finds the 272 nets joined by abutment
+closed.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 2430 s
+           fail rule/M6.W.2: 523 of 'Max. vertical width of M6 : 640nm' at (341.58, 9.56) in rau_pair, ...
+           fail rule/V7.M7.EN.1: 126 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   PASS  lvs          7 of 7 items passed, 1418 s
+
+The DRC markers sit on the M5 to M8 via stacks of the south strip. The grid
+connected M5 to M8 over the full 1.6 um of an M8 strap, which leaves M6 pads
+1.5 um tall. The stacks are now held to seven cuts, as in ``rau``, and the
+vias of the pair equal those of the macro. The deck has not yet run on that
+layout.
 
 ============================ ===================== =====================
 Check                        Before                After
@@ -97,6 +111,7 @@ Check                        Before                After
 pins without access          732                   0
 router violations            100                   0
 supply nets in one piece     no (macros apart)     yes
+DRC markers, judged rules    649                   not yet run
 setup, views, SS (ps)        --                    -28.8 (thru_e port)
 hold, views, SS (ps)         --                    -233.3 (input ports)
 shared edge hold, flat, FF   --                    +65.6
@@ -114,4 +129,7 @@ the macro's own extraction.
 Not run or not checked: the pair has no testbench, so bench, coverage,
 mutants, gate simulation, power and IR drop did not run. Static drop at the
 pair level is therefore unmeasured. The levels check needs a passing whole
-run of ``rau``, which failed at 00:44 (structure, drc, record).
+run of ``rau``, and the latest one failed on its record check alone. The
+design description of the pair lacks ``rau`` among its macros and names a
+reset port that the pair does not have, and the configuration gives no
+planned cell count, so the design and size checks fail too.
