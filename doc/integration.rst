@@ -95,7 +95,8 @@ negative *d* costs setup, one picosecond for each picosecond of offset.
 
 The limits come from the flat timing of ``rau_pair`` (``make
 pair-flat-timing``), which reads the routed netlist and parasitics of the
-macro in both instances. The pair clocks both instances over equal branches
+macro in both instances, here the layout of ``rau`` routed at 00:47 with
+commit c89ae7e. The pair clocks both instances over equal branches
 from one root buffer, so the slack of the shared edge is the offset it still
 allows. The specification's uncertainty of 35 ps for setup and 10 ps for hold
 is already taken from these slacks.
@@ -103,16 +104,16 @@ is already taken from these slacks.
 ===== ====== ========================== =========================
 Mode  Corner Shared edge setup (ps)     Shared edge hold (ps)
 ===== ====== ========================== =========================
-func  SS     591.2                      140.8
-func  TT     763.4                      95.1
-func  FF     860.8                      65.6
-shift SS     9,415.2                    140.8
-shift FF     9,684.8                    65.6
+func  SS     625.7                      159.8
+func  TT     792.0                      105.1
+func  FF     875.9                      71.3
+shift SS     9,449.7                    159.8
+shift FF     9,699.9                    71.3
 ===== ====== ========================== =========================
 
-The offset allowed between neighbours is therefore -591 ps <= *d* <= +65 ps.
-The east instance may be clocked up to 65 ps later than its west neighbour,
-which hold at FF limits, and up to 591 ps earlier. The chip tree must keep
+The offset allowed between neighbours is therefore -625 ps <= *d* <= +71 ps.
+The east instance may be clocked up to 71 ps later than its west neighbour,
+which hold at FF limits, and up to 625 ps earlier. The chip tree must keep
 every pair of neighbours inside that window. Note that the window is one-sided
 about zero, so a tree that delays the clock from west to east along a row uses
 up the hold side first.

@@ -13,6 +13,7 @@ given once the stage that measures them has run.
    "bank-count choice", "4369df3", "repair", "4, 5", "+83.0, +55.2", "0, 0", "--", "0 (estimate)", "--", "39,717, 52,872", "--, 8,882"
    "landing checks", "e4ee71f", "repair", "5", "+47.1", "0", "--", "0 (estimate)", "--", "53,035", "8,869"
    "pair, first layout", "0c9b8cb", "route, pair", "5", "+38.0 (flat)", "0", "+2.2 (flat, FF)", "0", "0 (router)", "1,199", "88.0"
+   "pair, macro routed again", "5a0fb46", "route, pair", "5", "+50.8 (flat)", "0", "+6.3 (flat, FF)", "0", "0 (router)", "1,199", "88.0"
 
 Records: ``synth_counts.rst`` (first synthesis), ``bank_count.rst`` (four
 or five banks), ``flag_release.rst`` (a flag store held forever by aging

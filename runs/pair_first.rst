@@ -68,8 +68,15 @@ FF    860.8         871.3         65.6         69.5
 All figures are the worst of the 272 paths, in ps, in mode ``func``. The views
 agree with flat timing within 6 ps on hold, but are 37 ps optimistic on setup
 at SS and 23 ps at TT, more than the 10 ps that the specification allows.
-Hold at FF sets the neighbour offset of the integration notes (+65 ps), so the
-models are not used for it.
+Hold at FF sets the neighbour offset of the integration notes, so the models
+are not used for it.
+
+``rau`` was routed again at 00:47 (commit c89ae7e, a wider hold margin and
+shorter supply via stacks). With that layout the flat shared edge has 625.7 ps
+of setup at SS and 71.3 ps of hold at FF, and the whole pair 50.8 ps of setup
+at SS and 6.3 ps of hold at FF. These are the figures of the integration
+notes. The views in use were still those of the 00:06 layout, so they were
+not compared again.
 
 Flat timing also shows 15 pins of the shared edge over the slew limit at SS
 (320 ps). The driver of ``thru_e_*`` in ``u_west`` is an ``INVx1`` that the
