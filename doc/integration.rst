@@ -13,20 +13,20 @@ Views
 ``make views`` builds the hand-off views from the routed layout, and
 ``make final`` the DEF and GDS.
 
-=============================== ===============================================
-File                            Content
-=============================== ===============================================
-``build/rau/final/rau.gds``     layout, SRAMs as the kit's black boxes
-``build/rau/final/rau.def``     routed design
-``build/rau/views/rau.lef``     abstract, signal pins on M4 to M7, supply on M9
-``build/rau/views/rau_SS.lib``  timing model at SS, 0.63 V, 100 C
-``build/rau/views/rau_TT.lib``  timing model at TT
-``build/rau/views/rau_FF.lib``  timing model at FF
-``build/rau/views/rau.v``       routed netlist
-``build/rau/views/rau.spef``    parasitics of the routed netlist
-``build/rau/views/rau_*.sdc``   constraints of the macro by mode
+================================ ===============================================
+File                             Content
+================================ ===============================================
+``build/rau/final/rau.gds``      layout, SRAMs as the kit's black boxes
+``build/rau/final/rau.def``      routed design
+``build/rau/views/rau.lef``      abstract, signal pins on M4 to M7, supply on M9
+``build/rau/views/rau_SS.lib``   timing model at SS, 0.63 V, 100 C
+``build/rau/views/rau_TT.lib``   timing model at TT
+``build/rau/views/rau_FF.lib``   timing model at FF
+``build/rau/views/rau.v``        routed netlist
+``build/rau/views/rau.spef``     parasitics of the routed netlist
+``build/rau/views/rau_*.sdc``    constraints of the macro by mode
 ``build/rau/views/rau_pins.csv`` pin order: edge, order, name, layer, offset
-=============================== ===============================================
+================================ ===============================================
 
 Placement and pins
 ------------------

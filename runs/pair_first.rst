@@ -57,13 +57,13 @@ both instances. The shared edge (272 paths from the east column of
    views: func SS shared edge setup 628.6 ps (design -31.9 ps), hold 143.9 ps (design -235.5 ps)
    views: func FF shared edge setup 871.3 ps (design 219.0 ps), hold 69.5 ps (design -152.8 ps)
 
-===== ============= ============= ============ ============
+====== ============= ============= ============ ============
 Corner Setup flat    Setup views   Hold flat    Hold views
-===== ============= ============= ============ ============
-SS    591.2         628.6         140.8        143.9
-TT    763.4         786.5         95.1         101.0
-FF    860.8         871.3         65.6         69.5
-===== ============= ============= ============ ============
+====== ============= ============= ============ ============
+SS     591.2         628.6         140.8        143.9
+TT     763.4         786.5         95.1         101.0
+FF     860.8         871.3         65.6         69.5
+====== ============= ============= ============ ============
 
 All figures are the worst of the 272 paths, in ps, in mode ``func``. The views
 agree with flat timing within 6 ps on hold, but are 37 ps optimistic on setup
