@@ -1,5 +1,5 @@
 # each pair port has the shape and layer of the macro pin that it faces, moved straight out to the nearest
-# die edge; the pins are drawn here because the pin placer snaps them to the tracks of u_west alone
+# die edge. The pins are drawn here because the pin placer snaps them to the tracks of u_west alone.
 proc macro_iterm {bterm} {
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {

@@ -1,5 +1,5 @@
 # the macro is not a whole number of vertical track pitches wide, so tracks in step with u_west miss the
-# south pins of u_east by 6 nm; the vertical layers take the tracks of each macro over its own half
+# south pins of u_east by 6 nm. The vertical layers take the tracks of each macro over its own half.
 set shared_edge [expr {round($east_x * $dbu)}]
 foreach layer_name {M3 M5 M7} {
   set layer [[$db getTech] findLayer $layer_name]
