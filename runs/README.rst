@@ -13,12 +13,17 @@ given once the stage that measures them has run.
    "bank-count choice", "4369df3", "repair", "4, 5", "+83.0, +55.2", "0, 0", "--", "0 (estimate)", "--", "39,717, 52,872", "--, 8,882"
    "landing checks", "e4ee71f", "repair", "5", "+47.1", "0", "--", "0 (estimate)", "--", "53,035", "8,869"
    "pair, first layout", "0c9b8cb", "route, pair", "5", "+38.0 (flat)", "0", "+2.2 (flat, FF)", "0", "0 (router)", "1,199", "88.0"
+   "first route", "436798d", "GDS", "5", "met", "0", "-4.5", "0", "--", "62,974", "9,639"
+   "port buffers", "0998d1a", "GDS", "5", "met", "0", "-0.9", "0", "--", "60,288", "9,489"
+   "first whole sign-off", "1f8b509", "sign-off", "5", "+47.6", "0", "+1.2", "0", "299", "61,598", "9,547"
+   "supply via stacks", "c89ae7e", "sign-off", "5", "+59.4", "0", "+7.3", "0", "0", "63,139", "9,664"
    "pair, macro routed again", "5a0fb46", "route, pair", "5", "+50.8 (flat)", "0", "+6.3 (flat, FF)", "0", "0 (router)", "1,199", "88.0"
 
 Records: ``synth_counts.rst`` (first synthesis), ``bank_count.rst`` (four
 or five banks), ``flag_release.rst`` (a flag store held forever by aging
 sweeps, and an idle flush that never finished), ``pair_first.rst`` (layout,
-flat timing and sign-off of two abutted instances).
+flat timing and sign-off of two abutted instances), ``route_first.rst`` (clock
+tree, routing, GDS and the first whole sign-off of ``rau``).
 
 The pair's row counts its own cells (port and clock buffers) and gives the
 timing of the whole pair, flat with the routed macro in both instances.
