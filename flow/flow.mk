@@ -67,8 +67,6 @@ floorplan: $(PHYS_DIR)/1_floorplan.odb
 place: $(PHYS_DIR)/5_repair.odb
 	@grep -h "^phys:" $(PHYS_DIR)/reports/*.rpt 2>/dev/null || true
 
-PHYS_CHECK_ARGS = --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def --chains $(PHYS_DIR)/scan_chains.txt
-
 cts: $(PHYS_DIR)/6_cts.odb
 	@grep -h "^phys:" $(PHYS_DIR)/reports/6_*.rpt
 
@@ -94,6 +92,8 @@ clock-tree-check-negative: $(FINAL_DIR)/rau.def $(PHYS_DIR)/9_finish.spef
 	  { tail -n 20 $(PHYS_DIR)/reports/clock_tree_check_negative.log; echo "clock-tree-check-negative: no skew failure reported"; exit 1; }
 	@grep "^clock tree: FAIL" $(PHYS_DIR)/reports/clock_tree_check_negative.log
 	@echo "clock-tree-check-negative: the tighter limit was rejected"
+
+PHYS_CHECK_ARGS = --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def --chains $(PHYS_DIR)/scan_chains.txt
 
 phys-check: $(PHYS_DIR)/5_repair.odb
 	$(PYTHON) scripts/check_floorplan.py $(PHYS_CHECK_ARGS) --placed $(PHYS_DIR)/5_repair.def
