@@ -132,3 +132,15 @@ readme-image: layout-image
 .PHONY: targets
 targets: $(PHYS_DIR)/5_repair.odb
 	$(PYTHON) scripts/check_targets.py --start $(PHYS_DIR)/2_scan_swap.def --layout $(PHYS_DIR)/5_repair.def --netlist $(PHYS_DIR)/5_repair.v
+
+# every level from the committed sources to GDS, the sign-off command on each, and the project's own checks;
+# the macro's run comes first, since the pair's levels check reads it
+.PHONY: signoff final-targets
+final-targets: final
+	$(PYTHON) scripts/check_targets.py --start $(PHYS_DIR)/2_scan_swap.def --layout $(FINAL_DIR)/rau.def --netlist $(PHYS_DIR)/9_finish.v
+
+signoff: synth final views pair-layout
+	$(SIGNOFF) run signoff/rau.toml --out build/signoff/rau.full
+	$(MAKE) final-targets clock-tree-check clock-tree-check-negative views-check views-check-negative scan-sim tests \
+	  pair-flat-timing pair-flat-timing-negative
+	$(SIGNOFF) run signoff/rau_pair.toml --out build/signoff/rau_pair.full
