@@ -16,35 +16,42 @@ a data SRAM over its tag SRAM against the north edge, the through-bus register
 columns and pins on the west and east edges, and the router pins on the south
 edge. It is drawn from the placed DEF by `make readme-image`.
 
-The design is **not signed off**. It has been taken through global placement
-and repair only: there is no clock tree, routing or GDS yet, and the sign-off
-command has judged the RTL, testbench, mutants and constraints, but no
-layout check beyond taps.
+`rau` is **signed off**: the whole sign-off run `signoff run signoff/rau.toml
+--record`, made from commit 6fe5b69 on the layout that the flow of commit
+c89ae7e built from the RTL frozen at 2584aad, ended `SIGNOFF PASS rau: 28
+passed`, with frozen, antenna, rebuilt, levels and faults not applicable
+and the record written to `runs/signoff.csv`. The
+array check `rau_pair` is **not signed off**: its layout and flat timing
+exist, and its misses are listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures from the run of the landing checks (`bash .ci/run`) on commit e4ee71f,
-NUM_BANKS = 5, unless the row says otherwise.
+Figures of `rau` from that passing run unless the row names another run.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| placed cells | about 52,000 | 53,035 after placement repair | met |
+| placed cells | about 52,000 | 53,035 after placement repair; 63,139 final (8,956 hold cells) | met |
+| SRAMs | eight planned (four banks) | ten, five banks chosen to come nearest the planned cell count (runs/bank_count.rst) | as accepted |
+| setup at SS, 1,176 ps | no negative slack | +59.4 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
+| hold at FF and SS | no negative slack | +7.3 ps | met |
+| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 276.3 / 71.7 ps, TT 204.9 / 51.6 ps, FF 166.5 / 43.7 ps (`make clock-tree-check`) | met |
+| clock slew at TT | at most 60 ps | 27.5 ps | met |
+| static IR drop | 1.5% in the macro | 1.35% | met, little margin |
+| DRC, LVS, routing | kit deck, no open or short | pass; DRC sampled 71 of 352 windows; SRAMs are black boxes | met |
 | spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 (`bench_spread_adds_per_kcycle`) | met |
 | single-address throughput | 500 per 1,000 cycles | 500 (`bench_single_adds_per_kcycle`) | met |
 | lone add-store latency | SRAM write within 8 cycles | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
-| setup at SS, 1,176 ps | WNS at least -59 ps after placement | +47.1 ps, TNS 0 (ideal clocks, scan flops, 5% derate, 35 ps uncertainty) | met at placement |
-| starting utilization | 54% | 54.05% entering global placement, 54.8% after repair | met |
-| outline | 1.4 : 1 | die 215.622 x 153.900 um, core 1.40 : 1 | met |
+| outline | 1.4 : 1 at 54% starting utilization | die 215.622 x 153.900 um, 54.05% entering placement, 57.9% final | met |
 | SLVT share | at most 28% of cells | 0% | met |
-| synthesized cells | at most 1.5 x 104,000 | 50,114 (13,625 registers) | met |
-| equivalence | netlist equal to RTL | synthesized and placed netlists proved equal | met |
-| mutants | 85% of all, 70% of control | 86.7% (26 of 30), 70% (14 of 20) | met, no margin |
-| constraints (early sign-off) | locked budgets, derates, no unmatched constraint | `rau` on the placed DEF and `rau_pair` on its netlist: SIGNOFF PARTIAL, every judged check passes | met |
-| four-state reset | no unknown control output after reset | none at 3, 4 and 5 banks | met |
-| clock tree insertion and skew | 350 ps, 80 ps | not built | open |
-| hold at FF, routed timing, IR drop, DRC, LVS | sign-off | not run | open |
-| Liberty, LEF and hand-off views | three corners | not built | open |
-| line and branch coverage | 90% | not run | open |
+| Liberty views | within 10 ps of flat timing | largest difference 1.5 ps at SS (`make views-check`, with the 5% derate applied to clock-to-output arcs) | met |
+| mutants, coverage | 85% / 70%; 90% lines and branches | 30 of 30, 19 of 20; 100% lines, 99.5% branches | met |
+| equivalence, RTL match | netlist equal to RTL | pass (1,187 of 42,261 compare points rest on random cycles) | met |
+| power | none | 54.9 mW at TT on the workload | recorded |
+| shared edge of two instances | meet timing | flat pair timing met (+50.8 ps setup at SS, +6.3 ps hold at FF); tolerated clock offset between neighbours -625 to +71 ps (doc/integration.rst) | met flat |
+| `rau_pair` sign-off | SIGNOFF PASS | not signed off: no pair testbench yet, port budgets of a level without registers, slew on 14 shared-edge pins, DRC at its own supply stacks (signoff/pending) | open |
+
+The SRAM figures rest on typical-only views and are estimates. RTL freeze
+and the frozen outline are in the specification (section RTL freeze).
 
 ## Layout of the repository
 
@@ -72,12 +79,16 @@ test command is:
 
     bash .ci/run
 
-It runs the sign-off of the lock, design files, testbench and mutants,
-synthesis, equivalence of the synthesized netlist, the layout through global
-placement and repair, equivalence of the placed netlist, the early sign-off
-of both levels, the floorplan check with its negative run, and the latency,
-rate and four-state tests, and ends with a count of passed and failed steps.
-It took about 8 minutes on 15 cores. Each step is also a make target (`make
+It runs the sign-off of the lock, design files, testbench, mutants and
+coverage, synthesis, equivalence of the synthesized netlist, the layout
+through global placement and repair, equivalence of the placed netlist, the
+early sign-off of both levels, the floorplan check with its negative run, the
+layout target check, the scan shift simulation of all 16 chains with its
+negative run, and the latency, rate and four-state tests, and ends with a
+count of passed and failed steps. It took about 9 minutes on 15 cores.
+`make signoff` builds both levels to GDS, with the views, and runs the
+sign-off command on each with the project's own checks between them (about
+an hour). Each step is also a make target (`make
 help`); `make model` runs the protocol and pipeline models, outside CI.
 
 Stages are redone when the content of their inputs changes. `build/` holds
