@@ -109,8 +109,9 @@ closed.
 The DRC markers sit on the M5 to M8 via stacks of the south strip. The grid
 connected M5 to M8 over the full 1.6 um of an M8 strap, which leaves M6 pads
 1.5 um tall. The stacks are now held to seven cuts, as in ``rau``, and the
-vias of the pair equal those of the macro. The deck has not yet run on that
-layout.
+vias of the pair equal those of the macro. A run of placement, grid, routing
+and DRC on that layout then passed, with no marker outside the rules that
+stock blocks break (162 of 810 windows).
 
 ============================ ===================== =====================
 Check                        Before                After
@@ -118,7 +119,7 @@ Check                        Before                After
 pins without access          732                   0
 router violations            100                   0
 supply nets in one piece     no (macros apart)     yes
-DRC markers, judged rules    649                   not yet run
+DRC markers, judged rules    649                   0
 setup, views, SS (ps)        --                    -28.8 (thru_e port)
 hold, views, SS (ps)         --                    -233.3 (input ports)
 shared edge hold, flat, FF   --                    +65.6
