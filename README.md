@@ -50,6 +50,15 @@ Figures of `rau` from that passing run unless the row names another run.
 | shared edge of two instances | meet timing | flat pair timing met (+50.8 ps setup at SS, +6.3 ps hold at FF); tolerated clock offset between neighbours -625 to +71 ps (doc/integration.rst) | met flat |
 | `rau_pair` sign-off | SIGNOFF PASS | not signed off: no pair testbench yet, port budgets of a level without registers, slew on 14 shared-edge pins, DRC at its own supply stacks (signoff/pending) | open |
 
+Open beside the pair: timed with the macro's Liberty views, the pair's
+shared-edge setup read 37 ps optimistic at SS and 23 ps at TT against flat
+timing (views of an earlier macro layout, not compared again), although the
+macro's own model check agrees within 1.5 ps; the macro width of 215.622 um
+is not a whole number of the M5 and M7 track pitches, so abutted pins sit
+6 nm off track (the integration notes ask for 216.000 um); the `thru_e_*`
+drivers are sized for the 3 fF load of the macro's constraints and break the
+slew limit on 14 shared-edge pins in the array.
+
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
