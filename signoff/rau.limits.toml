@@ -92,3 +92,10 @@ min = 1000
 [[goal]]
 figure = "bench_single_adds_per_kcycle"
 min = 500
+
+# outline fixed at RTL freeze: die 216.000 x 153.900 um, ratio 1.40 at 54% starting utilization;
+# the width is a whole number of every routing pitch, the site and the row grid, so arrayed instances stay on track
+[[goal]]
+figure = "die_area_um2"
+min = 33242.0
+max = 33243.0

@@ -17,15 +17,15 @@ top_supply_layer = "M9"
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_256x34 = 1.2
 
-# one clock domain at 850 MHz; scan shift at 100 MHz
+# one clock domain at 850 MHz; scan shift at 100 MHz; every clock of this level, real or virtual, is held to them
 [[timing.clock]]
-name = "clk"
+name = "*"
 modes = ["func"]
 period_ns = 1.176
 uncertainty_ns = [0.010, 0.035]
 
 [[timing.clock]]
-name = "clk"
+name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
