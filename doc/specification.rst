@@ -150,14 +150,23 @@ Outline
 ~~~~~~~
 
 Each bank's SRAMs take 16.72 x 84.00 + 8.93 x 42.00 = 1,779.5 um2.
-The outline is set from the first synthesis so that the standard-cell area
-entering global placement plus the SRAM area fill 54% of the core, in a core
-1.4 times as wide as tall. With three or four banks each bank column is 16.72 + 15 + 8.93 um wide,
-with 2 um halos between the columns and at their ends and a 5 um register
-column at each edge, 182.6 um in all for four banks. Five such columns do not
-fit, so with five banks the tag SRAM stands under its data SRAM. The ten
-SRAMs of the five banks take 5 x 1,779.5 = 8,898 um2, and the outline comes to
-215.6 x 153.9 um.
+The outline was first set from the first synthesis so that the standard-cell
+area entering global placement plus the SRAM area fill 54% of the core, in a
+core 1.4 times as wide as tall. With three or four banks each bank column is
+16.72 + 15 + 8.93 um wide, with 2 um halos between the columns and at their
+ends and a 5 um register column at each edge, 182.6 um in all for four banks.
+Five such columns do not fit, so with five banks the tag SRAM stands under its
+data SRAM. The ten SRAMs of the five banks take 5 x 1,779.5 = 8,898 um2, and
+the five-bank netlist with its scan flip-flops takes 8,609 um2 of cells.
+
+At 54% this gives a die of about 215.6 x 153.9 um. The width is rounded up to
+216.000 um, which is 25 x 8.64 um. 8.64 um is a whole number of every
+vertical track pitch of the kit (0.036 um on M2 to M4, 0.048 um on M5 and M6,
+0.064 um on M7, 0.080 um on M8 and M9) and of the 0.054 um site, so instances
+placed side by side at this step share one set of tracks. The height of
+153.900 um is 562 rows of 0.270 um inside a margin of 1.08 um (20 sites) on
+each side. The core is 213.840 x 151.740 um (3,960 sites by 562 rows), the
+ratio is 1.404, and the starting utilization is 53.95%.
 
 Epochs
 ~~~~~~
@@ -167,6 +176,39 @@ cycles, because a forced visit comes after 56 cycles of backlog and can wait
 a few cycles more for the write port. A 4-bit epoch wraps after 16 windows, so the window must be at least
 16,384 / 8 = 2,048 cycles for a line to be visited well within the two epochs
 that make it old. A 3-bit epoch doubles that to 4,096 cycles.
+
+Array check
+~~~~~~~~~~~
+
+The test top ``rau_pair`` holds two abutted instances, ``u_west`` and
+``u_east``, and no logic or register of its own. Synthesis leaves the two
+instances as they are, and the layout adds one ``BUFx2_ASAP7_75t_L`` for each
+port bit, beside the macro pin that it serves, because every switching port of
+a level needs a buffer. The through bus between the instances joins by
+abutment and gets none. The clock gets a ``BUFx12f_ASAP7_75t_L`` root buffer
+and one branch buffer of the same size for each instance.
+
+======================================== ====== =======
+Ports                                    Bits   Buffers
+======================================== ====== =======
+router, reset and scan of ``u_west``     326    326
+router, reset and scan of ``u_east``     326    326
+``thru_w_data``, ``thru_w_side``         272    272
+``thru_e_data``, ``thru_e_side``         272    272
+``clk``                                  1      3
+total                                    1,197  1,199
+======================================== ====== =======
+
+Each instance has 326 router, reset and scan bits: ``ig_flit`` (96),
+``eg_flit`` (192), ``scan_in`` and ``scan_out`` (16 each) and six single bits
+(``rst_n``, ``ig_valid``, ``ig_credit``, ``eg_valid``, ``eg_credit`` and
+``scan_en``), which the pair names with a ``w_`` or ``e_`` prefix. The planned
+size of the pair is therefore 1,199 cells.
+
+The pair has no register of its own, so its port delays count from the mean
+clock arrival at the registers of both instances. That arrival is measured on
+the flat pair, with the routed macro netlist and its parasitics in both
+instances, at each corner.
 
 Clocks, reset and scan
 ----------------------
@@ -215,15 +257,20 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2584aad, with five banks. The outline is frozen
-with it:
+with it, as fixed settings of the floorplan:
 
 ============== ==================
 Item           Value
 ============== ==================
-die width      215.622 um
+die width      216.000 um
 die height     153.900 um
-die area       33,184 um2
-core area      32,391 um2
+die area       33,242.4 um2
+core margin    1.080 um
+core area      32,448.1 um2
 ============== ==================
+
+The first layouts after the freeze used a die 215.622 um wide, derived from
+the cell area at run time. That width is off the M5 and M7 track pitch, so
+abutted pins sat 6 nm off track, and the outline was set to the grid.
 
 A later RTL change needs a reason from a report, a review or a failing test.

@@ -44,7 +44,7 @@ for {set bank 0} {$bank < $bank_count} {incr bank} {
   }
 }
 
-# outline from the area after the scan swap
+# outline fixed at RTL freeze
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -60,14 +60,6 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_target [expr {($cell_area + $sram_area) / $target_utilization}]
-
-# (ratio * h - 2m) (h - 2m) = core area, solved for the die height h
-set a $die_aspect_ratio
-set m $core_margin
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
@@ -75,14 +67,21 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_height [expr {round(($die_height - 2.0 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
+set m $core_margin
+set core_width [expr {$die_width - 2.0 * $m}]
+set core_height [expr {$die_height - 2.0 * $m}]
+foreach {length step what} [list $die_width $outline_grid "die width" $core_width $site_width "core width" \
+    $core_height $row_height "core height" $m $site_width "core margin"] {
+  set steps [expr {$length / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error [format "%s %.3f um is not a whole number of %.3f um steps" $what $length $step]
+  }
+}
 set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
 puts [format "outline: cells %.1f um2 after the scan swap, SRAMs %.1f um2" $cell_area $sram_area]
-puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um (ratio %.3f), utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}] [expr {100.0 * $utilization}]]
+puts [format "outline: core %.3f x %.3f um (%d sites by %d rows), die %.3f x %.3f um (ratio %.3f), utilization %.2f%%" \
+  $core_width $core_height [expr {round($core_width / $site_width)}] [expr {round($core_height / $row_height)}] \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -11,6 +11,9 @@ TARGET_UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_RATIO = 1.4
 ASPECT_TOLERANCE = 0.01
+# outline frozen at RTL freeze, in um; the width is a whole number of this step, which every routing pitch and the site divide
+DIE_SIZE = (216.000, 153.900)
+OUTLINE_GRID = 8.64
 SRAM_HALO = 2.0
 CHANNEL_RANGE = {"side by side": (13.0, 20.0), "stacked": (13.0, 25.0)}
 REGISTER_COLUMN_RANGE = (4.0, 6.0)
@@ -153,7 +156,8 @@ class Def:
                 self.pins[name] = (None, None)
         for statement in statements(body["NETS"]):
             name = statement.split()[1]
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            # connections come before the first attribute; routed points follow it
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ")[0])
             for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", statement):
                 if int(layer[1:]) > TOP_SIGNAL_LAYER:
                     self.upper_wires.append((name, layer))
@@ -181,11 +185,21 @@ def cell_box(layout, sizes, name):
     return x, y, x + width, y + height
 
 
+def check_outline(layout):
+    """Returns a fault if the die is not the frozen outline at the origin, else an empty string."""
+    die = tuple(round(value, 4) for value in layout.die)
+    if die != (0.0, 0.0) + DIE_SIZE:
+        return "die is %s, the frozen outline is 0 0 %.3f %.3f um" % (" ".join("%.3f" % value for value in die), *DIE_SIZE)
+    steps = DIE_SIZE[0] / OUTLINE_GRID
+    if abs(steps - round(steps)) > 1e-9:
+        return "die width %.3f um is not a whole number of %.2f um" % (DIE_SIZE[0], OUTLINE_GRID)
+    return ""
+
+
 def check_settings(settings):
-    if float(settings["target_utilization"]) != TARGET_UTILIZATION:
-        fault("settings: target_utilization is %s, the target is %.2f" % (settings["target_utilization"], TARGET_UTILIZATION))
-    if float(settings["die_aspect_ratio"]) != ASPECT_RATIO:
-        fault("settings: die_aspect_ratio is %s, the target is %.1f" % (settings["die_aspect_ratio"], ASPECT_RATIO))
+    size = (float(settings["die_width"]), float(settings["die_height"]))
+    if size != DIE_SIZE:
+        fault("settings: the die is %.3f x %.3f um, the frozen outline %.3f x %.3f um" % (size + DIE_SIZE))
     if float(settings["sram_halo"]) < SRAM_HALO:
         fault("settings: sram_halo is %s um, under %.1f um" % (settings["sram_halo"], SRAM_HALO))
     width = float(settings["register_column_width"])
@@ -203,7 +217,7 @@ def utilization(layout, sizes):
     x_low, y_low, x_high, y_high = layout.core()
     area = 0.0
     for master, *_ in layout.components.values():
-        if not master.startswith("TAPCELL"):
+        if not master.startswith(("TAPCELL", "FILLER")):
             width, height = sizes[master]
             area += width * height
     return area / ((x_high - x_low) * (y_high - y_low))
@@ -508,10 +522,13 @@ def main():
 
     layout = Def(args.placed)
     ratio = layout.die[2] / layout.die[3]
-    print("die: %.3f x %.3f um, ratio %.3f, utilization after repair %.2f%%" % (
+    print("die: %.3f x %.3f um, ratio %.3f, utilization of this layout %.2f%%" % (
         layout.die[2], layout.die[3], ratio, 100 * utilization(layout, sizes)))
     if abs(ratio - ASPECT_RATIO) > ASPECT_TOLERANCE * ASPECT_RATIO:
         fault("die ratio is %.3f, the target %.1f" % (ratio, ASPECT_RATIO))
+    outline_fault = check_outline(layout)
+    if outline_fault:
+        fault(outline_fault)
     unplaced = [name for name, (master, x, *_) in layout.components.items() if x is None]
     if unplaced:
         fault("%d cells are not placed, such as %s" % (len(unplaced), unplaced[:3]))

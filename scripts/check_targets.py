@@ -14,6 +14,10 @@ SLVT_LIMIT = 0.28
 VT_FLAVORS = ("R", "L", "SL")
 CELL = re.compile(r"^\s*(\w+?)_ASAP7_75t_(R|L|SL)\s", re.M)
 
+# the load that the constraints put on thru_e, in fF, which the neighbour's thru_w pin must not exceed
+THRU_E_LOAD = 3.0
+LIBERTY_PIN = re.compile(r'pin\s*\(\s*"?(thru_w_\w+\[\d+\])"?\s*\)\s*\{(.*?)\n\s*\}', re.S)
+
 # tap, fill and decap cells carry no logic, so they are left out of the Vt mix
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -26,11 +30,26 @@ def vt_counts(netlist):
     return counts
 
 
+def thru_w_capacitance(liberty):
+    """Largest input capacitance of a thru_w pin in a timing model, and the number of such pins."""
+    text = open(liberty).read()
+    largest = None
+    count = 0
+    for name, body in LIBERTY_PIN.findall(text):
+        match = re.search(r"\bcapacitance\s*:\s*([\d.eE+-]+)", body)
+        if not match:
+            raise SystemExit("target check: %s has no capacitance for %s" % (liberty, name))
+        largest = max(largest or 0.0, float(match.group(1)))
+        count += 1
+    return largest, count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--start", default="build/phys/2_scan_swap.def", help="DEF of the netlist entering global placement")
     parser.add_argument("--layout", default="build/phys/5_repair.def", help="placed or final routed DEF")
     parser.add_argument("--netlist", default="build/phys/5_repair.v", help="netlist of the same layout")
+    parser.add_argument("--liberty", nargs="*", default=[], help="timing models of the same layout")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -60,6 +79,9 @@ def main():
     tolerance = floorplan.ASPECT_TOLERANCE
     results.append(("die aspect ratio", "%.4f (%.3f x %.3f um)" % (ratio, layout.die[2], layout.die[3]),
                     "%.1f +- %.0f%%" % (target, 100 * tolerance), abs(ratio - target) <= tolerance * target))
+    outline_fault = floorplan.check_outline(layout)
+    results.append(("die outline on the routing grid", "%.3f x %.3f um" % (layout.die[2], layout.die[3]),
+                    "%.3f x %.3f um" % floorplan.DIE_SIZE, not outline_fault))
 
     # through-bus pins, by the floorplan check, which also holds every pin to its side and layers
     before = len(floorplan.faults)
@@ -68,6 +90,13 @@ def main():
     pairs = sum(1 for name in layout.pins if name.startswith("thru_w_"))
     results.append(("west and east through-bus pins", "%d pairs, %d faults" % (pairs, pin_faults),
                     "same offset and layer", pairs > 0 and pin_faults == 0))
+
+    # the neighbour's thru_w pin within the load that the constraints give thru_e
+    for liberty in args.liberty:
+        largest, count = thru_w_capacitance(liberty)
+        results.append(("thru_w pin load, %s" % os.path.basename(liberty),
+                        "%d pins, at most %s fF" % (count, "--" if largest is None else "%.2f" % largest),
+                        "at most %.1f fF" % THRU_E_LOAD, count == 272 and largest <= THRU_E_LOAD))
 
     widths = [max(len(row[column]) for row in results) for column in range(3)]
     for name, measured, limit, passed in results:
