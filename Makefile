@@ -135,12 +135,24 @@ targets: $(PHYS_DIR)/5_repair.odb
 
 # every level from the committed sources to GDS, the sign-off command on each, and the project's own checks;
 # the macro's run comes first, since the pair's levels check reads it
-.PHONY: signoff final-targets
-final-targets: final
-	$(PYTHON) scripts/check_targets.py --start $(PHYS_DIR)/2_scan_swap.def --layout $(FINAL_DIR)/rau.def --netlist $(PHYS_DIR)/9_finish.v
+.PHONY: signoff signoff-rau signoff-checks signoff-pair final-targets
+final-targets: final views
+	$(PYTHON) scripts/check_targets.py --start $(PHYS_DIR)/2_scan_swap.def --layout $(FINAL_DIR)/rau.def --netlist $(PHYS_DIR)/9_finish.v \
+	  --liberty $(foreach corner,SS TT FF,$(VIEWS_DIR)/rau_$(corner).lib)
 
-signoff: synth final views pair-layout
-	$(SIGNOFF) run signoff/rau.toml --out build/signoff/rau.full
-	$(MAKE) final-targets clock-tree-check clock-tree-check-negative views-check views-check-negative scan-sim tests \
-	  pair-flat-timing pair-flat-timing-negative
-	$(SIGNOFF) run signoff/rau_pair.toml --out build/signoff/rau_pair.full
+SIGNOFF_RECORD ?= --record
+
+signoff: signoff-rau signoff-checks signoff-pair
+
+signoff-rau: synth final views
+	$(SIGNOFF) run signoff/rau.toml $(SIGNOFF_RECORD) --out build/signoff/rau.full
+
+# the chains are linked again after the clock tree, so the shift simulation reads the final netlist
+signoff-checks: synth final views pair-layout
+	$(MAKE) final-targets phys-check-final clock-tree-check clock-tree-check-negative views-check views-check-negative \
+	  pair-flat-timing pair-flat-timing-negative tests
+	$(MAKE) scan-sim scan-sim-negative SCAN_NETLIST=$(PHYS_DIR)/9_finish.v SCAN_CHAINS=$(PHYS_DIR)/6_scan_chains.txt \
+	  SCAN_BUILD=build/scan/final
+
+signoff-pair: signoff-rau pair-layout
+	$(SIGNOFF) run signoff/rau_pair.toml $(SIGNOFF_RECORD) --out build/signoff/rau_pair.full

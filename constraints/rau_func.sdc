@@ -6,6 +6,10 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# thru_e drives the thru_w pin of the east neighbour, which meets one buffer beside the pin and reads
+# 0.61 to 1.08 fF in this block's own timing views, so the 3 fF above covers it
+set_load 3 [get_ports {thru_e_data thru_e_side}]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

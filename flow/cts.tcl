@@ -143,11 +143,16 @@ foreach pin $sram_clock_pins {
   puts [format "clock tree: %s at %.1f ps after legalization" [[$pin getInst] getName] [rise_arrival [sta_pin $pin] SS]]
 }
 
+source $flow_dir/scan.tcl
+restitch_by_clock $block $scan_chain_count $::env(PHYS_DIR)/6_scan_chains.txt
+global_connect
+detailed_placement
+
 # port budgets now count from the mean register arrival of the built tree
 source $flow_dir/constraints.tcl
 set_propagated_clock [all_clocks]
 source $flow_dir/ports.tcl
-puts "ports: [buffer_bare_ports $block $port_buffer] buffered"
+puts "ports: [buffer_bare_ports $block $port_buffer $buffered_inputs $buffered_input_group] buffered"
 global_connect
 detailed_placement
 estimate_parasitics -placement

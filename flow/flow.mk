@@ -28,13 +28,13 @@ endef
 $(eval $(call phys_stage,1_floorplan,floorplan.tcl,$(RAU_NETLIST) $(PHYS_TIMING) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl,))
 $(eval $(call phys_stage,2_scan_swap,scan_swap.tcl,,1_floorplan))
 $(eval $(call phys_stage,3_place,place.tcl,$(PHYS_TIMING),2_scan_swap))
-$(eval $(call phys_stage,4_scan_stitch,scan_stitch.tcl,,3_place))
+$(eval $(call phys_stage,4_scan_stitch,scan_stitch.tcl,$(FLOW_DIR)/scan.tcl,3_place))
 $(eval $(call phys_stage,5_repair,repair.tcl,$(PHYS_TIMING),4_scan_stitch))
 
 # clock tree and routing, outside the landing checks
 # the router's own settings for these stages come in through the hook file that the tool include names
 PHYS_ROUTE := $(PHYS_TIMING) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ports.tcl $(PHYS_HOOK)
-$(eval $(call phys_stage,6_cts,cts.tcl,$(PHYS_ROUTE),5_repair))
+$(eval $(call phys_stage,6_cts,cts.tcl,$(PHYS_ROUTE) $(FLOW_DIR)/scan.tcl,5_repair))
 $(eval $(call phys_stage,7_global_route,global_route.tcl,$(PHYS_ROUTE),6_cts))
 $(eval $(call phys_stage,8_detailed_route,detailed_route.tcl,$(PHYS_ROUTE),7_global_route))
 $(eval $(call phys_stage,9_finish,finish.tcl,$(PHYS_ROUTE),8_detailed_route))
@@ -112,6 +112,12 @@ phys-check-negative: $(PHYS_DIR)/5_repair.odb
 	    { cat $(PHYS_DIR)/negative/check.log; echo "phys-check-negative: no fault reported for $$fault"; exit 1; }; \
 	done
 	@echo "phys-check-negative: the broken layout was rejected"
+
+# the same check on the final layout, with the chains as linked again after the clock tree
+.PHONY: phys-check-final
+phys-check-final: $(FINAL_DIR)/rau.def
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def \
+	  --chains $(PHYS_DIR)/6_scan_chains.txt --placed $(FINAL_DIR)/rau.def
 
 layout-image: $(PHYS_DIR)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PHYS_DIR)/5_repair.def) IMAGE=$(abspath $(PHYS_DIR)/rau_placed.png) \

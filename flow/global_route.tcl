@@ -26,7 +26,7 @@ source $flow_dir/constraints.tcl
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 source $flow_dir/ports.tcl
-puts "ports: [buffer_bare_ports $block $port_buffer] buffered"
+puts "ports: [buffer_bare_ports $block $port_buffer $buffered_inputs $buffered_input_group] buffered"
 global_connect
 detailed_placement
 global_route -congestion_report_file $reports/7_global_route_congestion.rpt
@@ -44,7 +44,7 @@ foreach round {1 2} {
 check_placement
 global_connect
 check_supplies $block
-set bare [bare_port_nets $block]
+set bare [bare_port_nets $block $buffered_inputs]
 if {[llength $bare] > 0} {
   error "the repairs left [llength $bare] ports sharing a net with logic, such as [[lindex $bare 0 0] getName]"
 }

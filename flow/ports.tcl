@@ -1,23 +1,33 @@
 # every switching port must meet exactly one cell, so a port net shared with other logic is split by a
-# buffer beside the pin
-proc bare_port_nets {block} {
+# buffer beside the pin; inputs that match the patterns get that buffer whatever their loads
+proc bare_port_nets {block buffered_inputs} {
   set nets {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
-    if {[llength [$net getITerms]] > 1} {
+    set loads [$net getITerms]
+    if {[llength $loads] > 1} {
       lappend nets [list $bterm $net]
+      continue
+    }
+    if {[$bterm getIoType] ne "INPUT" || [llength $loads] == 0} continue
+    if {[string match *_port_buffer [[[lindex $loads 0] getInst] getName]]} continue
+    foreach pattern $buffered_inputs {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [list $bterm $net]
+        break
+      }
     }
   }
   return $nets
 }
 
-proc buffer_bare_ports {block buffer_cell} {
+proc buffer_bare_ports {block buffer_cell {buffered_inputs {}} {buffer_group ""}} {
   set master [[ord::get_db] findMaster $buffer_cell]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set added 0
-  foreach entry [bare_port_nets $block] {
+  foreach entry [bare_port_nets $block $buffered_inputs] {
     lassign $entry bterm net
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
@@ -42,6 +52,26 @@ proc buffer_bare_ports {block buffer_cell} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
+  }
+
+  # the pin nets of these inputs keep their single buffer, so that hold repair adds its delay behind it
+  # and the pin's load stays the buffer's input and a short wire; the buffers join the group of the
+  # register column at that edge, since legalization keeps other cells out of its region
+  set group [expr {$buffer_group eq "" ? "NULL" : [$block findGroup $buffer_group]}]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach pattern $buffered_inputs {
+      if {![string match $pattern [$bterm getName]]} continue
+      set net [$bterm getNet]
+      $net setDoNotTouch 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        $inst setDoNotTouch 1
+        if {$group ne "NULL" && [$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+        }
+      }
+    }
   }
   return $added
 }

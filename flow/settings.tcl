@@ -12,8 +12,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set thread_count 8
 
 # floorplan
-set target_utilization 0.54
-set die_aspect_ratio 1.4
+# outline fixed at RTL freeze; the width is 25 steps of 8.64 um, a whole number of every routing pitch and
+# of the site, so that abutted instances share their tracks
+set die_width 216.000
+set die_height 153.900
+set outline_grid 8.64
 set core_margin 1.08
 set bank_counts_handled {3 4 5}
 # with five banks the row is too short for both SRAMs, so each tag SRAM stands under its data SRAM
@@ -67,6 +70,9 @@ set setup_margin 10.0
 set hold_margin 12.0
 set hold_repair_options {}
 set port_buffer BUFx2_ASAP7_75t_L
+# the neighbour's thru_e driver sees only this buffer and the wire to it
+set buffered_inputs {thru_w_*}
+set buffered_input_group west_registers
 
 # routing
 set route_bottom_layer M2
