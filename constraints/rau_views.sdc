@@ -8,6 +8,7 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_load 3 [all_outputs]
 
 # on-chip variation
+# the models write these into their check arcs, which no derate of the top reaches, so they stay here
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

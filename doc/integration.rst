@@ -118,6 +118,93 @@ every pair of neighbours inside that window. Note that the window is one-sided
 about zero, so a tree that delays the clock from west to east along a row uses
 up the hold side first.
 
+Timing views and derates
+------------------------
+
+The timing models are written by the router at each corner from the macro's
+own constraints, which carry the derates of sign-off: 5% early and late on
+cells and wires, and 10% on the SRAMs, whose views are typical only. The
+router writes these derates into the check arcs of a model and leaves them
+out of its delay arcs.
+
+================================= ============================ ===================
+Arc of the model                  Derate inside the model      Derate of the top
+================================= ============================ ===================
+setup and hold at inputs          the macro's, early and late  none
+pulse width and period at ``clk`` the macro's                  none
+clock to output, late and early   none                         its cell derate
+================================= ============================ ===================
+
+A setup arc is the late data path inside the macro less its early clock path,
+plus the setup time of the register, and a hold arc is the reverse. No derate
+of the top reaches a check arc, so the model must carry both sides as flat
+timing derates them. A clock to output arc holds the clock tree and the
+launch path of the macro, and the top scales it with the cell derate that it
+applies to every cell, which again gives the flat figure.
+
+The top therefore applies its ordinary design-wide derates
+(``set_timing_derate -early`` 0.95 and ``-late`` 1.05, on ``-cell_delay`` and
+``-net_delay``), as ``rau_pair`` does, and no derate of its own to the
+instances. A ``-cell_check`` derate on an instance would count the macro's
+derates twice, and an instance derate that replaces the design-wide one would
+take them off the clock to output arcs. A top with another design-wide factor
+scales the clock to output arcs with it, while the check arcs keep 5%.
+
+Models written from the same layout with and without the derate lines in
+their constraints differ as follows:
+
+====== ===================== ===================== ================
+Corner Setup arcs            Hold arcs             Clock to output
+====== ===================== ===================== ================
+SS     +12.2 to +28.9 ps     +12.9 to +24.0 ps     0.0 ps
+TT     +9.3 to +21.2 ps      +9.7 to +17.8 ps      0.0 ps
+FF     +7.7 to +16.6 ps      +8.0 to +14.1 ps      0.0 ps
+====== ===================== ===================== ================
+
+``make views-check`` holds the models to this convention. It times every port
+arc of each model as the only instance of a top, under the design-wide
+derates of the pair's constraints, against flat timing of the macro. It then
+times each of the 272 shared-edge paths of ``rau_pair`` in setup and hold
+with the models against flat timing of the pair, which reads the netlist and
+parasitics delivered with the models. Every figure must agree within 10 ps.
+The run on ``rau`` routed at 00:47 (commit c89ae7e) gave these largest
+differences, as the model less flat timing for the 3,388 port arcs of each
+corner, and as the slack with the models less the flat slack on the shared
+edge:
+
+====== ====== ====== ============ ============ ============ ============
+Corner Setup  Hold   Clock to     Clock to     Shared edge  Shared edge
+                     output late  output early setup        hold
+====== ====== ====== ============ ============ ============ ============
+SS     0.0    0.0    -1.4         -1.4         -5.4         +5.5
+TT     0.0    0.0    -0.9         -1.0         -5.2         +4.7
+FF     0.0    0.0    -0.8         -0.7         -5.2         +4.6
+====== ====== ====== ============ ============ ============ ============
+
+All figures are in ps. The worst shared-edge slack is 622.5 ps of setup at SS
+with the models against 625.7 ps flat, and 71.4 ps of hold at FF against
+71.3 ps. An SS model written without the derates fails both parts. Its setup
+and hold arcs read up to 24.9 ps and 18.7 ps below flat timing, and the shared
+edge shows up to 18.4 ps more setup slack and 23.9 ps more hold slack than
+flat timing.
+
+The first timing of the pair read the models 37 ps optimistic in setup at SS.
+That was not reproduced. With the models and flat timing taken from the same
+layout, either the one of 00:06 whose netlist and parasitics were delivered
+with those models or the one of 00:47, every shared-edge path agrees within
+6 ps.
+
+Not checked:
+
+- the scan shift mode, since the models hold ``scan_en`` at 0,
+- port arcs at input slews and output loads other than the check's (no input
+  drive, 3 fF plus the pin capacitance), except on the shared edge, whose
+  slews reach 350 ps at SS,
+- the port paths of the pair, whose budgets follow the pair's constraints,
+- the sign-off timer, since the router times both sides of the comparison.
+
+Figures through the SRAMs rest on their typical view and are estimates.
+
 Power
 -----
 

@@ -36,7 +36,11 @@ if {!$use_views} {
 }
 
 set ::clock_tree_built 1
-read_sdc [file join constraints rau_pair_$mode.sdc]
+if {[info exists ::env(PAIR_SDC)]} {
+  read_sdc $::env(PAIR_SDC)
+} else {
+  read_sdc [file join constraints rau_pair_$mode.sdc]
+}
 set_propagated_clock [all_clocks]
 
 # the macro constraints carry these derates, which the pair's own leave out because it holds no SRAM
@@ -85,9 +89,48 @@ foreach check {max min} name {setup hold} {
   }
   report_checks {*}$edge_args -path_delay $check -format full_clock_expanded -digits 1 >> $report
 }
+
+# each bit of the shared edge on its own, setup and hold slack, for the comparison of the views with flat timing
+set table [open [file rootname $report].edge w]
+foreach capture_pin [get_pins {u_east/thru_w_data* u_east/thru_w_side*}] {
+  regsub {^u_east/thru_w_} [get_full_name $capture_pin] {} bit
+  set launch_pin [get_pins u_west/thru_e_$bit]
+  set row [list $bit]
+  foreach check {max min} {
+    if {$use_views} {
+      set paths [find_timing_paths -through $launch_pin -to $capture_pin -path_delay $check]
+    } else {
+      set paths [find_timing_paths -through $launch_pin -through $capture_pin -path_delay $check]
+    }
+    if {[llength $paths] != 1} {
+      error "shared edge: no $check path through bit $bit"
+    }
+    lappend row [format %.2f [sta::time_sta_ui [[lindex $paths 0] slack]]]
+  }
+  puts $table [join $row]
+}
+close $table
+
 report_checks -path_delay max -digits 1 >> $report
 report_checks -path_delay min -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -violators -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
+
+# flat, the shared edge is one net from the driver in u_west to the buffer in u_east, so every net of the
+# pair, that one included, is held to the slew, capacitance and fanout limits
+if {!$use_views} {
+  set violations [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  set over {}
+  foreach {limit count} $violations {
+    if {$count > 0} {
+      lappend over "$count over the $limit limit"
+    }
+  }
+  lappend summary [expr {[llength $over] ? [join $over {, }] : "no slew, capacitance or fanout violation"}]
+  if {[llength $over] > 0} {
+    lappend missed "the electrical limits"
+  }
+}
 
 set source [expr {$use_views ? "views" : "flat"}]
 set line "$source: $mode $corner shared edge [join $summary {, }]"
