@@ -15,29 +15,52 @@ set_timing_derate -late -net_delay 1.05
 # shift paths are timed at 100 MHz in the shift mode, so both scan enables are held low here
 set_case_analysis 0 [get_ports {w_scan_en e_scan_en}]
 
-source /opt/signoff/sdc.tcl
-set port_clock [at_mean_arrival clk]
+# array clock
+# The registers of the pair all lie inside u_west and u_east, and the macro views count each instance's insertion
+# delay into their arcs. The router and the neighbouring instances are clocked with those registers, so the ports are
+# timed against a virtual clock whose source latency is the mean clock arrival at them, measured flat at each corner
+# by make pair-array-latency. Counted from the clk port, the budgets would leave that insertion delay out.
+create_clock -name array_clk -period 1176
+set_clock_uncertainty -setup 35 [get_clocks array_clk]
+set_clock_uncertainty -hold 10 [get_clocks array_clk]
+
+set latency_file build/rau_pair/timing/array_latency.tcl
+if {[info exists ::env(PAIR_ARRAY_LATENCY)]} {
+    set latency_file $::env(PAIR_ARRAY_LATENCY)
+}
+if {[file exists $latency_file]} {
+    if {[info exists ::env(SIGNOFF_CORNER)]} {
+        set latency_corner $::env(SIGNOFF_CORNER)
+    } else {
+        set latency_corner $::env(PAIR_CORNER)
+    }
+    source $latency_file
+    set_clock_latency -source [dict get $array_clock_latency $latency_corner] [get_clocks array_clk]
+} elseif {[llength [get_libs -quiet rau_*]]} {
+    # only sessions that time through the macro views need the latency; synthesis has no views
+    puts "warning: $latency_file is missing, so the ports count from the clk port: run make pair-array-latency"
+}
 
 # router ingress and egress of both instances
 set router_inputs [get_ports {w_ig_valid w_ig_flit w_eg_credit e_ig_valid e_ig_flit e_eg_credit}]
-set_input_delay {*}$port_clock -max 470 $router_inputs
-set_input_delay {*}$port_clock -min 0 $router_inputs
+set_input_delay -clock array_clk -max 470 $router_inputs
+set_input_delay -clock array_clk -min 0 $router_inputs
 set router_outputs [get_ports {w_ig_credit w_eg_valid w_eg_flit e_ig_credit e_eg_valid e_eg_flit}]
-set_output_delay {*}$port_clock -max 530 $router_outputs
-set_output_delay {*}$port_clock -min 0 $router_outputs
+set_output_delay -clock array_clk -max 530 $router_outputs
+set_output_delay -clock array_clk -min 0 $router_outputs
 
 # through bus, west of u_west and east of u_east
 set west_inputs [get_ports {thru_w_data thru_w_side}]
-set_input_delay {*}$port_clock -max 590 $west_inputs
-set_input_delay {*}$port_clock -min 0 $west_inputs
+set_input_delay -clock array_clk -max 590 $west_inputs
+set_input_delay -clock array_clk -min 0 $west_inputs
 set east_outputs [get_ports {thru_e_data thru_e_side}]
-set_output_delay {*}$port_clock -max 590 $east_outputs
-set_output_delay {*}$port_clock -min 0 $east_outputs
+set_output_delay -clock array_clk -max 590 $east_outputs
+set_output_delay -clock array_clk -min 0 $east_outputs
 
 # reset and scan of both instances
 set south_inputs [get_ports {w_rst_n w_scan_en w_scan_in e_rst_n e_scan_en e_scan_in}]
-set_input_delay {*}$port_clock -max 470 $south_inputs
-set_input_delay {*}$port_clock -min 0 $south_inputs
+set_input_delay -clock array_clk -max 470 $south_inputs
+set_input_delay -clock array_clk -min 0 $south_inputs
 set scan_outputs [get_ports {w_scan_out e_scan_out}]
-set_output_delay {*}$port_clock -max 530 $scan_outputs
-set_output_delay {*}$port_clock -min 0 $scan_outputs
+set_output_delay -clock array_clk -max 530 $scan_outputs
+set_output_delay -clock array_clk -min 0 $scan_outputs

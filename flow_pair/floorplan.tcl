@@ -38,7 +38,6 @@ set east_box [[$block findInst u_east] getBBox]
 if {[$west_box xMax] != [$east_box xMin] || [$west_box yMin] != [$east_box yMin]} {
   error "u_east does not abut u_west"
 }
-source $flow_dir/tracks.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $strip_halo -halo_width_y $strip_halo

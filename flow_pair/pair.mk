@@ -23,7 +23,7 @@ $(PAIR_DIR)/$(1).def: flow_pair/$(2) $(3) $(PAIR_SCRIPTS)
 	@grep -h -e "^outline:" -e "^pins:" -e "^power:" -e "^ports:" -e "^route:" $(PAIR_DIR)/$(1).log || true
 endef
 
-$(eval $(call pair_stage,1_floorplan,floorplan.tcl,$(PAIR_SYNTH) $(PAIR_RAU_LEF) flow_pair/tracks.tcl flow_pair/pins.tcl flow_pair/pdn.tcl))
+$(eval $(call pair_stage,1_floorplan,floorplan.tcl,$(PAIR_SYNTH) $(PAIR_RAU_LEF) flow_pair/pins.tcl flow_pair/pdn.tcl))
 $(eval $(call pair_stage,2_place,place.tcl,$(PAIR_DIR)/1_floorplan.def))
 $(eval $(call pair_stage,3_route,route.tcl,$(PAIR_DIR)/2_place.def))
 $(eval $(call pair_stage,4_finish,finish.tcl,$(PAIR_DIR)/3_route.def))
@@ -52,15 +52,18 @@ PAIR_FLAT_DIR := $(PAIR_DIR)/flat
 PAIR_TIMING_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) \
   PAIR_SPEF=$(abspath $(PAIR_DIR)/4_finish.spef) RAU_NETLIST=$(abspath $(PHYS_DIR)/9_finish.v) \
   RAU_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) RAU_VIEWS_DIR=$(abspath $(RAU_VIEWS_DIR)) \
-  PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) PAIR_THREADS=$(THREADS)
+  PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) PAIR_ARRAY_LATENCY=$(abspath $(PAIR_LATENCY)) PAIR_THREADS=$(THREADS)
 PAIR_TIMING_INPUTS := $(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef scripts/pair_flat_timing.tcl \
   $(PAIR_FUNC_SDC) $(PAIR_SHIFT_SDC)
 
-# $(call pair_timing,REPORT,CORNER.MODE,VIEWS)
+# $(call pair_timing,REPORT,CORNER.MODE,VIEWS,OTHER ENVIRONMENT); besides the report it writes a table of the shared
+# edge's slack by bit (REPORT with .edge)
+pair_sdc = $(abspath $(if $(filter shift,$(1)),$(PAIR_SHIFT_SDC),$(PAIR_FUNC_SDC)))
 define pair_timing
 @mkdir -p $(@D)
-@$(PAIR_TIMING_ENV) PAIR_CORNER=$(basename $(2)) PAIR_MODE=$(subst .,,$(suffix $(2))) PAIR_VIEWS=$(3) \
-  PAIR_REPORT=$(abspath $(1)) $(PNR_BATCH) scripts/pair_flat_timing.tcl > $(basename $(1)).log 2>&1 || \
+@$(PAIR_TIMING_ENV) $(4) PAIR_CORNER=$(basename $(2)) PAIR_MODE=$(subst .,,$(suffix $(2))) PAIR_VIEWS=$(3) \
+  PAIR_SDC=$(call pair_sdc,$(subst .,,$(suffix $(2)))) PAIR_REPORT=$(abspath $(1)) \
+  $(PNR_BATCH) scripts/pair_flat_timing.tcl > $(basename $(1)).log 2>&1 || \
   { grep -h -e "^flat:" -e "^views:" -e "Error" $(basename $(1)).log; exit 1; }
 endef
 
@@ -88,10 +91,78 @@ pair-flat-timing-negative: $(PAIR_TIMING_INPUTS) $(PHYS_DIR)/9_finish.v $(PHYS_D
 	  bus && /\}\),$$/{sub(/[^ ,]+\}\),$$/, "shared_edge_cut}),"); bus = 0; inside = 0} {print}' \
 	  $(PAIR_DIR)/4_finish.v > $(PAIR_NEGATIVE_DIR)/4_finish.v
 	@if $(PAIR_TIMING_ENV) PAIR_NETLIST=$(abspath $(PAIR_NEGATIVE_DIR)/4_finish.v) PAIR_CORNER=FF PAIR_MODE=func \
-	    PAIR_VIEWS=0 PAIR_REPORT=$(abspath $(PAIR_NEGATIVE_DIR)/flat.rpt) $(PNR_BATCH) scripts/pair_flat_timing.tcl \
-	    > $(PAIR_NEGATIVE_DIR)/flat.log 2>&1; then \
+	    PAIR_SDC=$(call pair_sdc,func) PAIR_VIEWS=0 PAIR_REPORT=$(abspath $(PAIR_NEGATIVE_DIR)/flat.rpt) \
+	    $(PNR_BATCH) scripts/pair_flat_timing.tcl > $(PAIR_NEGATIVE_DIR)/flat.log 2>&1; then \
 	  echo "pair-flat-timing-negative: the cut shared edge passed"; exit 1; \
 	fi
 	@grep -q "shared edge: 271 setup paths, 272 expected" $(PAIR_NEGATIVE_DIR)/flat.log || \
 	  { tail -n 20 $(PAIR_NEGATIVE_DIR)/flat.log; echo "pair-flat-timing-negative: no cut reported"; exit 1; }
 	@echo "pair-flat-timing-negative: the cut shared edge was rejected"
+
+# source latency of the array clock in the pair's constraints: the mean clock arrival at the registers of both
+# instances, timed flat at each corner
+PAIR_LATENCY ?= build/rau_pair/timing/array_latency.tcl
+PAIR_LATENCY_CORNERS := SS TT FF
+PAIR_LATENCY_PARTS := $(foreach corner,$(PAIR_LATENCY_CORNERS),$(basename $(PAIR_LATENCY)).$(corner).tcl)
+
+$(PAIR_LATENCY_PARTS): $(basename $(PAIR_LATENCY)).%.tcl: $(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef \
+    $(PHYS_DIR)/9_finish.v $(PHYS_DIR)/9_finish.spef scripts/pair_array_latency.tcl $(PAIR_FUNC_SDC) $(SDC_HELPER)
+	@mkdir -p $(@D)
+	@FLOW_HOME=$(FLOW_HOME) PAIR_CORNER=$* PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) \
+	  PAIR_SPEF=$(abspath $(PAIR_DIR)/4_finish.spef) RAU_NETLIST=$(abspath $(PHYS_DIR)/9_finish.v) \
+	  RAU_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) SDC_HELPER=$(SDC_HELPER) PAIR_THREADS=$(THREADS) \
+	  PAIR_LATENCY_OUT=$(abspath $@) $(PNR_BATCH) scripts/pair_array_latency.tcl > $(basename $@).log 2>&1 || \
+	  { tail -n 20 $(basename $@).log; exit 1; }
+	@grep -h "^array latency:" $(basename $@).log
+
+$(PAIR_LATENCY): $(PAIR_LATENCY_PARTS)
+	cat $^ > $@
+
+.PHONY: pair-array-latency
+pair-array-latency: $(PAIR_LATENCY)
+
+# every timing of the pair reads it through the constraints
+$(patsubst %,$(PAIR_FLAT_DIR)/flat.%.rpt,$(PAIR_FLAT_RUNS)) $(patsubst %,$(PAIR_FLAT_DIR)/views.%.rpt,$(PAIR_VIEW_RUNS)): \
+    $(PAIR_LATENCY)
+pair-signoff signoff-pair: $(PAIR_LATENCY)
+
+# the shared edge with the views of VIEWS_DIR against flat timing of the netlist and parasitics delivered with them,
+# bit by bit in setup and hold at every corner
+VIEWS_PAIR_DIR = $(VIEWS_CHECK_DIR)/pair
+VIEWS_PAIR_ENV = RAU_NETLIST=$(abspath $(VIEWS_DIR)/rau.v) RAU_SPEF=$(abspath $(VIEWS_DIR)/rau.spef) \
+  RAU_VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_RAU_LEF=$(abspath $(VIEWS_DIR)/rau.lef)
+
+$(VIEWS_PAIR_DIR)/flat.%.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/rau.v $(VIEWS_DIR)/rau.spef $(PAIR_LATENCY)
+	$(call pair_timing,$@,$*.func,0,$(VIEWS_PAIR_ENV))
+
+$(VIEWS_PAIR_DIR)/views.%.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/rau.lef $(VIEWS_DIR)/rau_%.lib $(PAIR_LATENCY)
+	$(call pair_timing,$@,$*.func,1,$(VIEWS_PAIR_ENV))
+
+$(VIEWS_PAIR_DIR)/%.pass: $(VIEWS_PAIR_DIR)/flat.%.func.rpt $(VIEWS_PAIR_DIR)/views.%.func.rpt views/compare_edge.py
+	@rm -f $@
+	@$(PYTHON) views/compare_edge.py $(VIEWS_PAIR_DIR)/flat.$*.func.edge $(VIEWS_PAIR_DIR)/views.$*.func.edge \
+	  $(VIEWS_PAIR_DIR)/$*.rpt --corner $* --tolerance $(VIEWS_TOLERANCE) || \
+	  { grep "FAIL" $(VIEWS_PAIR_DIR)/$*.rpt | head -n 20; exit 1; }
+	@touch $@
+
+# the runs stay for the reports, although only the comparison names them
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PAIR_DIR)/flat.$(corner).func.rpt $(VIEWS_PAIR_DIR)/views.$(corner).func.rpt)
+
+.PHONY: views-check-pair views-check-pair-negative
+views-check-pair: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PAIR_DIR)/$(corner).pass)
+views-check: views-check-pair
+
+# the SS model written without derates must fail the shared edge as it fails the port arcs
+VIEWS_PAIR_NEGATIVE_DIR = $(VIEWS_UNDERATED_DIR)/pair
+
+$(VIEWS_PAIR_NEGATIVE_DIR)/views.SS.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/rau.lef $(VIEWS_UNDERATED_DIR)/rau_SS.lib \
+    $(PAIR_LATENCY)
+	$(call pair_timing,$@,SS.func,1,$(VIEWS_PAIR_ENV) RAU_VIEWS_DIR=$(abspath $(VIEWS_UNDERATED_DIR)))
+
+views-check-pair-negative: $(VIEWS_PAIR_DIR)/flat.SS.func.rpt $(VIEWS_PAIR_NEGATIVE_DIR)/views.SS.func.rpt
+	@if $(PYTHON) views/compare_edge.py $(VIEWS_PAIR_DIR)/flat.SS.func.edge $(VIEWS_PAIR_NEGATIVE_DIR)/views.SS.func.edge \
+	    $(VIEWS_PAIR_NEGATIVE_DIR)/SS.rpt --corner SS --tolerance $(VIEWS_TOLERANCE); then \
+	  echo "views-check-pair-negative: the shared edge passed with the model without derates"; exit 1; \
+	fi
+	@echo "views-check-pair-negative: the model without derates was rejected on the shared edge"
+views-check-negative: views-check-pair-negative

@@ -1,5 +1,5 @@
 # each pair port has the shape and layer of the macro pin that it faces, moved straight out to the nearest
-# die edge. The pins are drawn here because the pin placer snaps them to the tracks of u_west alone.
+# die edge, so the pair keeps the macro's pin order and every port wire is straight
 proc macro_iterm {bterm} {
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -42,6 +42,8 @@ set clock_layer [[$db getTech] findLayer $clock_pin_layer]
 set clock_iterm [[$block findInst u_east] findITerm clk]
 set clock_box [lindex [lindex [$clock_iterm getGeometries] 0] 1]
 set clock_half [expr {([$clock_box xMax] - [$clock_box xMin]) / 2}]
-set clock_x [lindex [[$block findTrackGrid $clock_layer] getGridPatternX 1] 0]
+lassign [[$block findTrackGrid $clock_layer] getGridPatternX 0] track_origin track_count track_step
+set shared_edge [[[$block findInst u_east] getBBox] xMin]
+set clock_x [expr {$track_origin + (($shared_edge - $track_origin + $track_step - 1) / $track_step) * $track_step}]
 draw_pin [$block findBTerm clk] $clock_layer [expr {$clock_x - $clock_half}] [$die yMin] \
   [expr {$clock_x + $clock_half}] [expr {[$die yMin] + [$clock_box yMax] - [$clock_box yMin]}]

@@ -8,8 +8,8 @@ set macro_master rau
 set thread_count [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS) : 4}]
 
 # floorplan
-# the macro origins are multiples of 8.64 um, the common pitch of the routing tracks, rows and sites, so
-# the pins of u_west stay on the pair's tracks. The south strip is tall enough for one M8 pair.
+# the macro origins and the macro width are multiples of 8.64 um, the common pitch of the routing tracks,
+# rows and sites, so the pins of both macros stay on the pair's tracks. The south strip is tall enough for one M8 pair.
 set west_strip 8.64
 set east_strip 8.64
 set south_strip 17.28

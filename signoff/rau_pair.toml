@@ -1,18 +1,27 @@
 include = "signoff/rau_pair.limits.toml"
 design = "designs/rau_pair.json"
 
+# port and clock buffers alone; every register is inside the two instances of rau
+cells = 1199
+
+[vars]
+array_latency = "build/rau_pair/timing/array_latency.tcl"
+
 [files]
 synth = "build/rau_pair/synth/rau_pair.synth.v"
 def = "build/rau_pair/final/rau_pair.def"
 gds = "build/rau_pair/final/rau_pair.gds"
 
+# the source latency of the array clock at each corner, which make pair-array-latency writes
 [[mode]]
 name = "func"
 sdc = ["constraints/rau_pair_func.sdc"]
+vars = { PAIR_ARRAY_LATENCY = "$array_latency" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rau_pair_shift.sdc"]
+vars = { PAIR_ARRAY_LATENCY = "$array_latency" }
 
 # the accumulator is hardened once and placed twice; its views come from its own layout
 [[macro]]
