@@ -36,7 +36,7 @@ set egress_pin_span {0.53 0.86}
 
 # power grid
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.3}
+set m5_strap {0.12 0.072 2.7 0.3}
 set m8_strap {1.6 1.0 10.8 2.0}
 set m9_strap {1.6 1.0 10.8 2.0}
 set tap_distance 25
