@@ -1,17 +1,12 @@
 PAIR_DIR ?= build/pair
 PAIR_FINAL_DIR ?= build/rau_pair/final
-RAU_VIEWS_DIR ?= build/rau/views
+RAU_VIEWS_DIR ?= $(VIEWS_DIR)
 
-# the macro's abstract from its views, or until they exist a trial one written from its final DEF
-PAIR_RAU_LEF ?= $(if $(wildcard $(RAU_VIEWS_DIR)/rau.lef),$(RAU_VIEWS_DIR)/rau.lef,$(PAIR_DIR)/rau.lef)
+# the macro's abstract as delivered with its views, which holds the supply pins on M9 and blocks the layers below
+PAIR_RAU_LEF ?= $(RAU_VIEWS_DIR)/rau.lef
 PAIR_SCRIPTS := flow_pair/settings.tcl
 PAIR_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_DIR=$(abspath $(PAIR_DIR)) PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) \
   PAIR_NETLIST=$(abspath $(PAIR_SYNTH)) PAIR_THREADS=$(THREADS)
-
-$(PAIR_DIR)/rau.lef: $(FINAL_DIR)/rau.def flow_pair/abstract.tcl
-	@mkdir -p $(@D)
-	FLOW_HOME=$(FLOW_HOME) PAIR_RAU_DEF=$(abspath $<) PAIR_TRIAL_LEF=$(abspath $@) \
-	  $(PNR_BATCH) flow_pair/abstract.tcl > $(PAIR_DIR)/abstract.log 2>&1
 
 # $(call pair_stage,STAGE,SCRIPT,OTHER INPUTS)
 define pair_stage
@@ -40,7 +35,13 @@ $(PAIR_FINAL_DIR)/rau_pair.gds: $(PAIR_FINAL_DIR)/rau_pair.def $(FINAL_DIR)/rau.
 	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(PAIR_RAU_LEF))" \
 	  -rd cells="$(KIT_GDS) $(abspath $(FINAL_DIR)/rau.gds)" -rd top=rau_pair
 
-.PHONY: pair-layout pair-flat-timing pair-signoff
+.PHONY: pair-layout pair-flat-timing pair-signoff pair-image
+
+# the picture beside the pair's run record, drawn from the final DEF with the macro as its abstract
+pair-image: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_RAU_LEF) scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) EXTRA_LEFS=$(abspath $(PAIR_RAU_LEF)) \
+	  IMAGE=$(abspath $(PAIR_DIR)/rau_pair_routed.png) $(OPENROAD) -exit scripts/layout_image.tcl
+	convert $(PAIR_DIR)/rau_pair_routed.png -resize 800x -colors 64 runs/images/rau_pair_routed.png
 
 pair-layout: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_FINAL_DIR)/rau_pair.gds
 
