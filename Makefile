@@ -123,10 +123,10 @@ bench:
 clean:
 	rm -rf build/rau build/rau_pair build/signoff $(STAMPS)
 
-# the picture in the README, drawn from the placed layout and reduced
+# the picture in the README, drawn from the final routed layout and reduced
 .PHONY: readme-image
 readme-image: layout-image
-	convert $(PHYS_DIR)/rau_placed.png -resize 600x -colors 64 doc/images/rau_placed.png
+	convert $(PHYS_DIR)/rau_routed.png -resize 600x -colors 64 doc/images/rau_routed.png
 
 # layout targets that sign-off does not measure: utilization, threshold-voltage mix, aspect ratio, pin pairs
 .PHONY: targets

@@ -119,6 +119,6 @@ phys-check-final: $(FINAL_DIR)/rau.def
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def \
 	  --chains $(PHYS_DIR)/6_scan_chains.txt --placed $(FINAL_DIR)/rau.def
 
-layout-image: $(PHYS_DIR)/5_repair.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PHYS_DIR)/5_repair.def) IMAGE=$(abspath $(PHYS_DIR)/rau_placed.png) \
+layout-image: $(FINAL_DIR)/rau.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL_DIR)/rau.def) IMAGE=$(abspath $(PHYS_DIR)/rau_routed.png) \
 	  $(OPENROAD) -exit scripts/layout_image.tcl

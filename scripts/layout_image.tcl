@@ -5,6 +5,11 @@ foreach flavor {L SL} {
 }
 read_lef [file join $platform_dir lef fakeram_256x128.lef]
 read_lef [file join $platform_dir lef fakeram7_256x34.lef]
+if {[info exists ::env(EXTRA_LEFS)]} {
+  foreach lef $::env(EXTRA_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(DEF)
 
 # supply straps and pin labels hide the cells at this size
