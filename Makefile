@@ -68,7 +68,8 @@ endif
 .PHONY: all ci synth equiv equiv-placed early bench clean help FORCE
 FORCE:
 
-all: synth equiv $(LAYOUT_TARGETS) early
+# everything that a clean checkout builds: the layout to GDS and the hand-off views included
+all: synth equiv $(LAYOUT_TARGETS) early $(if $(wildcard views/views.mk),final views)
 
 ci: bench synth equiv $(LAYOUT_TARGETS) early $(CHECK_TARGETS) targets scan-sim scan-sim-negative
 
@@ -79,7 +80,10 @@ help:
 	@echo "make early         early sign-off of the constraints on both levels"
 	@echo "make bench         sign-off of the design files and the testbench"
 	@echo "make model         protocol and pipeline models"
-	@echo "make all           every stage above and the layout stages"
+	@echo "make all           every stage above, the layout to GDS and the hand-off views"
+	@echo "make views         hand-off views of rau: LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order"
+	@echo "make signoff       both levels from the sources, the sign-off command on each, and the own checks"
+	@echo "make release       the release bars on the signed-off layouts of both levels"
 	@echo "make ci            the checks of every landing"
 
 # synthesis
@@ -141,11 +145,12 @@ final-targets: final views
 	  --liberty $(foreach corner,SS TT FF,$(VIEWS_DIR)/rau_$(corner).lib)
 
 SIGNOFF_RECORD ?= --record
+SIGNOFF_JOBS ?= 12
 
 signoff: signoff-rau signoff-checks signoff-pair
 
 signoff-rau: synth final views
-	$(SIGNOFF) run signoff/rau.toml $(SIGNOFF_RECORD) --out build/signoff/rau.full
+	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau.full
 
 # the chains are linked again after the clock tree, so the shift simulation reads the final netlist
 signoff-checks: synth final views pair-layout
@@ -155,4 +160,10 @@ signoff-checks: synth final views pair-layout
 	  SCAN_BUILD=build/scan/final
 
 signoff-pair: signoff-rau pair-layout
-	$(SIGNOFF) run signoff/rau_pair.toml $(SIGNOFF_RECORD) --out build/signoff/rau_pair.full
+	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair.full
+
+# the release bars on the layouts that the sign-off above left, one level after the other
+.PHONY: release
+release:
+	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau.release
+	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair.release
