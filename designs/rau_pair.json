@@ -29,14 +29,46 @@
     }
   ],
   "reset": {
-    "port": "rst_n",
+    "port": "w_rst_n",
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "more_resets": [
+    {
+      "port": "e_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rau_pair_tb",
+    "files": [
+      "tb/rau_pair_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/fp_add.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +banks=5",
+      "+test=resets +seed=3 +banks=5",
+      "+west=mixed +east=mixed +seed=1 +banks=5",
+      "+west=mixed +east=mixed +seed=2 +heavy +banks=5",
+      "+west=reset +east=mixed +seed=3 +banks=5",
+      "+west=mixed +east=reset +seed=4 +banks=5",
+      "+west=window +east=idle +seed=4 +every_bank +banks=5",
+      "+west=idle +east=window +seed=10 +every_bank +banks=5",
+      "+west=models +east=fp +seed=8 +banks=5",
+      "+west=fp +east=models +seed=9 +banks=5",
+      "+west=collide +east=flags +seed=5 +banks=5",
+      "+west=flags +east=collide +seed=6 +banks=5"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [
+    "rau",
     "fakeram_256x128",
     "fakeram7_256x34"
   ],

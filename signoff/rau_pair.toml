@@ -59,3 +59,20 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm
 name = "FF"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
+
+# faults of the array level, each of which the pair's bench must catch
+[[fault]]
+patch = "tests/pair_faults/through_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/pair_faults/shared_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/pair_faults/short_through.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/pair_faults/crossed_credit.patch"
+fails = "bench"

@@ -34,8 +34,8 @@ top3 top4 top5: top%:
 	$(BUILD)/top$*/Vrau_top_tb
 
 pair:
-	$(VERILATOR) --top-module rau_pair_tb -Mdir $(BUILD)/pair rau_pair_tb.sv $(DESIGN)
-	$(BUILD)/pair/Vrau_pair_tb
+	$(VERILATOR) --top-module rau_pair_unit_tb -Mdir $(BUILD)/pair rau_pair_unit_tb.sv $(DESIGN)
+	$(BUILD)/pair/Vrau_pair_unit_tb
 
 # the same testbench in four states, with the default bank count
 top-fourstate:

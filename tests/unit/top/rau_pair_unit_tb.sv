@@ -1,4 +1,4 @@
-module rau_pair_tb;
+module rau_pair_unit_tb;
 
   logic         clk;
   logic         w_rst_n;
