@@ -20,7 +20,8 @@ VIEWS_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_
   $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEFS)
 
 VIEWS_FILES := $(VIEWS_DIR)/rau.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rau_$(corner).lib) \
-  $(VIEWS_DIR)/rau.v $(VIEWS_DIR)/rau.spef $(VIEWS_DIR)/rau_func.sdc $(VIEWS_DIR)/rau_shift.sdc \
+  $(VIEWS_DIR)/rau.v $(VIEWS_DIR)/rau.spef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rau_$(corner).spef) \
+  $(VIEWS_DIR)/rau_func.sdc $(VIEWS_DIR)/rau_shift.sdc \
   $(VIEWS_DIR)/rau_views.sdc $(VIEWS_DIR)/rau_pins.csv
 
 .PHONY: views views-check views-check-negative
@@ -61,6 +62,11 @@ $(VIEWS_DIR)/rau.v: $(VIEWS_NETLIST)
 	cp $< $@
 
 $(VIEWS_DIR)/rau.spef: $(VIEWS_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the kit has one set of extraction rules, so the parasitics of SS, TT and FF are one extraction under three names
+$(VIEWS_DIR)/rau_%.spef: $(VIEWS_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
