@@ -12,12 +12,12 @@ specification and the RTL, and the test or run that covers it.
 
    "DR-1", "high", "A sweep clears a line while later add-stores carry forwarded copies of it, so a sum leaves twice or is lost", "A sweep is a bank operation under the issue and forwarding rules and leaves an empty line in WB", "bank pipeline model (data check); bench run test=window"
    "DR-2", "high", "Sweeps push a lone add-store past its eight-cycle write", "Only a flag store holds ingress, add-stores win the port, sweeps write no SRAM and do not delay a lone add-store", "latency test at 3, 4 and 5 banks with idle-flush and aging sweeps: 7th edge with 4 banks, 8th with 3 and 5"
-   "DR-3", "high", "A reset of one instance clears the through bus and breaks it for the tiles further east", "The through-bus registers have no reset", "bench run test=reset compares every through-bus cycle; pair unit test (21 resets of each instance)"
-   "DR-4", "high", "Hold on the shared edge of two instances at FF is hidden by each instance's own run", "Minimum delay of zero on both through-bus ports, so each instance holds its own half", "early sign-off holds the minimum delays; hold at FF and flat pair timing not run yet"
+   "DR-3", "high", "A reset of one instance clears the through bus and breaks it for the tiles further east", "The through-bus registers have no reset", "bench run test=reset compares every through-bus cycle; pair bench run test=resets (each instance reset alone in mid-traffic, the bus checked in every cycle), which catches a bus cleared in reset (fault through_reset)"
+   "DR-4", "high", "Hold on the shared edge of two instances at FF is hidden by each instance's own run", "Minimum delay of zero on both through-bus ports, so each instance holds its own half", "flat pair timing at SS, TT and FF (make pair-flat-timing): shared-edge hold +57.6 ps at FF; views check of the 272 shared-edge paths"
    "DR-5", "medium", "Egress credits returned just after reset are lost in the reset tree", "Link ends reset from the pin register, eg_credit captured without reset", "bench run test=reset; link model (fault: counter on the tree, liveness violated)"
    "DR-6", "medium", "The age epoch wraps before a busy bank's sweeper comes round", "Read-only sweeps, a pass within 16,384 cycles, smallest window 2,048 (4,096 with 3 banks)", "bench run test=window; bank unit test (pass of 15,441 to 15,500 cycles under a blocking stream)"
    "DR-7", "medium", "The bank columns do not fit the width, and five banks do not fit at all", "Side-by-side columns for 3 and 4 banks, tag SRAM under data SRAM for 5", "floorplan check in CI; placement of 4 and 5 banks (run record Bank count)"
-   "DR-8", "medium", "Hold at the SRAM inputs at FF", "SRAM clock pins about 40 ps ahead of the registers, room for delay cells in the channels", "not run yet (no clock tree)"
+   "DR-8", "medium", "Hold at the SRAM inputs at FF", "SRAM clock pins about 40 ps ahead of the registers, room for delay cells in the channels", "clock tree check: SRAM clock pins 35.2 ps ahead at SS, 15.9 ps at FF; sign-off hold at FF"
    "DR-9", "none", "Output budgets thought to include the clock insertion delay", "Not a fault: budgets count from the mean clock arrival", "early sign-off sdc check"
    "DR-10", "high", "After an idle flush has emptied every set, a flag store finds nothing to sweep and overtakes lines still waiting in the eviction buffers", "The flag store is released only when every queue, pipeline, sweep and eviction buffer is empty and no dirty line remains", "link model (fault gives a counterexample); bench run test=flags with egress credits withheld; top unit test (fault caught)"
    "DR-11", "high", "The eviction-room rule ignores the issuing operation, so a conflict miss with a full buffer loses a line", "Issue only while free entries exceed the issued operations that may still evict", "bank pipeline model (fault overflows the buffer); bank unit test with egress held (fault caught)"
@@ -26,3 +26,9 @@ specification and the RTL, and the test or run that covers it.
    "DR-14", "medium", "An idle flush restarted at set 0 in every idle period, so under sparse traffic the upper sets were never flushed", "A running flush finishes its pass", "bench run test=idle (one flit every 20 and every 100 cycles), seen to fail on a copy without the fix"
    "DR-15", "medium", "With aging on, some bank always had a sweep in flight, so a flag store waiting for every bank to be idle was never released", "Aging pauses while a flag store is in progress", "bench run test=mixed, seed 2, with five banks"
    "DR-16", "medium", "An aging sweeper that skips a set blocked by the write port or the eviction room can leave an old line for a further pass", "The sweeper skips only a set held by the previous cycle's operation and waits on port and room", "bank pipeline model; bench run test=models replays the counterexample, and run test=window catches a sweeper that skips (mutant)"
+   "DR-17", "high", "In the array the thru_e driver of one instance drives the neighbour's input wire and hold buffers (up to 21 fF), which its own constraints (3 fF) never saw, and 14 shared-edge pins broke the slew limit", "Each thru_w pin meets one buffer beside it, its net held from repair so that hold delay sits behind it", "target check of the thru_w pin load in every timing model (at most 3 fF); flat pair timing fails on any slew, capacitance or fanout violation"
+   "DR-18", "medium", "A macro width of 215.622 um is off the M5 and M7 track pitch, so an abutted neighbour's pins sit 6 nm off track", "Outline fixed at 216.000 x 153.900 um, 25 steps of 8.64 um", "floorplan and target checks hold the outline and fail on the old width; the pair routes on one set of tracks"
+   "DR-19", "medium", "Scan hops between flops of different leaf clusters see up to 150 ps of unshared clock path at FF, and hold repair put a delay cell on most of them (8,956 hold buffers)", "Chains linked again after the clock tree so that consecutive flops share a clock driver", "scan shift simulation of all 16 chains and the floorplan check on the final netlist; run record Closure"
+   "DR-20", "medium", "The top rows of the bank channels hang 9 um above the last M8 strap pair on thin M5 straps, and repair inverters there took the static drop over its limit", "M5 straps every 2.7 um in place of 5.4 um", "sign-off ir check; run record Closure"
+   "DR-21", "medium", "Timing models leave the macro's own derates out of the check arcs, which no derate of the top reaches, so a top reads the shared edge optimistic", "Check arcs carry the macro's derates, clock-to-output arcs none, the top applies its design-wide derates only", "views check of every port arc and every shared-edge path against flat timing, which rejects a model written without derates"
+   "DR-22", "medium", "Every register of the pair lies inside a macro, so port budgets that count from the pair's clock pin leave out about 250 ps of insertion delay", "Ports timed against a virtual clock whose latency is the mean register arrival of both instances, timed flat", "sign-off slack of the pair at every corner"

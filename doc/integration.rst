@@ -1,66 +1,90 @@
 Brivet-RAU integration notes
 ============================
 
-``rau`` is a hard macro of 215.622 um by 153.900 um that is placed once in
+``rau`` is a hard macro of 216.000 um by 153.900 um that is placed once in
 every tile of the array. Neighbouring instances abut west to east, so that the
-compute tiles' through bus passes from one instance to the next without a
-wire. This manual gives what the chip needs to place, join, clock and power
-the instances. The port behaviour is specified in the interface manual.
+through bus of the compute tiles passes from one instance to the next without
+a wire. These notes give what the chip needs to place, join, clock, reset,
+power and time the instances. The port behaviour is specified in the interface
+manual.
+
+Unless a figure names another run, the figures here come from the whole
+sign-off run of both levels recorded in ``runs/closure.rst``.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed layout, and
-``make final`` the DEF and GDS.
+``make views`` builds the hand-off views from the routed layout, and ``make``
+on a clean checkout builds the layout and the views. Nothing below is
+committed.
 
-================================ ===============================================
-File                             Content
-================================ ===============================================
-``build/rau/final/rau.gds``      layout, SRAMs as the kit's black boxes
-``build/rau/final/rau.def``      routed design
-``build/rau/views/rau.lef``      abstract, signal pins on M4 to M7, supply on M9
-``build/rau/views/rau_SS.lib``   timing model at SS, 0.63 V, 100 C
-``build/rau/views/rau_TT.lib``   timing model at TT
-``build/rau/views/rau_FF.lib``   timing model at FF
-``build/rau/views/rau.v``        routed netlist
-``build/rau/views/rau.spef``     parasitics of the routed netlist
-``build/rau/views/rau_*.sdc``    constraints of the macro by mode
-``build/rau/views/rau_pins.csv`` pin order: edge, order, name, layer, offset
-================================ ===============================================
+================================== ===============================================
+File                               Content
+================================== ===============================================
+``build/rau/final/rau.gds``        layout, with the kit's cell layouts merged in
+                                   and the SRAMs as the kit's black boxes
+``build/rau/final/rau.def``        routed design
+``build/rau/views/rau.lef``        abstract: outline, signal pins, supply pins on
+                                   M9, M1 to M8 blocked over the whole macro
+``build/rau/views/rau_SS.lib``     timing model at SS (0.63 V, 100 C)
+``build/rau/views/rau_TT.lib``     timing model at TT (0.70 V, 25 C)
+``build/rau/views/rau_FF.lib``     timing model at FF (0.77 V, 0 C)
+``build/rau/views/rau.v``          routed netlist, SRAMs as instances
+``build/rau/views/rau_SS.spef``    parasitics of the routed netlist at SS, and
+                                   ``rau_TT.spef`` and ``rau_FF.spef``; the kit has
+                                   one set of extraction rules, so the three are
+                                   one extraction (also ``rau.spef``)
+``build/rau/views/rau_func.sdc``   constraints of the functional mode
+``build/rau/views/rau_shift.sdc``  constraints of the scan shift mode
+``build/rau/views/rau_views.sdc``  constraints from which the models are written
+``build/rau/views/rau_pins.csv``   pin order: edge, order, pin, direction, layer,
+                                   offset and width
+================================== ===============================================
 
-Placement and pins
-------------------
+Each timing model is written in a session of its own corner, so that no
+corner's delays reach another's model. The models carry one set of parasitics,
+extracted from the routed layout, at every corner.
 
-Every instance is placed in orientation R0. Mirrored instances would put the
+Outline and grid
+----------------
+
+The die is 216.000 x 153.900 um with its origin at the lower left corner, and
+the core lies 1.08 um inside each edge. The width is 25 x 8.64 um, and 8.64 um
+is a whole number of every vertical track pitch of the kit (0.036 um on M2 to
+M4, 0.048 um on M5 and M6, 0.064 um on M7, 0.080 um on M8 and M9) and of the
+0.054 um site. The height is 570 rows of 0.270 um. An instance placed at an
+x origin that is a multiple of 8.64 um and a y origin that is a multiple of
+0.270 um therefore has its pins on the tracks of the level above, and so has
+each of its neighbours.
+
+Every instance is placed in orientation R0. A mirrored instance would put the
 through-bus inputs on the east edge and cannot abut. The north edge has no
-pins, so the tile may route over it on M8 and M9 only.
+pins.
 
-======= ======= ===================================================== ==============
-Edge    Layers  Ports                                                 Offset (um)
-======= ======= ===================================================== ==============
-west    M4, M6  ``thru_w_data[255:0]``, ``thru_w_side[15:0]``         y 49.644 to 127.696
-east    M4, M6  ``thru_e_data[255:0]``, ``thru_e_side[15:0]``         y 49.644 to 127.696
-south   M5, M7  ``scan_in``, ``scan_out`` of chains 0 to 7            x 2.2 to 25.9
-south   M5, M7  ``ig_valid``, ``ig_flit``, ``ig_credit``              x 47.5 to 101.3
-south   M7      ``clk``                                               x 107.792
-south   M5, M7  ``eg_credit``, ``eg_valid``, ``eg_flit``              x 114.3 to 183.4
-south   M5, M7  ``rst_n``, ``scan_en``, chains 8 to 15                x 187.6 to 213.0
-======= ======= ===================================================== ==============
+Pins
+----
+
+============ ============== ===================================================== ======================
+Edge         Layers         Ports                                                 Offset (um)
+============ ============== ===================================================== ======================
+west         M4, M6         ``thru_w_data[255:0]``, ``thru_w_side[15:0]``         y 49.644 to 127.696
+east         M4, M6         ``thru_e_data[255:0]``, ``thru_e_side[15:0]``         y 49.644 to 127.696
+south        M5, M7         ``scan_in[15:0]``, ``scan_out[15:0]``                 x 2.192 to 213.804
+south        M5, M7         ``ig_flit``, ``ig_valid``, ``ig_credit``              x 47.532 to 101.388
+south        M7             ``clk``                                               x 107.984
+south        M5, M7         ``eg_flit``, ``eg_valid``, ``eg_credit``              x 114.540 to 182.988
+south        M5, M7         ``rst_n``, ``scan_en``                                x 187.920, 187.980
+top          M9             ``VDD``, ``VSS``                                      see Power
+============ ============== ===================================================== ======================
+
+Scan chains 0 to 7 have their pins at the west end of the south edge and
+chains 8 to 15 at the east end. ``rau_pins.csv`` lists every pin.
 
 The through-bus bits are counted as one bus of 272 bits, ``data[0]`` to
 ``data[255]`` and then ``side[0]`` to ``side[15]``. Bit *k* lies on M4 at
 y = 49.644 + 0.288 *k* um when *k* is even, and on M6 at y = 49.648 + 0.288
 *k* um when *k* is odd. The east pins repeat the west pins at the same
-offsets and layers.
-
-The macro width is not a whole number of the vertical track pitches (0.036 um
-on M3, 0.048 um on M5, 0.064 um on M7). The tracks of two abutted instances are
-therefore out of step by 18 nm on M3 and 6 nm on M5 and M7, and a router whose
-tracks follow one instance cannot reach the south pins of its neighbour. The
-level above must lay the vertical tracks of each instance over its own
-footprint, starting at the instance origin. ``flow_pair/tracks.tcl`` does so
-for the pair. A width of 216.000 um, a multiple of 1.728 um, would remove the
-fault.
+offsets, layers and widths, and the target check holds all 272 pairs to that.
 
 Abutment
 --------
@@ -68,21 +92,58 @@ Abutment
 An instance joins its west neighbour with its west edge on the neighbour's
 east edge and its south edges at the same height. Bit *k* of ``thru_e`` of the
 west instance then touches bit *k* of ``thru_w`` of the east instance, on the
-same layer, and the two pins form the net. No wire may be drawn between them
-because the abstract blocks M1 to M8 over the whole macro. The array check
-``rau_pair`` contains two instances joined this way, and its routing check
-finds the 272 joined nets closed with no wire.
+same layer, and the two pins form the net. No wire may be drawn between them,
+because the abstract blocks M1 to M8 over the whole macro.
+
+Each ``thru_e`` pin is driven by one cell beside the pin, sized for a load of
+3 fF. Each ``thru_w`` pin meets exactly one buffer beside the pin, with any
+hold delay behind that buffer, so the pin loads its neighbour's driver with
+0.61 to 1.09 fF in the models of all three corners (the target check holds
+this under 3 fF). Flat timing of two abutted instances finds no slew,
+capacitance or fanout violation on the joined nets at SS, TT or FF.
+
+Extraction of a level above sees no wire on a joined net, so the sign-off
+command reports the 272 nets of each shared edge without parasitics. Their
+wire lies inside the two macros and is in each macro's own parasitics, which
+flat timing reads.
 
 Through bus
 -----------
 
 Each instance registers the bus twice, in a column along the west edge and in
-a column along the east edge that drives ``thru_e_*`` directly. The latency is
-exactly two cycles per instance, so a beat that enters the west end of a row
-of *n* instances leaves its east end 2 *n* cycles later. The bus has no
-enable, no backpressure and no reset. It keeps its latency while ``rst_n`` of
-any instance is asserted, and a reset of one instance never stops the bus for
-the instances further east.
+a column along the east edge whose registers drive ``thru_e_*``. The latency
+is exactly two cycles per instance, so a beat that enters the west end of a
+row of *n* instances leaves its east end 2 *n* cycles later. The bus has no
+enable, no backpressure and no reset, and its registers are not clock gated.
+It keeps its latency while ``rst_n`` of any instance is asserted. The test
+bench of the pair checks every beat in every cycle, reset cycles included.
+
+Clock
+-----
+
+``clk`` enters on M7 at the middle of the south edge. The macro holds its own
+tree, with the SRAM clock pins fed ahead of the registers because the SRAM
+inputs need more hold than a register's clock-to-output gives at FF. The
+figures below are from ``make clock-tree-check`` on the final layout, with
+extracted parasitics, and count the 13,635 sinks (13,625 registers and the 10
+SRAM clock pins) from the ``clk`` pin.
+
+====== ================ ========== ===================================
+Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean
+                                   register arrival (ps)
+====== ================ ========== ===================================
+SS     270.8            73.6       35.2
+TT     207.1            56.8       22.6
+FF     172.0            49.4       15.9
+====== ================ ========== ===================================
+
+The timing models carry this insertion delay inside their arcs, so the level
+above times the macro from its ``clk`` pin. A level whose own ports face the
+registers of the instances, as the router's do, counts its port budgets from
+their mean clock arrival: ``rau_pair`` does this with a virtual clock whose
+latency is the mean arrival at the registers of both instances, timed flat at
+each corner (SS 288.9 ps, TT 215.4 ps, FF 174.6 ps, which includes the pair's
+own clock buffers).
 
 Clock offset between neighbours
 -------------------------------
@@ -95,28 +156,61 @@ negative *d* costs setup, one picosecond for each picosecond of offset.
 
 The limits come from the flat timing of ``rau_pair`` (``make
 pair-flat-timing``), which reads the routed netlist and parasitics of the
-macro in both instances, here the layout of ``rau`` routed at 00:47 with
-commit c89ae7e. The pair clocks both instances over equal branches
+macro in both instances. The pair clocks both instances over equal branches
 from one root buffer, so the slack of the shared edge is the offset it still
-allows. The specification's uncertainty of 35 ps for setup and 10 ps for hold
-is already taken from these slacks.
+allows. The uncertainty of the specification (35 ps for setup and 10 ps for
+hold) is already taken from these slacks.
 
 ===== ====== ========================== =========================
 Mode  Corner Shared edge setup (ps)     Shared edge hold (ps)
 ===== ====== ========================== =========================
-func  SS     625.7                      159.8
-func  TT     792.0                      105.1
-func  FF     875.9                      71.3
-shift SS     9,449.7                    159.8
-shift FF     9,699.9                    71.3
+func  SS     646.9                      154.0
+func  TT     798.6                      93.1
+func  FF     884.8                      57.6
+shift SS     9,470.9                    154.0
+shift FF     9,708.8                    57.6
 ===== ====== ========================== =========================
 
-The offset allowed between neighbours is therefore -625 ps <= *d* <= +71 ps.
-The east instance may be clocked up to 71 ps later than its west neighbour,
-which hold at FF limits, and up to 625 ps earlier. The chip tree must keep
-every pair of neighbours inside that window. Note that the window is one-sided
-about zero, so a tree that delays the clock from west to east along a row uses
-up the hold side first.
+The offset allowed between neighbours is therefore -646 ps <= *d* <= +57 ps.
+The east instance may be clocked up to 57 ps later than its west neighbour,
+which hold at FF limits, and up to 646 ps earlier. The chip tree must keep
+every pair of neighbours inside that window. The window is one-sided about
+zero, so a tree that delays the clock from west to east along a row uses up
+the hold side first.
+
+Reset
+-----
+
+Each instance has its own ``rst_n``, synchronous and active low, and is reset
+alone or with others. The minimum reset length is three cycles of ``clk``.
+During a reset the instance drops ``ig_credit`` and ``eg_valid`` from the
+second cycle with ``rst_n`` at 0, discards ingress flits and loses every
+pending sum. After reset it accepts the first ingress flit three cycles after
+``rst_n`` returns to 1. The interface manual gives the cycles. A reset of one
+instance does not reach its neighbours, and the through bus passes every
+instance in reset with its latency of two cycles. ``rst_n`` has the router's
+input budget of 470 ps, measured from the mean register arrival.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on M9: vertical straps 1.6 um wide at
+a pitch of 10.8 um over the full height of the core. ``VSS`` is centred at
+x = 3.08 + 10.8 *n* um and ``VDD`` at x = 5.68 + 10.8 *n* um, for *n* from 0
+to 19. The chip grid must join each of these straps from M9 or above. Under
+them, horizontal M8 straps of the same width and pitch run over the full
+width of the macro, ``VSS`` centred at y = 3.08 + 10.8 *n* um and ``VDD`` at
+y = 5.68 + 10.8 *n* um, for *n* from 0 to 13. They sit at the same offsets on
+the west and east edges, so the M8 straps of abutted instances join in the
+GDS, but the abstract gives the supply pins on M9 alone.
+
+Inside the macro the grid has M1 and M2 rails, M5 straps every 2.7 um that
+also reach the M4 supply pins of the SRAMs, and the M8 and M9 mesh. The static
+drop is 2% of the supply per rail in all, of which the macro takes 1.5% and
+the level above 0.5%. The macro's own drop, fed from its M9 pins with ideal
+supplies at its workload power, is given in the README. The worst drop lies
+at the top rows of the bank channels, about 9 um above the last M8 pair,
+beside the data SRAM pins.
 
 Timing views and derates
 ------------------------
@@ -148,10 +242,12 @@ The top therefore applies its ordinary design-wide derates
 instances. A ``-cell_check`` derate on an instance would count the macro's
 derates twice, and an instance derate that replaces the design-wide one would
 take them off the clock to output arcs. A top with another design-wide factor
-scales the clock to output arcs with it, while the check arcs keep 5%.
+scales the clock to output arcs with it, while the check arcs keep 5%. Each
+model states the convention in its library comment.
 
-Models written from the same layout with and without the derate lines in
-their constraints differ as follows:
+Models written from one layout with and without the derate lines in their
+constraints differ as follows (layout of ``rau`` routed at 00:47 on
+2026-12-24, commit c89ae7e):
 
 ====== ===================== ===================== ================
 Corner Setup arcs            Hold arcs             Clock to output
@@ -162,65 +258,48 @@ FF     +7.7 to +16.6 ps      +8.0 to +14.1 ps      0.0 ps
 ====== ===================== ===================== ================
 
 ``make views-check`` holds the models to this convention. It times every port
-arc of each model as the only instance of a top, under the design-wide
-derates of the pair's constraints, against flat timing of the macro. It then
-times each of the 272 shared-edge paths of ``rau_pair`` in setup and hold
-with the models against flat timing of the pair, which reads the netlist and
-parasitics delivered with the models. Every figure must agree within 10 ps.
-The run on ``rau`` routed at 00:47 (commit c89ae7e) gave these largest
-differences, as the model less flat timing for the 3,388 port arcs of each
-corner, and as the slack with the models less the flat slack on the shared
-edge:
+arc of each model (3,388 at each corner) as the only instance of a top, under
+the design-wide derates of the pair's constraints, against flat timing of the
+macro. It then times each of the 272 shared-edge paths of ``rau_pair`` in
+setup and hold with the models against flat timing of the pair, which reads
+the netlist and parasitics delivered with the models. Every figure must agree
+within 10 ps. The largest differences, as the model less flat timing for the
+port arcs and as the slack with the models less the flat slack on the shared
+edge, are:
 
 ====== ====== ====== ============ ============ ============ ============
 Corner Setup  Hold   Clock to     Clock to     Shared edge  Shared edge
                      output late  output early setup        hold
 ====== ====== ====== ============ ============ ============ ============
-SS     0.0    0.0    -1.4         -1.4         -5.4         +5.5
-TT     0.0    0.0    -0.9         -1.0         -5.2         +4.7
-FF     0.0    0.0    -0.8         -0.7         -5.2         +4.6
+SS     0.0    0.0    -1.5         -1.4         +0.5         -0.6
+TT     0.0    0.0    -0.9         -0.8         +0.4         -0.6
+FF     0.0    0.0    -0.7         -0.7         +0.4         -0.3
 ====== ====== ====== ============ ============ ============ ============
 
-All figures are in ps. The worst shared-edge slack is 622.5 ps of setup at SS
-with the models against 625.7 ps flat, and 71.4 ps of hold at FF against
-71.3 ps. An SS model written without the derates fails both parts. Its setup
-and hold arcs read up to 24.9 ps and 18.7 ps below flat timing, and the shared
-edge shows up to 18.4 ps more setup slack and 23.9 ps more hold slack than
-flat timing.
+All figures are in ps. An SS model written without the derates fails both
+parts of the check (1,460 port arcs, and all 544 shared-edge checks by up to
+22.7 ps), as does a model with one hold arc raised by 20 ps.
 
-The first timing of the pair read the models 37 ps optimistic in setup at SS.
-That was not reproduced. With the models and flat timing taken from the same
-layout, either the one of 00:06 whose netlist and parasitics were delivered
-with those models or the one of 00:47, every shared-edge path agrees within
-6 ps.
+Estimates
+---------
 
-Not checked:
+The SRAMs have one typical timing view, which serves every corner with a 10%
+derate each way, and no layout. Every path that starts or ends at an SRAM pin
+is therefore an estimate, and so are the SRAM share of power (3.0 mW for each
+data SRAM and 1.2 mW for each tag SRAM, as the specification gives them) and
+the static drop that rests on it. The DRC and LVS decks take the SRAMs as
+black boxes at their LEF pins.
 
-- the scan shift mode, since the models hold ``scan_en`` at 0,
-- port arcs at input slews and output loads other than the check's (no input
-  drive, 3 fF plus the pin capacitance), except on the shared edge, whose
-  slews reach 350 ps at SS,
-- the port paths of the pair, whose budgets follow the pair's constraints,
-- the sign-off timer, since the router times both sides of the comparison.
+Not checked
+-----------
 
-Figures through the SRAMs rest on their typical view and are estimates.
-
-Power
------
-
-The supply pins are ``VDD`` and ``VSS`` on M9, vertical straps 1.6 um wide at
-a pitch of 10.8 um, from y = 1.071 to 152.829 um. ``VSS`` is centred at
-x = 3.08 + 10.8 *n* um and ``VDD`` at x = 5.68 + 10.8 *n* um, for *n* from 0
-to 19. The chip grid must join each of these straps. Under them, horizontal
-M8 straps of the same width and pitch run over the full width of the macro,
-``VSS`` centred at y = 3.08 + 10.8 *n* um and ``VDD`` at y = 5.68 + 10.8 *n*
-um. They sit at the same offsets on the west and east edges, so the M8 straps
-of abutted instances join in the GDS. The abstract lists the supply pins on
-M9 alone, so the level above cannot connect to the M8 ends and must feed the
-macro over M9.
-
-The static drop allowed to the level above is 0.5% per rail, and 1.5% inside
-the macro.
+- The scan shift mode of the timing models, which hold ``scan_en`` at 0.
+- Port arcs at input slews and output loads other than those of the views
+  check (no input drive, 3 fF plus the pin), except on the shared edge.
+- A mirrored or rotated instance.
+- A row of more than two instances. The pair holds one shared edge, and the
+  through bus and the M8 straps repeat at every edge.
+- Dynamic drop and electromigration.
 
 Array check
 -----------
@@ -232,22 +311,22 @@ every switching port of a level must meet exactly one buffer.
 ============================ ============================================
 Item                         Value
 ============================ ============================================
-die                          448.524 um x 171.180 um
+die                          449.280 um x 171.180 um
 west and east strips         8.64 um each, 272 buffers each
 south strip                  17.28 um, 652 buffers and the clock buffers
-macro origins                (8.64, 17.28) and (224.262, 17.28) um
+macro origins                (8.64, 17.28) and (224.64, 17.28) um
 ============================ ============================================
 
-The width is the two macros and the two strips (8.64 + 2 x 215.622 + 8.64
-um), and the height is the macro and the south strip (17.28 + 153.9 um). A
-strip of 8.64 um is the smallest common multiple of the routing pitches,
-rows and sites, so the pins of ``u_west`` stay on the pair's tracks. The
-south strip is two such steps tall so that it holds one ``VSS`` and ``VDD``
-pair of M8 straps (at y = 9.56 and 12.16 um) on the lattice of the macros,
-with the port buffers in 60 rows beside them. Each pair port faces the macro
-pin that it serves, on the same layer. ``clk`` enters at the shared edge and
-drives two branch buffers under the clock pins of the macros over equal
-wires.
+The width is the two macros and the two strips (8.64 + 2 x 216.000 + 8.64
+um), and the height is the macro and the south strip (17.28 + 153.9 um).
+Every strip is a whole number of 8.64 um steps, so both instances and the
+pair's own pins lie on one set of tracks, which the kit's track script lays
+over the whole die. The south strip holds one ``VSS`` and ``VDD`` pair of M8
+straps (at y = 9.56 and 12.16 um) on the lattice of the macros, with the port
+buffers in 60 rows beside them. Each pair port faces the macro pin that it
+serves, on the same layer and with the same width, so the pair keeps the
+macro's pin order. ``clk`` enters at the shared edge and drives two branch
+buffers under the clock pins of the macros over equal wires.
 
 The pair's grid has M1 and M2 rails, M5 straps and M8 straps in the strips.
 Each M9 pin of a macro gets a pair strap of its own width from the south strip

@@ -214,15 +214,19 @@ Clocks, reset and scan
 ----------------------
 
 There is one clock, ``clk``. Every register is a scan flip-flop, stitched
-after placement into 16 chains by location. Clock gates are ICG cells behind
+after placement into 16 chains by location. Once the clock tree stands the
+chains are linked again, so that consecutive flip-flops share a clock driver
+where they can (94.5% of the hops), because a hop between leaf clusters sees
+their whole clock offset as hold. Clock gates are ICG cells behind
 ``rau_clock_gate``, with the test enable on ``scan_en``. They gate the queue
 entries, the bank pipeline registers, the eviction buffers, the ingress
 buffer entries and the egress output register. The through bus is not gated.
 
 The tree starts at the ``clk`` pin in the middle of the south edge. The SRAM
 clock pins are taken off the macro tree and hung on the register tree about
-40 ps ahead of the registers, because the SRAM inputs need 55 ps of hold with
-the derate, which a register's clock-to-output at FF does not give.
+35 ps ahead of the mean register arrival at SS (16 ps at FF), because the SRAM
+inputs need 55 ps of hold with the derate, which a register's clock-to-output
+at FF does not give.
 
 ``rst_n`` is captured in a pin register and distributed through two register
 stages, so every register clears at the same edge and the minimum reset
@@ -238,8 +242,8 @@ banks each column holds the data SRAM against the north edge and the tag
 SRAM directly under it, both mirrored so that their pins face east into the
 bank's logic channel, which holds the RD, A1, A2 and WB stages. The outline
 leaves about 43 um of width beyond five columns of 16.72 + 15 um and the two
-register columns, so the channels are widened evenly to about 23.6 um. The
-stacks are 128 um tall and leave about 22 um of rows under them for the bank
+register columns, so the channels are widened evenly to 23.65 um. The
+stacks are 128 um tall and leave 23.7 um of rows under them for the bank
 queues, dispatch, ingress and egress, with ingress and dispatch at the middle
 of the south edge and egress to its right. With three or four banks the tag
 SRAM stands beside its data SRAM across the channel instead. The
@@ -248,10 +252,14 @@ and the bus crosses over the SRAMs on M6.
 
 The router pins are on the south edge and the through-bus pins on M4 and M6
 at identical offsets on the west and east edges, within the height of the
-SRAM band. The north edge has no pins. The power grid has M1 and M2 rails, M5
-straps that reach the SRAMs' M4 supply pins, and an M8 and M9 mesh with the
-supply pins on M9. M8 straps stand at identical offsets at the west and east
-edges, so abutted instances join.
+SRAM band. Each ``thru_w`` pin meets exactly one buffer beside it, so that
+the neighbour's ``thru_e`` driver sees a small and known load. The north edge
+has no pins. The power grid has M1 and M2 rails, M5 straps every 2.7 um that
+also reach the SRAMs' M4 supply pins, and an M8 and M9 mesh at a pitch of
+10.8 um with the supply pins on M9. The M5 pitch is half of the first layout's
+because the top rows of the bank channels lie 9 um above the last M8 strap
+pair and are fed over M5 alone. M8 straps stand at identical offsets at the
+west and east edges, so abutted instances join.
 
 RTL freeze
 ----------
