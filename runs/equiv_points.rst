@@ -184,11 +184,26 @@ now, and the ``rtl`` check takes about an hour. The setting of run 2 is not
 proposed, because the longer query proves the sum points anyway and the
 setting costs slack on the forward loop of the adder.
 
-Not run
--------
+Routed netlist at patience 40
+-----------------------------
 
-The routed netlist was not checked with the longer time-out, only the
-synthesized one, and patience 40 itself was not run. The grouped replays set
+The ``rtl`` check was then run alone with patience 40 on the routed layout
+of the whole run of commit 4fee2ba (``build/signoff/rau.rtl40`` of that
+checkout, 2 cores, 60 minutes beside two other sign-off runs):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3614 s
+         note: not a full proof: 921 of 42261 compare points rest on 20000 random cycles
+         (g_bank[0].u_bank.u_queue.g_entry[0].stored[46], ...)
+
+It leaves 918 tag points and the 3 bits of ``held_bank_q``, and proves the
+adder, the dirty bits, ``held_index_q[7]`` and 114 tag points. The whole run
+and the release run used patience 3 and report 1,187. The configuration now
+sets patience 40, so that the next whole run takes the longer proof.
+
+Not run
+------- The grouped replays set
 the other outputs to 0, and ABC may take another path through a query that
 holds all of them. The 924 points that remain rest on the random runs and on
 the chain of proofs above.

@@ -1,6 +1,7 @@
 include = "signoff/rau.limits.toml"
 design = "designs/rau.json"
-patience = 3
+# the last query of the RTL proof needs about an hour on the routed netlist, and its time-out is 2 minutes times this
+patience = 40
 
 [files]
 synth = "build/rau/synth/rau.synth.v"
