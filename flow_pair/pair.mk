@@ -41,6 +41,7 @@ $(PAIR_FINAL_DIR)/rau_pair.gds: $(PAIR_FINAL_DIR)/rau_pair.def $(FINAL_DIR)/rau.
 pair-image: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_RAU_LEF) scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) EXTRA_LEFS=$(abspath $(PAIR_RAU_LEF)) \
 	  IMAGE=$(abspath $(PAIR_DIR)/rau_pair_routed.png) $(OPENROAD) -exit scripts/layout_image.tcl
+	mkdir -p runs/images
 	convert $(PAIR_DIR)/rau_pair_routed.png -resize 800x -colors 64 runs/images/rau_pair_routed.png
 
 pair-layout: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_FINAL_DIR)/rau_pair.gds

@@ -18,12 +18,23 @@ given once the stage that measures them has run.
    "first whole sign-off", "1f8b509", "sign-off", "5", "+47.6", "0", "+1.2", "0", "299", "61,598", "9,547"
    "supply via stacks", "c89ae7e", "sign-off", "5", "+59.4", "0", "+7.3", "0", "0", "63,139", "9,664"
    "pair, macro routed again", "5a0fb46", "route, pair", "5", "+50.8 (flat)", "0", "+6.3 (flat, FF)", "0", "0 (router)", "1,199", "88.0"
+   "grid outline, chains by clock", "42bea9c", "GDS, sign-off without DRC", "5", "+50.4", "0", "+3.0", "0", "0 (router)", "57,454", "9,312"
+   "M5 straps at 2.7 um", "e633666", "GDS, power and drop", "5", "+45.0 (flow)", "0", "+2.4 (flow, FF)", "0", "0 (router)", "57,466", "9,322"
+   "whole run, clean checkout", "4fee2ba", "sign-off", "5", "+55.3", "0", "+1.8", "0", "0", "57,466", "9,322"
+   "pair, whole run", "4fee2ba", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
 
-Records: ``synth_counts.rst`` (first synthesis), ``bank_count.rst`` (four
+Records: ``closure.rst`` (grid outline, scan chains linked by clock cluster,
+the shared edge, the static drop, the pair's testbench and port budgets, and
+the whole run of both levels from a clean checkout, with the routed pair in
+``images/rau_pair_routed.png``), ``equiv_points.rst`` (the compare points of
+the RTL check that rest on random cycles), ``synth_counts.rst`` (first synthesis), ``bank_count.rst`` (four
 or five banks), ``flag_release.rst`` (a flag store held forever by aging
 sweeps, and an idle flush that never finished), ``pair_first.rst`` (layout,
 flat timing and sign-off of two abutted instances), ``route_first.rst`` (clock
 tree, routing, GDS and the first whole sign-off of ``rau``).
 
-The pair's row counts its own cells (port and clock buffers) and gives the
-timing of the whole pair, flat with the routed macro in both instances.
+The pair's rows count its own cells (port and clock buffers). The first two
+give the timing of the whole pair, flat with the routed macro in both
+instances; the whole run gives the sign-off command's timing of the pair with
+the macro's views. "flow" marks the layout flow's own timing at its last
+stage.
