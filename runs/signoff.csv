@@ -2,15 +2,32 @@ name,figure,value
 rau,bench_pair_adds_per_kcycle,1000
 rau,bench_single_adds_per_kcycle,500
 rau,bench_spread_adds_per_kcycle,1000
-rau,cell_area_um2,9664.43
-rau,core_area_um2,32390.7
-rau,die_area_um2,33184.2
+rau,cell_area_um2,9321.74
+rau,core_area_um2,32448.1
+rau,die_area_um2,33242.4
 rau,excepted_endpoints,0
 rau,exceptions,2
-rau,hold_slack_ns,0.007292
+rau,hold_slack_ns,0.001762
 rau,period_ns,1.176
-rau,power_mw,54.913
-rau,setup_slack_ns,0.059437
+rau,power_mw,55.5901
+rau,setup_slack_ns,0.05527
 rau,synth_cells,50104
 rau,timed_endpoints,57448
-rau,wire_length_um,528110
+rau,wire_length_um,562150
+rau_pair,bench_east_pair_adds_per_kcycle,1000
+rau_pair,bench_east_single_adds_per_kcycle,500
+rau_pair,bench_east_spread_adds_per_kcycle,1000
+rau_pair,bench_west_pair_adds_per_kcycle,1000
+rau_pair,bench_west_single_adds_per_kcycle,500
+rau_pair,bench_west_spread_adds_per_kcycle,1000
+rau_pair,cell_area_um2,87.9757
+rau_pair,core_area_um2,76055.1
+rau_pair,die_area_um2,76907.8
+rau_pair,excepted_endpoints,0
+rau_pair,exceptions,2
+rau_pair,hold_slack_ns,0.026462
+rau_pair,period_ns,1.176
+rau_pair,setup_slack_ns,0.23435
+rau_pair,synth_cells,0
+rau_pair,timed_endpoints,2844
+rau_pair,wire_length_um,16351.8

@@ -7,84 +7,90 @@ credit link, combines updates to the same address in five pending-sum banks
 home memory on a 192-bit credit link. Flag stores leave only after every older
 sum. The block also carries the compute tiles' 272-bit broadcast bus from its
 west edge to its east edge in exactly two cycles. It is hardened once as an
-ASAP7 macro at 850 MHz and abutted to its neighbours in every tile.
+ASAP7 macro of 216.000 x 153.900 um at 850 MHz and abutted to its neighbours
+in every tile.
 
-![Placed layout of rau, five banks](doc/images/rau_placed.png)
+![Routed layout of rau](doc/images/rau_routed.png)
 
-The picture shows the placed block (215.6 x 153.9 um): five bank columns of
-a data SRAM over its tag SRAM against the north edge, the through-bus register
-columns and pins on the west and east edges, and the router pins on the south
-edge. It is drawn from the placed DEF by `make readme-image`.
+The picture shows the routed block: five bank columns of a data SRAM over its
+tag SRAM against the north edge, the through-bus register columns and pins on
+the west and east edges, and the router pins on the south edge. `make
+readme-image` draws it from the final DEF.
 
-`rau` is **signed off**: the whole sign-off run `signoff run signoff/rau.toml
---record`, made from commit 6fe5b69 on the layout that the flow of commit
-c89ae7e built from the RTL frozen at 2584aad, ended `SIGNOFF PASS rau: 28
-passed`, with frozen, antenna, rebuilt, levels and faults not applicable
-and the record written to `runs/signoff.csv`. The
-array check `rau_pair` is **not signed off**: its layout and flat timing
-exist, and its misses are listed in `signoff/pending`.
+`rau` is **signed off**. One `make signoff` on a clean checkout of commit
+4fee2ba, with an empty `build/`, built both levels from the RTL (frozen at
+2584aad) to GDS and ran the sign-off command on each with `--record`, and
+the project's own checks between them. `rau` ended `SIGNOFF PASS rau: 28
+passed` (frozen, antenna, rebuilt, levels, faults and record not
+applicable). The array check `rau_pair` is **not signed off**: its whole run
+in the same `make signoff` ended `SIGNOFF FAIL rau_pair: 26 passed; failed:
+power, ir; open: parasitics`. Its power and drop checks stop
+because the locked limits of the pair name the two SRAMs, which lie inside
+the hardened instances, as macros of its layout. Both are now pending rows,
+and a second run of the pair on the same layouts (commit c9656d8, which adds
+only those rows) ended `SIGNOFF OPEN rau_pair: 26 passed; open: power, ir,
+parasitics`.
+The run is recorded in `runs/closure.rst` and its figures in
+`runs/signoff.csv`.
+
+**Release 1.0** is the commit that adds `doc/release_notes.rst`: on the layouts of that run, `signoff
+run --release` ended `SIGNOFF PASS rau: 29 passed` for `rau`, and `SIGNOFF FAIL rau_pair: 27 passed; failed: power, ir, parasitics`
+for `rau_pair`, which is released from its best routed database without
+sign-off. The release notes are in `doc/release_notes.rst`, and the
+integrator's reference in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures of `rau` from that passing run unless the row names another run.
+Figures of `rau` from that run unless the row names another.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| placed cells | about 52,000 | 53,035 after placement repair; 63,139 final (8,956 hold cells) | met |
-| SRAMs | eight planned (four banks) | ten, five banks chosen to come nearest the planned cell count (runs/bank_count.rst) | as accepted |
-| setup at SS, 1,176 ps | no negative slack | +59.4 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
-| hold at FF and SS | no negative slack | +7.3 ps | met |
-| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 276.3 / 71.7 ps, TT 204.9 / 51.6 ps, FF 166.5 / 43.7 ps (`make clock-tree-check`) | met |
-| clock slew at TT | at most 60 ps | 27.5 ps | met |
-| static IR drop | 1.5% in the macro | 1.35% | met, little margin |
-| DRC, LVS, routing | kit deck, no open or short | pass; DRC sampled 71 of 352 windows; SRAMs are black boxes | met |
+| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | die 216.000 x 153.900 um (33,242 um2), ratio 1.404, 53.95% entering placement | met |
+| placed cells | about 52,000 | 52,962 after placement repair; 57,466 final, of which 2,917 hold buffers | met |
+| SRAMs | eight planned (four banks) | ten, five banks chosen to come nearest the planned cell count (`runs/bank_count.rst`) | as accepted |
+| setup at SS, 1,176 ps | no negative slack | +55.3 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
+| hold at SS, TT and FF | no negative slack | +1.8 ps at FF, +10.4 ps at TT, +23.0 ps at SS | met, little margin |
+| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 270.8 / 73.6 ps, TT 207.1 / 56.8 ps, FF 172.0 / 49.4 ps (`make clock-tree-check`) | met |
+| clock slew at TT | at most 60 ps | 24.6 ps | met |
+| static IR drop | 1.5% in the macro | 0.82% (5.7 mV), at the top of the bank channels | met |
+| DRC, LVS, routing | kit deck, no open or short | pass; DRC ran on 71 of 352 windows; SRAMs are black boxes | met |
 | spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 (`bench_spread_adds_per_kcycle`) | met |
 | single-address throughput | 500 per 1,000 cycles | 500 (`bench_single_adds_per_kcycle`) | met |
 | lone add-store latency | SRAM write within 8 cycles | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
-| outline | 1.4 : 1 at 54% starting utilization | die 215.622 x 153.900 um, 54.05% entering placement, 57.9% final | met |
 | SLVT share | at most 28% of cells | 0% | met |
-| Liberty views | within 10 ps of flat timing | largest difference 1.5 ps at SS (`make views-check`, with the 5% derate applied to clock-to-output arcs) | met |
+| Liberty views | within 10 ps of flat timing | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps, at SS, TT and FF (`make views-check`) | met |
 | mutants, coverage | 85% / 70%; 90% lines and branches | 30 of 30, 19 of 20; 100% lines, 99.5% branches | met |
-| equivalence, RTL match | netlist equal to RTL | pass (1,187 of 42,261 compare points rest on random cycles) | met |
-| power | none | 54.9 mW at TT on the workload | recorded |
-| shared edge of two instances | meet timing | flat pair timing met (+50.8 ps setup at SS, +6.3 ps hold at FF); tolerated clock offset between neighbours -625 to +71 ps (doc/integration.rst) | met flat |
-| `rau_pair` sign-off | SIGNOFF PASS | not signed off: no pair testbench yet, port budgets of a level without registers, slew on 14 shared-edge pins, DRC at its own supply stacks (signoff/pending) | open |
+| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 1,187 of 42,261 RTL compare points rest on random cycles, 921 with the longer proof time-out that the configuration now sets (run alone on the same layout, `runs/equiv_points.rst`) | met |
+| power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | recorded |
+| shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation; tolerated clock offset between neighbours -646 to +57 ps | met flat |
+| `rau_pair` sign-off | SIGNOFF PASS | not signed off: 26 checks pass (bench, 100% lines and branches, mutants 30/30 and 20/20, gate simulation, four faults caught, slack +234.4 / +26.5 ps, DRC, LVS, levels); power and drop stopped by the locked SRAM power entries; parasitics of the 272 abutted nets is a tool row (`signoff/pending`) | open |
 
-Open beside the pair: timed with the macro's Liberty views, the pair's
-shared-edge setup read 37 ps optimistic at SS and 23 ps at TT against flat
-timing (views of an earlier macro layout, not compared again), although the
-macro's own model check agrees within 1.5 ps; the macro width of 215.622 um
-is not a whole number of the M5 and M7 track pitches, so abutted pins sit
-6 nm off track (the integration notes ask for 216.000 um); the `thru_e_*`
-drivers are sized for the 3 fF load of the macro's constraints and break the
-slew limit on 14 shared-edge pins in the array.
+## Open items
 
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-## Layout of the repository
+`rau_pair` stays open on three rows of `signoff/pending`:
 
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog of `rau` and the test top `rau_pair` |
-| `tb/` | self-checking testbench and the simulation models of the SRAMs and the clock gate |
-| `tests/` | latency, rate and four-state tests, unit tests, and test inputs generated by `model/gen_cases.py` in `tests/cases/` |
-| `model/`, `murphi/` | bit-exact reference model, and the protocol and pipeline models |
-| `constraints/` | SDC of the `func` and `shift` modes for both levels |
-| `flow/` | floorplan, power grid, pins, scan, placement and repair scripts |
-| `scripts/` | floorplan check, layout picture and build helpers |
-| `signoff/` | sign-off configurations and the locked limits |
-| `designs/` | design descriptions of both levels |
-| `doc/` | specification, interface manual, model notes and design review |
-| `runs/` | run table and run records |
-| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
+| Row | Cause | Stand-in |
+|---|---|---|
+| `rau_pair:parasitics` | tool: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing`, which reads their wire from the macro's own extraction and fails `make signoff` if the shared edge misses |
+| `rau_pair:power` | the pair's locked limits give power for the SRAMs, which lie inside the instances and are no macros of the pair's layout, and the command stops | none at this level; the macro's own power is 55.6 mW at TT |
+| `rau_pair:ir` | the same locked entries stop the drop analysis | none; the macro's own drop is 0.82% of its 1.5% |
+
+Also open: 921 compare points of the RTL check stay on random cycles (the
+tag product of the queues and the bank modulo of the dispatch, which
+synthesis builds differently from the RTL's arithmetic); the whole run used
+the shorter proof time-out and left 1,187 (`runs/equiv_points.rst`). Hold at FF has
+1.8 ps of margin at sign-off. The DRC deck reads a sample of the windows.
 
 ## Building and testing
 
-The project needs the installed tools listed in `tools/README.rst`, the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the installed
-sign-off command `signoff`, whose verdict alone signs the design off. The
-test command is:
+The project needs the installed tools listed in `tools/README.rst` (the
+synthesis, layout, simulation and equivalence tools, with their versions and
+the step each runs), the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the installed sign-off command `signoff`, whose verdict
+SIGNOFF PASS alone signs a level off. The test command is:
 
     bash .ci/run
 
@@ -94,11 +100,35 @@ through global placement and repair, equivalence of the placed netlist, the
 early sign-off of both levels, the floorplan check with its negative run, the
 layout target check, the scan shift simulation of all 16 chains with its
 negative run, and the latency, rate and four-state tests, and ends with a
-count of passed and failed steps. It took about 9 minutes on 15 cores.
-`make signoff` builds both levels to GDS, with the views, and runs the
-sign-off command on each with the project's own checks between them (about
-an hour). Each step is also a make target (`make
-help`); `make model` runs the protocol and pipeline models, outside CI.
+count of passed and failed steps. On a clean clone of commit ec610a3 it
+passed 12 of 12 steps in 12 minutes on 15 cores.
+
+| Command | What it does |
+|---|---|
+| `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
+| `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order (doc/integration.rst) |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each with `--record`, and the project's own checks between them (93 minutes from a clean checkout) |
+| `make release` | the sign-off command with the release bars on both levels |
+| `make model` | protocol and pipeline models, outside CI |
+| `make help` | every other target |
 
 Stages are redone when the content of their inputs changes. `build/` holds
 every result and is never committed.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of `rau` and the test top `rau_pair` |
+| `tb/` | self-checking testbenches of both levels and the simulation models of the SRAMs and the clock gate |
+| `tests/` | latency, rate, four-state and scan tests, unit tests, the pair's faults, and test inputs generated by `model/gen_cases.py` in `tests/cases/` |
+| `model/`, `murphi/` | bit-exact reference model, and the protocol and pipeline models |
+| `constraints/` | SDC of the `func` and `shift` modes for both levels, and of the timing views |
+| `flow/`, `flow_pair/` | floorplan, power grid, pins, scan, placement, clock tree, repair, routing and finishing scripts of each level |
+| `views/` | generators of the hand-off views |
+| `scripts/` | floorplan, target, clock tree, views and flat pair timing checks, pictures and build helpers |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `designs/` | design descriptions of both levels |
+| `doc/` | specification, interface manual, integration notes, model notes, design review and release notes |
+| `runs/` | run table, run records and the recorded sign-off figures |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
