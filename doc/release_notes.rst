@@ -10,7 +10,7 @@ of commit 4fee2ba, which built both levels from the RTL frozen at 2584aad and
 ran the sign-off command on each. On those layouts ``signoff run --release``
 ended ``SIGNOFF PASS rau: 29 passed`` for ``rau``, and ``SIGNOFF FAIL
 rau_pair: 27 passed; failed: power, ir, parasitics`` for ``rau_pair``, which
-is therefore released from its best routed database and is not signed off. The release is the commit that adds these notes.
+is therefore released from its best routed database and is not signed off. The release is commit 4541f3c, which adds these notes.
 
 Delivered
 ~~~~~~~~~

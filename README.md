@@ -33,7 +33,7 @@ parasitics`.
 The run is recorded in `runs/closure.rst` and its figures in
 `runs/signoff.csv`.
 
-**Release 1.0** is the commit that adds `doc/release_notes.rst`: on the layouts of that run, `signoff
+**Release 1.0** is commit 4541f3c, which adds `doc/release_notes.rst`: on the layouts of that run, `signoff
 run --release` ended `SIGNOFF PASS rau: 29 passed` for `rau`, and `SIGNOFF FAIL rau_pair: 27 passed; failed: power, ir, parasitics`
 for `rau_pair`, which is released from its best routed database without
 sign-off. The release notes are in `doc/release_notes.rst`, and the
