@@ -5,6 +5,7 @@ SHELL := bash
 NUM_BANKS ?= 5
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SIGNOFF ?= signoff
 
 # build/ is a link to a cache on the development machines and a plain folder elsewhere
