@@ -100,8 +100,8 @@ through global placement and repair, equivalence of the placed netlist, the
 early sign-off of both levels, the floorplan check with its negative run, the
 layout target check, the scan shift simulation of all 16 chains with its
 negative run, and the latency, rate and four-state tests, and ends with a
-count of passed and failed steps. On a clean clone of commit ec610a3 it
-passed 12 of 12 steps in 12 minutes on 15 cores.
+count of passed and failed steps. On a clean clone of commit fe73601, with
+an emptied environment, it passed 12 of 12 steps in 9 minutes on 15 cores.
 
 | Command | What it does |
 |---|---|
