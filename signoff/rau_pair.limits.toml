@@ -12,10 +12,8 @@ ir_drop_pct = 0.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-# static IR drop is taken with 3.0 mW per data SRAM and 1.2 mW per tag SRAM
-macro_mw.fakeram_256x128 = 3.0
-macro_mw.fakeram7_256x34 = 1.2
+# power: the SRAMs lie inside the hardened instances, whose own runs count them at 3.0 mW per data SRAM
+# and 1.2 mW per tag SRAM, so each instance here takes its own run's power
 
 # one clock domain at 850 MHz; scan shift at 100 MHz; every clock of this level, real or virtual, is held to them
 [[timing.clock]]
