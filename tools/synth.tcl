@@ -31,6 +31,15 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl {*}$options {*}$::env(SYNTH_RTL)
 link_design
 
+# nets that reports must name as the RTL does
+if {[info exists ::env(SYNTH_KEEP_NETS)] && [llength $::env(SYNTH_KEEP_NETS)]} {
+    set kept [get_nets $::env(SYNTH_KEEP_NETS)]
+    if {![llength $kept]} {
+        error "no net matches SYNTH_KEEP_NETS ($::env(SYNTH_KEEP_NETS))"
+    }
+    set_dont_touch $kept
+}
+
 # an always-enabled gate would otherwise be folded into the clock net
 set gates {}
 foreach cell [get_cells -hierarchical *] {

@@ -16,7 +16,7 @@ EQUIV_WALL ?= 1800
 define synthesize
 @echo "synthesis of $(1) into $(2)"
 @mkdir -p $(2)
-@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_PARAMETERS='$(4)' SYNTH_BLACKBOXES='$(5)' \
+@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_PARAMETERS='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_KEEP_NETS='$(6)' \
 SYNTH_RTL='$(RTL_FILES)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' SYNTH_THREADS=$(THREADS) \
 $(SYNTH) $(SYNTH_SCRIPTS) > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; false; }
 @grep -h -e 'FLOW-040' -e 'Warning' $(2)/synth.log || true
