@@ -95,11 +95,14 @@ $(eval $(call content_stamp,rau.synth,$(RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(S
 $(RAU_SYNTH): $(STAMPS)/rau.synth
 	$(call synthesize,rau,$(@D),$(FUNC_SDC),NUM_BANKS=$(NUM_BANKS),)
 
-$(eval $(call content_stamp,rau_pair.synth,$(RTL_FILES) $(PAIR_FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) NUM_BANKS=$(NUM_BANKS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
+# the shared edge keeps its RTL names, so that reports on its abutted nets name them
+PAIR_KEEP_NETS := middle_data[*] middle_side[*]
+
+$(eval $(call content_stamp,rau_pair.synth,$(RTL_FILES) $(PAIR_FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) NUM_BANKS=$(NUM_BANKS) $(SYNTH_LIBS) $(SYNTH_LEFS) $(PAIR_KEEP_NETS)))
 
 # rau is a hardened macro inside the pair, so it stays a black box here
 $(PAIR_SYNTH): $(STAMPS)/rau_pair.synth
-	$(call synthesize,rau_pair,$(@D),$(PAIR_FUNC_SDC),,rau)
+	$(call synthesize,rau_pair,$(@D),$(PAIR_FUNC_SDC),,rau,$(PAIR_KEEP_NETS))
 
 # equivalence
 equiv: build/rau/equiv/synth/pass
@@ -118,7 +121,8 @@ build/rau/equiv/placed/pass: $(STAMPS)/rau.equiv_placed
 	$(call prove_equal,rau,$(@D),$(PLACED_NETLIST),build/rau/synth/stages,$(EQUIV_LAYOUT_JOB),NUM_BANKS=$(NUM_BANKS),scan_out)
 
 # sign-off
-early: $(EARLY_RAU) $(EARLY_PAIR)
+# where the macro views exist, the pair's constraints stop without the array latency, so it is measured first
+early: $(EARLY_RAU) $(EARLY_PAIR) $(if $(wildcard $(VIEWS_DIR)/rau_SS.lib),$(PAIR_LATENCY))
 	$(SIGNOFF) run signoff/rau.toml --early $(EARLY_RAU) --out build/signoff/rau.early
 	$(SIGNOFF) run signoff/rau_pair.toml --early $(EARLY_PAIR) --out build/signoff/rau_pair.early
 

@@ -36,9 +36,13 @@ if {[file exists $latency_file]} {
     }
     source $latency_file
     set_clock_latency -source [dict get $array_clock_latency $latency_corner] [get_clocks array_clk]
-} elseif {[llength [get_libs -quiet rau_*]]} {
-    # only sessions that time through the macro views need the latency; synthesis has no views
-    puts "warning: $latency_file is missing, so the ports count from the clk port: run make pair-array-latency"
+} elseif {[llength [get_libs -quiet rau_*]] || [llength [get_cells -quiet u_west/*]]} {
+    # The views and the flat netlists both carry the insertion delay of the instances, which the port budgets must
+    # then count, so a session that times through them stops here. Only make pair-array-latency measures without it,
+    # and synthesis sees neither.
+    if {![info exists ::env(PAIR_LATENCY_OUT)]} {
+        error "$latency_file is missing: run make pair-array-latency, since without it the port budgets leave out the clock insertion delay of both instances"
+    }
 }
 
 # router ingress and egress of both instances
