@@ -50,7 +50,7 @@
       "+test=reset +seed=3 +banks=5",
       "+test=window +seed=4 +banks=5",
       "+test=window +seed=10 +banks=5",
-      "+test=idle +seed=7 +banks=5",
+      "+test=idle +seed=7 +long_count +banks=5",
       "+test=models +seed=8 +banks=5",
       "+test=fp +banks=5",
       "+test=collide +seed=5 +banks=5",

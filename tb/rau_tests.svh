@@ -332,6 +332,17 @@
     sparse_idle_flush(count, 20);
     fill_lines(longint'(num_banks) * 256 * 41, count);
     sparse_idle_flush(count, 100);
+
+    // the lines-sent status counter past bit 17: every new line after the first fill of the sets evicts one
+    if ($test$plusargs("long_count")) begin
+      watchdog_cycles = cycle + 150000;
+      fill_lines(longint'(num_banks) * 256 * 64, (1 << 17) + 2048);
+      send(any_flag());
+      send(status_read(3));
+      wait_quiet(4000);
+      if (lines_seen < (1 << 17))
+        fail($sformatf("only %0d lines left egress, so the status counter stayed below bit 17", lines_seen));
+    end
   endtask
 
   task automatic use_up_credits();
@@ -513,7 +524,7 @@
     // Lines of tag 0, so that the other tags of a set differ from it in
     // single bits and a forwarded tag with a bit stuck at 0 aliases.
     for (int gap = 0; gap <= 5; gap++) begin
-      for (int pattern = 0; pattern < 6; pattern++) begin
+      for (int pattern = 0; pattern < 8; pattern++) begin
         if (gap % 2 == 0) begin
           credit_mode = CREDIT_PROMPT;
         end else begin
@@ -522,7 +533,7 @@
           burst_length = 3;
         end
         for (int bank = 0; bank < num_banks; bank++) begin
-          line = longint'(gap * 6 + pattern + 16) * num_banks + bank;
+          line = longint'(gap * 8 + pattern + 16) * num_banks + bank;
           for (int i = 0; i < 6; i++) begin
             case (pattern)
               0: send(add_store(word_address(line, 2), small_value()), gap);
@@ -538,7 +549,15 @@
               2: send(add_store(word_address(line, i % 4), small_value()), gap);
               3: send(add_store(word_address(same_set(line, (i % 2 == 0) ? 2 : 0), 1), small_value()), gap);
               4: send(add_store(word_address(same_set(line, i % 3), i % 4), small_value()), gap);
-              default: send(add_store(word_address(same_set(line, (i / 2) % 2), i % 2), small_value()), gap);
+              5: send(add_store(word_address(same_set(line, (i / 2) % 2), i % 2), small_value()), gap);
+              6: send(add_store(word_address(line, (i / 2) % 4), small_value()), gap);
+              // two lines of one bank in turn, so that each word of a line is forwarded from two operations back
+              default: begin
+                for (int word = 0; word < 4; word++)
+                  for (int turn = 0; turn < 4; turn++)
+                    send(add_store(word_address(line + (turn % 2) * num_banks * 64, word), small_value()), gap);
+                break;
+              end
             endcase
           end
           while (ig_queue.size() > 0)
@@ -662,6 +681,171 @@
   endtask
 
 
+  // sweeper against the window
+
+  function automatic bit line_pending(longint line);
+    for (int word = 0; word < 4; word++)
+      if (terms.exists({line[35:0], 2'(word)}))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  task automatic write_window(int unsigned value, output longint written);
+    send(config_write(0, value));
+    while (ig_queue.size() > 0)
+      tick();
+    written = ig_last_send;
+  endtask
+
+  // Old lines on even sets and young lines on odd sets. With no add-store every
+  // cycle is free, so the old lines leave within one pass of the sweeper.
+  task automatic aging_pass();
+    longint written;
+    longint due;
+    longint old_lines [$];
+    longint young_lines [$];
+    send(config_write(1, 0));
+    flush_and_wait();
+    write_window(min_window, written);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int k = 0; k < 48; k++) begin
+        old_lines.push_back(bank_line(bank, 2 * k, 2));
+        send(add_store(word_address(old_lines[$], k % 4), small_value()));
+      end
+    wait_until(written + window_register + 16);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int k = 0; k < 48; k++) begin
+        young_lines.push_back(bank_line(bank, 2 * k + 1, 2));
+        send(add_store(word_address(young_lines[$], k % 4), small_value()));
+      end
+    track_lines = 1'b1;
+    line_left.delete();
+    due = written + 2 * window_register + 256 + old_lines.size() + 64;
+    wait_until(due);
+    begin
+      longint last;
+      last = 0;
+      foreach (old_lines[i])
+        if (line_left.exists(old_lines[i]) && line_left[old_lines[i]] > last)
+          last = line_left[old_lines[i]];
+      $display("aging pass: last old line left %0d cycles after the epoch advance", last - written - 2 * window_register);
+    end
+    foreach (old_lines[i])
+      if (line_pending(old_lines[i]))
+        fail($sformatf("old line %h of bank %0d still pending %0d cycles after the epoch advance", old_lines[i],
+                       old_lines[i] % num_banks, cycle - written - 2 * window_register));
+    foreach (young_lines[i])
+      if (!line_pending(young_lines[i]))
+        fail($sformatf("young line %h left before its age", young_lines[i]));
+    wait_until(written + 3 * window_register + 256 + young_lines.size() + 64);
+    foreach (young_lines[i])
+      if (line_pending(young_lines[i]))
+        fail($sformatf("line %h still pending %0d cycles after it became old", young_lines[i],
+                       cycle - written - 3 * window_register));
+    track_lines = 1'b0;
+  endtask
+
+  task automatic forced_visits(int bank);
+    longint written;
+    longint start;
+    longint old_lines [$];
+    int left;
+    flush_and_wait();
+    write_window(min_window, written);
+    for (int set = 16; set < 32; set++) begin
+      old_lines.push_back(bank_line(bank, set, 1));
+      send(add_store(word_address(old_lines[$], set % 4), small_value()));
+    end
+    wait_until(written + 2 * window_register - 150);
+    track_lines = 1'b1;
+    line_left.delete();
+    stream_bank = bank;
+    stream_set = 100;
+    stream_index = 0;
+    start = cycle;
+    left = 0;
+    while (left < old_lines.size() && cycle < start + 3000) begin
+      traffic(PATTERN_ROTATE, 1);
+      left = 0;
+      foreach (old_lines[i])
+        if (line_left.exists(old_lines[i]))
+          left++;
+    end
+    ig_queue.delete();
+    foreach (old_lines[i])
+      $display("bank %0d set %0d left %0d", bank, 16 + i,
+               line_left.exists(old_lines[i]) ? line_left[old_lines[i]] - written - 2 * window_register : -1);
+    track_lines = 1'b0;
+  endtask
+
+  task automatic room_wait(int bank);
+    longint held_from;
+    longint at_start;
+    flush_and_wait();
+    send(config_write(0, min_window));
+    use_up_credits();
+    for (int set = 0; set < 3; set++) begin
+      send(add_store(word_address(bank_line(bank, 40 + set, 0), 0), small_value()));
+      send(add_store(word_address(bank_line(bank, 40 + set, 1), 0), small_value()));
+    end
+    wait_quiet(200);
+    repeat (50)
+      tick();
+    stream_bank = bank;
+    stream_set = 60;
+    at_start = ingress_sent_total;
+    traffic(PATTERN_HIT, 300);
+    held_from = ingress_sent_total;
+    traffic(PATTERN_HIT, 300);
+    $display("room wait bank %0d: %0d flits in the first 300 cycles, %0d in the next 300", bank,
+             held_from - at_start, ingress_sent_total - held_from);
+    ig_queue.delete();
+    credit_mode = CREDIT_PROMPT;
+    wait_quiet(1000);
+  endtask
+
+  task automatic flush_meets_stream(int banks_used);
+    longint lines [5];
+    flush_and_wait();
+    send(config_write(0, 0));
+    send(config_write(1, 16));
+    for (int bank = 0; bank < banks_used; bank++) begin
+      lines[bank] = bank_line(bank, $urandom_range(255), $urandom_range(7));
+      send(add_store(word_address(lines[bank], bank % 4), small_value()));
+    end
+    while (ig_queue.size() > 0)
+      tick();
+    repeat (20)
+      tick();
+    for (int i = 0; i < 400; i++)
+      send(add_store(word_address(lines[i % banks_used], i / banks_used % 4), small_value()));
+    wait_quiet(2000);
+    send(config_write(1, 0));
+    flush_and_wait();
+  endtask
+
+  task automatic run_sweeper();
+    watchdog_cycles = 200000;
+    credit_mode = CREDIT_PROMPT;
+    if ($test$plusargs("pass"))
+      aging_pass();
+    if ($test$plusargs("forced"))
+      for (int bank = 0; bank < num_banks; bank++)
+        forced_visits(bank);
+    if ($test$plusargs("room"))
+      for (int bank = 0; bank < num_banks; bank++)
+        room_wait(bank);
+    if ($test$plusargs("meet")) begin
+      flush_meets_stream(5);
+      flush_meets_stream(3);
+    end
+  endtask
+
   task automatic run_program(string name);
     case (name)
       "workload": run_workload();
@@ -673,6 +857,7 @@
       "fp": run_fp();
       "collide": run_collide();
       "flags": run_flags();
+      "sweeper": run_sweeper();
       default: fail({"unknown test ", name});
     endcase
   endtask
