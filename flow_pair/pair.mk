@@ -90,7 +90,7 @@ pair-flat-timing-negative: $(PAIR_TIMING_INPUTS) $(PHYS_DIR)/9_finish.v $(PHYS_D
 	@mkdir -p $(PAIR_NEGATIVE_DIR)
 	@awk 'declared == 0 && /^ wire /{print " wire shared_edge_cut;"; declared = 1} \
 	  /^ rau u_east /{inside = 1} inside && /\.thru_w_data\(\{/{bus = 1} \
-	  bus && /\}\),$$/{sub(/[^ ,]+\}\),$$/, "shared_edge_cut}),"); bus = 0; inside = 0} {print}' \
+	  bus && /\}\),$$/{sub(/[^ ,]+ ?\}\),$$/, "shared_edge_cut}),"); bus = 0; inside = 0} {print}' \
 	  $(PAIR_DIR)/4_finish.v > $(PAIR_NEGATIVE_DIR)/4_finish.v
 	@if $(PAIR_TIMING_ENV) PAIR_NETLIST=$(abspath $(PAIR_NEGATIVE_DIR)/4_finish.v) PAIR_CORNER=FF PAIR_MODE=func \
 	    PAIR_SDC=$(call pair_sdc,func) PAIR_VIEWS=0 PAIR_REPORT=$(abspath $(PAIR_NEGATIVE_DIR)/flat.rpt) \
