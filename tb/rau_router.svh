@@ -6,6 +6,7 @@
   localparam int EGRESS_CREDITS = 15;
   localparam int LONGEST_SWEEP_PASS = 16384;
   localparam int SWEEP_SLOT_WAIT = 64;
+  localparam int FORCE_LIMIT = 56;
 
   localparam logic [1:0] KIND_ADD = 2'd0;
   localparam logic [1:0] KIND_FLAG = 2'd1;
@@ -223,6 +224,8 @@
   longint pending_limit = 0;
   longint min_line_age = 0;
   longint lines_held_from = -1;
+  bit track_lines = 1'b0;
+  longint line_left [longint];
 
   task automatic fail(string message);
     $display("BENCH FAIL cycle %0d (%s): %s", cycle, test_name, message);
@@ -458,6 +461,8 @@
           else if (word != 0)
             fail($sformatf("combined add-store word %0d outside the mask is not zero: %h", i, flit));
         end
+        if (track_lines)
+          line_left[longint'(address[39:4])] = cycle;
         lines_seen++;
       end
 
@@ -741,7 +746,8 @@
 
   // traffic patterns
 
-  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_ONE_BANK, PATTERN_PAIR} pattern_t;
+  typedef enum {PATTERN_SPREAD, PATTERN_SINGLE, PATTERN_WORKLOAD, PATTERN_MIXED, PATTERN_SAME_SET, PATTERN_ONE_BANK, PATTERN_PAIR,
+                PATTERN_ROTATE, PATTERN_HIT} pattern_t;
 
   longint spread_line = 64'h10_0000;
   longint hot_line = 64'h20_0040;
@@ -749,12 +755,17 @@
   longint region_line = 64'h40_0000;
   longint stream_index = 0;
   int stream_bank = 0;
+  int stream_set = 0;
 
   // tags of one set that differ in low, middle and high bits
   localparam longint TAG_STEPS [6] = '{0, 1, 128, 8193, 64'h200_0000, 64'h155_5555};
 
   function automatic longint same_set(longint line, int tag_index);
     return line + TAG_STEPS[tag_index] * num_banks * 256;
+  endfunction
+
+  function automatic longint bank_line(int bank, int set, longint tag);
+    return (tag * 256 + set) * num_banks + bank;
   endfunction
 
   function automatic logic [95:0] mixed_add();
@@ -817,6 +828,16 @@
         stream_index++;
         return add_store(word_address(longint'(stream_index % 128) * num_banks + stream_bank, $urandom_range(3)),
                          small_value());
+      end
+      // four sets in turn, each read from the SRAM
+      PATTERN_ROTATE: begin
+        stream_index++;
+        return add_store(word_address(bank_line(stream_bank, stream_set + int'(stream_index % 4), 0),
+                                      int'(stream_index / 4 % 4)), small_value());
+      end
+      PATTERN_HIT: begin
+        stream_index++;
+        return add_store(word_address(bank_line(stream_bank, stream_set, 0), int'(stream_index % 4)), small_value());
       end
       default: return any_flag();
     endcase

@@ -162,7 +162,7 @@
     longint lines_before;
     bit every_bank;
     every_bank = $test$plusargs("every_bank");
-    watchdog_cycles = every_bank ? 150000 : 60000;
+    watchdog_cycles = every_bank ? 200000 : 110000;
     credit_mode = CREDIT_PROMPT;
     send(config_write(0, 100));
     send(config_write(1, 24));
@@ -279,6 +279,181 @@
     lines_held_from = -1;
     if (terms.num() < num_banks * 128)
       fail($sformatf("only %0d lines were left pending when the window was set to 0", terms.num()));
+
+    // sweeper visits with and without backlog
+    flush_and_wait();
+    aging_pass();
+    for (int bank = 0; bank < num_banks; bank++)
+      forced_visits(bank);
+    for (int bank = 0; bank < num_banks; bank++)
+      room_wait(bank);
+    flush_meets_stream(5);
+    flush_meets_stream(3);
+  endtask
+
+  function automatic bit line_pending(longint line);
+    for (int word = 0; word < 4; word++)
+      if (terms.exists({line[35:0], 2'(word)}))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      tick();
+  endtask
+
+  task automatic write_window(int unsigned value, output longint written);
+    send(config_write(0, value));
+    while (ig_queue.size() > 0)
+      tick();
+    written = ig_last_send;
+  endtask
+
+  // Eight old lines in each bank and young lines on all its other sets. With no add-store
+  // every cycle is free, so the sweeper visits a set a cycle and the old lines leave within one pass.
+  task automatic aging_pass();
+    longint written;
+    longint advance;
+    longint last;
+    longint old_lines [$];
+    longint young_lines [$];
+    send(config_write(1, 0));
+    flush_and_wait();
+    write_window(min_window, written);
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int set = 0; set < 256; set++)
+        if (set % 32 == 7 * bank % 32) begin
+          old_lines.push_back(bank_line(bank, set, 2));
+          send(add_store(word_address(old_lines[$], set % 4), small_value()));
+        end
+    wait_until(written + window_register + 16);
+    for (int set = 0; set < 256; set++)
+      for (int bank = 0; bank < num_banks; bank++)
+        if (set % 32 != 7 * bank % 32) begin
+          young_lines.push_back(bank_line(bank, set, 2));
+          send(add_store(word_address(young_lines[$], set % 4), small_value()));
+        end
+    track_lines = 1'b1;
+    line_left.delete();
+    advance = written + 2 * window_register;
+    wait_until(advance + 256 + old_lines.size() + 64);
+    last = 0;
+    foreach (old_lines[i])
+      if (line_left.exists(old_lines[i]) && line_left[old_lines[i]] > last)
+        last = line_left[old_lines[i]];
+    $display("aging pass: last old line left %0d cycles after the epoch advance", last - advance);
+    foreach (old_lines[i])
+      if (line_pending(old_lines[i]))
+        fail($sformatf("old line %h of bank %0d still pending %0d cycles after the epoch advance", old_lines[i],
+                       old_lines[i] % num_banks, cycle - advance));
+    foreach (young_lines[i])
+      if (!line_pending(young_lines[i]))
+        fail($sformatf("young line %h left before its age", young_lines[i]));
+    advance += window_register;
+    wait_until(advance + 256 + young_lines.size() + 64);
+    foreach (young_lines[i])
+      if (line_pending(young_lines[i]))
+        fail($sformatf("line %h still pending %0d cycles after it became old", young_lines[i], cycle - advance));
+    track_lines = 1'b0;
+  endtask
+
+  // Old lines on sets 16 to 31 of one bank, which only forced visits reach while four
+  // other sets of the bank take every issue cycle. Sets 0 to 15 stay clean.
+  task automatic forced_visits(int bank);
+    longint written;
+    longint advance;
+    longint first;
+    longint interval;
+    longint old_lines [16];
+    int left;
+    flush_and_wait();
+    write_window(min_window, written);
+    foreach (old_lines[i]) begin
+      old_lines[i] = bank_line(bank, 16 + i, 1);
+      send(add_store(word_address(old_lines[i], i % 4), small_value()));
+    end
+    advance = written + 2 * window_register;
+    wait_until(advance - 150);
+
+    track_lines = 1'b1;
+    line_left.delete();
+    stream_bank = bank;
+    stream_set = 100;
+    left = 0;
+    while (left < $size(old_lines) && cycle < advance + 2000) begin
+      traffic(PATTERN_ROTATE, 1);
+      left = 0;
+      foreach (old_lines[i])
+        left += int'(line_left.exists(old_lines[i]));
+    end
+    ig_queue.delete();
+    track_lines = 1'b0;
+    if (left < $size(old_lines))
+      fail($sformatf("%0d of %0d old lines of bank %0d left in %0d cycles of backlog", left, $size(old_lines), bank,
+                     cycle - advance));
+
+    // one visit each 56 cycles of backlog, plus up to four for the write port
+    first = line_left[old_lines[0]];
+    foreach (old_lines[i])
+      if (line_left[old_lines[i]] < first)
+        first = line_left[old_lines[i]];
+    if (first > advance + 256 + 5 * (FORCE_LIMIT + 6) + 64)
+      fail($sformatf("first old line of bank %0d left %0d cycles after the epoch advance", bank, first - advance));
+    for (int i = 1; i < $size(old_lines); i++) begin
+      interval = line_left[old_lines[i]] - line_left[old_lines[i - 1]];
+      if (interval > 0 && (interval < FORCE_LIMIT || interval > FORCE_LIMIT + 6))
+        fail($sformatf("bank %0d visited set %0d %0d cycles after set %0d with add-stores waiting throughout",
+                       bank, 16 + i, interval, 15 + i));
+    end
+  endtask
+
+  // Three lines held in the eviction buffer leave a sweep no room. Once the forced visit
+  // is due it keeps the issue slot, so the bank and then ingress stop until egress credits return.
+  task automatic room_wait(int bank);
+    longint held_from;
+    flush_and_wait();
+    send(config_write(0, min_window));
+    use_up_credits();
+    for (int set = 0; set < 3; set++) begin
+      send(add_store(word_address(bank_line(bank, 40 + set, 0), 0), small_value()));
+      send(add_store(word_address(bank_line(bank, 40 + set, 1), 0), small_value()));
+    end
+    wait_quiet(200);
+    repeat (50)
+      tick();
+    stream_bank = bank;
+    stream_set = 60;
+    traffic(PATTERN_HIT, 256 + FORCE_LIMIT + 100);
+    held_from = ingress_sent_total;
+    traffic(PATTERN_HIT, 300);
+    if (ingress_sent_total != held_from)
+      fail($sformatf("bank %0d took %0d more add-stores while its forced visit waited for eviction room",
+                     bank, ingress_sent_total - held_from));
+    ig_queue.delete();
+    credit_mode = CREDIT_PROMPT;
+    wait_quiet(1000);
+  endtask
+
+  // An idle flush meets add-stores to one dirty set in each bank, every third or fifth cycle.
+  task automatic flush_meets_stream(int banks_used);
+    longint lines [5];
+    flush_and_wait();
+    send(config_write(0, 0));
+    send(config_write(1, 16));
+    for (int bank = 0; bank < banks_used; bank++) begin
+      lines[bank] = bank_line(bank, $urandom_range(255, 32), $urandom_range(7));
+      send(add_store(word_address(lines[bank], bank % 4), small_value()));
+    end
+    while (ig_queue.size() > 0)
+      tick();
+    repeat (20)
+      tick();
+    for (int i = 0; i < 400; i++)
+      send(add_store(word_address(lines[i % banks_used], i / banks_used % 4), small_value()));
+    wait_quiet(2000);
+    send(config_write(1, 0));
+    flush_and_wait();
   endtask
 
   // lines of an aligned base map to distinct sets, written highest set first so that a
@@ -432,6 +607,15 @@
     if (lines_seen != 2 || flags_seen != 1)
       fail($sformatf("%0d lines and %0d flag stores left on the three credits of cycles e to e+2", lines_seen, flags_seen));
     credit_mode = CREDIT_PROMPT;
+
+    // the first line after a reset may come from the first bank
+    reset_left = 3;
+    repeat (3)
+      tick();
+    send(add_store(word_address(bank_line(0, 9, 0), 0), small_value()));
+    send(add_store(word_address(bank_line(0, 9, 1), 1), small_value()));
+    send(any_flag());
+    wait_quiet(2000);
   endtask
 
   localparam logic [31:0] CORNERS [24] = '{
@@ -678,6 +862,14 @@
     credit_grant = 3;
     wait_quiet(200);
     credit_mode = CREDIT_PROMPT;
+
+    // flag store right behind an add-store to one of the first sets, which the sweep reaches first
+    for (int bank = 0; bank < num_banks; bank++)
+      for (int set = 0; set < 4; set++) begin
+        send(add_store(word_address(bank_line(bank, set, $urandom_range(8, 1)), set), small_value()));
+        send(any_flag());
+        wait_quiet(2000);
+      end
   endtask
 
 
