@@ -31,4 +31,4 @@ specification and the RTL, and the test or run that covers it.
    "DR-19", "medium", "Scan hops between flops of different leaf clusters see up to 150 ps of unshared clock path at FF, and hold repair put a delay cell on most of them (8,956 hold buffers)", "Chains linked again after the clock tree so that consecutive flops share a clock driver", "scan shift simulation of all 16 chains and the floorplan check on the final netlist; run record Closure"
    "DR-20", "medium", "The top rows of the bank channels hang 9 um above the last M8 strap pair on thin M5 straps, and repair inverters there took the static drop over its limit", "M5 straps every 2.7 um in place of 5.4 um", "sign-off ir check; run record Closure"
    "DR-21", "medium", "Timing models leave the macro's own derates out of the check arcs, which no derate of the top reaches, so a top reads the shared edge optimistic", "Check arcs carry the macro's derates, clock-to-output arcs none, the top applies its design-wide derates only", "views check of every port arc and every shared-edge path against flat timing, which rejects a model written without derates"
-   "DR-22", "medium", "Every register of the pair lies inside a macro, so port budgets that count from the pair's clock pin leave out about 250 ps of insertion delay", "Ports timed against a virtual clock whose latency is the mean register arrival of both instances, timed flat", "sign-off slack of the pair at every corner"
+   "DR-22", "medium", "Every register of the pair lies inside a macro, so port budgets that count from the pair's clock pin leave out about 250 ps of insertion delay", "Ports timed against a virtual clock whose latency is the mean register arrival of both instances, timed flat, and the pair's constraints stop any session that reads the views or the flat netlist without that latency", "sign-off slack of the pair at every corner; an early sign-off of the pair without the latency file stops in every timing check (run record Release 1.1)"

@@ -210,7 +210,11 @@ drop is 2% of the supply per rail in all, of which the macro takes 1.5% and
 the level above 0.5%. The macro's own drop, fed from its M9 pins with ideal
 supplies at its workload power, is given in the README. The worst drop lies
 at the top rows of the bank channels, about 9 um above the last M8 pair,
-beside the data SRAM pins.
+beside the data SRAM pins. The array check ``rau_pair`` counts each instance
+at the power of the macro's own run and measures the drop of its own level:
+111.5 mW at TT on the pair's workload (55.59 mW each), and 0.117% of the
+supply (0.82 mV) at the pair's clock root buffer against that level's 0.5%,
+fed from the pair's M9 pins with ideal supplies.
 
 Timing views and derates
 ------------------------

@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 re-issues the accumulator ``rau`` with the array check under its
+corrected limits. The layout of ``rau`` is that of release 1.0: the final DEF
+of the clean run below is the same file, byte for byte, and the views follow
+from it. One ``make signoff`` on a clean checkout of commit 7e7ace0 built both
+levels from the RTL frozen at 2584aad and ended ``SIGNOFF PASS rau: 28
+passed`` for ``rau``. A negative run of the project's own checks then
+failed (its pattern missed the shared edge's new names); commit 8ce11a5
+mended it, and on the same layouts the own checks passed and the pair ended
+``SIGNOFF OPEN rau_pair: 28 passed; open: parasitics``. On those layouts the
+release bars gave ``SIGNOFF PASS rau: 29 passed`` and ``SIGNOFF FAIL
+rau_pair: 28 passed; failed: parasitics, record``. The record check failed
+because the pair's release ran before its first power figure was recorded.
+The pair's release run was not repeated after the record, so that it fails
+on its open 'tool:' row alone is not shown by a run. The testbench additions of commit 433c38d, which
+catch further mutants of the sweeper, came after the run and change no
+design file. The release is the commit that adds this section.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- The locked limits of ``rau_pair`` count each instance at the power of its
+  own run, so the pair's power and drop checks run and pass. Its rows of the
+  pending list are gone.
+- Synthesis of ``rau_pair`` keeps the RTL names ``middle_data`` and
+  ``middle_side``, so the sign-off report names the nets of the shared edge.
+- The pair's constraints stop any timing session that reads the macro's views
+  or netlist without the array latency, where they printed a warning before.
+- The testbench forwards every word of every bank from one and two operations
+  back, and counts lines sent past bit 17 of the status counter. Two mutants
+  that survived release 1.0's testbench are now caught.
+- Three further draws of DRC windows on each level found no judged marker.
+
+Figures
+~~~~~~~
+
+The figures of ``rau`` are those of release 1.0 (same layout, same sign-off
+figures in ``runs/signoff.csv``); the RTL check of this run used the longer
+proof time-out and left 921 of 42,261 compare points on random cycles, against
+1,187 before. For ``rau_pair``:
+
+============================== ======================================================
+Figure                         ``rau_pair``, clean run of commit 7e7ace0
+============================== ======================================================
+verdict                        SIGNOFF OPEN, 28 checks passed, parasitics open
+setup, SS                      +234.4 ps, with the macro's views
+hold                           +26.5 ps at FF
+power, TT                      111.5 mW on the workload, each instance 55.59 mW
+static drop                    0.117% (0.82 mV) at the clock root, limit 0.5%
+bench                          100% lines and branches, mutants 30/30 and 20/20,
+                               four planted faults caught
+shared edge, flat              +646.9 ps setup at SS, +57.6 ps hold at FF
+============================== ======================================================
+
+Open
+~~~~
+
+- ``rau_pair`` is not signed off. Its one open item is the 'tool:' row on
+  the 272 shared-edge nets, which join by abutment and carry no wire at that
+  level, so the sign-off command finds no parasitics on them. Flat timing of
+  the pair stands in. The release bars allow no open item, so the pair fails
+  them on that row alone.
+- Hold at FF has 1.8 ps of margin at sign-off.
+- 921 compare points of the RTL check rest on random cycles.
+- Mutants of the sweeper, the flag flush and the egress grant survive some
+  draws of the mutant check (``runs/release_1_1.rst``); every draw passes its
+  bars.
+- The DRC deck reads a sample of the windows of each die.
+
 Release 1.0
 -----------
 

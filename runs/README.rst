@@ -22,8 +22,13 @@ given once the stage that measures them has run.
    "M5 straps at 2.7 um", "e633666", "GDS, power and drop", "5", "+45.0 (flow)", "0", "+2.4 (flow, FF)", "0", "0 (router)", "57,466", "9,322"
    "whole run, clean checkout", "4fee2ba", "sign-off", "5", "+55.3", "0", "+1.8", "0", "0", "57,466", "9,322"
    "pair, whole run", "4fee2ba", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
+   "release 1.1, clean checkout", "7e7ace0", "sign-off", "5", "+55.3", "0", "+1.8", "0", "0", "57,466", "9,322"
+   "release 1.1, pair", "8ce11a5", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
 
-Records: ``closure.rst`` (grid outline, scan chains linked by clock cluster,
+Records: ``release_1_1.rst`` (the array check under its corrected limits,
+the names of the shared edge, the stop without the array latency, the
+testbench's surviving mutants, further DRC draws and the whole run of release
+1.1), ``closure.rst`` (grid outline, scan chains linked by clock cluster,
 the shared edge, the static drop, the pair's testbench and port budgets, and
 the whole run of both levels from a clean checkout, with the routed pair in
 ``images/rau_pair_routed.png``), ``equiv_points.rst`` (the compare points of

@@ -27,6 +27,7 @@ rau_pair,excepted_endpoints,0
 rau_pair,exceptions,2
 rau_pair,hold_slack_ns,0.026462
 rau_pair,period_ns,1.176
+rau_pair,power_mw,111.485
 rau_pair,setup_slack_ns,0.23435
 rau_pair,synth_cells,0
 rau_pair,timed_endpoints,2844

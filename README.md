@@ -18,26 +18,32 @@ the west and east edges, and the router pins on the south edge. `make
 readme-image` draws it from the final DEF.
 
 `rau` is **signed off**. One `make signoff` on a clean checkout of commit
-4fee2ba, with an empty `build/`, built both levels from the RTL (frozen at
-2584aad) to GDS and ran the sign-off command on each with `--record`, and
-the project's own checks between them. `rau` ended `SIGNOFF PASS rau: 28
-passed` (frozen, antenna, rebuilt, levels, faults and record not
-applicable). The array check `rau_pair` is **not signed off**: its whole run
-in the same `make signoff` ended `SIGNOFF FAIL rau_pair: 26 passed; failed:
-power, ir; open: parasitics`. Its power and drop checks stop
-because the locked limits of the pair name the two SRAMs, which lie inside
-the hardened instances, as macros of its layout. Both are now pending rows,
-and a second run of the pair on the same layouts (commit c9656d8, which adds
-only those rows) ended `SIGNOFF OPEN rau_pair: 26 passed; open: power, ir,
-parasitics`.
-The run is recorded in `runs/closure.rst` and its figures in
-`runs/signoff.csv`.
+7e7ace0, with an empty `build/`, built both levels from the RTL (frozen at
+2584aad) to GDS and ran the sign-off command on `rau` with `--record`, which
+ended `SIGNOFF PASS rau: 28 passed` (frozen, antenna, rebuilt, levels, faults
+and record not applicable). It then stopped after 88 minutes in the project's
+own checks: the negative run of the pair's flat timing no longer cut the
+shared edge, whose nets now keep their RTL names. Commit 8ce11a5 mends that
+run alone. On the same checkout, brought to 8ce11a5 with nothing rebuilt,
+`make signoff-checks` passed every own check with its negative run, and the
+sign-off command on the array check `rau_pair` ended `SIGNOFF OPEN rau_pair: 28 passed; open: parasitics` (frozen, antenna, rebuilt, goals and record not applicable). Its one
+open item is the 'tool:' row of `signoff/pending` on the parasitics of the
+272 abutted nets of the shared edge, for which `make pair-flat-timing` stands
+in. Its power and drop now run under the corrected limits of the array level
+and pass. The run is recorded in `runs/release_1_1.rst`, and its figures in
+`runs/signoff.csv`, where `--record` changed nothing for `rau`.
 
-**Release 1.0** is commit 4541f3c, which adds `doc/release_notes.rst`: on the layouts of that run, `signoff
-run --release` ended `SIGNOFF PASS rau: 29 passed` for `rau`, and `SIGNOFF FAIL rau_pair: 27 passed; failed: power, ir, parasitics`
-for `rau_pair`, which is released from its best routed database without
-sign-off. The release notes are in `doc/release_notes.rst`, and the
-integrator's reference in `doc/integration.rst`.
+**Release 1.1** is the commit that adds section 1.1 of
+`doc/release_notes.rst`, after the testbench additions of commit 433c38d,
+which change no design file and came after the run. On the layouts of that
+run the two commands of `make release` ended `SIGNOFF PASS rau: 29 passed`
+for `rau` and `SIGNOFF FAIL rau_pair: 28 passed; failed: parasitics, record`
+for `rau_pair`. The pair's release ran before its whole run had recorded the
+pair's first power figure, so the record check failed on `power_mw`; once
+recorded, the pair should fail on its 'tool:' row alone, but that release
+run was not repeated (`runs/release_1_1.rst`). The
+integrator's reference is `doc/integration.rst`. Release 1.0 (commit 4541f3c)
+is described in the same notes.
 
 ## Targets and results
 
@@ -53,36 +59,46 @@ Figures of `rau` from that run unless the row names another.
 | clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 270.8 / 73.6 ps, TT 207.1 / 56.8 ps, FF 172.0 / 49.4 ps (`make clock-tree-check`) | met |
 | clock slew at TT | at most 60 ps | 24.6 ps | met |
 | static IR drop | 1.5% in the macro | 0.82% (5.7 mV), at the top of the bank channels | met |
-| DRC, LVS, routing | kit deck, no open or short | pass; DRC ran on 71 of 352 windows; SRAMs are black boxes | met |
+| DRC, LVS, routing | kit deck, no open or short | pass; DRC read 71 of 352 windows in the run, and three further draws of 71 on the layout of release 1.0 found no judged marker; SRAMs are black boxes | met |
 | spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 (`bench_spread_adds_per_kcycle`) | met |
 | single-address throughput | 500 per 1,000 cycles | 500 (`bench_single_adds_per_kcycle`) | met |
 | lone add-store latency | SRAM write within 8 cycles | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
 | SLVT share | at most 28% of cells | 0% | met |
 | Liberty views | within 10 ps of flat timing | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps, at SS, TT and FF (`make views-check`) | met |
-| mutants, coverage | 85% / 70%; 90% lines and branches | 30 of 30, 19 of 20; 100% lines, 99.5% branches | met |
-| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 1,187 of 42,261 RTL compare points rest on random cycles, 921 with the longer proof time-out that the configuration now sets (run alone on the same layout, `runs/equiv_points.rst`) | met |
-| power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | recorded |
+| mutants, coverage | 85% / 70%; 90% lines and branches | 30 of 30, 19 of 20 in the default draw; seeds 7, 8 and 9 also pass their bars, with the survivors listed under open items; 100% lines, 99.5% branches | met |
+| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
+| power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate; two abutted instances 111.5 mW | recorded |
 | shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation; tolerated clock offset between neighbours -646 to +57 ps | met flat |
-| `rau_pair` sign-off | SIGNOFF PASS | not signed off: 26 checks pass (bench, 100% lines and branches, mutants 30/30 and 20/20, gate simulation, four faults caught, slack +234.4 / +26.5 ps, DRC, LVS, levels); power and drop stopped by the locked SRAM power entries; parasitics of the 272 abutted nets is a tool row (`signoff/pending`) | open |
+| `rau_pair` sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 28 checks pass (bench, 100% lines and branches, mutants 30/30 and 20/20, gate simulation, four faults caught, slack +234.4 / +26.5 ps, power 111.5 mW at TT, static drop 0.117% of its 0.5%, DRC, LVS, levels); parasitics of the 272 abutted nets is a tool row (`signoff/pending`) | open |
 
 ## Open items
 
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-`rau_pair` stays open on three rows of `signoff/pending`:
+`rau_pair` stays open on one row of `signoff/pending`:
 
 | Row | Cause | Stand-in |
 |---|---|---|
-| `rau_pair:parasitics` | tool: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing`, which reads their wire from the macro's own extraction and fails `make signoff` if the shared edge misses |
-| `rau_pair:power` | the pair's locked limits give power for the SRAMs, which lie inside the instances and are no macros of the pair's layout, and the command stops | none at this level; the macro's own power is 55.6 mW at TT |
-| `rau_pair:ir` | the same locked entries stop the drop analysis | none; the macro's own drop is 0.82% of its 1.5% |
+| `rau_pair:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing`, which reads their wire from the macro's own extraction and fails `make signoff` if the shared edge misses |
+
+Mutants that survive the testbench in some draw of the sign-off command
+(`runs/release_1_1.rst`, testbench of commit 433c38d): an extra SRAM read
+that only the SRAM pins show, whether a skipped set restarts the count of
+backlog cycles, the egress grant order between banks and the start of a flag
+store's sweep, which the interface leaves free or does not state, and the
+add-store counter past bit 25, which needs more cycles than the bench's
+budget. Every draw passes its bars.
+
+The pair's release run failed on its record check as well as its 'tool:'
+row, because it ran before the pair's first power figure was recorded, and
+was not repeated.
 
 Also open: 921 compare points of the RTL check stay on random cycles (the
 tag product of the queues and the bank modulo of the dispatch, which
-synthesis builds differently from the RTL's arithmetic); the whole run used
-the shorter proof time-out and left 1,187 (`runs/equiv_points.rst`). Hold at FF has
-1.8 ps of margin at sign-off. The DRC deck reads a sample of the windows.
+synthesis builds differently from the RTL's arithmetic, `runs/equiv_points.rst`).
+Hold at FF has 1.8 ps of margin at sign-off. The DRC deck reads a sample of
+the windows in each run; four draws on each level found no judged marker.
 
 ## Building and testing
 
@@ -100,14 +116,15 @@ through global placement and repair, equivalence of the placed netlist, the
 early sign-off of both levels, the floorplan check with its negative run, the
 layout target check, the scan shift simulation of all 16 chains with its
 negative run, and the latency, rate and four-state tests, and ends with a
-count of passed and failed steps. On a clean clone of commit fe73601, with
-an emptied environment, it passed 12 of 12 steps in 9 minutes on 15 cores.
+count of passed and failed steps. On a clean clone of commit 433c38d, with
+an emptied environment and the system's path alone, it passed 12 of 12 steps
+in 15 minutes on 15 cores, beside other runs.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
 | `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order (doc/integration.rst) |
-| `make signoff` | both levels from the sources to GDS, the sign-off command on each with `--record`, and the project's own checks between them (93 minutes from a clean checkout) |
+| `make signoff` | both levels from the sources to GDS, the sign-off command on each with `--record`, and the project's own checks between them (about 2.5 hours from a clean checkout with other runs beside it, 72 minutes of it the RTL check of `rau`) |
 | `make release` | the sign-off command with the release bars on both levels |
 | `make model` | protocol and pipeline models, outside CI |
 | `make help` | every other target |
