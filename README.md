@@ -33,7 +33,7 @@ in. Its power and drop now run under the corrected limits of the array level
 and pass. The run is recorded in `runs/release_1_1.rst`, and its figures in
 `runs/signoff.csv`, where `--record` changed nothing for `rau`.
 
-**Release 1.1** is the commit that adds section 1.1 of
+**Release 1.1** is commit 18dac72, which adds section 1.1 of
 `doc/release_notes.rst`, after the testbench additions of commit 433c38d,
 which change no design file and came after the run. On the layouts of that
 run the two commands of `make release` ended `SIGNOFF PASS rau: 29 passed`
