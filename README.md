@@ -27,7 +27,7 @@ shared edge, whose nets now keep their RTL names. Commit 8ce11a5 mends that
 run alone. On the same checkout, brought to 8ce11a5 with nothing rebuilt,
 `make signoff-checks` passed every own check with its negative run, and the
 sign-off command on the array check `rau_pair` ended `SIGNOFF OPEN rau_pair: 28 passed; open: parasitics` (frozen, antenna, rebuilt, goals and record not applicable). Its one
-open item is the 'tool:' row of `signoff/pending` on the parasitics of the
+open item is the 'tool:' row of `tb/pending` on the parasitics of the
 272 abutted nets of the shared edge, for which `make pair-flat-timing` stands
 in. Its power and drop now run under the corrected limits of the array level
 and pass. The run is recorded in `runs/release_1_1.rst`, and its figures in
@@ -69,14 +69,14 @@ Figures of `rau` from that run unless the row names another.
 | equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
 | power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate; two abutted instances 111.5 mW | recorded |
 | shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation; tolerated clock offset between neighbours -646 to +57 ps | met flat |
-| `rau_pair` sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 28 checks pass (bench, 100% lines and branches, mutants 30/30 and 20/20, gate simulation, four faults caught, slack +234.4 / +26.5 ps, power 111.5 mW at TT, static drop 0.117% of its 0.5%, DRC, LVS, levels); parasitics of the 272 abutted nets is a tool row (`signoff/pending`) | open |
+| `rau_pair` sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 28 checks pass (bench, 100% lines and branches, mutants 30/30 and 20/20, gate simulation, four faults caught, slack +234.4 / +26.5 ps, power 111.5 mW at TT, static drop 0.117% of its 0.5%, DRC, LVS, levels); parasitics of the 272 abutted nets is a tool row (`tb/pending`) | open |
 
 ## Open items
 
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-`rau_pair` stays open on one row of `signoff/pending`:
+`rau_pair` stays open on one row of `tb/pending`:
 
 | Row | Cause | Stand-in |
 |---|---|---|
