@@ -202,7 +202,9 @@ egress when every bank's queue, pipeline, sweep and eviction buffer are
 empty, no dirty line remains, and every line evicted before it has been
 placed into the egress output register. It is then sent as the next flit
 after those lines, and ingress resumes in the cycle after it is sent. A flag
-store costs at least 256 cycles of sweep in each bank.
+store costs at least 256 cycles of sweep in each bank. In an idle block with
+no dirty line and with egress credits, a flag store whose flit is on ingress
+in cycle 0 leaves egress in cycle 265, with three, four or five banks.
 
 Status reads are held behind a flag store like every other flit.
 
@@ -233,21 +235,63 @@ A status read returns one register in a status reply. It is decoded in order
 with the other flits, and the value is taken in the cycle in which it is
 decoded.
 
-========= ==================== ==========================================================
-Register  Name                 Value
-========= ==================== ==========================================================
-0         accumulate window    the window register, zero-extended
-1         idle flush count     the idle flush register, zero-extended
-2         add-stores accepted  add-stores decoded since reset, modulo 2^32
-3         lines sent           combined add-stores sent on egress since reset, modulo 2^32
-4         flags sent           flag stores sent on egress since reset, modulo 2^32
-other     reserved             0
-========= ==================== ==========================================================
+========= ====================== ====================================================================
+Register  Name                   Value
+========= ====================== ====================================================================
+0         accumulate window      the window register, zero-extended
+1         idle flush count       the idle flush register, zero-extended
+2         add-stores accepted    add-stores decoded since reset, modulo 2^32
+3         lines sent             combined add-stores sent on egress since reset, modulo 2^32
+4         flags sent             flag stores sent on egress since reset, modulo 2^32
+5         arithmetic exceptions  bit 0 NaN sum, bit 1 overflow, bits [31:2] 0 (release 1.2 and later)
+other     reserved               0
+========= ====================== ====================================================================
 
 The block holds one status reply at a time. A second status read that is
 decoded while a reply still waits for egress stops ingress until that reply
 has been sent. With egress credits withheld, a status read therefore holds
 every flit behind it once one reply is pending.
+
+Arithmetic exceptions
+~~~~~~~~~~~~~~~~~~~~~
+
+Home memory receives only combined sums, so the block records two arithmetic
+exceptions of the sums that it forms in status register 5. It is present
+from release 1.2.
+
+=== ========== ===============================================================
+Bit Name       Set when
+=== ========== ===============================================================
+0   NaN sum    a word that an add-store writes is NaN: the sum of +inf and
+               -inf, a sum with a NaN term, or the first update of a word with
+               a NaN addend, which is stored as ``0x7FC00000``
+1   overflow   the sum of two finite terms rounds to infinity, that is, its
+               exact value lies at or beyond the largest finite magnitude
+               plus half a unit in the last place
+=== ========== ===============================================================
+
+The sum of an infinity and a finite value is that infinity and sets no bit,
+and so does the first update of a word with an infinite addend. A sum that
+is flushed to zero sets no bit. Bits [31:2] read 0.
+
+Both bits are sticky and are cleared by reset. A status read of register 5
+returns the bits and clears the bits that it returns. An exception is held in
+the register from the cycle after its add-store's line is written to the
+bank's SRAMs (section `Latency`_), and a status read decoded in that cycle or
+later returns it. A read of register 5 decoded in the cycle of the write
+itself replies without it and leaves it set for the next read. Every
+exception therefore sets its bit in exactly one reply, and none is lost.
+Several exceptions of one kind between two reads give one bit.
+
+For a lone add-store whose flit is on ingress in cycle 0, a status read of
+register 5 whose flit is on ingress in cycle 6 or later (four banks), or 7 or
+later (three or five banks), returns its exception. A read whose flit arrives
+earlier replies without it, and the next read of register 5 returns it.
+
+A status read does not wait for older add-stores that are still in a bank
+queue. To collect the exceptions of every earlier add-store, software sends a
+flag store and then the status read, which ingress holds behind the flag
+store until it has been sent.
 
 Accumulate window
 ~~~~~~~~~~~~~~~~~
@@ -263,8 +307,9 @@ visit can still wait up to four cycles for the write port, and 256 visits
 must fit in 16,384 cycles. A set that the operation of the previous cycle
 holds is skipped and the sweeper moves on; such a stream evicts its own old
 line when it hits it. The sweeper waits, and does not skip, on the write
-port and on the eviction room. A full pass over 256 sets takes at most
-16,384 cycles.
+port and on the eviction room. A skipped set restarts the count of backlog
+cycles, so a forced visit comes at least 56 cycles after the last skip. A
+full pass over 256 sets takes at most 16,384 cycles.
 
 A line is evicted by aging only after the epoch has advanced twice since its
 first update, and two advances are a window apart. With the window at *W*, a
@@ -382,6 +427,9 @@ sweeps against a lone add-store                 A sweep never issues to the set 
 configuration write in mid-traffic              Takes effect for every flit behind it.
 status read with egress blocked                 The reply waits for a credit; a second status read holds
                                                 ingress until the first reply is sent.
+status read of register 5 against a new         The exception is not in the reply and stays set for the next
+exception in the same cycle                     read of register 5 (section `Arithmetic exceptions`_).
+exceptions in several banks in one cycle        Each sets its bit. One read returns them together.
 reset in mid-traffic                            Everything pending is lost; the through bus continues.
 credits and flits in the first cycle after      Egress credits from cycle *e* count. The first ingress credit
 reset                                           is returned in cycle *e* + 2.
