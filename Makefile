@@ -53,6 +53,7 @@ include $(sort $(wildcard tools/*.mk))
 -include tests/scan/scan.mk
 -include views/views.mk
 -include flow_pair/pair.mk
+-include flow_eco/eco.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
 PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.placed.v)
