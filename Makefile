@@ -84,8 +84,11 @@ help:
 	@echo "make model         protocol and pipeline models"
 	@echo "make all           every stage above, the layout to GDS and the hand-off views"
 	@echo "make views         hand-off views of rau: LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order"
-	@echo "make signoff       both levels from the sources, the sign-off command on each, and the own checks"
-	@echo "make release       the release bars on the signed-off layouts of both levels"
+	@echo "make signoff       every level from the sources, the ECO included, the sign-off command on each, and the own checks"
+	@echo "make release       the release bars on the signed-off layouts of every level"
+	@echo "make eco-synth     the exception-status patch applied to a copy of the frozen RTL, and synthesized"
+	@echo "make eco-layout    the ECO on the routed macro of release 1.1"
+	@echo "make eco-checks    the own checks on the ECO layout, its views and its pair"
 	@echo "make ci            the checks of every landing"
 
 # synthesis
@@ -153,7 +156,7 @@ final-targets: final views
 SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 12
 
-signoff: signoff-rau signoff-checks signoff-pair
+signoff: signoff-rau signoff-checks signoff-pair signoff-frozen signoff-eco signoff-eco-checks signoff-pair-eco
 
 signoff-rau: synth final views
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau.full
@@ -168,8 +171,27 @@ signoff-checks: synth final views pair-layout
 signoff-pair: signoff-rau pair-layout
 	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair.full
 
+# the frozen macro must come out of the frozen flow exactly as release 1.1 did
+RELEASE_1_1_DEF_SHA256 := 895699504c573cec5fbc0f27810c9997b322a33b2bb8755eebfca62d8aaf3007
+
+.PHONY: signoff-frozen signoff-eco signoff-eco-checks signoff-pair-eco
+signoff-frozen: $(FINAL_DIR)/rau.def
+	@echo "$(RELEASE_1_1_DEF_SHA256)  $<" | sha256sum --check
+
+# the exception-status ECO on that macro, its own checks and its pair
+signoff-eco: eco-synth eco-final
+	$(SIGNOFF) run signoff/rau_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_eco.full
+
+signoff-eco-checks: eco-checks
+
+signoff-pair-eco: signoff-eco eco-pair-layout
+	$(ECO_MAKE) pair-array-latency
+	$(SIGNOFF) run signoff/rau_pair_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair_eco.full
+
 # the release bars on the layouts that the sign-off above left, one level after the other
 .PHONY: release
 release:
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau.release
 	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair.release
+	$(SIGNOFF) run signoff/rau_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_eco.release
+	$(SIGNOFF) run signoff/rau_pair_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair_eco.release

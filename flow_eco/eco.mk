@@ -31,5 +31,88 @@ $(ECO_SYNTH): RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_SYNTH): $(STAMPS)/eco.synth
 	$(call synthesize,rau,$(@D),$(FUNC_SDC),NUM_BANKS=$(NUM_BANKS),)
 
-# layout stages of the ECO
+# the bench of the patched copy, as every landing runs it
+.PHONY: eco-bench
+eco-bench: eco-source
+	$(SIGNOFF) run signoff/rau_eco.toml --only lock,design,bench --out build/signoff/eco.bench
+
+# layout stages of the ECO, from the routed database of the release to eco_final
+ECO_PHYS := $(ECO_DIR)/phys
 -include flow_eco/layout.mk
+
+# The ECO layout is laid out under the names of the frozen flow's last stage, so that the hand-off views, the own
+# checks and the pair are made by the same rules as for the release. The sub-make must never rebuild these files
+# from the frozen flow's stages, so it takes them as they are.
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_FINAL := $(ECO_DIR)/final
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_LAYOUT_FILES := $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/9_finish.def $(ECO_LAYOUT)/9_finish.v \
+  $(ECO_LAYOUT)/9_finish.spef $(ECO_LAYOUT)/6_scan_chains.txt $(ECO_LAYOUT)/2_scan_swap.def $(ECO_FINAL)/rau.def
+ECO_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) \
+  PAIR_DIR=$(ECO_DIR)/pair PAIR_FINAL_DIR=$(ECO_DIR)/rau_pair/final \
+  PAIR_LATENCY=$(ECO_DIR)/rau_pair/timing/array_latency.tcl $(foreach file,$(ECO_LAYOUT_FILES),-o $(file))
+
+$(ECO_LAYOUT)/9_finish.%: $(ECO_PHYS)/eco_final.%
+	@mkdir -p $(@D)/reports
+	cp $< $@
+
+$(ECO_LAYOUT)/6_scan_chains.txt: $(ECO_PHYS)/eco_scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the placement that the floorplan check compares keep-outs and chains against
+$(ECO_LAYOUT)/2_scan_swap.def: $(PHYS_DIR)/2_scan_swap.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL)/rau.def: $(ECO_PHYS)/eco_final.def
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: eco-final eco-views eco-checks eco-pair-layout
+
+eco-final: $(ECO_LAYOUT_FILES)
+	$(ECO_MAKE) $(ECO_FINAL)/rau.gds
+
+eco-views: eco-final
+	$(ECO_MAKE) views
+
+# the own checks of the release, run on the ECO layout
+eco-checks: eco-final eco-views eco-pair-layout eco-views-pins eco-views-pins-negative
+	$(ECO_MAKE) phys-check-final clock-tree-check clock-tree-check-negative views-check views-check-negative \
+	  pair-flat-timing pair-flat-timing-negative
+	$(PYTHON) scripts/check_targets.py --start $(ECO_LAYOUT)/2_scan_swap.def --layout $(ECO_FINAL)/rau.def \
+	  --netlist $(ECO_LAYOUT)/9_finish.v --liberty $(foreach corner,SS TT FF,$(ECO_VIEWS)/rau_$(corner).lib)
+	$(MAKE) --no-print-directory scan-sim scan-sim-negative SCAN_NETLIST=$(ECO_LAYOUT)/9_finish.v \
+	  SCAN_CHAINS=$(ECO_LAYOUT)/6_scan_chains.txt SCAN_BUILD=$(ECO_DIR)/scan
+
+eco-pair-layout: eco-views eco-pair-faults
+	$(ECO_MAKE) pair-layout
+
+# the pair's planted faults, with their paths moved into the patched copy
+ECO_PAIR_FAULTS := $(patsubst tests/pair_faults/%,$(ECO_DIR)/pair_faults/%,$(wildcard tests/pair_faults/*.patch))
+
+.PHONY: eco-pair-faults
+eco-pair-faults: $(ECO_PAIR_FAULTS)
+
+$(ECO_DIR)/pair_faults/%.patch: tests/pair_faults/%.patch
+	@mkdir -p $(@D)
+	sed -e 's|^--- a/rtl/|--- a/$(ECO_SRC)/rtl/|' -e 's|^+++ b/rtl/|+++ b/$(ECO_SRC)/rtl/|' $< > $@
+
+# the ECO leaves the pins alone: the abstract's pins and the pin order must equal the release's
+.PHONY: eco-views-pins eco-views-pins-negative
+eco-views-pins: eco-views views
+	$(PYTHON) scripts/compare_pins.py $(VIEWS_DIR)/rau.lef $(ECO_VIEWS)/rau.lef $(VIEWS_DIR)/rau_pins.csv $(ECO_VIEWS)/rau_pins.csv
+
+# a copy of the ECO abstract with one pin moved by one track must be rejected
+eco-views-pins-negative: eco-views views
+	@mkdir -p $(ECO_DIR)/negative
+	$(PYTHON) scripts/compare_pins.py --move-pin "thru_e_data[7]" $(ECO_VIEWS)/rau.lef $(ECO_DIR)/negative/rau.lef
+	@if $(PYTHON) scripts/compare_pins.py $(VIEWS_DIR)/rau.lef $(ECO_DIR)/negative/rau.lef $(VIEWS_DIR)/rau_pins.csv \
+	    $(ECO_VIEWS)/rau_pins.csv > $(ECO_DIR)/negative/pins.log 2>&1; then \
+	  cat $(ECO_DIR)/negative/pins.log; echo "eco-views-pins-negative: the moved pin passed"; exit 1; \
+	fi
+	@grep -q "thru_e_data\[7\]" $(ECO_DIR)/negative/pins.log || \
+	  { cat $(ECO_DIR)/negative/pins.log; echo "eco-views-pins-negative: no fault reported for thru_e_data[7]"; exit 1; }
+	@echo "eco-views-pins-negative: the moved pin was rejected"
+
