@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, and again
 later by reading the plan alone. Further cases came from the models and the
-tests. Each row gives the failing case, its severity, the fix now in the
+tests. The plan of the exception-status ECO (release 1.2) was reviewed from
+the requirements, the change request and the plan alone, and its findings are
+DR-23 to DR-38. Each row gives the failing case, its severity, the fix now in the
 specification and the RTL, and the test or run that covers it.
 
 .. csv-table::
@@ -32,3 +34,19 @@ specification and the RTL, and the test or run that covers it.
    "DR-20", "medium", "The top rows of the bank channels hang 9 um above the last M8 strap pair on thin M5 straps, and repair inverters there took the static drop over its limit", "M5 straps every 2.7 um in place of 5.4 um", "sign-off ir check; run record Closure"
    "DR-21", "medium", "Timing models leave the macro's own derates out of the check arcs, which no derate of the top reaches, so a top reads the shared edge optimistic", "Check arcs carry the macro's derates, clock-to-output arcs none, the top applies its design-wide derates only", "views check of every port arc and every shared-edge path against flat timing, which rejects a model written without derates"
    "DR-22", "medium", "Every register of the pair lies inside a macro, so port budgets that count from the pair's clock pin leave out about 250 ps of insertion delay", "Ports timed against a virtual clock whose latency is the mean register arrival of both instances, timed flat, and the pair's constraints stop any session that reads the views or the flat netlist without that latency", "sign-off slack of the pair at every corner; an early sign-off of the pair without the latency file stops in every timing check (run record Release 1.1)"
+   "DR-23", "high", "Repair after fill and extraction leaves a resized or added cell unrouted or on stale wires, and the views are written from that", "Repair runs with global-route parasitics before detailed route; route, antennas, fill and extraction follow, and a miss after extraction goes back to repair", "ECO steps in the block specification; sign-off of rau_eco (drc, lvs, slack) on the final layout"
+   "DR-24", "none", "A read held in decode behind a pending reply would clear register 5 in every cycle, and a second read would clear bits the first had not sent", "Not a fault of the RTL: a status read is decoded only when no reply is pending, and the clear is tied to that one decode cycle. The manual now says so", "bench run test=exceptions with egress credits withheld"
+   "DR-25", "high", "A bank's exception register on a gated clock stops with its last operation, so the flag is reported forever or lost", "The bank and configuration registers run on the ungated clock and are cleared by reset; the ECO clocks them from the ungated tree", "bench run test=exceptions (exception as a bank's last operation, then two reads); clock tree check on the ECO layout"
+   "DR-26", "medium", "The overflow term at exponent 253 can never be true: the largest such value doubled is exactly the largest finite value, so its mutants cannot be caught", "Term removed; overflow only from exponent 254 with a carry or a rounding carry", "make eco-overflow-proof (every operand pair) and its negative run at exponent 253; bench run test=exceptions at the boundary"
+   "DR-27", "medium", "The frozen placement keeps every start cell, while the ECO removes old-cone gates and legalizes after repair with a goal of no moved cell", "The frozen table excepts fill and the removed gates with a reason; unchanged cells stay locked through repair and routing", "sign-off frozen and goals of rau_eco"
+   "DR-28", "medium", "The new load on 34 stage-register bits slows the A2 critical path, which a repair of the new paths alone leaves missing", "Timing is read on every path after the edit, and repair runs where any path misses", "sign-off slack of rau_eco at SS and FF; run record ECO exceptions"
+   "DR-29", "medium", "A structural comparison of resynthesized cones marks rebuffered registers as changed and copies their cones unplaced, and copied names may collide", "Comparison ignores buffers and inverter pairs, copies get an ECO prefix, and the list of registers taken is printed and bounded by the goals", "ECO netlist step report; goals cells_added and cells_removed"
+   "DR-30", "medium", "Chain and clock leaf are chosen before the new cells are placed, and the chain list is not written again", "Scan linking and clock connection come after placement, by query, and the chain list is written from the database", "scan shift simulation of every chain on the ECO layout; floorplan check on the final layout"
+   "DR-31", "medium", "The size figures assume five banks without saying so", "The specification names the released five-bank macro; the goals follow from it", "goals of rau_eco"
+   "DR-32", "low", "With equal exponents not ordered by mantissa the raw sum could be negative and flag a false overflow", "Not a fault: the operands are ordered by magnitude, and the stage register holds a magnitude; stated in the specification", "make eco-overflow-proof"
+   "DR-33", "low", "The reset of the bank exception registers is not stated, so a flag from before a short reset could survive it", "Every new register is cleared by its unit's reset; stated in the specification and the manual", "bench run test=exceptions (exception just before a reset)"
+   "DR-34", "low", "'A read decoded in that cycle or later returns it' and 'exactly one reply' admit two readings", "The manual names the first read of register 5 decoded after the exception is held", "bench run test=exceptions (gap sweep over the boundary)"
+   "DR-35", "low", "The read boundary of cycle 6 or 7 rests on an unstated decode cycle", "The manual gives the decode cycle of a status read and derives the boundary from the write cycle", "bench run test=exceptions at 5 banks; make eco-banks at 3 and 4"
+   "DR-36", "none", "Status reads held behind a flag store looked like a new ingress rule", "Not a fault: existing behaviour, cited from the manual's section on flag stores", "bench run test=flags"
+   "DR-37", "low", "'At least 56 cycles after the last skip' lets a count restarted at 1 pass", "The manual states that a skip clears the count to zero, as a visit does", "bench run test=window"
+   "DR-38", "low", "The plan named the resynthesized netlist as the reference of the RTL check", "The patched RTL is the design and the resynthesized netlist files.synth", "sign-off equiv and rtl of rau_eco"

@@ -277,21 +277,27 @@ is flushed to zero sets no bit. Bits [31:2] read 0.
 Both bits are sticky and are cleared by reset. A status read of register 5
 returns the bits and clears the bits that it returns. An exception is held in
 the register from the cycle after its add-store's line is written to the
-bank's SRAMs (section `Latency`_), and a status read decoded in that cycle or
-later returns it. A read of register 5 decoded in the cycle of the write
-itself replies without it and leaves it set for the next read. Every
-exception therefore sets its bit in exactly one reply, and none is lost.
-Several exceptions of one kind between two reads give one bit.
+bank's SRAMs (section `Latency`_). The first read of register 5 decoded in
+that cycle or later returns it. A read of register 5 decoded in the cycle of
+the write itself replies without it and leaves it set for the next read. Each
+exception therefore appears in the reply of exactly one read of register 5,
+the first one decoded after it is held, and none is lost. Several exceptions
+of one kind between two reads give one bit. A read held behind a pending
+reply is not decoded until that reply has been sent, and clears nothing
+before then.
 
-For a lone add-store whose flit is on ingress in cycle 0, a status read of
-register 5 whose flit is on ingress in cycle 6 or later (four banks), or 7 or
-later (three or five banks), returns its exception. A read whose flit arrives
-earlier replies without it, and the next read of register 5 returns it.
+A status read with nothing ahead of it on ingress is decoded in the cycle
+after its flit is on ingress. For a lone add-store whose flit is on ingress in
+cycle 0, the add-store's line is written at the end of cycle 6 (four banks)
+or 7 (three or five banks), so a status read of register 5 whose flit is on
+ingress in cycle 6 or later (four banks), or 7 or later (three or five
+banks), returns its exception. A read whose flit arrives earlier replies
+without it, and the next read of register 5 returns it.
 
 A status read does not wait for older add-stores that are still in a bank
 queue. To collect the exceptions of every earlier add-store, software sends a
-flag store and then the status read, which ingress holds behind the flag
-store until it has been sent.
+flag store and then the status read, which is held behind the flag store like
+every other flit (section `Flag stores`_).
 
 Accumulate window
 ~~~~~~~~~~~~~~~~~
@@ -307,9 +313,9 @@ visit can still wait up to four cycles for the write port, and 256 visits
 must fit in 16,384 cycles. A set that the operation of the previous cycle
 holds is skipped and the sweeper moves on; such a stream evicts its own old
 line when it hits it. The sweeper waits, and does not skip, on the write
-port and on the eviction room. A skipped set restarts the count of backlog
-cycles, so a forced visit comes at least 56 cycles after the last skip. A
-full pass over 256 sets takes at most 16,384 cycles.
+port and on the eviction room. A skip clears the count of backlog cycles to
+zero, as a visit does, so the count of 56 starts again after the last skip.
+A full pass over 256 sets takes at most 16,384 cycles.
 
 A line is evicted by aging only after the epoch has advanced twice since its
 first update, and two advances are a window apart. With the window at *W*, a

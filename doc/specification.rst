@@ -287,75 +287,97 @@ Exception status ECO
 --------------------
 
 Release 1.2 adds status register 5, arithmetic exceptions, to the released
-macro as an ECO. Its behaviour at the ports is given in the interface manual
-(section Arithmetic exceptions). Release 1.1 stays frozen: its RTL, testbench,
-layout scripts, constraints and synthesis script are not edited, and ``make``
-still rebuilds its routed database. The change is a patch (``eco/``) that
-``make`` applies to a copy of the RTL and testbench.
+five-bank macro as an ECO. Its behaviour at the ports is given in the
+interface manual (section Arithmetic exceptions). Release 1.1 stays frozen:
+its RTL, testbench, layout scripts, constraints and synthesis script are not
+edited, ``make`` still rebuilds its routed database, and ``make signoff``
+checks that its final DEF equals release 1.1's byte for byte. The change is a
+patch (``eco/``) that ``make`` applies to a copy of the RTL and testbench.
 
 Logic
 ~~~~~
 
 Each bank forms its new word in stage A2 (section Bank pipeline). A two-bit
-register in the bank takes the exceptions of that word at the edge that
-starts WB:
+register in the bank, on the ungated clock and cleared by the bank's reset,
+takes the exceptions of that word at the edge that starts WB:
 
 - NaN sum: an add-store in A2 whose word is NaN. For a sum this is the
   adder's NaN flag from its stage register (a NaN term, or opposite
   infinities). For a first update it is the canonical addend, which is
   ``0x7FC00000`` exactly when the addend was a NaN.
-- Overflow: an add-store in A2 that uses the sum, neither term NaN nor
-  infinite, whose result exponent reaches 255. Because both terms are
-  finite, this is decided from the adder's stage register without waiting
-  for the rounding: an exponent of 254 with a carry out of the mantissa
-  sum, or with the leading one in place and a rounding carry (bits [25:2]
-  all ones), or an exponent of 253 with a carry and a rounding carry (bits
-  [26:3] all ones). A subtraction never overflows.
+- Overflow: an add-store in A2 that uses the sum, with neither term NaN nor
+  infinite, whose exponent reaches 255. The stage register holds the
+  magnitude sum (the greater magnitude minus or plus the aligned smaller one,
+  never negative), with the carry in bit 27, the leading one in bit 26 and
+  guard, round and sticky in bits [2:0]. Two finite terms overflow only from
+  an exponent of 254, with a carry, or with the leading one in bit 26 and
+  bits [25:2] all ones, which rounds up past the largest finite value. The
+  term is decided from the stage register without waiting for the round. An
+  exponent of 253 cannot overflow, since its largest sum, the largest such
+  value doubled, is exactly the largest finite value. A subtraction never
+  overflows, since its result is below the greater magnitude.
+
+The overflow term is proved against the adder's own packed sum for every pair
+of operands (``make eco-overflow-proof``, a two-cycle induction in SymbiYosys
+on smtbmc z3), and a copy that takes the term at exponent 253 fails the proof
+(``make eco-overflow-proof-negative``). The NaN flag is proved in the same run.
 
 The bank registers are ORed in the configuration unit into a two-bit sticky
-register at the next edge, which is the edge of the SRAM write. A status read
-of register 5 selects it in the status read mux. At the edge that ends the
-read's decode cycle the register takes the new exceptions alone, so the read
-clears what it returned and keeps what arrived in that cycle.
+register at the next edge, which is the edge of the SRAM write. It is cleared
+by the configuration unit's reset. A status read of register 5 selects it in
+the status read mux. The clear happens in one cycle only, the cycle in which
+the read is decoded and its reply value is captured: at the edge that ends
+that cycle the register takes the exceptions of that cycle alone, so the read
+clears what it returned and keeps what arrived with it. A status read that
+meets a pending reply is not decoded and clears nothing until it is
+(interface manual, section Status registers).
 
 Size and timing
 ~~~~~~~~~~~~~~~
 
-The change adds 12 flip-flops (two in each bank, two in the configuration
-unit), about 25 gates in each bank, a five-input OR of each bit and the clear
-and read-mux gates, about 170 cells with the flip-flops. Every new path is
-one register stage long. The overflow term reads 36 stage-register bits of
-the adder, whose critical path is the normalize and round of A2, so it adds
-only load to those bits. The OR across the banks runs from the bank columns
-to the configuration unit, at most about 200 um, in a full cycle.
+With five banks the change adds 12 flip-flops (two in each bank, two in the
+configuration unit), about 20 gates in each bank for the two terms, a
+five-input OR of each bit, and the clear and read-mux gates, about 150 cells
+with the flip-flops. Every new path is one register stage long. The overflow
+term reads 34 stage-register bits of the adder, whose critical path is the
+normalize and round of A2, so it adds load to those bits. The OR across the
+banks runs from the bank columns to the configuration unit, at most about
+200 um, in a full cycle.
 
 ECO steps
 ~~~~~~~~~
 
-1. The patched copy is synthesized with the release's settings. Its netlist
-   is the reference for the equivalence and RTL checks of the ECO.
+1. The patched copy is synthesized with the release's settings. The patched
+   RTL is the design of the ECO's sign-off, and this netlist is its
+   ``files.synth``.
 2. Registers that are new in that netlist, or whose next-state cone differs
    from the release's synthesized netlist, are found by comparing the two
-   netlists. Their cones are copied into the routed database (register,
-   port and macro names match, gate names do not), the changed registers are
+   netlists, buffers and inverter pairs aside. Their cones are copied into
+   the routed database under new names with an ECO prefix (register, port
+   and macro names match, gate names do not), the changed registers are
    reconnected, and gates of the old cones that drive nothing are removed.
-3. New flip-flops are scan flip-flops linked into the nearest existing
-   chain, clocked from a nearby leaf of the existing clock tree, and their
-   scan enable joins the existing scan enable tree.
-4. Fill is removed, every unchanged cell is locked, the new cells are placed
-   in the gaps and legalized, and the locks are released.
-5. Global route is incremental, the wires of every net whose pins changed are
-   removed, and detailed route routes those nets. Antennas are repaired,
-   fill is inserted again, and the layout is extracted with the release's
-   rules.
-6. Setup and hold are read at SS and FF in both modes. Repair is run only
-   where the new paths miss.
-7. The hand-off views are written from the ECO layout.
+3. Fill is removed, every unchanged cell is locked, and the new cells are
+   placed in the gaps near their connections and legalized.
+4. New flip-flops are then linked as scan flip-flops into the nearest link of
+   an existing chain, by query on the placed database, clocked from a nearby
+   leaf of the ungated clock tree, and their scan enable joins the existing
+   scan enable tree. The chain list is written again from the database.
+5. Timing is read at SS and FF in both modes with global-route parasitics,
+   and repair runs where any path misses, new or old, with the unchanged
+   cells still locked.
+6. Global route is incremental, the wires of every net whose pins changed are
+   removed, and detailed route routes those nets. Antennas are repaired, fill
+   is inserted again, the locks are released, and the layout is extracted
+   with the release's rules. Timing is read again from the extraction, and a
+   further miss goes back to step 5.
+7. The hand-off views are written from the ECO layout, and the release's own
+   checks (clock tree, scan shift, floorplan, views, pair timing) run on it.
 
 A database is saved after each step. The sign-off configuration of the ECO
 compares the final layout with release 1.1's routed database: ports, pins,
 pin order, outline and the placement of every start cell are kept, except
-fill, which is removed where new cells are placed and inserted again. Its own
-goals bound the cells added (400), removed (150), resized (50) and moved (0)
-and the nets rerouted (1,500), about twice the counts that the size above
-gives, since the router also rebuilds the wires beside the touched nets.
+fill, which is removed where new cells are placed and inserted again, and
+the gates of the old cones, which the ECO removes. Its own goals bound the
+cells added (400), removed (150), resized (50) and moved (0) and the nets
+rerouted (1,500), about twice the counts that the size above gives, since
+the router also rebuilds the wires beside the touched nets.

@@ -145,7 +145,7 @@ diff -ruN a/rtl/rau_config.sv b/rtl/rau_config.sv
      if (rst) begin
 diff -ruN a/rtl/rau_fp32_add.sv b/rtl/rau_fp32_add.sv
 --- a/rtl/rau_fp32_add.sv	2026-12-24 17:37:32.209388367 +0000
-+++ b/rtl/rau_fp32_add.sv	2026-12-24 17:38:02.402863000 +0000
++++ b/rtl/rau_fp32_add.sv	2026-12-24 18:30:03.160373866 +0000
 @@ -4,7 +4,9 @@
    input  logic        load,
    input  logic [31:0] augend,
@@ -157,24 +157,21 @@ diff -ruN a/rtl/rau_fp32_add.sv b/rtl/rau_fp32_add.sv
  );
  
    // Shift the mantissa of one operand to the exponent of the other, with guard, round and
-@@ -138,6 +140,21 @@
+@@ -138,6 +140,18 @@
    assign rounded = {1'b0, normalized[26:4]} + {23'd0, round_up};
    assign final_exponent = normal_exponent + {9'd0, rounded[23]};
  
 +  // exceptions of the sum
-+  // Two finite terms reach infinity only from an exponent of 254 with a carry, or with the
-+  // leading one in place and a rounding carry, or from 253 with a carry and a rounding carry.
-+  // These are taken from the stage register, so the check does not wait for the round.
-+  logic carry_round_up;
-+  logic normal_round_up;
++  // The stage register holds the magnitude sum, so two finite terms reach infinity only from
++  // an exponent of 254, with a carry or with a rounding carry. This is taken from the stage
++  // register and does not wait for the round.
++  logic round_carry;
 +
-+  assign carry_round_up = &stage_sum[26:3];
-+  assign normal_round_up = stage_sum[26] && (&stage_sum[25:2]);
++  assign round_carry = stage_sum[26] && (&stage_sum[25:2]);
 +
 +  assign sum_nan = stage_nan;
-+  assign sum_overflow = !stage_nan && !stage_infinite
-+                     && ((stage_exponent == 8'd254 && (stage_sum[27] || normal_round_up))
-+                      || (stage_exponent == 8'd253 && stage_sum[27] && carry_round_up));
++  assign sum_overflow = !stage_nan && !stage_infinite && stage_exponent == 8'd254
++                     && (stage_sum[27] || round_carry);
 +
    // pack
    always_comb begin

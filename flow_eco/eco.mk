@@ -116,3 +116,29 @@ eco-views-pins-negative: eco-views views
 	  { cat $(ECO_DIR)/negative/pins.log; echo "eco-views-pins-negative: no fault reported for thru_e_data[7]"; exit 1; }
 	@echo "eco-views-pins-negative: the moved pin was rejected"
 
+
+# the adder's overflow and NaN flags proved against its packed sum for every pair of operands, and a copy with the
+# overflow taken at exponent 253 that the proof must reject
+ECO_PROOF_DIR := $(ECO_DIR)/overflow
+ECO_PROOF_FILES := tests/overflow/overflow.sby tests/overflow/overflow_proof.sv tests/overflow/clock_gate_stub.sv
+
+.PHONY: eco-overflow-proof eco-overflow-proof-negative
+eco-overflow-proof: $(ECO_SRC)/applied
+	@rm -rf $(ECO_PROOF_DIR)/pass
+	@mkdir -p $(ECO_PROOF_DIR)/pass
+	cp $(ECO_PROOF_FILES) $(ECO_SRC)/rtl/rau_fp32_add.sv $(ECO_PROOF_DIR)/pass/
+	cd $(ECO_PROOF_DIR)/pass && sby -f overflow.sby > sby.log 2>&1 || { tail -n 20 sby.log; exit 1; }
+	@grep "DONE" $(ECO_PROOF_DIR)/pass/sby.log
+
+eco-overflow-proof-negative: $(ECO_SRC)/applied
+	@rm -rf $(ECO_PROOF_DIR)/negative
+	@mkdir -p $(ECO_PROOF_DIR)/negative
+	cp $(ECO_PROOF_FILES) $(ECO_PROOF_DIR)/negative/
+	sed "s/stage_exponent == 8'd254/stage_exponent == 8'd253/" $(ECO_SRC)/rtl/rau_fp32_add.sv > $(ECO_PROOF_DIR)/negative/rau_fp32_add.sv
+	@! cmp -s $(ECO_SRC)/rtl/rau_fp32_add.sv $(ECO_PROOF_DIR)/negative/rau_fp32_add.sv || \
+	  { echo "eco-overflow-proof-negative: the overflow term was not found"; exit 1; }
+	@if cd $(ECO_PROOF_DIR)/negative && sby -f overflow.sby > sby.log 2>&1; then \
+	  echo "eco-overflow-proof-negative: the broken overflow term passed"; exit 1; fi
+	@grep -q "failed assertion" $(ECO_PROOF_DIR)/negative/sby.log || \
+	  { tail -n 20 $(ECO_PROOF_DIR)/negative/sby.log; echo "eco-overflow-proof-negative: no failed assertion"; exit 1; }
+	@echo "eco-overflow-proof-negative: the overflow term at exponent 253 was rejected"
