@@ -36,6 +36,11 @@ $(ECO_SYNTH): $(STAMPS)/eco.synth
 eco-bench: eco-source
 	$(SIGNOFF) run signoff/rau_eco.toml --only lock,design,bench --out build/signoff/eco.bench
 
+# the constraints of the ECO level on its resynthesized netlist
+.PHONY: eco-early
+eco-early: $(ECO_SYNTH)
+	$(SIGNOFF) run signoff/rau_eco.toml --early $(ECO_SYNTH) --out build/signoff/rau_eco.early
+
 # layout stages of the ECO, from the routed database of the release to eco_final
 ECO_PHYS := $(ECO_DIR)/phys
 -include flow_eco/layout.mk
