@@ -70,9 +70,12 @@ $(ECO_LAYOUT)/2_scan_swap.def: $(PHYS_DIR)/2_scan_swap.def
 	@mkdir -p $(@D)
 	cp $< $@
 
+# in the sub-make, the frozen flow's rule for this file must not take it from the release layout
+ifneq ($(FINAL_DIR),$(ECO_FINAL))
 $(ECO_FINAL)/rau.def: $(ECO_PHYS)/eco_final.def
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 .PHONY: eco-final eco-views eco-checks eco-pair-layout
 
@@ -83,7 +86,7 @@ eco-views: eco-final
 	$(ECO_MAKE) views
 
 # the own checks of the release, run on the ECO layout
-eco-checks: eco-final eco-views eco-pair-layout eco-views-pins eco-views-pins-negative
+eco-checks: eco-final eco-views eco-pair-layout eco-views-pins eco-views-pins-negative eco-equiv
 	$(ECO_MAKE) phys-check-final clock-tree-check clock-tree-check-negative views-check views-check-negative \
 	  pair-flat-timing pair-flat-timing-negative
 	$(PYTHON) scripts/check_targets.py --start $(ECO_LAYOUT)/2_scan_swap.def --layout $(ECO_FINAL)/rau.def \

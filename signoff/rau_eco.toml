@@ -40,8 +40,8 @@ reason = "bits 93 to 72 of the ingress flit are reserved and ignored by the inte
 [frozen]
 start = "build/rau/final/rau.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out where the new cells are placed and the gaps are filled again"
+except = ["_060094_", "_060095_", "_060096_", "_060097_", "_060098_", "_060099_"]
+reason = "the six gates of the old read-mux cones of reply_value_q[1:0] drive nothing once the patched cones take their place, so the ECO removes them"
 
 # bounds from the size of the patch, about twice the counts that the block specification gives in its section on the ECO
 [[goal]]
