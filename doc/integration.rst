@@ -41,6 +41,12 @@ File                               Content
                                    offset and width
 ================================== ===============================================
 
+Release 1.2 is the ECO of release 1.1 that adds status register 5. Its views
+are built by the same rules from the ECO layout, under ``build/eco/final`` and
+``build/eco/views`` with the same file names. Pins, pin order and outline are
+those of release 1.1 (``make eco-checks`` compares them), so an array laid
+out with release 1.1 takes release 1.2 in its place.
+
 Each timing model is written in a session of its own corner, so that no
 corner's delays reach another's model. The models carry one set of parasitics,
 extracted from the routed layout, at every corner.
@@ -78,7 +84,11 @@ top          M9             ``VDD``, ``VSS``                                    
 ============ ============== ===================================================== ======================
 
 Scan chains 0 to 7 have their pins at the west end of the south edge and
-chains 8 to 15 at the east end. ``rau_pins.csv`` lists every pin.
+chains 8 to 15 at the east end. ``rau_pins.csv`` lists every pin. Chains hold
+851 or 852 flip-flops in release 1.1. The ECO of release 1.2 links its 12 new
+flip-flops into chains 5 (855), 6 (856), 10 (855) and 13 (852), so a test
+program for release 1.2 reads the chain lengths from its chain list
+(``build/eco/phys/eco_scan_chains.txt``).
 
 The through-bus bits are counted as one bus of 272 bits, ``data[0]`` to
 ``data[255]`` and then ``side[0]`` to ``side[15]``. Bit *k* lies on M4 at
@@ -283,6 +293,18 @@ FF     0.0    0.0    -0.7         -0.7         +0.4         -0.3
 All figures are in ps. An SS model written without the derates fails both
 parts of the check (1,460 port arcs, and all 544 shared-edge checks by up to
 22.7 ps), as does a model with one hold arc raised by 20 ps.
+
+Arithmetic exception status
+---------------------------
+
+From release 1.2, status register 5 reports a NaN sum (bit 0) and an
+overflow (bit 1) in the sums that the block forms, which home memory cannot
+see, since it receives only combined sums. Both bits are sticky, cleared by
+reset and by the status read of register 5 that returns them, and an
+exception that arrives with that read stays for the next one. Software that
+needs every exception of the add-stores sent so far sends a flag store and
+then reads register 5. The interface manual gives the rules and cycles
+(section Arithmetic exceptions). Release 1.1 reads 0 from register 5.
 
 Estimates
 ---------

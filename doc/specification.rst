@@ -350,34 +350,39 @@ ECO steps
 1. The patched copy is synthesized with the release's settings. The patched
    RTL is the design of the ECO's sign-off, and this netlist is its
    ``files.synth``.
-2. Registers that are new in that netlist, or whose next-state cone differs
+2. Registers that are new in that netlist, or whose next state differs
    from the release's synthesized netlist, are found by comparing the two
-   netlists, buffers and inverter pairs aside. Their cones are copied into
+   netlists by function over matched registers, ports and macro pins (random
+   patterns, then a SAT sweep of a miter), since resynthesis changes the
+   structure of most cones. Their cones are copied into
    the routed database under new names with an ECO prefix (register, port
    and macro names match, gate names do not), the changed registers are
    reconnected, and gates of the old cones that drive nothing are removed.
-3. Fill is removed, every unchanged cell is locked, and the new cells are
-   placed in the gaps near their connections and legalized.
-4. New flip-flops are then linked as scan flip-flops into the nearest link of
-   an existing chain, by query on the placed database, clocked from a nearby
-   leaf of the ungated clock tree, and their scan enable joins the existing
-   scan enable tree. The chain list is written again from the database.
-5. Timing is read at SS and FF in both modes with global-route parasitics,
-   and repair runs where any path misses, new or old, with the unchanged
-   cells still locked.
-6. Global route is incremental, the wires of every net whose pins changed are
-   removed, and detailed route routes those nets. Antennas are repaired, fill
-   is inserted again, the locks are released, and the layout is extracted
-   with the release's rules. Timing is read again from the extraction, and a
-   further miss goes back to step 5.
+3. New flip-flops take a first place at the centre of their connections and
+   are linked as scan flip-flops into the link of the nearest chained
+   flip-flop, beside which they are then placed. Each is clocked from that
+   flip-flop's leaf of the ungated clock tree and takes its scan enable net.
+   The chain list is written again from the database.
+4. Fill is removed, the new logic gates follow their flip-flops to the
+   centre of their connections, every other cell is locked, and the new
+   cells are legalized in the gaps. The locks are then released.
+5. Global route is incremental, the wires of every net whose pins changed are
+   removed, and detailed route routes those nets. Antennas are checked and
+   repaired, and fill is inserted again.
+6. The layout is extracted with the release's rules, and setup and hold are
+   read at SS and FF in both modes, before and after. No path of the patch
+   missed, and the worst slack moved by less than 1 ps, so no repair stage
+   is scripted (run record ECO exceptions). A miss would need one, ahead of
+   the route, with the unchanged cells locked.
 7. The hand-off views are written from the ECO layout, and the release's own
-   checks (clock tree, scan shift, floorplan, views, pair timing) run on it.
+   checks (clock tree, scan shift, floorplan, views, pins, pair timing) run
+   on it.
 
 A database is saved after each step. The sign-off configuration of the ECO
 compares the final layout with release 1.1's routed database: ports, pins,
 pin order, outline and the placement of every start cell are kept, except
-fill, which is removed where new cells are placed and inserted again, and
-the gates of the old cones, which the ECO removes. Its own goals bound the
+the six gates of the old cones, which the ECO removes. Fill, removed and
+inserted again, is not counted by that check. Its own goals bound the
 cells added (400), removed (150), resized (50) and moved (0) and the nets
 rerouted (1,500), about twice the counts that the size above gives, since
 the router also rebuilds the wires beside the touched nets.
