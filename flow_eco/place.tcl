@@ -14,7 +14,7 @@ remove_fillers
 
 set added {}
 set is_added [dict create]
-foreach name [read_lines $out/eco_1_netlist.cells] {
+foreach name [concat [read_lines $out/eco_1_netlist.cells] [read_lines $out/eco_2_scan.cells]] {
   set inst [$block findInst $name]
   lappend added $inst
   dict set is_added $inst 1

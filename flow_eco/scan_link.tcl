@@ -48,38 +48,70 @@ proc distance {a b} {
 }
 
 set touched {}
+set hold_cells {}
+set hold_delay_cell HB4xp67_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
 foreach edit [read_lines $::env(ECO_EDITS)] {
   lassign $edit kind name master reason clock
   if {$kind ne "register" || $reason ne "new register"} continue
   set flop [find_inst $block $name]
 
-  # flops already on the leaves of the same clock, the ungated tree or the tree of the same gate
+  # chains stay within one flop of each other, so the new flop joins the nearest flop of a shortest chain
+  set shortest [tcl::mathfunc::min {*}[lmap chain [dict keys $chains] {llength [dict get $chains $chain]}]]
+  # A flop on the same clock tree is preferred, so that the scan hop shares its leaf. A chain with no such
+  # flop takes the nearest of any clock, and its scan input gets a hold delay below.
   if {$clock eq "clk"} {
     set root [[$block findBTerm clk] getNet]
   } else {
     set root [[[find_inst $block $clock] findITerm GCLK] getNet]
   }
-  set nearest NULL
+  set tree [dict create]
   foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      set sink [$iterm getInst]
-      if {$sink eq $flop || [$iterm getMTerm] ne [[$sink getMaster] findMTerm CLK]} continue
-      if {![string match SDFH* [[$sink getMaster] getName]] || [$sink getGroup] ne "NULL"} continue
-      if {![dict exists $chain_of [string map {\\ {}} [$sink getName]]]} continue
-      if {$nearest eq "NULL" || [distance $flop $sink] < [distance $flop $nearest]} {
-        set nearest $sink
+    dict set tree [$net getName] 1
+  }
+  set nearest NULL
+  set nearest_other NULL
+  foreach chain [dict keys $chains] {
+    if {[llength [dict get $chains $chain]] > $shortest} continue
+    foreach member [dict get $chains $chain] {
+      set sink [find_inst $block $member]
+      if {[$sink getGroup] ne "NULL"} continue
+      if {[dict exists $tree [[[$sink findITerm CLK] getNet] getName]]} {
+        if {$nearest eq "NULL" || [distance $flop $sink] < [distance $flop $nearest]} {
+          set nearest $sink
+        }
+      } elseif {$nearest_other eq "NULL" || [distance $flop $sink] < [distance $flop $nearest_other]} {
+        set nearest_other $sink
       }
     }
   }
   if {$nearest eq "NULL"} {
-    error "no chained flop on the clock of $name"
+    set nearest $nearest_other
+  }
+  if {$nearest eq "NULL"} {
+    error "no chained flop for $name"
   }
   set reach [expr {[distance $flop $nearest] / double($dbu)}]
-
-  # the flop joins its neighbour, so that the leaf and the scan hop stay short; its cone follows in placement
   $flop setLocation {*}[$nearest getLocation]
-  set clock_net [[$nearest findITerm CLK] getNet]
+
+  # the clock leaf of the nearest flop on the same clock, the ungated tree or the tree of the same gate
+  set clocked NULL
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink eq $flop || [$iterm getMTerm] ne [[$sink getMaster] findMTerm CLK]} continue
+      if {![string match SDFH* [[$sink getMaster] getName]]} continue
+      if {$clocked eq "NULL" || [distance $flop $sink] < [distance $flop $clocked]} {
+        set clocked $sink
+      }
+    }
+  }
+  if {$clocked eq "NULL"} {
+    error "no flop on the clock of $name"
+  }
+
+  # the flop joins its neighbour, so that the scan hop stays short; its cone follows in placement
+  set clock_net [[$clocked findITerm CLK] getNet]
   set enable_net [[$nearest findITerm SE] getNet]
   [$flop findITerm CLK] connect $clock_net
   [$flop findITerm SE] connect $enable_net
@@ -98,14 +130,34 @@ foreach edit [read_lines $::env(ECO_EDITS)] {
   }
   set link [[$next findITerm SI] getNet]
   [$next findITerm SI] disconnect
-  [$flop findITerm SI] connect $link
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
+
+  # a hop from another clock leaf misses hold by about 25 ps at SS and FF, so it gets a delay cell
+  set source_clock NULL
+  foreach iterm [$link getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source_clock [[$iterm getInst] findITerm CLK]
+    }
+  }
+  if {$source_clock ne "NULL" && [$source_clock getNet] ne $clock_net} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $hold_delay_cell] eco_hold_[llength $hold_cells]]
+    set delayed [odb::dbNet_create $block eco_hold_net_[llength $hold_cells]]
+    [$delay findITerm A] connect $link
+    [$delay findITerm Y] connect $delayed
+    [$flop findITerm SI] connect $delayed
+    $delay setLocation {*}[$flop getLocation]
+    lappend hold_cells [$delay getName]
+    lappend touched [$delayed getName]
+    puts "eco: $name takes its scan input from another clock leaf, through [$delay getName]"
+  } else {
+    [$flop findITerm SI] connect $link
+  }
   dict set chains $chain [linsert $members $at $name]
   dict set chain_of $name $chain
 
   lappend touched [$clock_net getName] [$enable_net getName] [$link getName] [[[$flop findITerm QN] getNet] getName]
-  puts [format "eco: %s in chain %s at %d, clocked by %s beside %s, %.1f um from its first place" $name $chain $at \
-    [$clock_net getName] $neighbour $reach]
+  puts [format "eco: %s in chain %s at %d beside %s, %.1f um from its first place, clocked by %s" $name $chain $at \
+    $neighbour $reach [$clock_net getName]]
 }
 global_connect
 
@@ -119,4 +171,5 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 write_lines $out/eco_scan_chains.txt $chain_lines
 write_lines $out/eco_2_scan.nets [lsort -unique $touched]
+write_lines $out/eco_2_scan.cells $hold_cells
 write_db $out/eco_2_scan.odb
