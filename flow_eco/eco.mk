@@ -51,14 +51,17 @@ ECO_PHYS := $(ECO_DIR)/phys
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_FINAL := $(ECO_DIR)/final
 ECO_VIEWS := $(ECO_DIR)/views
+# Since the sub-make takes them as old, what it builds from them by date (the GDS, the pair's timing and array
+# latency) is removed whenever they change.
 ECO_LAYOUT_FILES := $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/9_finish.def $(ECO_LAYOUT)/9_finish.v \
-  $(ECO_LAYOUT)/9_finish.spef $(ECO_LAYOUT)/6_scan_chains.txt $(ECO_LAYOUT)/2_scan_swap.def $(ECO_FINAL)/rau.def
+  $(ECO_LAYOUT)/9_finish.spef $(ECO_LAYOUT)/6_scan_chains.txt $(ECO_LAYOUT)/2_scan_swap.def
 ECO_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) \
   PAIR_DIR=$(ECO_DIR)/pair PAIR_FINAL_DIR=$(ECO_DIR)/rau_pair/final \
   PAIR_LATENCY=$(ECO_DIR)/rau_pair/timing/array_latency.tcl $(foreach file,$(ECO_LAYOUT_FILES),-o $(file))
 
 $(ECO_LAYOUT)/9_finish.%: $(ECO_PHYS)/eco_final.%
 	@mkdir -p $(@D)/reports
+	rm -rf $(ECO_FINAL)/rau.gds $(ECO_DIR)/pair/flat $(ECO_DIR)/rau_pair/timing
 	cp $< $@
 
 $(ECO_LAYOUT)/6_scan_chains.txt: $(ECO_PHYS)/eco_scan_chains.txt
@@ -79,7 +82,7 @@ endif
 
 .PHONY: eco-final eco-views eco-checks eco-pair-layout
 
-eco-final: $(ECO_LAYOUT_FILES)
+eco-final: $(ECO_LAYOUT_FILES) $(ECO_FINAL)/rau.def
 	$(ECO_MAKE) $(ECO_FINAL)/rau.gds
 
 eco-views: eco-final
