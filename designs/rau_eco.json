@@ -44,8 +44,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +banks=5",
-      "+test=mixed +seed=1 +banks=5",
-      "+test=mixed +seed=2 +banks=5",
+      "+test=mixed +seed=1 +rounds=2 +banks=5",
       "+test=mixed +seed=3 +heavy +banks=5",
       "+test=reset +seed=3 +banks=5",
       "+test=window +seed=4 +banks=5",
@@ -54,7 +53,8 @@
       "+test=models +seed=8 +banks=5",
       "+test=fp +banks=5",
       "+test=collide +seed=5 +banks=5",
-      "+test=flags +seed=6 +banks=5"
+      "+test=flags +seed=6 +banks=5",
+      "+test=exceptions +seed=11 +banks=5"
     ]
   },
   "spec": "doc/specification.rst",

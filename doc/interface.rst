@@ -247,9 +247,9 @@ Register  Name                   Value
 other     reserved               0
 ========= ====================== ====================================================================
 
-The block holds one status reply at a time. A second status read that is
-decoded while a reply still waits for egress stops ingress until that reply
-has been sent. With egress credits withheld, a status read therefore holds
+The block holds one status reply at a time. A second status read that
+reaches decode while a reply still waits for egress is not decoded, and stops
+ingress until that reply has been sent. With egress credits withheld, a status read therefore holds
 every flit behind it once one reply is pending.
 
 Arithmetic exceptions

@@ -89,7 +89,8 @@ eco-views: eco-final
 	$(ECO_MAKE) views
 
 # the own checks of the release, run on the ECO layout
-eco-checks: eco-final eco-views eco-pair-layout eco-views-pins eco-views-pins-negative eco-equiv
+eco-checks: eco-final eco-views eco-pair-layout eco-views-pins eco-views-pins-negative eco-equiv eco-banks eco-banks-negative \
+    eco-overflow-proof eco-overflow-proof-negative
 	$(ECO_MAKE) phys-check-final clock-tree-check clock-tree-check-negative views-check views-check-negative \
 	  pair-flat-timing pair-flat-timing-negative
 	$(PYTHON) scripts/check_targets.py --start $(ECO_LAYOUT)/2_scan_swap.def --layout $(ECO_FINAL)/rau.def \
@@ -153,3 +154,6 @@ eco-overflow-proof-negative: $(ECO_SRC)/applied
 	@grep -q "failed assertion" $(ECO_PROOF_DIR)/negative/sby.log || \
 	  { tail -n 20 $(ECO_PROOF_DIR)/negative/sby.log; echo "eco-overflow-proof-negative: no failed assertion"; exit 1; }
 	@echo "eco-overflow-proof-negative: the overflow term at exponent 253 was rejected"
+
+# the patched bench at three and four banks
+-include tests/eco.mk
