@@ -1,0 +1,121 @@
+ECO exceptions
+==============
+
+Release 1.2 adds status register 5 (arithmetic exceptions) to the routed
+macro of release 1.1 as a functional ECO. The frozen design was not edited:
+``make`` still builds release 1.1's routed database, whose final DEF is
+checked against release 1.1's by its SHA-256 (``make signoff-frozen``:
+``build/rau/final/rau.def: OK`` on this machine's build, no flow stage
+rebuilt). The change is the patch ``eco/exceptions.patch`` (RTL and
+testbench), applied by ``make`` to a copy in ``build/eco/src``.
+
+Plan and review
+---------------
+
+The plan (interface manual, section Arithmetic exceptions, and the block
+specification, section Exception status ECO) was reviewed from the
+requirements, the change request and the plan alone. The RTL part of the
+patch had been drafted beside the plan, before the review ended. The review
+found 16 faults, entered as DR-23 to DR-38 with their covers. Two changed the
+design: the overflow term at exponent 253 can never be true (the largest such
+value doubled is exactly the largest finite value, so its mutants could not be
+caught) and was removed, and the order of repair, route and extraction in the
+ECO steps was fixed. The others changed the wording of the manual and the
+specification or the frozen table. The testbench writer found one more
+(DR-39, two readings of a held status read).
+
+The overflow term is proved against the adder's own packed sum for every
+operand pair by a two-cycle induction (``make eco-overflow-proof``, about one
+second), and the copy with the term at exponent 253 fails it
+(``make eco-overflow-proof-negative``, ``failed assertion ...
+overflow_proof.sv:38``).
+
+Netlist edit
+------------
+
+Resynthesis of the patched copy with the release's settings gave 49,699 cells
+against 50,114, and changed the structure of 8,281 register cones and 67
+clock-gate enables, so a structural comparison would have taken most of the
+block. The cones are compared by function over matched registers, ports and
+macro pins instead: random patterns, then a SAT sweep of a miter. 14,189 of
+14,191 compare points were proved equal; the other two, and the new
+registers, are taken::
+
+   cone_diff: take u_config.reply_value_q[0]$_DFFE_PP_: next state changed, not proven equal by SAT
+   cone_diff: take u_config.reply_value_q[1]$_DFFE_PP_: next state changed, not proven equal by SAT
+   cone_diff: 14 registers (12 new), 0 outputs, 209 cells to copy
+
+The patterns alone left the read-mux registers equal, since no random
+pattern decodes a read of register 5; the SAT sweep separates them.
+
+Scan links
+----------
+
+The first layout linked each new flip-flop into the link of the nearest
+chained flip-flop on its own clock tree. Its floorplan check failed on the
+chain balance::
+
+   FAIL: chain lengths range from 851 to 856
+   scan: 16 chains of 851-852-855-856 flops
+
+The links now take the nearest flip-flop of a shortest chain on the same
+clock tree. Chain 4 has no flip-flop on the ungated tree near enough to be
+chosen first, so one new flip-flop takes its scan input from a gated leaf.
+That hop missed hold by 24.8 ps at SS and 23.8 ps at FF in a trial, and now
+passes through one delay cell (``eco_hold_0``, HB4xp67)::
+
+   eco: g_bank[3].u_bank.exception_q[0]$_DFF_P_ takes its scan input from another clock leaf, through eco_hold_0
+   scan: 16 chains of 852-853 flops
+   floorplan check: PASS, 0 faults
+
+Layout
+------
+
+``make eco-layout THREADS=8`` runs the stages in about a minute and a half
+from release 1.1's database (``build/eco/phys``).
+
+=================================== ============ ============
+Figure                              Trial         Final
+=================================== ============ ============
+cells added                         221           222
+cells removed                       6             6
+cells resized, moved                0, 0          0, 0
+nets routed again (existing)        365           387
+new nets                            221           222
+detailed-route violations           0             0
+antenna violations                  0             0
+new cells' legalization step        0.55 um mean  0.64 um mean
+=================================== ============ ============
+
+Timing from the ECO's own extraction with the flow's constraints (worst of
+all endpoints):
+
+====== ====== ============== ============= ============= =============
+Mode   Corner Setup before   Setup after   Hold before   Hold after
+====== ====== ============== ============= ============= =============
+func   SS     +45.0 ps       +44.2 ps      +23.4 ps      +23.3 ps
+func   FF     +389.1 ps      +388.9 ps     +2.4 ps       +2.3 ps
+shift  SS     +5,588.7 ps    +5,588.2 ps   +23.4 ps      +23.3 ps
+shift  FF     +5,761.3 ps    +5,761.0 ps   +2.4 ps       +2.3 ps
+====== ====== ============== ============= ============= =============
+
+On the 37 endpoints of the patch the worst setup slack is +557.9 ps and the
+worst hold +14.3 ps, so no repair stage was needed or written.
+
+Own checks on the ECO layout
+----------------------------
+
+``make eco-checks`` runs the release's own checks through the release's
+rules on the ECO layout (``build/eco``):
+
+- floorplan and scan check: PASS, 16 chains of 852 and 853 flip-flops;
+- clock tree: PASS, 13,647 sinks; SS 270.9 / 73.6 ps, TT 207.2 / 56.7 ps,
+  FF 172.0 / 49.4 ps insertion and skew (release 1.1: 270.8 / 73.6,
+  207.1 / 56.8, 172.0 / 49.4);
+- equivalence of the ECO netlist with the patched RTL, scan held off:
+  EQUIVALENT (exit 0);
+- abstract pins and pin order against release 1.1's: ``pins: PASS 873 pins
+  and 967 pin-order rows compared, 0 differences``, and a copy with one pin
+  moved is rejected;
+- the patched bench at three and four banks (exceptions, flag-store exit,
+  backlog restart) passes, and fails on the frozen RTL.
