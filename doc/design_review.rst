@@ -34,11 +34,11 @@ specification and the RTL, and the test or run that covers it.
    "DR-20", "medium", "The top rows of the bank channels hang 9 um above the last M8 strap pair on thin M5 straps, and repair inverters there took the static drop over its limit", "M5 straps every 2.7 um in place of 5.4 um", "sign-off ir check; run record Closure"
    "DR-21", "medium", "Timing models leave the macro's own derates out of the check arcs, which no derate of the top reaches, so a top reads the shared edge optimistic", "Check arcs carry the macro's derates, clock-to-output arcs none, the top applies its design-wide derates only", "views check of every port arc and every shared-edge path against flat timing, which rejects a model written without derates"
    "DR-22", "medium", "Every register of the pair lies inside a macro, so port budgets that count from the pair's clock pin leave out about 250 ps of insertion delay", "Ports timed against a virtual clock whose latency is the mean register arrival of both instances, timed flat, and the pair's constraints stop any session that reads the views or the flat netlist without that latency", "sign-off slack of the pair at every corner; an early sign-off of the pair without the latency file stops in every timing check (run record Release 1.1)"
-   "DR-23", "high", "Repair after fill and extraction leaves a resized or added cell unrouted or on stale wires, and the views are written from that", "Repair runs with global-route parasitics before detailed route; route, antennas, fill and extraction follow, and a miss after extraction goes back to repair", "ECO steps in the block specification; sign-off of rau_eco (drc, lvs, slack) on the final layout"
+   "DR-23", "high", "Repair after fill and extraction leaves a resized or added cell unrouted or on stale wires, and the views are written from that", "Timing is read from the extraction of the routed ECO before views are written; no path missed, so no repair stage was needed; a miss would need one ahead of the route", "ECO steps in the block specification; sign-off of rau_eco (drc, lvs, slack) on the final layout"
    "DR-24", "none", "A read held in decode behind a pending reply would clear register 5 in every cycle, and a second read would clear bits the first had not sent", "Not a fault of the RTL: a status read is decoded only when no reply is pending, and the clear is tied to that one decode cycle. The manual now says so", "bench run test=exceptions with egress credits withheld"
    "DR-25", "high", "A bank's exception register on a gated clock stops with its last operation, so the flag is reported forever or lost", "The bank and configuration registers run on the ungated clock and are cleared by reset; the ECO clocks them from the ungated tree", "bench run test=exceptions (exception as a bank's last operation, then two reads); clock tree check on the ECO layout"
    "DR-26", "medium", "The overflow term at exponent 253 can never be true: the largest such value doubled is exactly the largest finite value, so its mutants cannot be caught", "Term removed; overflow only from exponent 254 with a carry or a rounding carry", "make eco-overflow-proof (every operand pair) and its negative run at exponent 253; bench run test=exceptions at the boundary"
-   "DR-27", "medium", "The frozen placement keeps every start cell, while the ECO removes old-cone gates and legalizes after repair with a goal of no moved cell", "The frozen table excepts fill and the removed gates with a reason; unchanged cells stay locked through repair and routing", "sign-off frozen and goals of rau_eco"
+   "DR-27", "medium", "The frozen placement keeps every start cell, while the ECO removes old-cone gates and legalizes after repair with a goal of no moved cell", "The frozen table excepts the six removed gates with a reason (the check does not count fill); unchanged cells stay locked through legalization, and no repair was needed", "sign-off frozen and goals of rau_eco"
    "DR-28", "medium", "The new load on 34 stage-register bits slows the A2 critical path, which a repair of the new paths alone leaves missing", "Timing is read on every path after the edit, and repair runs where any path misses", "sign-off slack of rau_eco at SS and FF; run record ECO exceptions"
    "DR-29", "medium", "A structural comparison of resynthesized cones marks rebuffered registers as changed and copies their cones unplaced, and copied names may collide", "Comparison ignores buffers and inverter pairs, copies get an ECO prefix, and the list of registers taken is printed and bounded by the goals", "ECO netlist step report; goals cells_added and cells_removed"
    "DR-30", "medium", "Chain and clock leaf are chosen before the new cells are placed, and the chain list is not written again", "Scan linking and clock connection come after placement, by query, and the chain list is written from the database", "scan shift simulation of every chain on the ECO layout; floorplan check on the final layout"

@@ -86,9 +86,9 @@ top          M9             ``VDD``, ``VSS``                                    
 Scan chains 0 to 7 have their pins at the west end of the south edge and
 chains 8 to 15 at the east end. ``rau_pins.csv`` lists every pin. Chains hold
 851 or 852 flip-flops in release 1.1. The ECO of release 1.2 links its 12 new
-flip-flops into chains 5 (855), 6 (856), 10 (855) and 13 (852), so a test
-program for release 1.2 reads the chain lengths from its chain list
-(``build/eco/phys/eco_scan_chains.txt``).
+flip-flops into the shortest chains, so that chains 6, 7, 10, 11 and 13 hold
+853 flip-flops and the others 852. A test program for release 1.2 reads the
+chains from its chain list (``build/eco/phys/eco_scan_chains.txt``).
 
 The through-bus bits are counted as one bus of 272 bits, ``data[0]`` to
 ``data[255]`` and then ``side[0]`` to ``side[15]``. Bit *k* lies on M4 at

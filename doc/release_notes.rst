@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds status register 5, arithmetic exceptions, to the macro of
+release 1.1 as a functional ECO on its routed database. The delivered macro
+is the ECO layout, ``rau_eco`` (``build/eco/final`` and ``build/eco/views``).
+Release 1.1's RTL, testbench, layout scripts, constraints and synthesis
+script are unchanged, and ``make`` still builds its routed database, whose
+final DEF equals release 1.1's byte for byte. Pins, pin order and outline are
+those of release 1.1.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+- Status register 5 reports a NaN sum (bit 0) and an overflow (bit 1) of the
+  sums that the block forms. The bits are sticky and cleared by reset and by
+  the read of register 5 that returns them. An exception that arrives in the
+  cycle of that read stays for the next read (interface manual, section
+  Arithmetic exceptions).
+- The interface manual now states that a skipped set clears the sweeper's
+  count of backlog cycles, and that a flag store into an idle, clean block
+  leaves egress in cycle 265.
+- The ECO adds 222 cells (12 scan flip-flops, 209 gates of their cones and
+  one hold delay cell on a scan input) and removes 6 gates. No cell of
+  release 1.1 moved or changed size. The new flip-flops are in chains 0, 2,
+  4, 6, 7, 10, 11, 13 and 15, which now hold 852 or 853 flip-flops.
+- The testbench gains the exceptions test and tests of the two outcomes
+  above, also at three and four banks.
+
 Release 1.1
 -----------
 
