@@ -119,3 +119,53 @@ rules on the ECO layout (``build/eco``):
   moved is rejected;
 - the patched bench at three and four banks (exceptions, flag-store exit,
   backlog restart) passes, and fails on the frozen RTL.
+
+Sign-off of the ECO macro
+-------------------------
+
+``signoff run signoff/rau_eco.toml -j 12 --record`` ran on the ECO layout of
+commit ca8205f with the patch of commit 1529b1d (testbench included), on
+this machine's build, from 21:14 to 22:47::
+
+   PASS  frozen       6 of 6 items passed, 488 s
+           note: placement: frozen.except allows 6 changes
+   PASS  slack        36 of 36 items passed, 474 s
+   PASS  rtl          7 of 7 items passed, 5550 s
+           note: not a full proof: 1185 of 42297 compare points rest on 20000 random cycles
+   PASS  goals        9 of 9 items passed, 0 s
+   figures: ... power_mw=55.625 period_ns=1.176 setup_slack_ns=0.052456 hold_slack_ns=0.001733 ...
+   SIGNOFF PASS rau_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+============================= ================= =================
+Figure                        ``rau`` 1.1        ``rau_eco`` 1.2
+============================= ================= =================
+setup, SS                     +55.3 ps          +52.5 ps
+hold, FF                      +1.8 ps           +1.7 ps
+hold, SS                      +23.0 ps          +23.2 ps
+placed cells                  57,466            57,682
+registers                     13,625            13,637
+power, TT                     55.6 mW           55.6 mW
+static drop                   0.82%             0.82%
+DRC, LVS                      pass              pass
+RTL points on random cycles   921 of 42,261     1,185 of 42,297
+cells added, removed          --                222, 6
+cells resized, moved          --                0, 0
+nets routed again             --                615
+============================= ================= =================
+
+Two earlier runs were stopped: one on the unbalanced first layout, after
+every check up to ``ir`` had passed, and one that started before the
+testbench joined the patch. A third start was stopped at once because the
+ECO's GDS had not been rebuilt after the layout changed (the sub-make took
+the layout files as old). The ECO make rules now remove what the sub-make
+builds by date from them whenever they change.
+
+Not run
+-------
+
+One uninterrupted ``make signoff`` on a clean checkout with the ECO levels
+was not run, nor ``make release`` on any level. Release 1.1's routed database
+was taken from this machine's cache, not rebuilt; its DEF matched release
+1.1's SHA-256. The mutant draws 8 and 9 of release 1.1, whose survivors 8/110
+and 9/20 led to the two new statements of the manual, were not repeated on
+the ECO's testbench; hand-made breaks of both outcomes fail it.

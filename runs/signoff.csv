@@ -14,6 +14,21 @@ rau,setup_slack_ns,0.05527
 rau,synth_cells,50104
 rau,timed_endpoints,57448
 rau,wire_length_um,562150
+rau_eco,bench_pair_adds_per_kcycle,1000
+rau_eco,bench_single_adds_per_kcycle,500
+rau_eco,bench_spread_adds_per_kcycle,1000
+rau_eco,cell_area_um2,9344.34
+rau_eco,core_area_um2,32448.1
+rau_eco,die_area_um2,33242.4
+rau_eco,excepted_endpoints,0
+rau_eco,exceptions,2
+rau_eco,hold_slack_ns,0.001733
+rau_eco,period_ns,1.176
+rau_eco,power_mw,55.6254
+rau_eco,setup_slack_ns,0.052456
+rau_eco,synth_cells,49689
+rau_eco,timed_endpoints,57496
+rau_eco,wire_length_um,567803
 rau_pair,bench_east_pair_adds_per_kcycle,1000
 rau_pair,bench_east_single_adds_per_kcycle,500
 rau_pair,bench_east_spread_adds_per_kcycle,1000

@@ -17,88 +17,99 @@ tag SRAM against the north edge, the through-bus register columns and pins on
 the west and east edges, and the router pins on the south edge. `make
 readme-image` draws it from the final DEF.
 
-`rau` is **signed off**. One `make signoff` on a clean checkout of commit
-7e7ace0, with an empty `build/`, built both levels from the RTL (frozen at
-2584aad) to GDS and ran the sign-off command on `rau` with `--record`, which
-ended `SIGNOFF PASS rau: 28 passed` (frozen, antenna, rebuilt, levels, faults
-and record not applicable). It then stopped after 88 minutes in the project's
-own checks: the negative run of the pair's flat timing no longer cut the
-shared edge, whose nets now keep their RTL names. Commit 8ce11a5 mends that
-run alone. On the same checkout, brought to 8ce11a5 with nothing rebuilt,
-`make signoff-checks` passed every own check with its negative run, and the
-sign-off command on the array check `rau_pair` ended `SIGNOFF OPEN rau_pair: 28 passed; open: parasitics` (frozen, antenna, rebuilt, goals and record not applicable). Its one
-open item is the 'tool:' row of `tb/pending` on the parasitics of the
-272 abutted nets of the shared edge, for which `make pair-flat-timing` stands
-in. Its power and drop now run under the corrected limits of the array level
-and pass. The run is recorded in `runs/release_1_1.rst`, and its figures in
-`runs/signoff.csv`, where `--record` changed nothing for `rau`.
+**Release 1.2** adds status register 5, arithmetic exceptions (NaN sum and
+overflow), to the released macro as a functional ECO on its routed database.
+The delivered macro is the ECO layout `rau_eco` (`make eco-final eco-views`,
+in `build/eco/final` and `build/eco/views`), with the pins, pin order and
+outline of release 1.1. Release 1.1 stays frozen: its RTL, testbench, layout
+scripts, constraints and synthesis script are unchanged, `make` still builds
+its routed database, and `make signoff-frozen` checks that its final DEF
+equals release 1.1's byte for byte. The change is the patch
+`eco/exceptions.patch`, which `make` applies to a copy of the RTL and
+testbench; the ECO stages are in `flow_eco/` and the record in
+`runs/eco_exceptions.rst`.
 
-**Release 1.1** is commit 18dac72, which adds section 1.1 of
-`doc/release_notes.rst`, after the testbench additions of commit 433c38d,
-which change no design file and came after the run. On the layouts of that
-run the two commands of `make release` ended `SIGNOFF PASS rau: 29 passed`
-for `rau` and `SIGNOFF FAIL rau_pair: 28 passed; failed: parasitics, record`
-for `rau_pair`. The pair's release ran before its whole run had recorded the
-pair's first power figure, so the record check failed on `power_mw`; once
-recorded, the pair should fail on its 'tool:' row alone, but that release
-run was not repeated (`runs/release_1_1.rst`). The
-integrator's reference is `doc/integration.rst`. Release 1.0 (commit 4541f3c)
-is described in the same notes.
+`rau_eco` is **signed off**: on this machine's build, `signoff run
+signoff/rau_eco.toml --record` on the ECO layout of commit ca8205f with the
+testbench of commit 1529b1d ended `SIGNOFF PASS rau_eco: 29 passed` (antenna,
+rebuilt, levels, faults and record not applicable) in 93 minutes. Its frozen
+check held ports, pins, pin order, outline and the placement of every cell
+of release 1.1, the six removed gates excepted, and measured 222 cells added,
+6 removed, none resized or moved, and 615 nets routed again, within the
+ECO's own goals (400, 150, 50, 0 and 1,500).
+
+`rau` (release 1.1) is **signed off**. One `make signoff` on a clean checkout
+of commit 7e7ace0, with an empty `build/`, ended `SIGNOFF PASS rau: 28 passed`
+(`runs/release_1_1.rst`). The array check `rau_pair` ended `SIGNOFF OPEN
+rau_pair: 28 passed; open: parasitics` on a completion of that run at commit
+8ce11a5. Its one open item is the 'tool:' row of `tb/pending` on the
+parasitics of the 272 abutted nets of the shared edge, for which `make
+pair-flat-timing` stands in. The release commands on those layouts ended
+`SIGNOFF PASS rau: 29 passed` and `SIGNOFF FAIL rau_pair: 28 passed; failed:
+parasitics, record`; the pair's record check failed because its release ran
+before its first power figure was recorded, and that release run was not
+repeated. Release 1.1 is commit 18dac72, release 1.0 commit 4541f3c; the
+integrator's reference is `doc/integration.rst`.
 
 ## Targets and results
 
-Figures of `rau` from that run unless the row names another.
+Figures of `rau_eco` (release 1.2) from its sign-off run above, and of `rau`
+(release 1.1) from its clean run, unless the row names another.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | die 216.000 x 153.900 um (33,242 um2), ratio 1.404, 53.95% entering placement | met |
-| placed cells | about 52,000 | 52,962 after placement repair; 57,466 final, of which 2,917 hold buffers | met |
-| SRAMs | eight planned (four banks) | ten, five banks chosen to come nearest the planned cell count (`runs/bank_count.rst`) | as accepted |
-| setup at SS, 1,176 ps | no negative slack | +55.3 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
-| hold at SS, TT and FF | no negative slack | +1.8 ps at FF, +10.4 ps at TT, +23.0 ps at SS | met, little margin |
-| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 270.8 / 73.6 ps, TT 207.1 / 56.8 ps, FF 172.0 / 49.4 ps (`make clock-tree-check`) | met |
-| clock slew at TT | at most 60 ps | 24.6 ps | met |
-| static IR drop | 1.5% in the macro | 0.82% (5.7 mV), at the top of the bank channels | met |
-| DRC, LVS, routing | kit deck, no open or short | pass; DRC read 71 of 352 windows in the run, and three further draws of 71 on the layout of release 1.0 found no judged marker; SRAMs are black boxes | met |
-| spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 (`bench_spread_adds_per_kcycle`) | met |
-| single-address throughput | 500 per 1,000 cycles | 500 (`bench_single_adds_per_kcycle`) | met |
-| lone add-store latency | SRAM write within 8 cycles | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
-| SLVT share | at most 28% of cells | 0% | met |
-| Liberty views | within 10 ps of flat timing | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps, at SS, TT and FF (`make views-check`) | met |
-| mutants, coverage | 85% / 70%; 90% lines and branches | 30 of 30, 19 of 20 in the default draw; seeds 7, 8 and 9 also pass their bars, with the survivors listed under open items; 100% lines, 99.5% branches | met |
-| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
-| power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate; two abutted instances 111.5 mW | recorded |
-| shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation; tolerated clock offset between neighbours -646 to +57 ps | met flat |
-| `rau_pair` sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 28 checks pass (bench, 100% lines and branches, mutants 30/30 and 20/20, gate simulation, four faults caught, slack +234.4 / +26.5 ps, power 111.5 mW at TT, static drop 0.117% of its 0.5%, DRC, LVS, levels); parasitics of the 272 abutted nets is a tool row (`tb/pending`) | open |
+| Target | Specification | `rau_eco`, release 1.2 | `rau`, release 1.1 | Status |
+|---|---|---|---|---|
+| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | die 216.000 x 153.900 um (33,242 um2), the same pins and pin order (`make eco-checks`) | die 216.000 x 153.900 um, ratio 1.404, 53.95% entering placement | met |
+| placed cells | about 52,000 | 57,682 final | 52,962 after placement repair; 57,466 final, of which 2,917 hold buffers | met |
+| SRAMs | eight planned (four banks) | ten | ten, five banks chosen to come nearest the planned cell count (`runs/bank_count.rst`) | as accepted |
+| setup at SS, 1,176 ps | no negative slack | +52.5 ps | +55.3 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
+| hold at SS, TT and FF | no negative slack | +1.7 ps at FF, +10.4 ps at TT, +23.2 ps at SS | +1.8 ps at FF, +10.4 ps at TT, +23.0 ps at SS | met, little margin |
+| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 270.9 / 73.6 ps, TT 207.2 / 56.7 ps, FF 172.0 / 49.4 ps | SS 270.8 / 73.6 ps, TT 207.1 / 56.8 ps, FF 172.0 / 49.4 ps (`make clock-tree-check`) | met |
+| clock slew at TT | at most 60 ps | 24.6 ps | 24.6 ps | met |
+| static IR drop | 1.5% in the macro | 0.82% (5.7 mV) | 0.82% (5.7 mV), at the top of the bank channels | met |
+| DRC, LVS, routing | kit deck, no open or short | pass, DRC on 71 of 352 windows | pass; DRC read 71 of 352 windows, and three further draws of 71 on the layout of release 1.0 found no judged marker; SRAMs are black boxes | met |
+| spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 | 1,000 (`bench_spread_adds_per_kcycle`) | met |
+| single-address throughput | 500 per 1,000 cycles | 500 | 500 (`bench_single_adds_per_kcycle`) | met |
+| lone add-store latency | SRAM write within 8 cycles | unchanged logic | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
+| SLVT share | at most 28% of cells | 0% | 0% | met |
+| Liberty views | within 10 ps of flat timing | every port arc within 0.1 ps; every shared-edge path within 10 ps, the worst ones within 0.5 ps, at SS, TT and FF (`make eco-checks`) | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps (`make views-check`) | met |
+| mutants, coverage | 85% / 70%; 90% lines and branches | 100% in the default draw; 100% lines, 99.5% branches | 30 of 30, 19 of 20 in the default draw; 100% lines, 99.5% branches | met |
+| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 1,185 of 42,297 RTL compare points rest on random cycles; the ECO netlist also proved equal to the patched RTL (`make eco-equiv`) | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
+| power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | 55.6 mW at TT; two abutted instances 111.5 mW | recorded |
+| shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation | the same figures | met flat |
+| array check | SIGNOFF PASS | `rau_pair_eco`: see open items | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone | open |
 
 ## Open items
 
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-`rau_pair` stays open on one row of `tb/pending`:
+Release 1.2 was not built by one uninterrupted `make signoff` on a clean
+checkout. Its levels ran one by one on this machine's build (release 1.1's
+routed database taken from the cache and checked against release 1.1's DEF,
+the ECO stages built from the committed files), and `make release` was not
+run on any level. The release run of `rau_pair` (release 1.1) was not
+repeated after its record either.
+
+Both array checks stay open on one row each of `tb/pending`:
 
 | Row | Cause | Stand-in |
 |---|---|---|
-| `rau_pair:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing`, which reads their wire from the macro's own extraction and fails `make signoff` if the shared edge misses |
+| `rau_pair:parasitics`, `rau_pair_eco:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing` (and its run on the ECO macros in `make eco-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
 
-Mutants that survive the testbench in some draw of the sign-off command
-(`runs/release_1_1.rst`, testbench of commit 433c38d): an extra SRAM read
-that only the SRAM pins show, whether a skipped set restarts the count of
-backlog cycles, the egress grant order between banks and the start of a flag
-store's sweep, which the interface leaves free or does not state, and the
-add-store counter past bit 25, which needs more cycles than the bench's
-budget. Every draw passes its bars.
+PAIR_ECO_RESULT
 
-The pair's release run failed on its record check as well as its 'tool:'
-row, because it ran before the pair's first power figure was recorded, and
-was not repeated.
+Mutants that survive the release 1.1 testbench in some draw
+(`runs/release_1_1.rst`): an extra SRAM read that only the SRAM pins show,
+the egress grant order between banks, which the interface leaves free, and
+the add-store counter past bit 25, which needs more cycles than the bench's
+budget. The manual now states the two other outcomes (a skip restarts the
+backlog count, the flag store's exit cycle), and the ECO's bench checks them
+and catches hand-made breaks of both; the mutant draws 8 and 9 that found
+them were not repeated on the ECO's bench. Every draw passes its bars.
 
-Also open: 921 compare points of the RTL check stay on random cycles (the
-tag product of the queues and the bank modulo of the dispatch, which
-synthesis builds differently from the RTL's arithmetic, `runs/equiv_points.rst`).
-Hold at FF has 1.8 ps of margin at sign-off. The DRC deck reads a sample of
-the windows in each run; four draws on each level found no judged marker.
+Also open: compare points of the RTL check that stay on random cycles
+(`runs/equiv_points.rst`), hold at FF with 1.8 ps of margin at sign-off of
+release 1.1, and DRC read on a sample of the windows in each run.
 
 ## Building and testing
 
@@ -111,21 +122,26 @@ SIGNOFF PASS alone signs a level off. The test command is:
     bash .ci/run
 
 It runs the sign-off of the lock, design files, testbench, mutants and
-coverage, synthesis, equivalence of the synthesized netlist, the layout
-through global placement and repair, equivalence of the placed netlist, the
-early sign-off of both levels, the floorplan check with its negative run, the
-layout target check, the scan shift simulation of all 16 chains with its
-negative run, and the latency, rate and four-state tests, and ends with a
-count of passed and failed steps. On a clean clone of commit 433c38d, with
-an emptied environment and the system's path alone, it passed 12 of 12 steps
-in 15 minutes on 15 cores, beside other runs.
+coverage, the same sign-off of the patched copy of the exception-status ECO
+(lock, design files and its testbench) with the early sign-off of its
+constraints and its bench at three and four banks (and that bench failing on
+the frozen RTL), synthesis, equivalence of the synthesized netlist, the
+layout through global placement and repair, equivalence of the placed
+netlist, the early sign-off of both levels, the floorplan check with its
+negative run, the layout target check, the scan shift simulation of all 16
+chains with its negative run, and the latency, rate and four-state tests, and
+ends with a count of passed and failed steps. On a clean clone of commit
+b1ea813, with an emptied environment and the system's path alone, it passed
+16 of 16 steps in 17 minutes on 15 cores, beside a sign-off run.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
 | `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order (doc/integration.rst) |
-| `make signoff` | both levels from the sources to GDS, the sign-off command on each with `--record`, and the project's own checks between them (about 2.5 hours from a clean checkout with other runs beside it, 72 minutes of it the RTL check of `rau`) |
-| `make release` | the sign-off command with the release bars on both levels |
+| `make signoff` | every level from the sources to GDS, the ECO and its pair included, the sign-off command on each with `--record`, and the project's own checks between them (not yet run end to end with the ECO levels; each level's RTL check takes over an hour) |
+| `make release` | the sign-off command with the release bars on every level |
+| `make eco-layout` | the exception-status ECO on release 1.1's routed database, stage by stage (`build/eco/phys`) |
+| `make eco-checks` | the own checks of the release on the ECO layout, its views and its pair, the overflow proof and the bench at three and four banks |
 | `make model` | protocol and pipeline models, outside CI |
 | `make help` | every other target |
 
@@ -141,7 +157,8 @@ every result and is never committed.
 | `tests/` | latency, rate, four-state and scan tests, unit tests, the pair's faults, and test inputs generated by `model/gen_cases.py` in `tests/cases/` |
 | `model/`, `murphi/` | bit-exact reference model, and the protocol and pipeline models |
 | `constraints/` | SDC of the `func` and `shift` modes for both levels, and of the timing views |
-| `flow/`, `flow_pair/` | floorplan, power grid, pins, scan, placement, clock tree, repair, routing and finishing scripts of each level |
+| `flow/`, `flow_pair/` | floorplan, power grid, pins, scan, placement, clock tree, repair, routing and finishing scripts of each level (frozen at release 1.1) |
+| `eco/`, `flow_eco/` | the exception-status patch of the RTL and testbench, and the ECO stages, views and checks of release 1.2 |
 | `views/` | generators of the hand-off views |
 | `scripts/` | floorplan, target, clock tree, views and flat pair timing checks, pictures and build helpers |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
