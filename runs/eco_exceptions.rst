@@ -72,7 +72,8 @@ Layout
 ------
 
 ``make eco-layout THREADS=8`` runs the stages in about a minute and a half
-from release 1.1's database (``build/eco/phys``).
+from release 1.1's database (``build/eco/phys``). ``images/rau_eco_routed.png``
+is drawn from the ECO's final DEF by the release's picture script.
 
 =================================== ============ ============
 Figure                              Trial         Final
