@@ -30,6 +30,41 @@ Changes since 1.1
 - The testbench gains the exceptions test and tests of the two outcomes
   above, also at three and four banks.
 
+Figures
+~~~~~~~
+
+From the sign-off run of ``rau_eco`` on this machine's build (ECO layout of
+commit ca8205f, patch of commit 1529b1d), which ended ``SIGNOFF PASS
+rau_eco: 29 passed``:
+
+============================== ======================================================
+Figure                         ``rau_eco``
+============================== ======================================================
+setup, SS                      +52.5 ps (release 1.1: +55.3 ps)
+hold                           +1.7 ps at FF, +23.2 ps at SS
+placed cells                   57,682 (222 added, 6 removed, none moved or resized)
+power, TT                      55.6 mW on the workload
+static drop                    0.82% (5.7 mV), limit 1.5%
+clock tree                     SS 270.9 / 73.6 ps insertion and skew
+bench                          100% lines, 99.5% branches, mutants 100% in the
+                               default draw
+RTL check                      1,185 of 42,297 compare points on random cycles
+============================== ======================================================
+
+Open
+~~~~
+
+- Release 1.2 was not built by one uninterrupted ``make signoff`` on a clean
+  checkout, and ``make release`` was not run on any level.
+- The array check of two ECO macros, ``rau_pair_eco``, passed every check
+  in a whole run or in its follow-up on power, drop and levels (the whole run
+  started before the macro's report existed), except the same 'tool:' row as
+  ``rau_pair`` (parasitics of the 272 abutted nets), for which flat timing
+  stands in. No single run shows it open on that row alone.
+- Hold at FF has 1.7 ps of margin at sign-off.
+- 1,185 compare points of the RTL check rest on random cycles.
+- The DRC deck reads a sample of the windows of each die.
+
 Release 1.1
 -----------
 

@@ -26,6 +26,7 @@ given once the stage that measures them has run.
    "release 1.1, pair", "8ce11a5", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
    "ECO exceptions, first links", "185e0d4", "ECO route (flow timing)", "5", "+44.1", "0", "+2.4 (FF)", "0", "0 (router)", "57,681", "--"
    "ECO exceptions, balanced links", "ca8205f", "sign-off", "5", "+52.5", "0", "+1.7", "0", "0", "57,682", "9,344"
+   "ECO exceptions, pair", "1529b1d", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
 
 Records: ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the

@@ -161,6 +161,35 @@ ECO's GDS had not been rebuilt after the layout changed (the sub-make took
 the layout files as old). The ECO make rules now remove what the sub-make
 builds by date from them whenever they change.
 
+Array check of two ECO macros
+-----------------------------
+
+``signoff run signoff/rau_pair_eco.toml -j 8 --record`` started at 21:48,
+while ``rau_eco`` was still in its RTL check, and read the macro's report for
+its power, drop and levels checks before that report existed::
+
+   ERROR power        0 of 1 items passed, 911 s
+           error run: macro.report: there is no file build/signoff/rau_eco.full/report.json
+   FAIL  parasitics   0 of 3 items passed, 73 s
+           fail SS: 272 of 2668 loaded nets have no or partial parasitics (unrouted or open?): middle_data\[0\], ...
+   PASS  drc          3 of 3 items passed, 3498 s
+   PASS  faults       4 of 4 items passed, 822 s
+   SIGNOFF FAIL rau_pair_eco (not signed off): 25 passed; failed: power, ir, parasitics, levels
+
+After ``rau_eco`` passed, the three checks ran again alone::
+
+   PASS  power        3 of 3 items passed, 406 s
+   PASS  ir           2 of 2 items passed, 576 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=111.56
+
+The parasitics failure is the 'tool:' row of ``rau_pair`` (the abutted nets
+carry no wire at the pair level); its row for ``rau_pair_eco`` was added to
+``tb/pending`` while the first run was under way. Setup +234.4 ps at SS and
+hold +26.5 ps at FF with the ECO macro's views, as for release 1.1. Flat
+timing of the pair on the ECO macros (``make eco-checks``): shared edge
++646.9 ps setup at SS, +57.6 ps hold at FF.
+
 Not run
 -------
 

@@ -47,3 +47,20 @@ rau_pair,setup_slack_ns,0.23435
 rau_pair,synth_cells,0
 rau_pair,timed_endpoints,2844
 rau_pair,wire_length_um,16351.8
+rau_pair_eco,bench_east_pair_adds_per_kcycle,1000
+rau_pair_eco,bench_east_single_adds_per_kcycle,500
+rau_pair_eco,bench_east_spread_adds_per_kcycle,1000
+rau_pair_eco,bench_west_pair_adds_per_kcycle,1000
+rau_pair_eco,bench_west_single_adds_per_kcycle,500
+rau_pair_eco,bench_west_spread_adds_per_kcycle,1000
+rau_pair_eco,cell_area_um2,87.9757
+rau_pair_eco,core_area_um2,76055.1
+rau_pair_eco,die_area_um2,76907.8
+rau_pair_eco,excepted_endpoints,0
+rau_pair_eco,exceptions,2
+rau_pair_eco,hold_slack_ns,0.026519
+rau_pair_eco,period_ns,1.176
+rau_pair_eco,setup_slack_ns,0.234365
+rau_pair_eco,synth_cells,0
+rau_pair_eco,timed_endpoints,2844
+rau_pair_eco,wire_length_um,16351.8

@@ -76,7 +76,7 @@ Figures of `rau_eco` (release 1.2) from its sign-off run above, and of `rau`
 | equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 1,185 of 42,297 RTL compare points rest on random cycles; the ECO netlist also proved equal to the patched RTL (`make eco-equiv`) | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
 | power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | 55.6 mW at TT; two abutted instances 111.5 mW | recorded |
 | shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation | the same figures | met flat |
-| array check | SIGNOFF PASS | `rau_pair_eco`: see open items | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone | open |
+| array check | SIGNOFF PASS | `rau_pair_eco`: every check passed in a whole run or its follow-up (`--only power,ir,levels`), the parasitics tool row aside; see open items | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone | open |
 
 ## Open items
 
@@ -96,7 +96,19 @@ Both array checks stay open on one row each of `tb/pending`:
 |---|---|---|
 | `rau_pair:parasitics`, `rau_pair_eco:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing` (and its run on the ECO macros in `make eco-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
 
-PAIR_ECO_RESULT
+The array check of two ECO macros, `rau_pair_eco`, ran while `rau_eco` was
+still in its RTL check, so its power, drop and levels checks found no report
+of the macro and failed: `SIGNOFF FAIL rau_pair_eco: 25 passed; failed:
+power, ir, parasitics, levels` (72 minutes; setup +234.4 ps at SS, hold
++26.5 ps at FF, DRC, LVS, bench, mutants and the four planted faults pass).
+Once `rau_eco` had passed, `signoff run signoff/rau_pair_eco.toml --only
+power,ir,levels --record` passed all three (111.6 mW at TT for the two
+instances). So every check of the pair has passed in one of the two runs but
+the parasitics 'tool:' row, which was added to `tb/pending` during the first
+run; no single run shows `SIGNOFF OPEN` for `rau_pair_eco`. `make eco-checks`
+ran the pair's flat timing on the ECO macros: +646.9 ps setup at SS and
++57.6 ps hold at FF on the shared edge, with no slew, capacitance or fanout
+violation.
 
 Mutants that survive the release 1.1 testbench in some draw
 (`runs/release_1_1.rst`): an extra SRAM read that only the SRAM pins show,
