@@ -183,6 +183,10 @@ After ``rau_eco`` passed, the three checks ran again alone::
    PASS  levels       1 of 1 items passed, 0 s
    figures: power_mw=111.56
 
+The whole run, which ended after this one, wrote the recorded figures again
+without the pair's power, so ``power_mw`` of ``rau_pair_eco`` was put back
+into ``runs/signoff.csv`` by hand from this run's report (111.556 mW).
+
 The parasitics failure is the 'tool:' row of ``rau_pair`` (the abutted nets
 carry no wire at the pair level); its row for ``rau_pair_eco`` was added to
 ``tb/pending`` while the first run was under way. Setup +234.4 ps at SS and

@@ -60,6 +60,7 @@ rau_pair_eco,excepted_endpoints,0
 rau_pair_eco,exceptions,2
 rau_pair_eco,hold_slack_ns,0.026519
 rau_pair_eco,period_ns,1.176
+rau_pair_eco,power_mw,111.556
 rau_pair_eco,setup_slack_ns,0.234365
 rau_pair_eco,synth_cells,0
 rau_pair_eco,timed_endpoints,2844
