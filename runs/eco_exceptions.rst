@@ -30,6 +30,27 @@ second), and the copy with the term at exponent 253 fails it
 (``make eco-overflow-proof-negative``, ``failed assertion ...
 overflow_proof.sv:38``).
 
+Testbench
+---------
+
+The tests were written from the interface manual by someone other than the
+RTL's author, and observe the ports only. The sign-off command allows twelve
+bench runs, so the ECO's bench (``designs/rau_eco.json``) runs the two mixed
+seeds of release 1.1 as one run of seed 1 with two rounds, and adds the
+exceptions run; release 1.1's bench is unchanged. The design check also
+refuses a parameter set on the design by the bench, so the runs at three and
+four banks use a second top, ``rau_banks_tb`` (``make eco-banks``). Against
+the frozen RTL the exceptions test fails at cycle 37 ("missing bits 01 that
+were due in this reply", ``make eco-banks-negative``). Hand-made breaks of the
+patched RTL were each caught (a clear that drops a same-cycle exception,
+exceptions a cycle early or late, a bank left out of the OR, a reset that
+does not clear, a shorter flag settle count at cycle 264, a skip that does not
+restart the backlog count at 47 cycles), except dropping ``!stage_infinite``
+from the overflow term, which is equivalent since an infinite operand never
+has exponent 254. Mutant draws of the sign-off command on the patched design
+and bench (default, and seeds 2 to 4) pass their bars, with every mutant
+drawn in the new logic caught.
+
 Netlist edit
 ------------
 
