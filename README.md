@@ -29,7 +29,8 @@ equals release 1.1's byte for byte. The change is the patch
 testbench; the ECO stages are in `flow_eco/` and the record in
 `runs/eco_exceptions.rst`.
 
-`rau_eco` is **signed off**: on this machine's build, `signoff run
+`rau_eco` **passes sign-off** on this machine's build, though not yet in a
+`make signoff` from a clean checkout (see open items): `signoff run
 signoff/rau_eco.toml --record` on the ECO layout of commit ca8205f with the
 testbench of commit 1529b1d ended `SIGNOFF PASS rau_eco: 29 passed` (antenna,
 rebuilt, levels, faults and record not applicable) in 93 minutes. Its frozen
