@@ -156,7 +156,23 @@ final-targets: final views
 SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 12
 
-signoff: signoff-rau signoff-checks signoff-pair signoff-frozen signoff-eco signoff-eco-checks signoff-pair-eco
+# Every layout is built first, one stage after the other, so that the sign-off runs below only read them. The
+# frozen macro and its pair, and the ECO macro and its pair, are then two lines of runs side by side, each on
+# SIGNOFF_LINE_JOBS cores: a run's RTL check alone takes most of its time on one core, and the lines share the
+# rest. Within a line the macro's run comes first, since the pair's levels check reads its report.
+SIGNOFF_LINE_JOBS ?= 7
+SIGNOFF_LAYOUTS := synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory -j2 signoff-line-frozen signoff-line-eco SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
+
+.PHONY: signoff-line-frozen signoff-line-eco
+signoff-line-frozen:
+	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-rau signoff-checks signoff-pair
+
+signoff-line-eco:
+	$(MAKE) --no-print-directory -j1 signoff-eco signoff-eco-checks signoff-pair-eco
 
 signoff-rau: synth final views
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau.full
@@ -188,10 +204,19 @@ signoff-pair-eco: signoff-eco eco-pair-layout
 	$(ECO_MAKE) pair-array-latency
 	$(SIGNOFF) run signoff/rau_pair_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair_eco.full
 
-# the release bars on the layouts that the sign-off above left, one level after the other
-.PHONY: release
-release:
+# the release bars on the layouts that the sign-off above left and recorded; a pair's run reads its macro's report
+# of that sign-off, and each level can be run alone once its own sign-off has recorded its figures
+.PHONY: release release-rau release-pair release-eco release-pair-eco
+release: release-rau release-pair release-eco release-pair-eco
+
+release-rau:
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau.release
+
+release-pair:
 	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair.release
+
+release-eco:
 	$(SIGNOFF) run signoff/rau_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_eco.release
+
+release-pair-eco:
 	$(SIGNOFF) run signoff/rau_pair_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair_eco.release
