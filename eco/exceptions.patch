@@ -696,11 +696,11 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
      bit every_bank;
      every_bank = $test$plusargs("every_bank");
 -    watchdog_cycles = every_bank ? 200000 : 110000;
-+    watchdog_cycles = every_bank ? 200000 + 12000 * num_banks : 122000;
++    watchdog_cycles = every_bank ? 200000 + 18000 * num_banks : 122000 + 6000 * num_banks;
      credit_mode = CREDIT_PROMPT;
      send(config_write(0, 100));
      send(config_write(1, 24));
-@@ -289,6 +294,10 @@
+@@ -289,6 +294,12 @@
        room_wait(bank);
      flush_meets_stream(5);
      flush_meets_stream(3);
@@ -708,10 +708,12 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +    // a skipped set restarts the backlog count
 +    for (int turn = 0; turn < (every_bank ? num_banks : 1); turn++)
 +      backlog_skip((seed + turn) % num_banks);
++    for (int bank = 0; bank < num_banks; bank++)
++      skip_rate(bank);
    endtask
  
    function automatic bit line_pending(longint line);
-@@ -870,6 +879,519 @@
+@@ -870,6 +881,565 @@
          send(any_flag());
          wait_quiet(2000);
        end
@@ -846,9 +848,55 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +  endtask
 +
 +  task automatic run_backlog_skip();
-+    watchdog_cycles = 20000 * num_banks;
-+    for (int bank = 0; bank < num_banks; bank++)
++    watchdog_cycles = 26000 * num_banks;
++    for (int bank = 0; bank < num_banks; bank++) begin
 +      backlog_skip(bank);
++      skip_rate(bank);
++    end
++  endtask
++
++  // rate of a walk that the sweeper skips
++
++  task automatic walk_sets(int bank, int cycles, inout int step);
++    repeat (cycles) begin
++      while (ig_queue.size() < INGRESS_ENTRIES) begin
++        send(add_store(word_address(bank_line(bank, step % 256, 3), step / 256 % 4), small_value()));
++        step++;
++      end
++      tick();
++    end
++  endtask
++
++  // Add-stores walk the sets of one bank in order, each read from the SRAM, as fast as the bank
++  // takes them, so after the first pass every set is dirty and the bank always has a backlog. With
++  // aging on, the walk catches up with the sweeper within a pass and then holds each set that the
++  // sweeper waits at a few cycles after it arrives. Every such skip restarts the backlog count, so
++  // no visit is forced and the bank takes as many add-stores as with aging off. The window is set
++  // so long that no line ages during the walk.
++  task automatic skip_rate(int bank);
++    longint taken [2];
++    longint start;
++    int step;
++    flush_and_wait();
++    send(config_write(1, 0));
++    for (int aging = 0; aging < 2; aging++) begin
++      send(config_write(0, aging ? 32'hff_ffff : 0));
++      step = 0;
++      walk_sets(bank, 1100, step);
++      start = ingress_sent_total;
++      walk_sets(bank, 1024, step);
++      taken[aging] = ingress_sent_total - start;
++      ig_queue.delete();
++    end
++    $display("skip rate, bank %0d: %0d add-stores in 1024 cycles with aging off, %0d with aging on", bank, taken[0],
++             taken[1]);
++
++    // the count can cut a burst of reads at another place, which is worth two add-stores
++    if (taken[1] + 2 < taken[0])
++      fail($sformatf("bank %0d took %0d add-stores in 1024 cycles of a walk over its sets with aging on, %0d with aging off",
++                     bank, taken[1], taken[0]));
++    send(config_write(0, 0));
++    flush_and_wait();
 +  endtask
 +
 +  // arithmetic exceptions
@@ -1231,7 +1279,7 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
    endtask
  
  
-@@ -884,6 +1406,9 @@
+@@ -884,6 +1454,9 @@
        "fp": run_fp();
        "collide": run_collide();
        "flags": run_flags();
