@@ -48,6 +48,6 @@ specification and the RTL, and the test or run that covers it.
    "DR-34", "low", "'A read decoded in that cycle or later returns it' and 'exactly one reply' admit two readings", "The manual names the first read of register 5 decoded after the exception is held", "bench run test=exceptions (gap sweep over the boundary)"
    "DR-35", "low", "The read boundary of cycle 6 or 7 rests on an unstated decode cycle", "The manual gives the decode cycle of a status read and derives the boundary from the write cycle", "bench run test=exceptions (read gap swept over the boundary in every bank) at 5 banks; make eco-banks at 3 and 4"
    "DR-36", "none", "Status reads held behind a flag store looked like a new ingress rule", "Not a fault: existing behaviour, cited from the manual's section on flag stores", "bench run test=flags"
-   "DR-37", "low", "'At least 56 cycles after the last skip' lets a count restarted at 1 pass", "The manual states that a skip clears the count to zero, as a visit does", "bench run test=window ends with backlog_skip (next forced visit 57 to 62 cycles after the hit; 47 on a copy without the restart); make eco-banks at 3 and 4"
+   "DR-37", "low", "'At least 56 cycles after the last skip' lets a count restarted at 1 pass", "The manual states that a skip clears the count to zero, as a visit does", "bench run test=window ends with backlog_skip (next forced visit 57 to 62 cycles after the hit; 47 on a copy without the restart) and, from commit 062a527, a walk over the sets of every bank that must take as many add-stores with aging on as off (512 of 1,024 cycles; 493 to 496 with the skip undone in one bank); make eco-banks at 3 and 4"
    "DR-38", "low", "The plan named the resynthesized netlist as the reference of the RTL check", "The patched RTL is the design and the resynthesized netlist files.synth", "sign-off equiv and rtl of rau_eco"
    "DR-39", "low", "The status-register section of the manual let a second status read be decoded while a reply waits, against the new section, which says it is not decoded and clears nothing", "Status-register section reworded: such a read is not decoded and stops ingress", "bench run test=exceptions (a read held behind a pending reply returns an exception that became due meanwhile)"

@@ -180,8 +180,9 @@ compares the tag and then:
   with the addend.
 
 Add-stores are taken from ingress in order, one a cycle. A bank can complete
-one add-store every two cycles to one line, and one a cycle on average over
-different lines when they arrive no faster than one every two cycles. With
+one add-store every two cycles to one line. Add-stores to different lines of
+one bank that each read their line from the SRAM also complete at one every
+two cycles (512 in 1,024 cycles, with aging on or off). With
 addresses spread over the banks the block accepts one add-store every cycle;
 with every add-store to one address it accepts one every two cycles. Two lines
 of one bank updated in turn, one flit a cycle, also complete at one a cycle

@@ -28,14 +28,19 @@ Changes since 1.1
   release 1.1 moved or changed size. The new flip-flops are in chains 0, 2,
   4, 6, 7, 10, 11, 13 and 15, which now hold 852 or 853 flip-flops.
 - The testbench gains the exceptions test and tests of the two outcomes
-  above, also at three and four banks.
+  above, also at three and four banks, and a rate check in every bank: a
+  walk over the bank's sets takes as many add-stores with aging on as with
+  aging off.
+- The interface manual now gives the rate of add-stores to different lines
+  of one bank that read the SRAM (one every two cycles), in place of a
+  sentence that read as one a cycle.
 
 Figures
 ~~~~~~~
 
-From the sign-off run of ``rau_eco`` on this machine's build (ECO layout of
-commit ca8205f, patch of commit 1529b1d), which ended ``SIGNOFF PASS
-rau_eco: 29 passed``:
+From the whole run of ``make signoff`` on a clean checkout of commit 8ac9c4e,
+which ended ``SIGNOFF PASS rau_eco: 29 passed`` and ``SIGNOFF PASS rau: 28
+passed``, with both array checks open on their 'tool:' row alone:
 
 ============================== ======================================================
 Figure                         ``rau_eco``
@@ -54,13 +59,11 @@ RTL check                      1,185 of 42,297 compare points on random cycles
 Open
 ~~~~
 
-- Release 1.2 was not built by one uninterrupted ``make signoff`` on a clean
-  checkout, and ``make release`` was not run on any level.
-- The array check of two ECO macros, ``rau_pair_eco``, passed every check
-  in a whole run or in its follow-up on power, drop and levels (the whole run
-  started before the macro's report existed), except the same 'tool:' row as
-  ``rau_pair`` (parasitics of the 272 abutted nets), for which flat timing
-  stands in. No single run shows it open on that row alone.
+- The release runs (``make release``) of ``rau_eco`` and both pairs had not
+  ended when these notes were written; that of ``rau`` passed.
+- Both array checks, ``rau_pair`` and ``rau_pair_eco``, are open on the
+  parasitics of the 272 abutted nets of the shared edge, a 'tool:' row; flat
+  timing of the pair stands in (+646.9 ps setup at SS, +57.6 ps hold at FF).
 - Hold at FF has 1.7 ps of margin at sign-off.
 - 1,185 compare points of the RTL check rest on random cycles.
 - The DRC deck reads a sample of the windows of each die.

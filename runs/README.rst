@@ -27,8 +27,11 @@ given once the stage that measures them has run.
    "ECO exceptions, first links", "185e0d4", "ECO route (flow timing)", "5", "+44.1", "0", "+2.4 (FF)", "0", "0 (router)", "57,681", "--"
    "ECO exceptions, balanced links", "ca8205f", "sign-off", "5", "+52.5", "0", "+1.7", "0", "0", "57,682", "9,344"
    "ECO exceptions, pair", "1529b1d", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
+   "release 1.2 whole run, rau", "8ac9c4e", "sign-off", "5", "+55.3", "0", "+1.8", "0", "0", "57,466", "9,322"
+   "release 1.2 whole run, rau_eco", "8ac9c4e", "sign-off", "5", "+52.5", "0", "+1.7", "0", "0", "57,682", "9,344"
+   "release 1.2 whole run, both pairs", "8ac9c4e", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
 
-Records: ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``), ``release_1_1.rst`` (the array check under its corrected limits,
+Records: ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the
 testbench's surviving mutants, further DRC draws and the whole run of release
 1.1), ``closure.rst`` (grid outline, scan chains linked by clock cluster,

@@ -51,6 +51,50 @@ has exponent 254. Mutant draws of the sign-off command on the patched design
 and bench (default, and seeds 2 to 4) pass their bars, with every mutant
 drawn in the new logic caught.
 
+Mutant draws 8 and 9
+--------------------
+
+The draws of release 1.1 whose survivors led to the two new statements of
+the manual were repeated on the patched design and bench with ``signoff run
+signoff/rau_eco.toml --only mutants --seed N -j 3`` (seed 9 in 7 minutes,
+seed 8 in 10). Mutant numbers follow the patched design, so they differ from
+release 1.1's.
+
+======= ================================================================== ============== ==============
+Draw    Mutant                                                             Bench of       Bench of
+                                                                           1529b1d        062a527
+======= ================================================================== ============== ==============
+9       20 (all) ``settle_q == 0`` stuck at 1, flag flush                  caught (flags) caught
+8       110 (control) ``!aging_blocked`` stuck at 1 in bank 1's aging      survives       caught
+        request                                                                           (window)
+8       11 (all) bank 3's A2 clock gate enable stuck at 1                  survives       survives
+8       94 (control) ``adds_accepted`` bit 25 stuck at 0                   survives       survives
+8       97 (control) ``!grant_found`` stuck at 1, egress grant             survives       survives
+======= ================================================================== ============== ==============
+
+Draw 9 caught all 30 and all 20. Draw 8 passed its bars with the first
+bench (29 of 30, 17 of 20), but mutant 110 survived. The skip test of the
+bench checks one bank per window run (banks 4 and 0), and the mutant sits in
+bank 1 only. The mutant drops the skip of a set that the previous cycle's
+operation holds, so the backlog count is not restarted there, and a forced
+visit then costs the add-store stream a cycle. Commit 062a527 adds a rate
+check to both window runs and to the skip test of ``make eco-banks``: in
+every bank, add-stores walk the 256 sets in order as fast as the bank takes
+them, and the count taken in 1,024 cycles with aging on may fall at most two
+short of the count with aging off. The patched RTL gives 512 and 512 in
+every bank at 3, 4 and 5 banks; the mutant gives 493 to 496, and a copy of
+the patched RTL with the line changed by hand in bank 1 fails the window runs
+of seeds 4 and 10 and the four-bank run. With that bench, draw 8 catches 110
+(29 of 30 and 18 of 20 in all), and the default draw still catches 30 of 30
+and 20 of 20.
+
+Three survivors of draw 8 stay. Mutant 11 keeps the A2 stage's clock gate of
+bank 3 open, so its registers also load in cycles without an operation;
+every reader of those registers is qualified by the stage's valid bit, and
+only the power changes. Mutants 94 and 97 have the reasons of release 1.1
+(more than 33 million add-stores before bit 25 turns, and a grant order that
+the manual leaves free).
+
 Netlist edit
 ------------
 
@@ -215,12 +259,72 @@ hold +26.5 ps at FF with the ECO macro's views, as for release 1.1. Flat
 timing of the pair on the ECO macros (``make eco-checks``): shared edge
 +646.9 ps setup at SS, +57.6 ps hold at FF.
 
-Not run
--------
+Whole run
+---------
 
-One uninterrupted ``make signoff`` on a clean checkout with the ECO levels
-was not run, nor ``make release`` on any level. Release 1.1's routed database
-was taken from this machine's cache, not rebuilt; its DEF matched release
-1.1's SHA-256. The mutant draws 8 and 9 of release 1.1, whose survivors 8/110
-and 9/20 led to the two new statements of the manual, were not repeated on
-the ECO's testbench; hand-made breaks of both outcomes fail it.
+``make signoff`` ran once on a clean clone of commit 8ac9c4e with an empty
+``build/`` (a link to an empty folder), from 23:21 on 2026-12-24 to 03:13 on
+2026-12-25, 232 minutes, and ended with exit 0. It first built every layout
+one stage after the other (13 minutes): synthesis of both levels, the
+frozen flow to GDS and its views, the pair, the patch and its synthesis, the
+ECO stages, the ECO views and the ECO pair. The ECO stages gave the figures
+of the layout above again (14,189 of 14,191 cone points proved equal, 554
+nets routed, 0 violations, 57,682 cells). Then the frozen line (``rau``, its
+own checks, ``rau_pair``) and the ECO line (``rau_eco``, its own checks,
+``rau_pair_eco``) ran side by side, each sign-off run at 7 cores::
+
+   build/rau/final/rau.def: OK
+   SIGNOFF PASS rau: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rau_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rau_pair (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+   SIGNOFF OPEN rau_pair_eco (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+
+The first line is ``make signoff-frozen``: the final DEF that the frozen flow
+rebuilt from the RTL is release 1.1's, byte for byte. The RTL check took 78
+minutes on ``rau`` and 109 on ``rau_eco``, and left 921 and 1,185 compare
+points on random cycles. Every recorded figure came out as before, so
+``--record`` left ``runs/signoff.csv`` unchanged. The one open item of both
+pairs is their 'tool:' row of ``tb/pending``. The same check, run alone on
+this machine's build with sign-off command 1.6d before the whole run, was
+still open (272 of 2,668 nets without parasitics at SS, TT and FF).
+
+The own checks between the runs passed with their negative runs, on both
+macros:
+
+============================== ============================== ==============================
+Check                          ``rau``                        ``rau_eco``
+============================== ============================== ==============================
+floorplan and keep-outs        PASS, 0 faults                 PASS, 0 faults
+targets                        53.95% start, 0% SLVT          53.95% start, 0% SLVT
+clock tree, SS                 270.8 / 73.6 ps                270.9 / 73.6 ps
+views against flat timing      within 1.5 ps                  within 1.5 ps
+pair, flat, shared edge        +646.9 ps SS, +57.6 ps FF      +646.9 ps SS, +57.6 ps FF
+scan shift                     16 chains, 1,364 cycles        16 chains, 1,365 cycles
+pins and pin order             --                             873 pins, 967 rows, 0 differences
+netlist against patched RTL    --                             equivalent
+three and four banks           --                             pass
+overflow term                  --                             proved; 253 rejected
+============================== ============================== ==============================
+
+Peak memory of the machine was 40.1 GB with both lines and two release runs
+under way.
+
+Release runs
+------------
+
+``make release-rau`` on the layouts of the whole run (checkout of commit
+8ac9c4e, 5 cores, from 01:00 to 02:30, beside the lines) ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release runs of ``rau_pair``, ``rau_eco`` and ``rau_pair_eco`` had not
+ended at this commit.
+
+Not run or open
+---------------
+
+- The release runs of three levels (above).
+- The 'tool:' row of both pairs (parasitics of the abutted shared edge).
+- Hold at FF has 1.7 ps of margin on ``rau_eco``.
+- The DRC deck reads 71 of the 352 windows of each macro in a run.

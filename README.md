@@ -29,33 +29,34 @@ equals release 1.1's byte for byte. The change is the patch
 testbench; the ECO stages are in `flow_eco/` and the record in
 `runs/eco_exceptions.rst`.
 
-`rau_eco` **passes sign-off** on this machine's build, though not yet in a
-`make signoff` from a clean checkout (see open items): `signoff run
-signoff/rau_eco.toml --record` on the ECO layout of commit ca8205f with the
-testbench of commit 1529b1d ended `SIGNOFF PASS rau_eco: 29 passed` (antenna,
-rebuilt, levels, faults and record not applicable) in 93 minutes. Its frozen
-check held ports, pins, pin order, outline and the placement of every cell
-of release 1.1, the six removed gates excepted, and measured 222 cells added,
-6 removed, none resized or moved, and 615 nets routed again, within the
-ECO's own goals (400, 150, 50, 0 and 1,500).
+Release 1.2 is **signed off** at the macro level. One `make signoff` on a
+clean checkout of commit 8ac9c4e, with an empty `build/`, ran 232 minutes and
+ended with exit 0 (`runs/eco_exceptions.rst`, section Whole run):
 
-`rau` (release 1.1) is **signed off**. One `make signoff` on a clean checkout
-of commit 7e7ace0, with an empty `build/`, ended `SIGNOFF PASS rau: 28 passed`
-(`runs/release_1_1.rst`). The array check `rau_pair` ended `SIGNOFF OPEN
-rau_pair: 28 passed; open: parasitics` on a completion of that run at commit
-8ce11a5. Its one open item is the 'tool:' row of `tb/pending` on the
-parasitics of the 272 abutted nets of the shared edge, for which `make
-pair-flat-timing` stands in. The release commands on those layouts ended
-`SIGNOFF PASS rau: 29 passed` and `SIGNOFF FAIL rau_pair: 28 passed; failed:
-parasitics, record`; the pair's record check failed because its release ran
-before its first power figure was recorded, and that release run was not
-repeated. Release 1.1 is commit 18dac72, release 1.0 commit 4541f3c; the
-integrator's reference is `doc/integration.rst`.
+    build/rau/final/rau.def: OK
+    SIGNOFF PASS rau: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rau_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rau_pair (not signed off): 28 passed; open: parasitics; ...
+    SIGNOFF OPEN rau_pair_eco (not signed off): 28 passed; open: parasitics; ...
+
+The frozen flow rebuilt release 1.1's final DEF byte for byte, and every own
+check passed with its negative run on both macros. The frozen check of
+`rau_eco` held ports, pins, pin order, outline and the placement of every
+cell of release 1.1, the six removed gates excepted, and measured 222 cells
+added, 6 removed, none resized or moved, and 615 nets routed again, within
+the ECO's own goals (400, 150, 50, 0 and 1,500). Both array checks are open
+on their 'tool:' row alone (see open items). Of `make release` on those layouts, `make release-rau`
+ended `SIGNOFF PASS rau: 29 passed`; the release runs of the other three
+levels had not ended at this commit.
+
+Release 1.1 is commit 18dac72, release 1.0 commit 4541f3c; the integrator's
+reference is `doc/integration.rst`.
 
 ## Targets and results
 
-Figures of `rau_eco` (release 1.2) from its sign-off run above, and of `rau`
-(release 1.1) from its clean run, unless the row names another.
+Figures of both macros from the whole run of commit 8ac9c4e above, unless
+the row names another run. The recorded figures of every level equal those
+of the earlier runs.
 
 | Target | Specification | `rau_eco`, release 1.2 | `rau`, release 1.1 | Status |
 |---|---|---|---|---|
@@ -73,23 +74,19 @@ Figures of `rau_eco` (release 1.2) from its sign-off run above, and of `rau`
 | lone add-store latency | SRAM write within 8 cycles | unchanged logic | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
 | SLVT share | at most 28% of cells | 0% | 0% | met |
 | Liberty views | within 10 ps of flat timing | every port arc within 0.1 ps; every shared-edge path within 10 ps, the worst ones within 0.5 ps, at SS, TT and FF (`make eco-checks`) | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps (`make views-check`) | met |
-| mutants, coverage | 85% / 70%; 90% lines and branches | 100% in the default draw; 100% lines, 99.5% branches | 30 of 30, 19 of 20 in the default draw; 100% lines, 99.5% branches | met |
+| mutants, coverage | 85% / 70%; 90% lines and branches | 100% in the default draw, draws 8 and 9 pass with three survivors that the record explains; 100% lines, 99.5% branches | 30 of 30, 19 of 20 in the default draw; 100% lines, 99.5% branches | met |
 | equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 1,185 of 42,297 RTL compare points rest on random cycles; the ECO netlist also proved equal to the patched RTL (`make eco-equiv`) | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
 | power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | 55.6 mW at TT; two abutted instances 111.5 mW | recorded |
 | shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation | the same figures | met flat |
-| array check | SIGNOFF PASS | `rau_pair_eco`: every check passed in a whole run or its follow-up (`--only power,ir,levels`), the parasitics tool row aside; see open items | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone | open |
+| array check | SIGNOFF PASS | `rau_pair_eco`: `SIGNOFF OPEN` on the parasitics tool row alone; setup +234.4 ps, hold +26.5 ps, 111.6 mW | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone; 111.5 mW | open (tool) |
 
 ## Open items
 
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-Release 1.2 was not built by one uninterrupted `make signoff` on a clean
-checkout. Its levels ran one by one on this machine's build (release 1.1's
-routed database taken from the cache and checked against release 1.1's DEF,
-the ECO stages built from the committed files), and `make release` was not
-run on any level. The release run of `rau_pair` (release 1.1) was not
-repeated after its record either.
+The release runs of `rau_eco`, `rau_pair` and `rau_pair_eco` on the layouts
+of the whole run had not ended at this commit.
 
 Both array checks stay open on one row each of `tb/pending`:
 
@@ -97,32 +94,30 @@ Both array checks stay open on one row each of `tb/pending`:
 |---|---|---|
 | `rau_pair:parasitics`, `rau_pair_eco:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing` (and its run on the ECO macros in `make eco-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
 
-The array check of two ECO macros, `rau_pair_eco`, ran while `rau_eco` was
-still in its RTL check, so its power, drop and levels checks found no report
-of the macro and failed: `SIGNOFF FAIL rau_pair_eco: 25 passed; failed:
-power, ir, parasitics, levels` (72 minutes; setup +234.4 ps at SS, hold
-+26.5 ps at FF, DRC, LVS, bench, mutants and the four planted faults pass).
-Once `rau_eco` had passed, `signoff run signoff/rau_pair_eco.toml --only
-power,ir,levels --record` passed all three (111.6 mW at TT for the two
-instances). So every check of the pair has passed in one of the two runs but
-the parasitics 'tool:' row, which was added to `tb/pending` during the first
-run; no single run shows `SIGNOFF OPEN` for `rau_pair_eco`. `make eco-checks`
-ran the pair's flat timing on the ECO macros: +646.9 ps setup at SS and
-+57.6 ps hold at FF on the shared edge, with no slew, capacitance or fanout
-violation.
+The row was tried again with sign-off command 1.6d before the whole run
+(`--only parasitics` on `rau_pair`): still 272 of 2,668 nets without
+parasitics. In the whole run both pairs passed every other check, among them
+power and drop with each macro counted at its own run's power, the levels
+check on that run's report, DRC, LVS, the pair's bench and mutants, and the
+four planted faults. `make eco-checks` ran the pair's flat timing on the ECO
+macros: +646.9 ps setup at SS and +57.6 ps hold at FF on the shared edge,
+with no slew, capacitance or fanout violation.
 
 Mutants that survive the release 1.1 testbench in some draw
 (`runs/release_1_1.rst`): an extra SRAM read that only the SRAM pins show,
 the egress grant order between banks, which the interface leaves free, and
 the add-store counter past bit 25, which needs more cycles than the bench's
 budget. The manual now states the two other outcomes (a skip restarts the
-backlog count, the flag store's exit cycle), and the ECO's bench checks them
-and catches hand-made breaks of both; the mutant draws 8 and 9 that found
-them were not repeated on the ECO's bench. Every draw passes its bars.
+backlog count, the flag store's exit cycle), and the ECO's bench checks them.
+On the ECO's bench, draw 9 catches every mutant. Draw 8 left the skip of a
+held set undone in one bank; the bench of commit 062a527 adds a rate check
+in every bank that catches it. Draw 8 still leaves a clock gate enable held
+open (power only), the add-store counter's bit 25 and the grant order. Every
+draw passes its bars.
 
 Also open: compare points of the RTL check that stay on random cycles
-(`runs/equiv_points.rst`), hold at FF with 1.8 ps of margin at sign-off of
-release 1.1, and DRC read on a sample of the windows in each run.
+(`runs/equiv_points.rst`), hold at FF with 1.7 ps of margin on `rau_eco`
+(1.8 ps on `rau`), and DRC read on a sample of the windows in each run.
 
 ## Building and testing
 
@@ -144,15 +139,15 @@ netlist, the early sign-off of both levels, the floorplan check with its
 negative run, the layout target check, the scan shift simulation of all 16
 chains with its negative run, and the latency, rate and four-state tests, and
 ends with a count of passed and failed steps. On a clean clone of commit
-b1ea813, with an emptied environment and the system's path alone, it passed
-16 of 16 steps in 17 minutes on 15 cores, beside a sign-off run.
+062a527, with an emptied environment and the system's path alone, it passed
+16 of 16 steps in 17 minutes on 15 cores, beside two sign-off runs.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
 | `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order (doc/integration.rst) |
-| `make signoff` | every level from the sources to GDS, the ECO and its pair included, the sign-off command on each with `--record`, and the project's own checks between them (not yet run end to end with the ECO levels; each level's RTL check takes over an hour) |
-| `make release` | the sign-off command with the release bars on every level |
+| `make signoff` | every layout from the sources to GDS, the ECO and both pairs included, then the frozen and the ECO lines side by side: the sign-off command on each level with `--record` and the project's own checks between them (232 minutes on 15 cores, peaking near 40 GB) |
+| `make release` | the sign-off command with the release bars on every level (`make release-rau`, `release-pair`, `release-eco`, `release-pair-eco` one at a time) |
 | `make eco-layout` | the exception-status ECO on release 1.1's routed database, stage by stage (`build/eco/phys`) |
 | `make eco-checks` | the own checks of the release on the ECO layout, its views and its pair, the overflow proof and the bench at three and four banks |
 | `make model` | protocol and pipeline models, outside CI |
