@@ -59,8 +59,8 @@ RTL check                      1,185 of 42,297 compare points on random cycles
 Open
 ~~~~
 
-- The release runs (``make release``) of ``rau_eco`` and both pairs had not
-  ended when these notes were written; that of ``rau`` passed.
+- ``make release`` passes ``rau`` and ``rau_eco``; both pairs fail the
+  release bars on their 'tool:' row alone.
 - Both array checks, ``rau_pair`` and ``rau_pair_eco``, are open on the
   parasitics of the 272 abutted nets of the shared edge, a 'tool:' row; flat
   timing of the pair stands in (+646.9 ps setup at SS, +57.6 ps hold at FF).

@@ -312,19 +312,43 @@ under way.
 Release runs
 ------------
 
-``make release-rau`` on the layouts of the whole run (checkout of commit
-8ac9c4e, 5 cores, from 01:00 to 02:30, beside the lines) ended::
+``make release`` ran level by level on the layouts of the whole run, each
+level once its own sign-off had recorded its figures, beside the runs still
+under way (``make release-rau``, ``release-pair``, ``release-eco``,
+``release-pair-eco``):
 
-   PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF PASS rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+================ =========== ============== ================================================================
+Level            Commit      Time           Verdict
+================ =========== ============== ================================================================
+``rau``          8ac9c4e     01:00 to 02:30 ``SIGNOFF PASS rau: 29 passed``
+``rau_pair``     8ac9c4e     02:25 to 04:00 ``SIGNOFF FAIL rau_pair: 29 passed; failed: parasitics``
+``rau_eco``      062a527     01:41 to 04:07 ``SIGNOFF PASS rau_eco: 30 passed``
+``rau_pair_eco`` 062a527     03:14 to 04:54 ``SIGNOFF FAIL rau_pair_eco: 29 passed; failed: parasitics``
+================ =========== ============== ================================================================
 
-The release runs of ``rau_pair``, ``rau_eco`` and ``rau_pair_eco`` had not
-ended at this commit.
+The checkout of ``rau_pair``'s release run was brought from 8ac9c4e to
+062a527 at 03:13, while that run was under way; the two commits differ only
+in the ECO patch, which release 1.1's pair does not read. Each record check
+passed (17 figures for the macros, 20 for ``rau_pair``):
+the release of ``rau_pair`` now ran after the pair's figures were recorded.
+Under the release bars the pending 'tool:' row counts as a failure, so the
+pairs fail on the parasitics of the abutted edge alone, as expected.
+
+The release runs of the ECO levels read the testbench of commit 062a527,
+whose only change from 8ac9c4e is the rate check in the patch. The run of
+``rau_eco`` was made in a second clean clone of that commit, with the
+patched copy made there by ``make eco-source`` and with the resynthesized
+netlist, the final DEF and GDS of the ECO and release 1.1's final DEF copied
+from the whole run's build (SHA-256 checked; the patched RTL is the same
+file for file). That of ``rau_pair_eco`` ran in the whole run's checkout
+after it was brought to 062a527 and its patched copy made again. The bench,
+mutants (default draw), coverage and gate-level simulation of ``rau_eco``
+therefore include the rate check. The RTL check took 145 minutes there at a
+lower priority.
 
 Not run or open
 ---------------
 
-- The release runs of three levels (above).
 - The 'tool:' row of both pairs (parasitics of the abutted shared edge).
 - Hold at FF has 1.7 ps of margin on ``rau_eco``.
 - The DRC deck reads 71 of the 352 windows of each macro in a run.

@@ -45,9 +45,11 @@ check passed with its negative run on both macros. The frozen check of
 cell of release 1.1, the six removed gates excepted, and measured 222 cells
 added, 6 removed, none resized or moved, and 615 nets routed again, within
 the ECO's own goals (400, 150, 50, 0 and 1,500). Both array checks are open
-on their 'tool:' row alone (see open items). Of `make release` on those layouts, `make release-rau`
-ended `SIGNOFF PASS rau: 29 passed`; the release runs of the other three
-levels had not ended at this commit.
+on their 'tool:' row alone (see open items). `make release` then ran level by level on those layouts, each level after its
+record: `SIGNOFF PASS rau: 29 passed`, `SIGNOFF PASS rau_eco: 30 passed` (on
+the testbench of commit 062a527), and both pairs failing the release bars on
+their 'tool:' row alone, which counts as a failure there
+(`SIGNOFF FAIL rau_pair: 29 passed; failed: parasitics`, `SIGNOFF FAIL rau_pair_eco: 29 passed; failed: parasitics`).
 
 Release 1.1 is commit 18dac72, release 1.0 commit 4541f3c; the integrator's
 reference is `doc/integration.rst`.
@@ -85,8 +87,8 @@ of the earlier runs.
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-The release runs of `rau_eco`, `rau_pair` and `rau_pair_eco` on the layouts
-of the whole run had not ended at this commit.
+Both pairs therefore stay open, and fail the release bars, on one row each
+of `tb/pending`.
 
 Both array checks stay open on one row each of `tb/pending`:
 
