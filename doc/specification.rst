@@ -386,3 +386,138 @@ inserted again, is not counted by that check. Its own goals bound the
 cells added (400), removed (150), resized (50) and moved (0) and the nets
 rerouted (1,500), about twice the counts that the size above gives, since
 the router also rebuilds the wires beside the touched nets.
+
+1 GHz speed grade
+-----------------
+
+The speed grade ``rau_1ghz`` is the release 1.2 function (the frozen RTL with
+the exception-status patch applied, as ``rau_eco`` builds it) laid out again
+for a 1,000 ps clock. It drops into the same tile slot as the 850 MHz macro:
+the outline, pin positions, layers and pin order are those of release 1.1,
+and the RTL and testbench are unchanged. The clock is ``clk``, the modes are
+``func`` (1,000 ps) and ``shift`` (10 ns), and every other target of this
+specification holds as it stands, with the SRAM power scaled to the clock
+for the static drop (3.53 mW a data SRAM, 1.42 mW a tag SRAM). The array
+check of the grade, ``rau_pair_1ghz``, abuts two instances ``u_west`` and
+``u_east``.
+
+Stage budget
+~~~~~~~~~~~~
+
+Of the 1,000 ps period, 35 ps of setup uncertainty leave 965 ps. A
+scan flip-flop (``SDFHx1``, LVT) takes about 82 ps from clock to output and
+17 ps of setup at SS, so with the 5% late derate a register to register stage
+has (965 - 17 - 86) / 1.05, about 820 ps of logic, against about 990 ps at
+850 MHz. The RD stage starts at the SRAM output, 240 ps after its clock with
+the 10% derate. The SRAM clock runs about 35 ps ahead of the registers, so
+the stage has about 710 ps of logic for the tag compare, forward select and
+line capture.
+
+Each port budget keeps its share of the period at 850 MHz, rounded up to the
+picosecond, since the router and the neighbouring instance run on the same
+faster clock:
+
+================================ ========== ================ ===============
+Path                             850 MHz    Outside delay    Inside budget
+================================ ========== ================ ===============
+router inputs to first register  470 ps     400 ps           about 545 ps
+register to router outputs       530 ps     451 ps           about 495 ps
+through bus, each side           590 ps     502 ps           about 445 ps
+================================ ========== ================ ===============
+
+Across the shared edge of two instances, 463 + 463 ps of the 965 ps leave
+39 ps for the clock offset between them, as at 850 MHz. The minimum delays
+stay at zero, so each instance holds its own half of the edge.
+
+The 850 MHz layout at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed ``rau_eco`` of the release 1.2 whole run, timed at SS with its
+extracted parasitics under the grade's functional constraints
+(``make grade-study``), misses by 131.8 ps, with 1,392 failing endpoints and a
+TNS of -74.7 ns. The failing paths fall into a few groups:
+
+============================================= ========= ======== =====================================
+Paths (start to end)                          Worst     Ends     Delay that comes out
+============================================= ========= ======== =====================================
+dispatch ``held_bank_q`` to the bank queue    -131.8    478      a ripple carry chain of 14 MAJ
+entries                                                          cells and a full adder, which
+                                                                 synthesis at 1,000 ps builds faster
+A1 forward loop (``wb_data``,                 -131.0    137      SLVT and sizing on the forward mux
+``a1_word_select`` to the adder's                                and the adder
+``stage_sum``)
+ingress ``read_ptr_q`` to ``held_bank_q``,    -128.9    8        the decode and bank split, the same
+and ``held_bank_q`` to ``aging_dirty``                           cone as the first row
+A2 (``stage_sum`` to ``wb_data``)             -85.2     620      SLVT and sizing on normalize and
+                                                                 round
+eviction buffer to the egress flit            -113.0    11       the wire from the bank columns to
+                                                                 egress, buffered and sized
+``held_bank_q`` to the SRAM address and       -79.7     45       the same dispatch cone as the first
+enable pins                                                      row
+============================================= ========= ======== =====================================
+
+The worst path takes 1,035.7 ps from the launch clock pin to the data pin
+against 903.9 ps required, so about 13% of its delay must come out in the
+implementation. The clock tree of that layout reads 270.9 ps of insertion and
+73.6 ps of skew at SS. The capture clock of the worst path arrives 53 ps
+before its launch clock, so the tree costs that path 44 ps after the
+reconvergence pessimism is removed.
+
+Means
+~~~~~
+
+The patched RTL is synthesized again for the 1,000 ps clock, with LVT and
+SLVT logic cells. Mapped to LVT alone the synthesis estimate misses 1,000 ps
+by 166 ps. With both flavours it meets the clock by the estimate, with 5,547
+SLVT cells of 49,705 (11.2%). Flip-flops stay LVT, because the SLVT
+flip-flop library is not given to synthesis.
+
+The layout flow of the release runs unchanged with the grade's netlist,
+constraints and settings. Its settings let timing repair take SLVT cells
+(sizing and threshold swaps on failing paths), and add SLVT filler cells.
+The floorplan, pins, power grid, scan stitching, clock tree settings and SRAM
+clock lead are those of the release. Useful skew is not planned. If a path
+still fails after routing, a scripted ECO stage on the routed database
+repairs it, with the unchanged cells locked.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the default. SLVT is allowed on logic cells and data-path buffers,
+where synthesis or setup repair puts it. Flip-flops, clock gates, clock tree
+buffers, hold delay cells and port buffers are LVT. The share is counted over
+the cells of the final netlist without taps and fillers (the target check),
+and the specification's 28% is the limit. The grade aims at 20% or less, so
+that a repair after routing has room.
+
+Hold at FF
+~~~~~~~~~~
+
+Faster cells shorten hold paths, and the release closed hold at FF with
+1.7 ps to spare, on a scan link between two gated clock branches. The grade
+repairs hold at SS and FF with 12 ps of margin after the tree and in both
+global-route rounds, with ``scan_en`` free so that the shift paths are
+repaired too, and SLVT takes no hold cell. The aim at sign-off is at least
+5 ps at FF and TT in both modes, the margin that flat timing of abutted
+instances took in the closing notes of the flow. A shortfall is repaired in
+the ECO stage with delay cells at the failing ends, one corner at a time on
+extracted parasitics.
+
+Clock tree
+~~~~~~~~~~
+
+The limits are those of the specification: insertion at most 350 ps and skew
+at most 80 ps at every corner, SRAM clock pins included. The grade aims at
+about 270 ps of insertion and at most 70 ps of skew at SS, as the release
+reached, and keeps the SRAM clock lead of 30 ps at placement (about 35 ps
+routed).
+
+Sign-off
+~~~~~~~~
+
+The grade has its own configuration, which checks that its ports, pins, pin
+order and outline equal release 1.1's routed macro. Its own checks are those
+of the release: floorplan and scan, targets (SLVT share included), clock
+tree, the views against flat timing, flat timing of the pair, the scan shift
+simulation, equivalence of the routed netlist with the patched RTL, and the
+abstract's pins against release 1.1's.
