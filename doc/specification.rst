@@ -394,40 +394,69 @@ The speed grade ``rau_1ghz`` is the release 1.2 function (the frozen RTL with
 the exception-status patch applied, as ``rau_eco`` builds it) laid out again
 for a 1,000 ps clock. It drops into the same tile slot as the 850 MHz macro:
 the outline, pin positions, layers and pin order are those of release 1.1,
-and the RTL and testbench are unchanged. The clock is ``clk``, the modes are
-``func`` (1,000 ps) and ``shift`` (10 ns), and every other target of this
-specification holds as it stands, with the SRAM power scaled to the clock
-for the static drop (3.53 mW a data SRAM, 1.42 mW a tag SRAM). The array
-check of the grade, ``rau_pair_1ghz``, abuts two instances ``u_west`` and
-``u_east``.
+and the RTL and testbench are unchanged, so throughput, latency and the
+four-state simulation stay as they are and are run again on the grade. The
+clock is ``clk``, the modes are ``func`` (1,000 ps) and ``shift`` (10 ns),
+and every other target of this specification holds as it stands, with the
+SRAM power scaled to the clock for the static drop (3.53 mW a data SRAM,
+1.42 mW a tag SRAM). The array check of the grade, ``rau_pair_1ghz``, abuts
+two instances ``u_west`` and ``u_east``, and its levels check reads the
+grade's own sign-off run. No path inside ``clk`` is a multicycle or false
+path.
 
 Stage budget
 ~~~~~~~~~~~~
 
-Of the 1,000 ps period, 35 ps of setup uncertainty leave 965 ps. A
-scan flip-flop (``SDFHx1``, LVT) takes about 82 ps from clock to output and
-17 ps of setup at SS, so with the 5% late derate a register to register stage
-has (965 - 17 - 86) / 1.05, about 820 ps of logic, against about 990 ps at
-850 MHz. The RD stage starts at the SRAM output, 240 ps after its clock with
-the 10% derate. The SRAM clock runs about 35 ps ahead of the registers, so
-the stage has about 710 ps of logic for the tag compare, forward select and
-line capture.
+Of the 1,000 ps period, 35 ps of setup uncertainty leave 965 ps. A scan
+flip-flop (``SDFHx1``, LVT) takes about 82 ps from clock to output at SS, and
+25 to 30 ps of setup for rising data (17 ps for falling data). With the 5%
+late derate a register to register stage has (965 - 30 - 86) / 1.05, about
+810 ps of logic with ideal clocks, against about 975 ps at 850 MHz. The clock
+tree takes part of that: the worst path of the 850 MHz layout lost 44 ps to
+it (next section), which leaves about 770 ps.
+
+Three kinds of ends have less:
+
+- The RD stage starts at the SRAM output, 240 ps after its clock with the 10%
+  derate. The SRAM clock runs about 35 ps ahead of the registers, so the
+  stage has (965 - 30 - 240 + 35) / 1.05, about 700 ps of logic.
+- Paths into the SRAM pins lose the same 35 ps of clock lead and meet the
+  SRAM's setup with the 10% check derate, which leaves about 750 ps of logic.
+- A clock-gate enable meets the ICG's setup of 52 ps at SS, and the gate's
+  clock arrives ahead of the registers it feeds by the gate's own delay
+  (37 to 98 ps), so an enable from a register has about 700 to 750 ps. The
+  enables of the queue entries come from the dispatch cone of the worst
+  group below.
+
+Port budgets
+~~~~~~~~~~~~
 
 Each port budget keeps its share of the period at 850 MHz, rounded up to the
 picosecond, since the router and the neighbouring instance run on the same
-faster clock:
+faster clock. The inside budget is the period less the setup uncertainty and
+the outside delay. Its logic is what remains after the setup of the first
+register, or after the clock-to-output of the last, with the late derate.
 
-================================ ========== ================ ===============
-Path                             850 MHz    Outside delay    Inside budget
-================================ ========== ================ ===============
-router inputs to first register  470 ps     400 ps           about 545 ps
-register to router outputs       530 ps     451 ps           about 495 ps
-through bus, each side           590 ps     502 ps           about 445 ps
-================================ ========== ================ ===============
+================================ ========== ================ =============== ================
+Path                             850 MHz    Outside delay    Inside budget   Logic
+================================ ========== ================ =============== ================
+router inputs to first register  470 ps     400 ps           565 ps          about 510 ps
+register to router outputs       530 ps     451 ps           514 ps          about 410 ps
+through bus, each side           590 ps     502 ps           463 ps          about 415 ps in,
+                                                                             360 ps out
+================================ ========== ================ =============== ================
+
+The ingress entries are gated, and ``ig_valid`` reaches their gate enables,
+whose setup and early clock leave 415 to 475 ps of the input's 565 ps. The
+through bus passes from a register column at each edge to the pins through
+one buffer, well inside its 360 ps.
 
 Across the shared edge of two instances, 463 + 463 ps of the 965 ps leave
-39 ps for the clock offset between them, as at 850 MHz. The minimum delays
-stay at zero, so each instance holds its own half of the edge.
+39 ps for the clock of the east instance to arrive earlier than the west's.
+The minimum delays stay at zero, so each instance holds its own half of the
+edge at FF, and a later east clock is bounded by the sum of the two halves'
+hold slack plus the 10 ps of hold uncertainty. The flat timing of the pair
+gives that window at SS, TT and FF.
 
 The 850 MHz layout at 1,000 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,14 +483,17 @@ eviction buffer to the egress flit            -113.0    11       the wire from t
                                                                  egress, buffered and sized
 ``held_bank_q`` to the SRAM address and       -79.7     45       the same dispatch cone as the first
 enable pins                                                      row
+others (dispatch line to the queues, gate     -92.9     93       as the rows above
+enables, egress counters, flush)
 ============================================= ========= ======== =====================================
 
 The worst path takes 1,035.7 ps from the launch clock pin to the data pin
 against 903.9 ps required, so about 13% of its delay must come out in the
-implementation. The clock tree of that layout reads 270.9 ps of insertion and
-73.6 ps of skew at SS. The capture clock of the worst path arrives 53 ps
-before its launch clock, so the tree costs that path 44 ps after the
-reconvergence pessimism is removed.
+implementation. The A1 loop that the architecture names (1,053 ps of arrival
+at placement) is the second group here, 0.8 ps behind. The clock tree of that
+layout reads 270.9 ps of insertion and 73.6 ps of skew at SS. The capture
+clock of the worst path arrives 53 ps before its launch clock, so the tree
+costs that path 44 ps after the reconvergence pessimism is removed.
 
 Means
 ~~~~~
@@ -469,26 +501,33 @@ Means
 The patched RTL is synthesized again for the 1,000 ps clock, with LVT and
 SLVT logic cells. Mapped to LVT alone the synthesis estimate misses 1,000 ps
 by 166 ps. With both flavours it meets the clock by the estimate, with 5,547
-SLVT cells of 49,705 (11.2%). Flip-flops stay LVT, because the SLVT
-flip-flop library is not given to synthesis.
+SLVT cells of 49,705 (11.2%). The starting utilization stays at about 54%,
+since the cell count is that of the release.
 
 The layout flow of the release runs unchanged with the grade's netlist,
-constraints and settings. Its settings let timing repair take SLVT cells
-(sizing and threshold swaps on failing paths), and add SLVT filler cells.
+constraints and settings, and a database is kept after every stage. The
+settings let timing repair take SLVT cells (sizing and threshold swaps on
+failing paths), add SLVT filler cells, which the filler placer needs beside
+SLVT cells of the same implant, and keep the port buffers from setup repair.
 The floorplan, pins, power grid, scan stitching, clock tree settings and SRAM
-clock lead are those of the release. Useful skew is not planned. If a path
-still fails after routing, a scripted ECO stage on the routed database
+clock lead are those of the release. Useful skew is not planned. A placement
+is taken on only with setup at SS within 5% of the period (scan flip-flops,
+clock gates, derates and uncertainty in place, ideal clocks) and no routing
+overflow, and detailed routing only once global route is near closure. If a
+path still fails after routing, a scripted ECO stage on the routed database
 repairs it, with the unchanged cells locked.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 LVT is the default. SLVT is allowed on logic cells and data-path buffers,
-where synthesis or setup repair puts it. Flip-flops, clock gates, clock tree
-buffers, hold delay cells and port buffers are LVT. The share is counted over
+where synthesis or setup repair puts it. Flip-flops are LVT because synthesis
+reads no SLVT flip-flop library and timing repair may use no scan flip-flop
+or clock gate (``SDF*`` and ``ICG*`` are barred). Clock tree buffers, hold
+delay cells and port buffers are named LVT cells. The share is counted over
 the cells of the final netlist without taps and fillers (the target check),
-and the specification's 28% is the limit. The grade aims at 20% or less, so
-that a repair after routing has room.
+against the specification's 28%, and is also given with the fillers. The
+grade aims at 20% or less, so that a repair after routing has room.
 
 Hold at FF
 ~~~~~~~~~~
@@ -497,20 +536,31 @@ Faster cells shorten hold paths, and the release closed hold at FF with
 1.7 ps to spare, on a scan link between two gated clock branches. The grade
 repairs hold at SS and FF with 12 ps of margin after the tree and in both
 global-route rounds, with ``scan_en`` free so that the shift paths are
-repaired too, and SLVT takes no hold cell. The aim at sign-off is at least
-5 ps at FF and TT in both modes, the margin that flat timing of abutted
-instances took in the closing notes of the flow. A shortfall is repaired in
-the ECO stage with delay cells at the failing ends, one corner at a time on
-extracted parasitics.
+repaired too. TT lies between the two repaired corners and is read at
+sign-off. The SRAM inputs need about 55 ps of hold with the derate, and the
+SRAM clock lead shrinks to about 16 ps at FF, so a register that drives an
+SRAM pin over a short wire needs a delay cell, as in the release. Those delay
+cells cost setup at SS on the address and enable paths, which come from the
+dispatch cone, so those paths are read after hold repair. The aim at
+sign-off is at least 5 ps of hold at FF and TT in both modes, the margin
+that flat timing of abutted instances took in the closing notes of the flow.
+A shortfall is repaired in the ECO stage with delay cells at the failing
+ends, one corner at a time on extracted parasitics.
 
-Clock tree
-~~~~~~~~~~
+Clock tree and power
+~~~~~~~~~~~~~~~~~~~~
 
 The limits are those of the specification: insertion at most 350 ps and skew
-at most 80 ps at every corner, SRAM clock pins included. The grade aims at
-about 270 ps of insertion and at most 70 ps of skew at SS, as the release
-reached, and keeps the SRAM clock lead of 30 ps at placement (about 35 ps
-routed).
+at most 80 ps at every corner, SRAM clock pins included, and the clock slew
+of the kit. With the release's tree settings and SRAM clock lead the grade
+expects about 270 ps of insertion and about 74 ps of skew at SS, as the
+release reached, which leaves 6 ps to the limit. A tree change is made only
+if a report asks for it.
+
+Power rises with the clock, by about 18% from the release's 55.6 mW at TT
+on the workload, and is recorded at 1 GHz. The release's static drop of
+0.82% scaled by the same factor is about 0.97%, under the 1.5% limit, so the
+power grid is kept.
 
 Sign-off
 ~~~~~~~~
@@ -520,4 +570,6 @@ order and outline equal release 1.1's routed macro. Its own checks are those
 of the release: floorplan and scan, targets (SLVT share included), clock
 tree, the views against flat timing, flat timing of the pair, the scan shift
 simulation, equivalence of the routed netlist with the patched RTL, and the
-abstract's pins against release 1.1's.
+abstract's pins against release 1.1's. A target that the grade cannot reach
+after three well-founded attempts stays in ``tb/pending`` with its best
+figure, and the views and release go on from the best routed database.
