@@ -54,6 +54,7 @@ include $(sort $(wildcard tools/*.mk))
 -include views/views.mk
 -include flow_pair/pair.mk
 -include flow_eco/eco.mk
+-include flow_1ghz/grade.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
 PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.placed.v)
@@ -89,6 +90,8 @@ help:
 	@echo "make eco-synth     the exception-status patch applied to a copy of the frozen RTL, and synthesized"
 	@echo "make eco-layout    the ECO on the routed macro of release 1.1"
 	@echo "make eco-checks    the own checks on the ECO layout, its views and its pair"
+	@echo "make grade-final   the 1 GHz speed grade to GDS, the hold repair on the routed database included"
+	@echo "make grade-checks  the own checks on the speed grade, its views and its pair"
 	@echo "make ci            the checks of every landing"
 
 # synthesis
@@ -157,22 +160,27 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 12
 
 # Every layout is built first, one stage after the other, so that the sign-off runs below only read them. The
-# frozen macro and its pair, and the ECO macro and its pair, are then two lines of runs side by side, each on
-# SIGNOFF_LINE_JOBS cores: a run's RTL check alone takes most of its time on one core, and the lines share the
-# rest. Within a line the macro's run comes first, since the pair's levels check reads its report.
-SIGNOFF_LINE_JOBS ?= 7
-SIGNOFF_LAYOUTS := synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout
+# frozen macro and its pair, the ECO macro and its pair, and the speed grade and its pair are then three lines
+# of runs side by side, each on SIGNOFF_LINE_JOBS cores: a run's RTL check alone takes most of its time on one
+# core, and the lines share the rest. Within a line the macro's run comes first, since the pair's levels check
+# reads its report.
+SIGNOFF_LINE_JOBS ?= 5
+SIGNOFF_LAYOUTS := synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout \
+  grade-synth grade-final grade-views grade-pair-layout
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -j2 signoff-line-frozen signoff-line-eco SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
+	$(MAKE) --no-print-directory -j3 signoff-line-frozen signoff-line-eco signoff-line-grade SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
 
-.PHONY: signoff-line-frozen signoff-line-eco
+.PHONY: signoff-line-frozen signoff-line-eco signoff-line-grade
 signoff-line-frozen:
 	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-rau signoff-checks signoff-pair
 
 signoff-line-eco:
 	$(MAKE) --no-print-directory -j1 signoff-eco signoff-eco-checks signoff-pair-eco
+
+signoff-line-grade:
+	$(MAKE) --no-print-directory -j1 signoff-grade signoff-grade-checks signoff-pair-grade
 
 signoff-rau: synth final views
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau.full
@@ -187,12 +195,15 @@ signoff-checks: synth final views pair-layout
 signoff-pair: signoff-rau pair-layout
 	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair.full
 
-# the frozen macro must come out of the frozen flow exactly as release 1.1 did
+# the frozen macro must come out of the frozen flow exactly as release 1.1 did, and the ECO layout exactly as
+# release 1.2 delivered it; the second digest was taken from a build of the release 1.2 commit (e8e6063)
 RELEASE_1_1_DEF_SHA256 := 895699504c573cec5fbc0f27810c9997b322a33b2bb8755eebfca62d8aaf3007
+RELEASE_1_2_DEF_SHA256 := 2555d8a8f0c2ab44c7db95e6b14382e259ffbb7f8772af26fdbf30d10b77ca11
 
 .PHONY: signoff-frozen signoff-eco signoff-eco-checks signoff-pair-eco
-signoff-frozen: $(FINAL_DIR)/rau.def
-	@echo "$(RELEASE_1_1_DEF_SHA256)  $<" | sha256sum --check
+signoff-frozen: $(FINAL_DIR)/rau.def $(ECO_FINAL)/rau.def
+	@printf '%s  %s\n' $(RELEASE_1_1_DEF_SHA256) $(FINAL_DIR)/rau.def $(RELEASE_1_2_DEF_SHA256) $(ECO_FINAL)/rau.def | \
+	  sha256sum --check
 
 # the exception-status ECO on that macro, its own checks and its pair
 signoff-eco: eco-synth eco-final
@@ -207,7 +218,7 @@ signoff-pair-eco: signoff-eco eco-pair-layout
 # the release bars on the layouts that the sign-off above left and recorded; a pair's run reads its macro's report
 # of that sign-off, and each level can be run alone once its own sign-off has recorded its figures
 .PHONY: release release-rau release-pair release-eco release-pair-eco
-release: release-rau release-pair release-eco release-pair-eco
+release: release-rau release-pair release-eco release-pair-eco release-grade release-pair-grade
 
 release-rau:
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau.release

@@ -7,8 +7,8 @@ OPENROAD ?= openroad
 PHYS_RUN = $(if $(PNR_BATCH),$(PNR_BATCH),$(PNR) -exit)
 
 PHYS_ENV = RAU_NETLIST=$(abspath $(RAU_NETLIST)) RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) PHYS_DIR=$(abspath $(PHYS_DIR)) \
-  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK)))
-PHYS_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl
+  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK))) $(if $(PHYS_SETTINGS),PHYS_SETTINGS=$(abspath $(PHYS_SETTINGS)))
+PHYS_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl $(PHYS_SETTINGS)
 PHYS_TIMING := $(RAU_FUNC_SDC) $(SDC_HELPER)
 PHYS_WORDS = $(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) NUM_BANKS=$(NUM_BANKS)
 PHYS_STAMP := $(subst /,_,$(PHYS_DIR))

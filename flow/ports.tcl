@@ -1,5 +1,6 @@
-# every switching port must meet exactly one cell, so a port net shared with other logic is split by a
-# buffer beside the pin; inputs that match the patterns get that buffer whatever their loads
+# every switching port must meet exactly one cell, and no input may meet a logic gate alone, so a port net
+# shared with other logic, or an input that meets one gate, gets a buffer beside the pin; inputs that match
+# the patterns get that buffer whatever their loads
 proc bare_port_nets {block buffered_inputs} {
   set nets {}
   foreach bterm [$block getBTerms] {
@@ -11,7 +12,13 @@ proc bare_port_nets {block buffered_inputs} {
       continue
     }
     if {[$bterm getIoType] ne "INPUT" || [llength $loads] == 0} continue
-    if {[string match *_port_buffer [[[lindex $loads 0] getInst] getName]]} continue
+    set load [[lindex $loads 0] getInst]
+    if {[string match *_port_buffer [$load getName]]} continue
+    set master [$load getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]] && ![$master isSequential]} {
+      lappend nets [list $bterm $net]
+      continue
+    }
     foreach pattern $buffered_inputs {
       if {[string match $pattern [$bterm getName]]} {
         lappend nets [list $bterm $net]
@@ -52,6 +59,15 @@ proc buffer_bare_ports {block buffer_cell {buffered_inputs {}} {buffer_group ""}
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added
+  }
+
+  # setup repair removes buffers that cost time, port buffers too unless they are kept
+  if {$::port_buffers_kept} {
+    foreach inst [$block getInsts] {
+      if {[string match *_port_buffer [$inst getName]]} {
+        $inst setDoNotTouch 1
+      }
+    }
   }
 
   # the pin nets of these inputs keep their single buffer, so that hold repair adds its delay behind it

@@ -70,6 +70,7 @@ set setup_margin 10.0
 set hold_margin 12.0
 set hold_repair_options {}
 set port_buffer BUFx2_ASAP7_75t_L
+set port_buffers_kept 0
 # the neighbour's thru_e driver sees only this buffer and the wire to it
 set buffered_inputs {thru_w_*}
 set buffered_input_group west_registers
@@ -78,3 +79,8 @@ set buffered_input_group west_registers
 set route_bottom_layer M2
 set route_top_layer M7
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# a speed grade lays out the same macro with settings of its own, read over these
+if {[info exists ::env(PHYS_SETTINGS)]} {
+  source $::env(PHYS_SETTINGS)
+}
