@@ -150,6 +150,26 @@ $(GRADE_EQUIV_DIR)/pass: $(GRADE_LAYOUT)/9_finish.v $(GRADE_SYNTH) $(ECO_RTL_FIL
 grade-early: $(GRADE_SYNTH)
 	$(SIGNOFF) run signoff/rau_1ghz.toml --early $(GRADE_SYNTH) --out build/signoff/rau_1ghz.early
 
+# worst paths at SS under the grade's constraints: the delivered 850 MHz layout of release 1.2, as the grade's plan
+# reads it, and the grade's own final layout
+.PHONY: grade-study
+grade-study: $(GRADE_DIR)/study/eco_final_SS.rpt $(GRADE_DIR)/study/grade_final_SS.rpt
+
+# $(call grade_paths,REPORT,DATABASE,PARASITICS)
+define grade_paths
+@mkdir -p $(@D)
+@PATHS_CORNER=SS PATHS_DB=$(abspath $(2)) PATHS_SPEF=$(abspath $(3)) PATHS_SDC=$(abspath $(GRADE_FUNC_SDC)) \
+  PATHS_REPORT=$(abspath $(1)) $(PNR_BATCH) scripts/timing_paths.tcl > $(basename $(1)).log 2>&1 || \
+  { tail -n 20 $(basename $(1)).log; exit 1; }
+@$(PYTHON) scripts/path_groups.py $(1)
+endef
+
+$(GRADE_DIR)/study/eco_final_SS.rpt: $(ECO_PHYS)/eco_final.odb $(ECO_PHYS)/eco_final.spef $(GRADE_FUNC_SDC) scripts/timing_paths.tcl
+	$(call grade_paths,$@,$(ECO_PHYS)/eco_final.odb,$(ECO_PHYS)/eco_final.spef)
+
+$(GRADE_DIR)/study/grade_final_SS.rpt: $(GRADE_LAYOUT)/9_finish.odb $(GRADE_LAYOUT)/9_finish.spef $(GRADE_FUNC_SDC) scripts/timing_paths.tcl
+	$(call grade_paths,$@,$(GRADE_LAYOUT)/9_finish.odb,$(GRADE_LAYOUT)/9_finish.spef)
+
 # sign-off of the grade and of its pair; the pair's levels check reads the grade's report of the same run
 .PHONY: signoff-grade signoff-grade-checks signoff-pair-grade release-grade release-pair-grade
 

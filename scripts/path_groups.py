@@ -16,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--count", type=int, default=20, help="groups to print")
+    parser.add_argument("--below", type=float, default=0.0, help="slack in ps under which an end is grouped")
     args = parser.parse_args()
 
     header = None
@@ -31,12 +32,12 @@ def main():
     if header is None:
         sys.exit("path groups: %s has no summary line" % args.report)
 
-    failing = [path for path in paths if path[0] < 0]
+    failing = [path for path in paths if path[0] < args.below]
     groups = defaultdict(list)
     for slack, start, end in failing:
         groups[(group(start), group(end))].append(slack)
     print(header)
-    print("%d paths read, %d failing ends" % (len(paths), len(failing)))
+    print("%d paths read, %d ends under %.1f ps" % (len(paths), len(failing), args.below))
     for (start, end), slacks in sorted(groups.items(), key=lambda item: min(item[1]))[:args.count]:
         print("%8.1f %6d  %s -> %s" % (min(slacks), len(slacks), start, end))
 
