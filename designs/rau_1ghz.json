@@ -65,9 +65,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
+    "config": "flow_1ghz/grade.mk",
     "sdc": [
-      "constraints/rau_func.sdc"
+      "constraints/rau_1ghz_func.sdc"
     ]
   },
   "goal": {

@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/rau_pair_func.sdc"
+      "constraints/rau_pair_1ghz_func.sdc"
     ]
   },
   "goal": {

@@ -236,7 +236,12 @@ foreach side {west east} prefix {thru_w thru_e} x_low [list $m [expr {$m + $core
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-source $flow_dir/pins.tcl
+# a speed grade keeps the pins of the release, from a table of them
+if {[info exists ::env(PHYS_PINS)]} {
+  source $flow_dir/pins_table.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 source $flow_dir/pdn.tcl
 check_supplies $block
 

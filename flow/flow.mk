@@ -7,7 +7,8 @@ OPENROAD ?= openroad
 PHYS_RUN = $(if $(PNR_BATCH),$(PNR_BATCH),$(PNR) -exit)
 
 PHYS_ENV = RAU_NETLIST=$(abspath $(RAU_NETLIST)) RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) PHYS_DIR=$(abspath $(PHYS_DIR)) \
-  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK))) $(if $(PHYS_SETTINGS),PHYS_SETTINGS=$(abspath $(PHYS_SETTINGS)))
+  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK))) $(if $(PHYS_SETTINGS),PHYS_SETTINGS=$(abspath $(PHYS_SETTINGS))) \
+  $(if $(PHYS_PINS),PHYS_PINS=$(abspath $(PHYS_PINS)))
 PHYS_COMMON := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl $(PHYS_SETTINGS)
 PHYS_TIMING := $(RAU_FUNC_SDC) $(SDC_HELPER)
 PHYS_WORDS = $(TOOL_VERSIONS) FLOW_HOME=$(FLOW_HOME) NUM_BANKS=$(NUM_BANKS)
@@ -25,7 +26,7 @@ $(PHYS_DIR)/$(1).odb: $(STAMPS)/$(PHYS_STAMP).$(1) $(if $(4),$(PHYS_DIR)/$(4).od
 	  { tail -n 40 $(PHYS_DIR)/logs/$(1).log; echo "phys: $(1) failed, see $(PHYS_DIR)/logs/$(1).log"; exit 1; }
 endef
 
-$(eval $(call phys_stage,1_floorplan,floorplan.tcl,$(RAU_NETLIST) $(PHYS_TIMING) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pdn.tcl,))
+$(eval $(call phys_stage,1_floorplan,floorplan.tcl,$(RAU_NETLIST) $(PHYS_TIMING) $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/pins_table.tcl $(FLOW_DIR)/pdn.tcl $(PHYS_PINS),))
 $(eval $(call phys_stage,2_scan_swap,scan_swap.tcl,,1_floorplan))
 $(eval $(call phys_stage,3_place,place.tcl,$(PHYS_TIMING),2_scan_swap))
 $(eval $(call phys_stage,4_scan_stitch,scan_stitch.tcl,$(FLOW_DIR)/scan.tcl,3_place))

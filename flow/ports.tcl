@@ -61,11 +61,20 @@ proc buffer_bare_ports {block buffer_cell {buffered_inputs {}} {buffer_group ""}
     incr added
   }
 
-  # setup repair removes buffers that cost time, port buffers too unless they are kept
+  # setup repair removes buffers that cost time, port buffers too unless they are kept, with the buffer that
+  # an input meets where synthesis or repair put one
   if {$::port_buffers_kept} {
     foreach inst [$block getInsts] {
       if {[string match *_port_buffer [$inst getName]]} {
         $inst setDoNotTouch 1
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        [[lindex $loads 0] getInst] setDoNotTouch 1
       }
     }
   }

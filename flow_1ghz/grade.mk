@@ -24,20 +24,28 @@ $(GRADE_SYNTH): SYNTH_LEFS = $(GRADE_SYNTH_LEFS)
 $(GRADE_SYNTH): $(STAMPS)/rau_1ghz.synth
 	$(call synthesize,rau,$(@D),$(GRADE_FUNC_SDC),NUM_BANKS=$(NUM_BANKS),)
 
-# the layout flow of the release, with the grade's netlist, constraints and settings, in a folder of its own
-GRADE_FLOW_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(GRADE_PHYS) RAU_NETLIST=$(GRADE_SYNTH) \
-  RAU_FUNC_SDC=$(GRADE_FUNC_SDC) PHYS_SETTINGS=$(GRADE_SETTINGS)
+# the pins of release 1.1, from the final DEF that the frozen flow rebuilds byte for byte
+GRADE_PINS := $(GRADE_DIR)/release_pins.txt
+RELEASE_FINAL_DEF := build/rau/final/rau.def
 
-grade-place: $(GRADE_SYNTH)
+$(GRADE_PINS): $(RELEASE_FINAL_DEF) scripts/release_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/release_pins.py $< $@
+
+# the layout flow of the release, with the grade's netlist, constraints, settings and pins, in a folder of its own
+GRADE_FLOW_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(GRADE_PHYS) RAU_NETLIST=$(GRADE_SYNTH) \
+  RAU_FUNC_SDC=$(GRADE_FUNC_SDC) PHYS_SETTINGS=$(GRADE_SETTINGS) PHYS_PINS=$(GRADE_PINS) FINAL_DIR=$(GRADE_PHYS)/final
+
+grade-place: $(GRADE_SYNTH) $(GRADE_PINS)
 	$(GRADE_FLOW_MAKE) place
 
-grade-cts: $(GRADE_SYNTH)
+grade-cts: $(GRADE_SYNTH) $(GRADE_PINS)
 	$(GRADE_FLOW_MAKE) cts
 
-grade-global-route: $(GRADE_SYNTH)
+grade-global-route: $(GRADE_SYNTH) $(GRADE_PINS)
 	$(GRADE_FLOW_MAKE) global-route
 
-grade-route: $(GRADE_SYNTH)
+grade-route: $(GRADE_SYNTH) $(GRADE_PINS)
 	$(GRADE_FLOW_MAKE) $(GRADE_PHYS)/9_finish.odb
 
 # the last hold misses are mended on the routed and extracted database, as a stage of its own
@@ -71,7 +79,8 @@ GRADE_PAIR_FUNC_SDC := constraints/rau_pair_1ghz_func.sdc
 
 $(GRADE_LAYOUT)/9_finish.%: $(GRADE_PHYS)/10_hold_eco.%
 	@mkdir -p $(@D)/reports
-	rm -rf $(GRADE_FINAL)/rau.gds $(GRADE_DIR)/pair/flat $(GRADE_DIR)/rau_pair/timing
+	rm -rf $(GRADE_FINAL)/rau.gds $(GRADE_DIR)/pair/flat $(GRADE_DIR)/rau_pair/timing $(GRADE_VIEWS)/check/pair \
+	  $(GRADE_VIEWS)/rau.v $(GRADE_VIEWS)/rau.spef $(GRADE_VIEWS)/rau_*.spef $(GRADE_VIEWS)/rau_pins.csv
 	cp $< $@
 
 $(GRADE_LAYOUT)/6_scan_chains.txt $(GRADE_LAYOUT)/2_scan_swap.def: $(GRADE_LAYOUT)/%: $(GRADE_PHYS)/%

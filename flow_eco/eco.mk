@@ -51,8 +51,8 @@ ECO_PHYS := $(ECO_DIR)/phys
 ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_FINAL := $(ECO_DIR)/final
 ECO_VIEWS := $(ECO_DIR)/views
-# Since the sub-make takes them as old, what it builds from them by date (the GDS, the pair's timing and array
-# latency) is removed whenever they change.
+# Since the sub-make takes them as old, what it builds from them by date (the GDS, the views' netlist,
+# parasitics and pin order, and the pair's timing and array latency) is removed whenever they change.
 ECO_LAYOUT_FILES := $(ECO_LAYOUT)/9_finish.odb $(ECO_LAYOUT)/9_finish.def $(ECO_LAYOUT)/9_finish.v \
   $(ECO_LAYOUT)/9_finish.spef $(ECO_LAYOUT)/6_scan_chains.txt $(ECO_LAYOUT)/2_scan_swap.def
 ECO_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) VIEWS_DIR=$(ECO_VIEWS) \
@@ -61,7 +61,8 @@ ECO_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_F
 
 $(ECO_LAYOUT)/9_finish.%: $(ECO_PHYS)/eco_final.%
 	@mkdir -p $(@D)/reports
-	rm -rf $(ECO_FINAL)/rau.gds $(ECO_DIR)/pair/flat $(ECO_DIR)/rau_pair/timing
+	rm -rf $(ECO_FINAL)/rau.gds $(ECO_DIR)/pair/flat $(ECO_DIR)/rau_pair/timing $(ECO_VIEWS)/check/pair \
+	  $(ECO_VIEWS)/rau.v $(ECO_VIEWS)/rau.spef $(ECO_VIEWS)/rau_*.spef $(ECO_VIEWS)/rau_pins.csv
 	cp $< $@
 
 $(ECO_LAYOUT)/6_scan_chains.txt: $(ECO_PHYS)/eco_scan_chains.txt
