@@ -306,6 +306,52 @@ needs every exception of the add-stores sent so far sends a flag store and
 then reads register 5. The interface manual gives the rules and cycles
 (section Arithmetic exceptions). Release 1.1 reads 0 from register 5.
 
+1 GHz speed grade
+-----------------
+
+``rau_1ghz`` is a faster bin of the release 1.2 macro for a 1,000 ps clock.
+It has the function, the outline, the pins, their layers and the pin order of
+``rau_eco``, so it takes the same tile slot, and its LEF compares equal to
+release 1.1's pin for pin (873 pins and 967 pin-order rows). Inside, it is a
+layout of its own, synthesized for 1,000 ps with SLVT cells on 8.27% of its
+logic. ``make grade-final grade-views`` builds it:
+
+================================== ===============================================
+File                               Content
+================================== ===============================================
+``build/rau_1ghz/final/rau.gds``   layout
+``build/rau_1ghz/final/rau.def``   routed design
+``build/rau_1ghz/views/``          abstract, timing models at SS, TT and FF,
+                                   netlist, parasitics, the grade's constraints
+                                   under the names ``rau_func.sdc`` and
+                                   ``rau_views.sdc``, ``rau_shift.sdc``, and the
+                                   pin order
+================================== ===============================================
+
+The chip clocks a row of grade instances at 1,000 ps, with the port budgets
+of the interface scaled to that period (constraints notes, section The 1 GHz
+speed grade). The clock tree check of the grade's final layout, with the same
+sinks as the release:
+
+====== ================ ========== ===================================
+Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean
+                                   register arrival (ps)
+====== ================ ========== ===================================
+SS     267.3            63.3       33.2
+TT     195.6            46.2       20.9
+FF     158.0            38.7       14.1
+====== ================ ========== ===================================
+
+The mean register arrival of two abutted grade instances, timed flat, is
+291.1 ps at SS, 216.3 ps at TT and 174.6 ps at FF. Flat timing of the pair
+(``make grade-checks``) gives the shared edge +521.8 ps of setup at SS and
++55.2 ps of hold at FF (+83.7 ps at TT), so the offset between neighbouring
+grade instances must stay within -521 ps <= *d* <= +55 ps. Only two grade
+instances were timed together; a row that mixes the grades was not.
+
+The grade's SRAM power at 1 GHz is taken as 3.53 mW for each data SRAM and
+1.42 mW for each tag SRAM (the specification's figures scaled by 1,000/850).
+
 Estimates
 ---------
 

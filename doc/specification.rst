@@ -562,6 +562,21 @@ on the workload, and is recorded at 1 GHz. The release's static drop of
 0.82% scaled by the same factor is about 0.97%, under the 1.5% limit, so the
 power grid is kept.
 
+Layout as built
+~~~~~~~~~~~~~~~
+
+Three steps were added to the release's flow for the grade. The pin placer
+follows the netlist, so the grade's floorplan places every signal pin from a
+table read off release 1.1's final DEF, with its layer and box. Setup repair
+at 1,000 ps takes out buffers that cost time, port buffers among them, so the
+grade keeps from repair the buffer that each port meets. The last hold misses
+at FF, on scan inputs whose wires grew in routing, are mended in a stage of
+their own on the routed and extracted database: it reads SS, TT and FF, pads
+the ends under 8 ps with delay cells, locks every routed cell while those are
+legalized, routes the touched nets again and extracts once more (11 delay
+cells and 22 nets on the grade). The run record Speed grade gives the runs,
+what failed on the way and the figures.
+
 Sign-off
 ~~~~~~~~
 
