@@ -52,17 +52,17 @@ specification and the RTL, and the test or run that covers it.
    "DR-37", "low", "'At least 56 cycles after the last skip' lets a count restarted at 1 pass", "The manual states that a skip clears the count to zero, as a visit does", "bench run test=window ends with backlog_skip (next forced visit 57 to 62 cycles after the hit; 47 on a copy without the restart) and, from commit 062a527, a walk over the sets of every bank that must take as many add-stores with aging on as off (512 of 1,024 cycles; 493 to 496 with the skip undone in one bank); make eco-banks at 3 and 4"
    "DR-38", "low", "The plan named the resynthesized netlist as the reference of the RTL check", "The patched RTL is the design and the resynthesized netlist files.synth", "sign-off equiv and rtl of rau_eco"
    "DR-39", "low", "The status-register section of the manual let a second status read be decoded while a reply waits, against the new section, which says it is not decoded and clears nothing", "Status-register section reworded: such a read is not decoded and stops ingress", "bench run test=exceptions (a read held behind a pending reply returns an exception that became due meanwhile)"
-   "DR-40", "medium", "The stage budget took the 17 ps setup of falling data and ignored the clock tree; rising data needs 25 to 30 ps, and the worst path of the 850 MHz layout lost 44 ps to the tree, which leaves about 770 ps of logic, not 820", "Budget restated with rising setup and the tree's cost; the RD stage has about 700 ps", "sign-off slack of rau_1ghz at SS, TT and FF"
-   "DR-41", "medium", "Clock-gate enables have no budget: the ICG's 52 ps setup and its early clock leave 700 to 750 ps from a register and 415 to 475 ps from ig_valid", "Enable budgets stated, and the queue-entry enables named as part of the dispatch cone", "sign-off slack of rau_1ghz (the clock-gate checks are timed at every corner)"
-   "DR-42", "medium", "The SRAM inputs have neither a setup budget nor a hold plan at FF, where the clock lead shrinks to about 16 ps and a register over a short wire misses the 55 ps hold; the delay cells cost setup on address paths that already failed", "Both stated; hold delay cells as in the release, and the address and enable paths read after hold repair", "sign-off slack of rau_1ghz at SS and FF; make clock-tree-check on the grade (SRAM clock lead at each corner)"
-   "DR-43", "medium", "The skew aim of 70 ps was said to be what the release reached, which was 73.6 ps", "The grade expects about 74 ps with the release's tree, against the 80 ps limit", "make clock-tree-check on the grade; sign-off clocks"
+   "DR-40", "medium", "The stage budget took the 17 ps setup of falling data and ignored the clock tree; rising data needs 25 to 30 ps, and the worst path of the 850 MHz layout lost 44 ps to the tree, which leaves about 770 ps of logic, not 820", "Budget restated with rising setup and the tree's cost; the RD stage has about 700 ps", "sign-off slack of rau_1ghz: +21.7 ps at SS, the A1 loop the worst path (make grade-study)"
+   "DR-41", "medium", "Clock-gate enables have no budget: the ICG's 52 ps setup and its early clock leave 700 to 750 ps from a register and 415 to 475 ps from ig_valid", "Enable budgets stated, and the queue-entry enables named as part of the dispatch cone", "sign-off slack of rau_1ghz at SS, TT and FF, the clock-gate checks included"
+   "DR-42", "medium", "The SRAM inputs have neither a setup budget nor a hold plan at FF, where the clock lead shrinks to about 16 ps and a register over a short wire misses the 55 ps hold; the delay cells cost setup on address paths that already failed", "Both stated; hold delay cells as in the release, and the address and enable paths read after hold repair", "sign-off slack of rau_1ghz (hold +7.2 ps at FF); make grade-checks: SRAM clock pins 33.2 ps ahead at SS, 14.1 ps at FF"
+   "DR-43", "medium", "The skew aim of 70 ps was said to be what the release reached, which was 73.6 ps", "The grade expects about 74 ps with the release's tree, against the 80 ps limit", "make grade-checks: skew 63.3 ps at SS, 46.2 at TT, 38.7 at FF; sign-off clocks"
    "DR-44", "medium", "The inside budgets of the port table mixed conventions (545, 495, 445 ps, against 463 + 463 in the text)", "Inside budgets 565, 514 and 463 ps, with the logic after setup or clock-to-output beside them", "early sign-off of the grade's constraints in CI; sign-off slack"
-   "DR-45", "medium", "The shared edge's 39 ps covers an east clock that arrives earlier only; a later east clock is bounded by the two halves' hold slack", "Offset window stated for both signs and read from flat pair timing", "make pair-flat-timing on the grade at SS, TT and FF"
-   "DR-46", "medium", "The static drop with SRAM power scaled to 1 GHz is not derived, so the kept grid is not shown to hold", "Release drop of 0.82% scaled by 1.18 to about 0.97%, under 1.5%, so the grid is kept", "sign-off ir of rau_1ghz with the locked SRAM power"
-   "DR-47", "medium", "SLVT fillers are added without a reason and would count against the 28% if fillers were cells", "Reason given (the filler placer needs them beside SLVT cells), share counted without fillers and also given with them", "make grade-checks (target check); run record Speed grade"
-   "DR-48", "low", "Nothing in the plan keeps SLVT out of hold cells, clock buffers and flip-flops", "Cell lists named: no SLVT flip-flop library in synthesis, scan flip-flops and clock gates barred from repair, named LVT cells for the tree, hold and ports", "count of SLVT cells by kind in the run record Speed grade"
+   "DR-45", "medium", "The shared edge's 39 ps covers an east clock that arrives earlier only; a later east clock is bounded by the two halves' hold slack", "Offset window stated for both signs and read from flat pair timing", "make grade-checks (flat pair timing): +521.8 ps setup at SS, +55.2 ps hold at FF; integration notes, section 1 GHz speed grade"
+   "DR-46", "medium", "The static drop with SRAM power scaled to 1 GHz is not derived, so the kept grid is not shown to hold", "Release drop of 0.82% scaled by 1.18 to about 0.97%, under 1.5%, so the grid is kept", "sign-off ir of rau_1ghz with the locked SRAM power: 0.82%"
+   "DR-47", "medium", "SLVT fillers are added without a reason and would count against the 28% if fillers were cells", "Reason given (the filler placer needs them beside SLVT cells), share counted without fillers and also given with them", "make grade-checks (target check): 8.27% without fillers and taps, 3.46% with them; run record Speed grade"
+   "DR-48", "low", "Nothing in the plan keeps SLVT out of hold cells, clock buffers and flip-flops", "Cell lists named: no SLVT flip-flop library in synthesis, scan flip-flops and clock gates barred from repair, named LVT cells for the tree, hold and ports", "count of SLVT cells by kind in the run record Speed grade: none among flip-flops, clock gates, clock buffers, hold cells and port buffers"
    "DR-49", "low", "93 failing endpoints of the 850 MHz layout at 1,000 ps are in no group", "Row added for the remaining groups", "make grade-study"
    "DR-50", "low", "The architecture's worst path (A1 loop, 1,053 ps at placement) differs from the specification's (dispatch, 1,035.7 ps routed)", "The specification gives both and places the A1 loop 0.8 ps behind", "make grade-study"
-   "DR-51", "low", "The grade's starting utilization is not stated", "About 54%, as the cell count is the release's; the target check holds it", "make grade-checks (target check)"
+   "DR-51", "low", "The grade's starting utilization is not stated", "About 54%, as the cell count is the release's; the target check holds it", "make grade-checks (target check): 53.83%"
    "DR-52", "low", "The plan leaves out the four-state simulation, clock slew, power at 1 GHz, hold at TT, multicycle paths, the placement gate and the pair's configuration", "Each stated in the grade's section", "sign-off of rau_1ghz and rau_pair_1ghz"
    "DR-53", "low", "A make target for the study of the 850 MHz layout could read as a comparison study", "Kept: it gives the plan's figures and the run record's worst paths before the grade, from one command", "run record Speed grade"

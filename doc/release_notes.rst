@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.3 (in preparation)
+----------------------------
+
+Release 1.3 adds a 1 GHz speed grade of the macro, ``rau_1ghz``, for chip
+integration's faster bin. It has the release 1.2 function, and release 1.1's
+outline, pins, pin layers and pin order, so its abstract drops into the same
+tile slot; inside, it is a layout of its own for a 1,000 ps clock
+(``build/rau_1ghz/final`` and ``build/rau_1ghz/views``). ``rau``, ``rau_eco``
+and their pairs are unchanged: ``make signoff-frozen`` checks that release
+1.1's final DEF and release 1.2's ECO final DEF are rebuilt byte for byte.
+The release is not made yet: its whole run of all six levels and its release
+runs are still to come, and ``rau_eco`` of release 1.2 remains the delivered
+macro until then.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+- Levels ``rau_1ghz`` and ``rau_pair_1ghz``, with constraints at 1,000 ps
+  whose port budgets keep their share of the period (400 ps in, 451 ps out,
+  502 ps on the through bus) and the specification's other targets unchanged.
+- The grade is synthesized with LVT and SLVT logic cells (flip-flops, clock
+  gates, clock buffers, hold cells and port buffers stay LVT), and laid out by
+  the release's flow with settings of its own, release 1.1's pins copied from
+  a table, port buffers kept from repair, and a hold repair stage on the routed
+  and extracted database.
+- ``make signoff`` runs a third line for the grade and its pair, and ``make
+  release`` a release run for each.
+- The layout flow gives a buffer to an input port that meets one logic gate.
+  This changes no released layout.
+
+Figures
+~~~~~~~
+
+From the grade's sign-off run at commit 66058c8 (``SIGNOFF PASS rau_1ghz: 29
+passed``, run alone, not in a whole run) and ``make grade-checks`` on the same
+layout:
+
+============================== ======================================================
+Figure                         ``rau_1ghz``
+============================== ======================================================
+setup, SS, 1,000 ps            +21.7 ps
+hold                           +7.2 ps at FF, +14.7 ps at TT, +23.0 ps at SS
+placed cells                   57,760, SLVT 8.27%
+power, TT                      65.1 mW on the workload at 1 GHz, 53.0 mW of it the
+                               SRAMs' estimate at 3.53 and 1.42 mW each
+static drop                    0.82% (5.8 mV), limit 1.5%
+clock tree                     SS 267.3 / 63.3 ps insertion and skew
+views                          port arcs within 1.0 ps, shared edge within 0.7 ps
+shared edge, flat pair         +521.8 ps setup at SS, +55.2 ps hold at FF
+RTL check                      920 of 42,297 compare points on random cycles
+============================== ======================================================
+
+Open
+~~~~
+
+- The whole run and the release runs of release 1.3.
+- The grade's pair is open on the parasitics 'tool:' row of the other pairs,
+  with flat timing of the pair standing in.
+- The DRC deck reads a sample of the windows of each die.
+
 Release 1.2
 -----------
 

@@ -289,9 +289,10 @@ Exception status ECO
 Release 1.2 adds status register 5, arithmetic exceptions, to the released
 five-bank macro as an ECO. Its behaviour at the ports is given in the
 interface manual (section Arithmetic exceptions). Release 1.1 stays frozen:
-its RTL, testbench, layout scripts, constraints and synthesis script are not
-edited, ``make`` still rebuilds its routed database, and ``make signoff``
-checks that its final DEF equals release 1.1's byte for byte. The change is a
+its RTL, testbench, constraints and synthesis script are not edited, its
+layout scripts change only where a later grade needs them, ``make`` still
+rebuilds its routed database, and ``make signoff`` checks that its final DEF
+equals release 1.1's byte for byte, and the ECO's final DEF release 1.2's. The change is a
 patch (``eco/``) that ``make`` applies to a copy of the RTL and testbench.
 
 Logic

@@ -196,3 +196,10 @@ release-grade:
 
 release-pair-grade:
 	$(SIGNOFF) run signoff/rau_pair_1ghz.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair_1ghz.release
+
+# the picture beside the grade's run record, drawn from its final DEF
+.PHONY: grade-image
+grade-image: grade-final
+	$(GRADE_MAKE) layout-image
+	mkdir -p runs/images
+	convert $(GRADE_LAYOUT)/rau_routed.png -resize 600x -colors 64 runs/images/rau_1ghz_routed.png

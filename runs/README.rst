@@ -30,8 +30,14 @@ given once the stage that measures them has run.
    "release 1.2 whole run, rau", "8ac9c4e", "sign-off", "5", "+55.3", "0", "+1.8", "0", "0", "57,466", "9,322"
    "release 1.2 whole run, rau_eco", "8ac9c4e", "sign-off", "5", "+52.5", "0", "+1.7", "0", "0", "57,682", "9,344"
    "release 1.2 whole run, both pairs", "8ac9c4e", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
+   "850 MHz layout at 1,000 ps", "68e9a93", "rau_eco of the 1.2 whole run, timed", "5", "-131.8", "-74,681", "+24.5 (SS)", "0", "--", "57,682", "9,344"
+   "grade, synthesis with SLVT", "63fea36", "synthesis", "5", "+8 (estimate)", "--", "--", "--", "--", "49,715", "--"
+   "grade run 1b, SLVT fillers", "before 63fea36", "GDS, sign-off slack", "5", "+16.8 (flow)", "0", "+6.5 (flow, FF)", "0", "0 (router)", "58,152", "9,375"
+   "grade run 2, port buffers kept", "before 63fea36", "GDS, sign-off slack", "5", "+26.3", "0", "+3.0", "0", "0 (router)", "58,456", "9,407"
+   "grade run 3, hold repair stage", "63fea36", "sign-off, stopped before the RTL check, frozen pins failed", "5", "+21.1 (flow)", "0", "+9.0 (flow, FF)", "0", "0", "58,461", "--"
+   "grade run 4, release 1.1's pins", "28a47d5", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "57,760", "9,335"
 
-Records: ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
+Records: ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the
 testbench's surviving mutants, further DRC draws and the whole run of release
 1.1), ``closure.rst`` (grid outline, scan chains linked by clock cluster,

@@ -14,6 +14,21 @@ rau,setup_slack_ns,0.05527
 rau,synth_cells,50104
 rau,timed_endpoints,57448
 rau,wire_length_um,562150
+rau_1ghz,bench_pair_adds_per_kcycle,1000
+rau_1ghz,bench_single_adds_per_kcycle,500
+rau_1ghz,bench_spread_adds_per_kcycle,1000
+rau_1ghz,cell_area_um2,9335.3
+rau_1ghz,core_area_um2,32448.1
+rau_1ghz,die_area_um2,33242.4
+rau_1ghz,excepted_endpoints,0
+rau_1ghz,exceptions,2
+rau_1ghz,hold_slack_ns,0.007194
+rau_1ghz,period_ns,1
+rau_1ghz,power_mw,65.1244
+rau_1ghz,setup_slack_ns,0.021707
+rau_1ghz,synth_cells,49705
+rau_1ghz,timed_endpoints,57496
+rau_1ghz,wire_length_um,547989
 rau_eco,bench_pair_adds_per_kcycle,1000
 rau_eco,bench_single_adds_per_kcycle,500
 rau_eco,bench_spread_adds_per_kcycle,1000

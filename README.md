@@ -10,6 +10,9 @@ west edge to its east edge in exactly two cycles. It is hardened once as an
 ASAP7 macro of 216.000 x 153.900 um at 850 MHz and abutted to its neighbours
 in every tile.
 
+A 1 GHz speed grade of the same macro, `rau_1ghz`, has the release 1.2
+function, outline and pins, laid out again for a 1,000 ps clock (see below).
+
 ![Routed layout of rau](doc/images/rau_routed.png)
 
 The picture shows the routed block: five bank columns of a data SRAM over its
@@ -17,14 +20,38 @@ tag SRAM against the north edge, the through-bus register columns and pins on
 the west and east edges, and the router pins on the south edge. `make
 readme-image` draws it from the final DEF.
 
+**Release 1.3 (in preparation)** adds the 1 GHz speed grade `rau_1ghz`
+and its array check `rau_pair_1ghz`: the release 1.2 function (the frozen
+RTL with `eco/exceptions.patch`), synthesized for 1,000 ps with LVT and SLVT
+logic cells and laid out by the release's flow with the grade's settings in
+`flow_1ghz/`, in release 1.1's outline and with its pins copied exactly
+(`make grade-final grade-views`, in `build/rau_1ghz/final` and
+`build/rau_1ghz/views`). The plan is the block specification's section 1 GHz
+speed grade and the record `runs/speed_grade.rst`.
+
+The grade is **signed off on its own**, not yet in release 1.3's whole run.
+`make signoff-grade` on commit 66058c8 ended:
+
+    SIGNOFF PASS rau_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +21.7 ps at SS at 1,000 ps, hold +7.2 ps at FF, SLVT on 8.27% of
+the cells and the pins of release 1.1 (the sign-off `frozen` check and `make
+grade-checks`). Every own check of the grade passed with its negative run.
+Its pair `rau_pair_1ghz` shows the parasitics 'tool:' row of the other pairs
+in its own report. The delivered macros stay those of release 1.2 until
+release 1.3 is made.
+
 **Release 1.2** adds status register 5, arithmetic exceptions (NaN sum and
 overflow), to the released macro as a functional ECO on its routed database.
 The delivered macro is the ECO layout `rau_eco` (`make eco-final eco-views`,
 in `build/eco/final` and `build/eco/views`), with the pins, pin order and
-outline of release 1.1. Release 1.1 stays frozen: its RTL, testbench, layout
-scripts, constraints and synthesis script are unchanged, `make` still builds
-its routed database, and `make signoff-frozen` checks that its final DEF
-equals release 1.1's byte for byte. The change is the patch
+outline of release 1.1. Release 1.1 stays frozen: its RTL, testbench,
+constraints and synthesis script are unchanged, its layout scripts changed
+only where release 1.3's grade needed them, `make` still builds its routed
+database, and `make signoff-frozen` checks that its final DEF equals release
+1.1's byte for byte, and that the ECO's final DEF equals
+release 1.2's (a digest taken from a build of the release 1.2 commit,
+e8e6063). The change is the patch
 `eco/exceptions.patch`, which `make` applies to a copy of the RTL and
 testbench; the ECO stages are in `flow_eco/` and the record in
 `runs/eco_exceptions.rst`.
@@ -56,45 +83,44 @@ reference is `doc/integration.rst`.
 
 ## Targets and results
 
-Figures of both macros from the whole run of commit 8ac9c4e above, unless
-the row names another run. The recorded figures of every level equal those
-of the earlier runs.
+Figures of `rau` and `rau_eco` from the whole run of commit 8ac9c4e above,
+unless the row names another run. Figures of `rau_1ghz` from its sign-off run
+at commit 66058c8 (`runs/speed_grade.rst`, section Sign-off) and `make
+grade-checks` on the same layout; the grade's whole run of release 1.3 has not
+been made.
 
-| Target | Specification | `rau_eco`, release 1.2 | `rau`, release 1.1 | Status |
-|---|---|---|---|---|
-| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | die 216.000 x 153.900 um (33,242 um2), the same pins and pin order (`make eco-checks`) | die 216.000 x 153.900 um, ratio 1.404, 53.95% entering placement | met |
-| placed cells | about 52,000 | 57,682 final | 52,962 after placement repair; 57,466 final, of which 2,917 hold buffers | met |
-| SRAMs | eight planned (four banks) | ten | ten, five banks chosen to come nearest the planned cell count (`runs/bank_count.rst`) | as accepted |
-| setup at SS, 1,176 ps | no negative slack | +52.5 ps | +55.3 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
-| hold at SS, TT and FF | no negative slack | +1.7 ps at FF, +10.4 ps at TT, +23.2 ps at SS | +1.8 ps at FF, +10.4 ps at TT, +23.0 ps at SS | met, little margin |
-| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 270.9 / 73.6 ps, TT 207.2 / 56.7 ps, FF 172.0 / 49.4 ps | SS 270.8 / 73.6 ps, TT 207.1 / 56.8 ps, FF 172.0 / 49.4 ps (`make clock-tree-check`) | met |
-| clock slew at TT | at most 60 ps | 24.6 ps | 24.6 ps | met |
-| static IR drop | 1.5% in the macro | 0.82% (5.7 mV) | 0.82% (5.7 mV), at the top of the bank channels | met |
-| DRC, LVS, routing | kit deck, no open or short | pass, DRC on 71 of 352 windows | pass; DRC read 71 of 352 windows, and three further draws of 71 on the layout of release 1.0 found no judged marker; SRAMs are black boxes | met |
-| spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 | 1,000 (`bench_spread_adds_per_kcycle`) | met |
-| single-address throughput | 500 per 1,000 cycles | 500 | 500 (`bench_single_adds_per_kcycle`) | met |
-| lone add-store latency | SRAM write within 8 cycles | unchanged logic | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
-| SLVT share | at most 28% of cells | 0% | 0% | met |
-| Liberty views | within 10 ps of flat timing | every port arc within 0.1 ps; every shared-edge path within 10 ps, the worst ones within 0.5 ps, at SS, TT and FF (`make eco-checks`) | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps (`make views-check`) | met |
-| mutants, coverage | 85% / 70%; 90% lines and branches | 100% in the default draw, draws 8 and 9 pass with three survivors that the record explains; 100% lines, 99.5% branches | 30 of 30, 19 of 20 in the default draw; 100% lines, 99.5% branches | met |
-| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 1,185 of 42,297 RTL compare points rest on random cycles; the ECO netlist also proved equal to the patched RTL (`make eco-equiv`) | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
-| power | none | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | 55.6 mW at TT; two abutted instances 111.5 mW | recorded |
-| shared edge of two instances | meet timing, no electrical violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation | the same figures | met flat |
-| array check | SIGNOFF PASS | `rau_pair_eco`: `SIGNOFF OPEN` on the parasitics tool row alone; setup +234.4 ps, hold +26.5 ps, 111.6 mW | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone; 111.5 mW | open (tool) |
+| Target | Specification | `rau_1ghz`, 1 GHz grade | `rau_eco`, release 1.2 | `rau`, release 1.1 | Status |
+|---|---|---|---|---|---|
+| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | die 216.000 x 153.900 um, 53.83% entering placement; ports, pins, pin order and outline equal to release 1.1 (sign-off `frozen`, `make grade-checks`) | die 216.000 x 153.900 um (33,242 um2), the same pins and pin order (`make eco-checks`) | die 216.000 x 153.900 um, ratio 1.404, 53.95% entering placement | met |
+| placed cells | about 52,000 | 57,760 final | 57,682 final | 52,962 after placement repair; 57,466 final, of which 2,917 hold buffers | met |
+| SRAMs | eight planned (four banks) | ten | ten | ten, five banks chosen to come nearest the planned cell count (`runs/bank_count.rst`) | as accepted |
+| setup at SS | no negative slack at the level's period | +21.7 ps at 1,000 ps | +52.5 ps at 1,176 ps | +55.3 ps at 1,176 ps, TNS 0, extracted, 5% OCV, 10% on SRAMs | met |
+| hold at SS, TT and FF | no negative slack | +7.2 ps at FF, +14.7 ps at TT, +23.0 ps at SS | +1.7 ps at FF, +10.4 ps at TT, +23.2 ps at SS | +1.8 ps at FF, +10.4 ps at TT, +23.0 ps at SS | met |
+| clock tree | insertion at most 350 ps, skew at most 80 ps, SRAM pins included | SS 267.3 / 63.3 ps, TT 195.6 / 46.2 ps, FF 158.0 / 38.7 ps | SS 270.9 / 73.6 ps, TT 207.2 / 56.7 ps, FF 172.0 / 49.4 ps | SS 270.8 / 73.6 ps, TT 207.1 / 56.8 ps, FF 172.0 / 49.4 ps (`make clock-tree-check`) | met |
+| clock slew at TT | at most 60 ps | 26.4 ps | 24.6 ps | 24.6 ps | met |
+| static IR drop | 1.5% in the macro | 0.82% (5.8 mV) with the SRAM power scaled to 1 GHz | 0.82% (5.7 mV) | 0.82% (5.7 mV), at the top of the bank channels | met |
+| DRC, LVS, routing | kit deck, no open or short | pass, DRC on 71 of 352 windows | pass, DRC on 71 of 352 windows | pass; DRC read 71 of 352 windows, and three further draws of 71 on the layout of release 1.0 found no judged marker; SRAMs are black boxes | met |
+| spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 | 1,000 | 1,000 (`bench_spread_adds_per_kcycle`) | met |
+| single-address throughput | 500 per 1,000 cycles | 500 | 500 | 500 (`bench_single_adds_per_kcycle`) | met |
+| lone add-store latency | SRAM write within 8 cycles | unchanged logic | unchanged logic | 8th edge with 5 banks, 7th with 4 (own latency test, sweeps active) | met |
+| SLVT share | at most 28% of cells | 8.27% (4,777 of 57,760; 3.46% with fillers and taps) | 0% | 0% | met |
+| Liberty views | within 10 ps of flat timing | every port arc within 1.0 ps, every shared-edge path within 0.7 ps, at SS, TT and FF (`make grade-checks`) | every port arc within 0.1 ps; every shared-edge path within 10 ps, the worst ones within 0.5 ps, at SS, TT and FF (`make eco-checks`) | every port arc within 1.5 ps, every shared-edge path of the pair within 0.6 ps (`make views-check`) | met |
+| mutants, coverage | 85% / 70%; 90% lines and branches | 30 of 30, 20 of 20; 100% lines, 99.5% branches | 100% in the default draw, draws 8 and 9 pass with three survivors that the record explains; 100% lines, 99.5% branches | 30 of 30, 19 of 20 in the default draw; 100% lines, 99.5% branches | met |
+| equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 920 of 42,297 RTL compare points rest on random cycles; the routed netlist also proved equal to the patched RTL (`make grade-equiv`) | both pass; 1,185 of 42,297 RTL compare points rest on random cycles; the ECO netlist also proved equal to the patched RTL (`make eco-equiv`) | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
+| power | none | 65.1 mW at TT on the workload at 1 GHz, 53.0 mW of it the SRAMs' estimate | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | 55.6 mW at TT; two abutted instances 111.5 mW | recorded |
+| shared edge of two instances | meet timing, no electrical violation | flat: +521.8 ps setup at SS, +55.2 ps hold at FF, no slew, capacitance or fanout violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation | the same figures | met flat |
+| array check | SIGNOFF PASS | `rau_pair_1ghz`: the parasitics tool row in its own report (`--only parasitics`: 272 of 2,668 nets); its whole sign-off run is not recorded yet | `rau_pair_eco`: `SIGNOFF OPEN` on the parasitics tool row alone; setup +234.4 ps, hold +26.5 ps, 111.6 mW | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone; 111.5 mW | open (tool) |
 
 ## Open items
 
 The SRAM figures rest on typical-only views and are estimates. RTL freeze
 and the frozen outline are in the specification (section RTL freeze).
 
-Both pairs therefore stay open, and fail the release bars, on one row each
-of `tb/pending`.
-
-Both array checks stay open on one row each of `tb/pending`:
+The three array checks stay open on one row each of `tb/pending`:
 
 | Row | Cause | Stand-in |
 |---|---|---|
-| `rau_pair:parasitics`, `rau_pair_eco:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics | `make pair-flat-timing` (and its run on the ECO macros in `make eco-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
+| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (seen in each pair's own report, the grade's with `--only parasitics` on this session's layouts) | `make pair-flat-timing` (and its runs on the ECO macros in `make eco-checks` and on the grade's macros in `make grade-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
 
 The row was tried again with sign-off command 1.6d before the whole run
 (`--only parasitics` on `rau_pair`): still 272 of 2,668 nets without
@@ -117,6 +143,12 @@ in every bank that catches it. Draw 8 still leaves a clock gate enable held
 open (power only), the add-store counter's bit 25 and the grant order. Every
 draw passes its bars.
 
+Release 1.3 is not made yet. Its whole run (one `make signoff` of all six
+levels on a clean checkout of one commit, with `--record`) and its release
+runs have not been made; `make signoff` now runs three lines (frozen, ECO,
+grade), which have not yet run together, so their time and peak memory are
+not measured.
+
 Also open: compare points of the RTL check that stay on random cycles
 (`runs/equiv_points.rst`), hold at FF with 1.7 ps of margin on `rau_eco`
 (1.8 ps on `rau`), and DRC read on a sample of the windows in each run.
@@ -135,23 +167,27 @@ It runs the sign-off of the lock, design files, testbench, mutants and
 coverage, the same sign-off of the patched copy of the exception-status ECO
 (lock, design files and its testbench) with the early sign-off of its
 constraints and its bench at three and four banks (and that bench failing on
-the frozen RTL), synthesis, equivalence of the synthesized netlist, the
+the frozen RTL), synthesis of the 1 GHz grade with the early sign-off of its
+constraints, synthesis, equivalence of the synthesized netlist, the
 layout through global placement and repair, equivalence of the placed
 netlist, the early sign-off of both levels, the floorplan check with its
 negative run, the layout target check, the scan shift simulation of all 16
 chains with its negative run, and the latency, rate and four-state tests, and
 ends with a count of passed and failed steps. On a clean clone of commit
-062a527, with an emptied environment and the system's path alone, it passed
-16 of 16 steps in 17 minutes on 15 cores, beside two sign-off runs.
+a3e4729, with an emptied environment and the system's path alone, it passed
+17 of 17 steps in 20 minutes 17 seconds on 15 cores, beside one sign-off run.
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
 | `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order (doc/integration.rst) |
-| `make signoff` | every layout from the sources to GDS, the ECO and both pairs included, then the frozen and the ECO lines side by side: the sign-off command on each level with `--record` and the project's own checks between them (232 minutes on 15 cores, peaking near 40 GB) |
-| `make release` | the sign-off command with the release bars on every level (`make release-rau`, `release-pair`, `release-eco`, `release-pair-eco` one at a time) |
+| `make signoff` | every layout from the sources to GDS, the ECO, the grade and the three pairs included, then the frozen, ECO and grade lines side by side: the sign-off command on each level with `--record` and the project's own checks (two lines took 232 minutes on 15 cores, peaking near 40 GB, in release 1.2; three lines have not run yet) |
+| `make release` | the sign-off command with the release bars on every level (`make release-rau`, `release-pair`, `release-eco`, `release-pair-eco`, `release-grade`, `release-pair-grade` one at a time) |
 | `make eco-layout` | the exception-status ECO on release 1.1's routed database, stage by stage (`build/eco/phys`) |
 | `make eco-checks` | the own checks of the release on the ECO layout, its views and its pair, the overflow proof and the bench at three and four banks |
+| `make grade-final grade-views` | the 1 GHz speed grade from the patched RTL to GDS and its hand-off views (`build/rau_1ghz`), stage by stage with the hold repair on the routed database |
+| `make grade-checks` | the own checks on the grade, its views and its pair, with its pins against release 1.1's and its routed netlist against the patched RTL |
+| `make grade-study` | the worst paths at SS under the grade's constraints, of the delivered 850 MHz layout and of the grade |
 | `make model` | protocol and pipeline models, outside CI |
 | `make help` | every other target |
 
@@ -167,8 +203,9 @@ every result and is never committed.
 | `tests/` | latency, rate, four-state and scan tests, unit tests, the pair's faults, and test inputs generated by `model/gen_cases.py` in `tests/cases/` |
 | `model/`, `murphi/` | bit-exact reference model, and the protocol and pipeline models |
 | `constraints/` | SDC of the `func` and `shift` modes for both levels, and of the timing views |
-| `flow/`, `flow_pair/` | floorplan, power grid, pins, scan, placement, clock tree, repair, routing and finishing scripts of each level (frozen at release 1.1) |
+| `flow/`, `flow_pair/` | floorplan, power grid, pins, scan, placement, clock tree, repair, routing and finishing scripts of each level (release 1.1's final DEF and release 1.2's ECO final DEF rebuild from them byte for byte, `make signoff-frozen`) |
 | `eco/`, `flow_eco/` | the exception-status patch of the RTL and testbench, and the ECO stages, views and checks of release 1.2 |
+| `flow_1ghz/` | the 1 GHz speed grade: its settings over the release's flow, the hold repair on the routed database, and its make rules |
 | `views/` | generators of the hand-off views |
 | `scripts/` | floorplan, target, clock tree, views and flat pair timing checks, pictures and build helpers |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
