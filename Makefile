@@ -162,10 +162,10 @@ SIGNOFF_JOBS ?= 12
 # Every layout is built first, one stage after the other, so that the sign-off runs below only read them. The
 # frozen macro and its pair, the ECO macro and its pair, and the speed grade and its pair are then three lines
 # of runs side by side, each on SIGNOFF_LINE_JOBS cores. Within a line the macro's run comes before its pair's,
-# since the pair's levels check reads its report. A sign-off run needs most of its memory in its first quarter
-# hour, while its timing checks run, and then little more than the RTL check, which takes most of its time on
-# one core; so the ECO and grade lines run their own checks (about 20 and 30 minutes) ahead of their macro's run,
-# and no two runs start together.
+# since the pair's levels check reads its report. A macro's run needs 15 to 24 GB while its timing checks run,
+# in its first 25 minutes, and then about 8 GB while its RTL check runs on one core, so no two runs may start
+# together: the ECO line first runs its own checks (about 20 minutes), and the grade line the frozen macro's own
+# checks and its own (about 30 minutes).
 SIGNOFF_LINE_JOBS ?= 5
 SIGNOFF_LAYOUTS := synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout \
   grade-synth grade-final grade-views grade-pair-layout
@@ -176,13 +176,13 @@ signoff:
 
 .PHONY: signoff-line-frozen signoff-line-eco signoff-line-grade
 signoff-line-frozen:
-	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-rau signoff-checks signoff-pair
+	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-rau signoff-pair
 
 signoff-line-eco:
 	$(MAKE) --no-print-directory -j1 signoff-eco-checks signoff-eco signoff-pair-eco
 
 signoff-line-grade:
-	$(MAKE) --no-print-directory -j1 signoff-grade-checks signoff-grade signoff-pair-grade
+	$(MAKE) --no-print-directory -j1 signoff-checks signoff-grade-checks signoff-grade signoff-pair-grade
 
 signoff-rau: synth final views
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau.full

@@ -174,8 +174,8 @@ netlist, the early sign-off of both levels, the floorplan check with its
 negative run, the layout target check, the scan shift simulation of all 16
 chains with its negative run, and the latency, rate and four-state tests, and
 ends with a count of passed and failed steps. On a clean clone of commit
-a3e4729, with an emptied environment and the system's path alone, it passed
-17 of 17 steps in 20 minutes 17 seconds on 15 cores, beside one sign-off run.
+76a8260, with an emptied environment and the system's path alone, it passed
+17 of 17 steps in 19 minutes 12 seconds on 15 cores, beside one sign-off run.
 
 | Command | What it does |
 |---|---|
