@@ -57,8 +57,9 @@ Open
 ~~~~
 
 - The whole run and the release runs of release 1.3.
-- The grade's pair is open on the parasitics 'tool:' row of the other pairs,
-  with flat timing of the pair standing in.
+- The grade's pair ends ``SIGNOFF OPEN rau_pair_1ghz: 28 passed; open:
+  parasitics`` on the 'tool:' row of the other pairs, with flat timing of the
+  pair standing in (setup +141.6 ps, hold +26.6 ps, 130.6 mW).
 - The DRC deck reads a sample of the windows of each die.
 
 Release 1.2

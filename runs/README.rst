@@ -36,6 +36,8 @@ given once the stage that measures them has run.
    "grade run 2, port buffers kept", "before 63fea36", "GDS, sign-off slack", "5", "+26.3", "0", "+3.0", "0", "0 (router)", "58,456", "9,407"
    "grade run 3, hold repair stage", "63fea36", "sign-off, stopped before the RTL check, frozen pins failed", "5", "+21.1 (flow)", "0", "+9.0 (flow, FF)", "0", "0", "58,461", "--"
    "grade run 4, release 1.1's pins", "28a47d5", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "57,760", "9,335"
+   "grade sign-off with record, rau_1ghz", "66058c8", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "57,760", "9,335"
+   "grade sign-off with record, rau_pair_1ghz", "66058c8", "sign-off, pair", "5", "+141.6", "0", "+26.6", "0", "0", "--", "88.0"
 
 Records: ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the

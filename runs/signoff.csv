@@ -62,6 +62,24 @@ rau_pair,setup_slack_ns,0.23435
 rau_pair,synth_cells,0
 rau_pair,timed_endpoints,2844
 rau_pair,wire_length_um,16351.8
+rau_pair_1ghz,bench_east_pair_adds_per_kcycle,1000
+rau_pair_1ghz,bench_east_single_adds_per_kcycle,500
+rau_pair_1ghz,bench_east_spread_adds_per_kcycle,1000
+rau_pair_1ghz,bench_west_pair_adds_per_kcycle,1000
+rau_pair_1ghz,bench_west_single_adds_per_kcycle,500
+rau_pair_1ghz,bench_west_spread_adds_per_kcycle,1000
+rau_pair_1ghz,cell_area_um2,87.9757
+rau_pair_1ghz,core_area_um2,76055.1
+rau_pair_1ghz,die_area_um2,76907.8
+rau_pair_1ghz,excepted_endpoints,0
+rau_pair_1ghz,exceptions,2
+rau_pair_1ghz,hold_slack_ns,0.026638
+rau_pair_1ghz,period_ns,1
+rau_pair_1ghz,power_mw,130.608
+rau_pair_1ghz,setup_slack_ns,0.141547
+rau_pair_1ghz,synth_cells,0
+rau_pair_1ghz,timed_endpoints,2844
+rau_pair_1ghz,wire_length_um,16351.8
 rau_pair_eco,bench_east_pair_adds_per_kcycle,1000
 rau_pair_eco,bench_east_single_adds_per_kcycle,500
 rau_pair_eco,bench_east_spread_adds_per_kcycle,1000

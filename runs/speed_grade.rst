@@ -188,7 +188,19 @@ check 65) wrote the grade's 15 figures and ended::
    figures: ... synth_cells=49705 ... cell_area_um2=9335.3 wire_length_um=5.4799e+05 power_mw=65.124
             period_ns=1 setup_slack_ns=0.021707 hold_slack_ns=0.007194 timed_endpoints=57496 ...
 
-Both runs gave the same figures. Among the checks: ``frozen`` held ports,
+Both runs gave the same figures. The grade's pair then ran at the same
+commit, on the grade's views and with its levels check reading that report
+(``-j 8``, with ``--record``, 74 minutes)::
+
+   SIGNOFF OPEN rau_pair_1ghz (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+   figures: ... power_mw=130.61 period_ns=1 setup_slack_ns=0.14155 hold_slack_ns=0.026638 ...
+
+Its one open item is the 'tool:' row of the 272 abutted shared-edge nets, as
+for the other pairs. Its mutant check passed its bar but left survivor 22,
+``stage_sum[2]`` inverted in the all-ones term of the rounding carry of one
+adder of ``u_east``: the pair's bench does not reach a sum whose mantissa bits
+25 to 3 are all ones with bit 2 clear. The testbench is locked, so the
+survivor is listed here; the macro's own bench caught all 30 of its draw. Among the checks: ``frozen`` held ports,
 pins, pin order and outline against release 1.1's routed macro; ``slack`` at
 SS, TT and FF in both modes (setup +21.7 ps at SS, hold +7.2 ps at FF, +14.7
 ps at TT, +23.0 ps at SS); ``clocks`` with a clock slew of 26.4 ps; ``ir``
@@ -220,9 +232,9 @@ Not run or open
 
 - The grade was signed off alone, not in the whole run of release 1.3, and
   no release run of it has been made.
-- Its pair is open on the parasitics 'tool:' row, seen in its own report
-  (``--only parasitics``: 272 of 2,668 nets at SS, TT and FF); flat timing of
-  the pair stands in.
+- Its pair is open on the parasitics 'tool:' row (272 of 2,668 nets at SS,
+  TT and FF); flat timing of the pair stands in. Survivor 22 of the pair's
+  mutant draw (above) has no better test, since the testbench is locked.
 - Useful skew was not used, and the floorplan is the release's; neither was
   needed.
 - 920 compare points of the RTL check rest on random cycles, and DRC read 71

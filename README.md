@@ -37,9 +37,10 @@ The grade is **signed off on its own**, not yet in release 1.3's whole run.
 with setup +21.7 ps at SS at 1,000 ps, hold +7.2 ps at FF, SLVT on 8.27% of
 the cells and the pins of release 1.1 (the sign-off `frozen` check and `make
 grade-checks`). Every own check of the grade passed with its negative run.
-Its pair `rau_pair_1ghz` shows the parasitics 'tool:' row of the other pairs
-in its own report. The delivered macros stay those of release 1.2 until
-release 1.3 is made.
+Its pair, run after it at the same commit, ended `SIGNOFF OPEN
+rau_pair_1ghz (not signed off): 28 passed; open: parasitics`, on the 'tool:'
+row of the other pairs alone. The delivered macros stay those of release 1.2
+until release 1.3 is made.
 
 **Release 1.2** adds status register 5, arithmetic exceptions (NaN sum and
 overflow), to the released macro as a functional ECO on its routed database.
@@ -109,7 +110,7 @@ been made.
 | equivalence | netlist equal to the synthesized netlist and to the RTL | both pass; 920 of 42,297 RTL compare points rest on random cycles; the routed netlist also proved equal to the patched RTL (`make grade-equiv`) | both pass; 1,185 of 42,297 RTL compare points rest on random cycles; the ECO netlist also proved equal to the patched RTL (`make eco-equiv`) | both pass; 921 of 42,261 RTL compare points rest on random cycles (`runs/equiv_points.rst`) | met |
 | power | none | 65.1 mW at TT on the workload at 1 GHz, 53.0 mW of it the SRAMs' estimate | 55.6 mW at TT on the workload, 45.2 mW of it the SRAMs' estimate | 55.6 mW at TT; two abutted instances 111.5 mW | recorded |
 | shared edge of two instances | meet timing, no electrical violation | flat: +521.8 ps setup at SS, +55.2 ps hold at FF, no slew, capacitance or fanout violation | flat: +646.9 ps setup at SS, +57.6 ps hold at FF, no slew, capacitance or fanout violation | the same figures | met flat |
-| array check | SIGNOFF PASS | `rau_pair_1ghz`: the parasitics tool row in its own report (`--only parasitics`: 272 of 2,668 nets); its whole sign-off run is not recorded yet | `rau_pair_eco`: `SIGNOFF OPEN` on the parasitics tool row alone; setup +234.4 ps, hold +26.5 ps, 111.6 mW | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone; 111.5 mW | open (tool) |
+| array check | SIGNOFF PASS | `rau_pair_1ghz`: `SIGNOFF OPEN` on the parasitics tool row alone (28 passed); setup +141.6 ps, hold +26.6 ps, 130.6 mW | `rau_pair_eco`: `SIGNOFF OPEN` on the parasitics tool row alone; setup +234.4 ps, hold +26.5 ps, 111.6 mW | `rau_pair`: `SIGNOFF OPEN` on the parasitics tool row alone; 111.5 mW | open (tool) |
 
 ## Open items
 
@@ -120,7 +121,7 @@ The three array checks stay open on one row each of `tb/pending`:
 
 | Row | Cause | Stand-in |
 |---|---|---|
-| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (seen in each pair's own report, the grade's with `--only parasitics` on this session's layouts) | `make pair-flat-timing` (and its runs on the ECO macros in `make eco-checks` and on the grade's macros in `make grade-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
+| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (seen in each pair's own report, the grade's in its sign-off run at commit 66058c8) | `make pair-flat-timing` (and its runs on the ECO macros in `make eco-checks` and on the grade's macros in `make grade-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
 
 The row was tried again with sign-off command 1.6d before the whole run
 (`--only parasitics` on `rau_pair`): still 272 of 2,668 nets without
