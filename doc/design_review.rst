@@ -62,7 +62,7 @@ specification and the RTL, and the test or run that covers it.
    "DR-47", "medium", "SLVT fillers are added without a reason and would count against the 28% if fillers were cells", "Reason given (the filler placer needs them beside SLVT cells), share counted without fillers and also given with them", "make grade-checks (target check): 8.27% without fillers and taps, 3.46% with them; run record Speed grade"
    "DR-48", "low", "Nothing in the plan keeps SLVT out of hold cells, clock buffers and flip-flops", "Cell lists named: no SLVT flip-flop library in synthesis, scan flip-flops and clock gates barred from repair, named LVT cells for the tree, hold and ports", "count of SLVT cells by kind in the run record Speed grade: none among flip-flops, clock gates, clock buffers, hold cells and port buffers"
    "DR-49", "low", "93 failing endpoints of the 850 MHz layout at 1,000 ps are in no group", "Row added for the remaining groups", "make grade-study"
-   "DR-50", "low", "The architecture's worst path (A1 loop, 1,053 ps at placement) differs from the specification's (dispatch, 1,035.7 ps routed)", "The specification gives both and places the A1 loop 0.8 ps behind", "make grade-study"
+   "DR-50", "low", "Two worst paths are named for the 850 MHz layout at 1,000 ps: the A1 loop, 1,053 ps of arrival at placement, and the dispatch cone, 1,035.7 ps routed", "The specification gives both and places the A1 loop 0.8 ps behind", "make grade-study"
    "DR-51", "low", "The grade's starting utilization is not stated", "About 54%, as the cell count is the release's; the target check holds it", "make grade-checks (target check): 53.83%"
    "DR-52", "low", "The plan leaves out the four-state simulation, clock slew, power at 1 GHz, hold at TT, multicycle paths, the placement gate and the pair's configuration", "Each stated in the grade's section", "sign-off of rau_1ghz and rau_pair_1ghz"
    "DR-53", "low", "A make target for the study of the 850 MHz layout could read as a comparison study", "Kept: it gives the plan's figures and the run record's worst paths before the grade, from one command", "run record Speed grade"

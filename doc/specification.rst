@@ -490,8 +490,8 @@ enables, egress counters, flush)
 
 The worst path takes 1,035.7 ps from the launch clock pin to the data pin
 against 903.9 ps required, so about 13% of its delay must come out in the
-implementation. The A1 loop that the architecture names (1,053 ps of arrival
-at placement) is the second group here, 0.8 ps behind. The clock tree of that
+implementation. The A1 loop, estimated first at 1,053 ps of arrival at
+placement, is the second group here, 0.8 ps behind. The clock tree of that
 layout reads 270.9 ps of insertion and 73.6 ps of skew at SS. The capture
 clock of the worst path arrives 53 ps before its launch clock, so the tree
 costs that path 44 ps after the reconvergence pessimism is removed.

@@ -127,7 +127,7 @@ groups under 60 ps::
        49.3      3  g_bank[*].u_bank.u_evict.g_entry[*].stored[*] -> u_egress.flit_q[*]
 
 The dispatch cone that led at 850 MHz (-131.8 ps) now has 40 ps to spare,
-and the A1 forward loop, which the architecture named, is the worst path
+and the A1 forward loop, which the first estimate at placement named, is the worst path
 (+14.4 ps in the flow's timing). The eviction path to egress went from
 -113.0 to +49.3 ps.
 
