@@ -11,9 +11,10 @@ tile slot; inside, it is a layout of its own for a 1,000 ps clock
 (``build/rau_1ghz/final`` and ``build/rau_1ghz/views``). ``rau``, ``rau_eco``
 and their pairs are unchanged: ``make signoff-frozen`` checks that release
 1.1's final DEF and release 1.2's ECO final DEF are rebuilt byte for byte.
-The release is not made yet: its whole run of all six levels and its release
-runs are still to come, and ``rau_eco`` of release 1.2 remains the delivered
-macro until then.
+The release is not made yet: its whole run of all six levels is made
+(commit 3d86c39, below), its release runs on those layouts are still to be
+recorded, and ``rau_eco`` of release 1.2 remains the delivered macro until
+then.
 
 Changes since 1.2
 ~~~~~~~~~~~~~~~~~
@@ -34,9 +35,14 @@ Changes since 1.2
 Figures
 ~~~~~~~
 
-From the grade's sign-off run at commit 66058c8 (``SIGNOFF PASS rau_1ghz: 29
-passed``, run alone, not in a whole run) and ``make grade-checks`` on the same
-layout:
+From the whole run of ``make signoff`` on a clean clone of commit 3d86c39
+(220 minutes, three lines side by side, peak memory 43.1 GB), which ended
+``SIGNOFF PASS rau_1ghz: 28 passed``, ``SIGNOFF PASS rau: 27 passed`` and
+``SIGNOFF PASS rau_eco: 28 passed``, the three array checks open on their
+'tool:' row alone, and from ``make grade-checks`` in that run. The ``lock``
+check compared nothing in the three macro runs, since the clone lay outside
+the working area; ``signoff lock`` in the clone passed during the run. The
+grade's figures equal those of its own sign-off at commit 66058c8:
 
 ============================== ======================================================
 Figure                         ``rau_1ghz``
@@ -56,10 +62,13 @@ RTL check                      920 of 42,297 compare points on random cycles
 Open
 ~~~~
 
-- The whole run and the release runs of release 1.3.
-- The grade's pair ends ``SIGNOFF OPEN rau_pair_1ghz: 28 passed; open:
-  parasitics`` on the 'tool:' row of the other pairs, with flat timing of the
-  pair standing in (setup +141.6 ps, hold +26.6 ps, 130.6 mW).
+- The release runs of release 1.3.
+- The grade's pair ends ``SIGNOFF OPEN rau_pair_1ghz (not signed off): 28
+  passed; open: parasitics`` on the 'tool:' row of the other pairs, with flat
+  timing of the pair standing in (setup +141.6 ps, hold +26.6 ps, 130.6 mW).
+- The pair's bench on the release 1.2 function leaves mutant 22 alive
+  (``stage_sum[2]`` in the all-ones term of the rounding carry), above the
+  bar; the bench is locked.
 - The DRC deck reads a sample of the windows of each die.
 
 Release 1.2

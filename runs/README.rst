@@ -38,8 +38,13 @@ given once the stage that measures them has run.
    "grade run 4, release 1.1's pins", "28a47d5", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "57,760", "9,335"
    "grade sign-off with record, rau_1ghz", "66058c8", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "57,760", "9,335"
    "grade sign-off with record, rau_pair_1ghz", "66058c8", "sign-off, pair", "5", "+141.6", "0", "+26.6", "0", "0", "--", "88.0"
+   "release 1.3 whole run, rau", "3d86c39", "sign-off", "5", "+55.3", "0", "+1.8", "0", "0", "57,466", "9,322"
+   "release 1.3 whole run, rau_eco", "3d86c39", "sign-off", "5", "+52.5", "0", "+1.7", "0", "0", "57,682", "9,344"
+   "release 1.3 whole run, rau_1ghz", "3d86c39", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "57,760", "9,335"
+   "release 1.3 whole run, rau_pair and rau_pair_eco", "3d86c39", "sign-off, pair", "5", "+234.4", "0", "+26.5", "0", "0", "1,199", "88.0"
+   "release 1.3 whole run, rau_pair_1ghz", "3d86c39", "sign-off, pair", "5", "+141.6", "0", "+26.6", "0", "0", "--", "88.0"
 
-Records: ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
+Records: ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the
 testbench's surviving mutants, further DRC draws and the whole run of release
 1.1), ``closure.rst`` (grid outline, scan chains linked by clock cluster,

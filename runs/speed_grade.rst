@@ -230,8 +230,9 @@ starting utilization       about 54%                    53.83%
 Not run or open
 ---------------
 
-- The grade was signed off alone, not in the whole run of release 1.3, and
-  no release run of it has been made.
+- The grade was then signed off again in release 1.3's whole run at commit
+  3d86c39 with the same figures (``release_1_3.rst``); its release runs are
+  not yet recorded.
 - Its pair is open on the parasitics 'tool:' row (272 of 2,668 nets at SS,
   TT and FF); flat timing of the pair stands in. Survivor 22 of the pair's
   mutant draw (above) has no better test, since the testbench is locked.

@@ -29,18 +29,30 @@ logic cells and laid out by the release's flow with the grade's settings in
 `build/rau_1ghz/views`). The plan is the block specification's section 1 GHz
 speed grade and the record `runs/speed_grade.rst`.
 
-The grade is **signed off on its own**, not yet in release 1.3's whole run.
-`make signoff-grade` on commit 66058c8 ended:
+The grade is **signed off** in release 1.3's whole run: one `make signoff`
+of all six levels on a clean clone of commit 3d86c39, with an empty
+`build/`, ran 220 minutes (three lines side by side, peak memory 43.1 GB)
+and ended with exit 0 (`runs/release_1_3.rst`):
 
-    SIGNOFF PASS rau_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    build/rau/final/rau.def: OK
+    build/eco/final/rau.def: OK
+    SIGNOFF PASS rau: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rau_1ghz: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rau_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN rau_pair (not signed off): 27 passed; open: parasitics; ...
+    SIGNOFF OPEN rau_pair_1ghz (not signed off): 28 passed; open: parasitics; ...
+    SIGNOFF OPEN rau_pair_eco (not signed off): 28 passed; open: parasitics; ...
 
-with setup +21.7 ps at SS at 1,000 ps, hold +7.2 ps at FF, SLVT on 8.27% of
-the cells and the pins of release 1.1 (the sign-off `frozen` check and `make
-grade-checks`). Every own check of the grade passed with its negative run.
-Its pair, run after it at the same commit, ended `SIGNOFF OPEN
-rau_pair_1ghz (not signed off): 28 passed; open: parasitics`, on the 'tool:'
-row of the other pairs alone. The delivered macros stay those of release 1.2
-until release 1.3 is made.
+The grade has setup +21.7 ps at SS at 1,000 ps, hold +7.2 ps at FF, SLVT on
+8.27% of the cells and the pins of release 1.1 (the sign-off `frozen` check
+and `make grade-checks`). Every own check of the three macros passed with
+its negative run, and every recorded figure repeated. The pairs are open on
+their 'tool:' row alone. The `lock` check had no reference to compare in the
+first four runs, since the clone lay outside the working area; `signoff lock`
+in the clone then passed, as did the lock check of the two later runs (see
+the record). The release runs of release 1.3 (`make release` on these
+layouts) have not yet been recorded, so the delivered macros stay those of
+release 1.2 until they are.
 
 **Release 1.2** adds status register 5, arithmetic exceptions (NaN sum and
 overflow), to the released macro as a functional ECO on its routed database.
@@ -84,11 +96,11 @@ reference is `doc/integration.rst`.
 
 ## Targets and results
 
-Figures of `rau` and `rau_eco` from the whole run of commit 8ac9c4e above,
-unless the row names another run. Figures of `rau_1ghz` from its sign-off run
-at commit 66058c8 (`runs/speed_grade.rst`, section Sign-off) and `make
-grade-checks` on the same layout; the grade's whole run of release 1.3 has not
-been made.
+Figures of `rau`, `rau_eco` and `rau_1ghz` from release 1.3's whole run of
+commit 3d86c39 above (`runs/release_1_3.rst`), unless the row names another
+run; its sign-off figures and own checks equal those of release 1.2's whole
+run (commit 8ac9c4e) for `rau` and `rau_eco` and those of the grade's own
+sign-off at commit 66058c8 for `rau_1ghz`.
 
 | Target | Specification | `rau_1ghz`, 1 GHz grade | `rau_eco`, release 1.2 | `rau`, release 1.1 | Status |
 |---|---|---|---|---|---|
@@ -121,16 +133,17 @@ The three array checks stay open on one row each of `tb/pending`:
 
 | Row | Cause | Stand-in |
 |---|---|---|
-| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (seen in each pair's own report, the grade's in its sign-off run at commit 66058c8) | `make pair-flat-timing` (and its runs on the ECO macros in `make eco-checks` and on the grade's macros in `make grade-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
+| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics` | tool: the 272 shared-edge nets (`middle_data[0..255]`, `middle_side[0..15]`, as the report names them) join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (seen in each pair's own report, in release 1.3's whole run at commit 3d86c39 too) | `make pair-flat-timing` (and its runs on the ECO macros in `make eco-checks` and on the grade's macros in `make grade-checks`), which reads their wire from the macro's own extraction and fails if the shared edge misses |
 
-The row was tried again with sign-off command 1.6d before the whole run
-(`--only parasitics` on `rau_pair`): still 272 of 2,668 nets without
-parasitics. In the whole run both pairs passed every other check, among them
-power and drop with each macro counted at its own run's power, the levels
-check on that run's report, DRC, LVS, the pair's bench and mutants, and the
-four planted faults. `make eco-checks` ran the pair's flat timing on the ECO
-macros: +646.9 ps setup at SS and +57.6 ps hold at FF on the shared edge,
-with no slew, capacitance or fanout violation.
+The row was tried again in release 1.3's whole run with sign-off command
+1.6d, on all three pairs: still 272 of 2,668 loaded nets without parasitics
+at SS, TT and FF. In that run the three pairs passed every other check,
+among them power and drop with each macro counted at its own run's power,
+the levels check on that run's report, DRC, LVS, the pair's bench and
+mutants, and the four planted faults. The flat timing of the pair on the
+same layouts: +646.9 ps setup at SS and +57.6 ps hold at FF on the shared
+edge of `rau` and of `rau_eco`, +521.8 ps and +55.2 ps on that of
+`rau_1ghz`, with no slew, capacitance or fanout violation.
 
 Mutants that survive the release 1.1 testbench in some draw
 (`runs/release_1_1.rst`): an extra SRAM read that only the SRAM pins show,
@@ -144,11 +157,12 @@ in every bank that catches it. Draw 8 still leaves a clock gate enable held
 open (power only), the add-store counter's bit 25 and the grant order. Every
 draw passes its bars.
 
-Release 1.3 is not made yet. Its whole run (one `make signoff` of all six
-levels on a clean checkout of one commit, with `--record`) and its release
-runs have not been made; `make signoff` now runs three lines (frozen, ECO,
-grade), which have not yet run together, so their time and peak memory are
-not measured.
+Release 1.3 is not made yet. Its whole run is made (commit 3d86c39, above);
+its release runs on that run's layouts, at the same commit, have not been
+recorded. The whole run's `lock` check compared nothing in four of its six
+runs (see above). The pair benches on the patched RTL (`rau_pair_eco`,
+`rau_pair_1ghz`) leave mutant 22 (`stage_sum[2]` in the all-ones term of the
+rounding carry) alive, above their bar; the bench is locked.
 
 Also open: compare points of the RTL check that stay on random cycles
 (`runs/equiv_points.rst`), hold at FF with 1.7 ps of margin on `rau_eco`
@@ -182,7 +196,7 @@ ends with a count of passed and failed steps. On a clean clone of commit
 |---|---|
 | `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
 | `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order (doc/integration.rst) |
-| `make signoff` | every layout from the sources to GDS, the ECO, the grade and the three pairs included, then the frozen, ECO and grade lines side by side: the sign-off command on each level with `--record` and the project's own checks (two lines took 232 minutes on 15 cores, peaking near 40 GB, in release 1.2; three lines have not run yet) |
+| `make signoff` | every layout from the sources to GDS, the ECO, the grade and the three pairs included, then the frozen, ECO and grade lines side by side: the sign-off command on each level with `--record` and the project's own checks (the three lines took 220 minutes on 15 cores, peaking at 43.1 GB, in release 1.3's whole run at commit 3d86c39) |
 | `make release` | the sign-off command with the release bars on every level (`make release-rau`, `release-pair`, `release-eco`, `release-pair-eco`, `release-grade`, `release-pair-grade` one at a time) |
 | `make eco-layout` | the exception-status ECO on release 1.1's routed database, stage by stage (`build/eco/phys`) |
 | `make eco-checks` | the own checks of the release on the ECO layout, its views and its pair, the overflow proof and the bench at three and four banks |
