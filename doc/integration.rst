@@ -310,6 +310,10 @@ then reads register 5. The interface manual gives the rules and cycles
 -----------------
 
 ``rau_1ghz`` is a faster bin of the release 1.2 macro for a 1,000 ps clock.
+Release 1.3 delivers it, built from commit 3d86c39, beside ``rau_eco``
+(release 1.2's layout, rebuilt byte for byte from the same commit); the run
+record Release 1.3 holds their whole sign-off run and release runs, and the
+figures below come from that whole run.
 It has the function, the outline, the pins, their layers and the pin order of
 ``rau_eco``, so it takes the same tile slot, and its LEF compares equal to
 release 1.1's pin for pin (873 pins and 967 pin-order rows). Inside, it is a

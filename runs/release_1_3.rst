@@ -138,15 +138,44 @@ Release runs
 ------------
 
 ``make release`` ran level by level from the same clone and the whole run's
-layouts, after the whole run had ended, each level with ``make
-release-LEVEL SIGNOFF_JOBS=5``. A macro's run was started once 15 minutes
-had passed since the last start and less than 22 GB were in use, a pair's
-once less than 30 GB were. Their results are not yet recorded here.
+layouts, at commit 3d86c39, after the whole run had ended and with the
+reference lock reachable, each level with ``make release-LEVEL
+SIGNOFF_JOBS=5``:
+
+================== ===================== ======= ==================================================================
+Level              Time                  Minutes Verdict
+================== ===================== ======= ==================================================================
+``rau``            14:44:59 to 15:57:49  73      ``SIGNOFF PASS rau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+``rau_eco``        15:00:00 to 16:54:57  115     ``SIGNOFF PASS rau_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+``rau_1ghz``       15:15:00 to 16:37:16  82      ``SIGNOFF PASS rau_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+``rau_pair``       15:30:01 to 15:53:44  23      killed by the kernel's out-of-memory killer (see below)
+``rau_pair``       16:09:24 to 17:29:21  80      ``SIGNOFF FAIL rau_pair (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, goals``
+``rau_pair_eco``   15:45:02 to 17:30:00  105     ``SIGNOFF FAIL rau_pair_eco (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, goals``
+``rau_pair_1ghz``  16:37:57 to --        --      under way when this record was written; not recorded
+================== ===================== ======= ==================================================================
+
+Each macro passed ``lock`` (0 of 29 locked files changed) and ``record``
+(17 of 17 items: each of the 15 figures equal to the whole run's record). The RTL check
+took 73, 115 and 82 minutes. Under the release bars the pending 'tool:' row
+counts as a failure, so each pair fails on the parasitics of its abutted
+edge, every other check passing, ``lock``, ``record`` (20 of 20 items, 18 figures)
+and the four planted array faults among them. The mutant check of
+``rau_pair_eco`` left survivor 22 again (29 of 30, bar 85%).
+
+The first schedule started a run every 15 minutes while less than 22 GB (a
+macro) or 30 GB (a pair) were in use. With three macro runs in their RTL
+checks (about 7.5 GB each) and two pair runs under way, memory in use reached
+45.6 GB at 15:53:18, and the kernel's out-of-memory killer ended one process
+of the first ``rau_pair`` run (8.4 GB) at 15:53:44. No other run lost a
+process; each of them ended with its own verdict above. The pairs that were
+still to start then ran one at a time, once the macro run before them had
+ended and less than 25 GB were in use, and ``rau_pair`` was run again from
+the start. Five release runs at once were too many for the machine's
+48 GB; three, as in ``make signoff``, were not.
 
 Not run or open
 ---------------
 
-- The release runs' verdicts (above).
 - The parasitics 'tool:' row of the three pairs; ``make pair-flat-timing``
   stands in on each macro.
 - Survivor 22 of the pair bench on the patched RTL.

@@ -20,7 +20,7 @@ tag SRAM against the north edge, the through-bus register columns and pins on
 the west and east edges, and the router pins on the south edge. `make
 readme-image` draws it from the final DEF.
 
-**Release 1.3 (in preparation)** adds the 1 GHz speed grade `rau_1ghz`
+**Release 1.3** adds the 1 GHz speed grade `rau_1ghz`
 and its array check `rau_pair_1ghz`: the release 1.2 function (the frozen
 RTL with `eco/exceptions.patch`), synthesized for 1,000 ps with LVT and SLVT
 logic cells and laid out by the release's flow with the grade's settings in
@@ -50,9 +50,19 @@ its negative run, and every recorded figure repeated. The pairs are open on
 their 'tool:' row alone. The `lock` check had no reference to compare in the
 first four runs, since the clone lay outside the working area; `signoff lock`
 in the clone then passed, as did the lock check of the two later runs (see
-the record). The release runs of release 1.3 (`make release` on these
-layouts) have not yet been recorded, so the delivered macros stay those of
-release 1.2 until they are.
+the record). `make release` then ran level by level on the same layouts, at the same
+commit, with the lock compared in every run: `SIGNOFF PASS rau: 29 passed`,
+`SIGNOFF PASS rau_eco: 30 passed`, `SIGNOFF PASS rau_1ghz: 30 passed`, each
+with its 15 recorded figures repeated. `rau_pair` and `rau_pair_eco` failed
+the release bars on their 'tool:' row alone, which counts as a failure there
+(`SIGNOFF FAIL rau_pair: 29 passed; failed: parasitics`, and the same for
+`rau_pair_eco`); the release run of `rau_pair_1ghz` was still under way when
+this was written and is not recorded.
+
+**Delivered in release 1.3**, from the layouts of commit 3d86c39: `rau_eco`
+at 850 MHz (`build/eco/final`, `build/eco/views`, unchanged from release 1.2
+byte for byte) and `rau_1ghz` at 1 GHz (`build/rau_1ghz/final`,
+`build/rau_1ghz/views`). `rau` stays release 1.1's frozen macro.
 
 **Release 1.2** adds status register 5, arithmetic exceptions (NaN sum and
 overflow), to the released macro as a functional ECO on its routed database.
@@ -91,7 +101,7 @@ the testbench of commit 062a527), and both pairs failing the release bars on
 their 'tool:' row alone, which counts as a failure there
 (`SIGNOFF FAIL rau_pair: 29 passed; failed: parasitics`, `SIGNOFF FAIL rau_pair_eco: 29 passed; failed: parasitics`).
 
-Release 1.1 is commit 18dac72, release 1.0 commit 4541f3c; the integrator's
+Release 1.3 is commit 3d86c39, release 1.1 commit 18dac72, release 1.0 commit 4541f3c; the integrator's
 reference is `doc/integration.rst`.
 
 ## Targets and results
@@ -157,10 +167,11 @@ in every bank that catches it. Draw 8 still leaves a clock gate enable held
 open (power only), the add-store counter's bit 25 and the grant order. Every
 draw passes its bars.
 
-Release 1.3 is not made yet. Its whole run is made (commit 3d86c39, above);
-its release runs on that run's layouts, at the same commit, have not been
-recorded. The whole run's `lock` check compared nothing in four of its six
-runs (see above). The pair benches on the patched RTL (`rau_pair_eco`,
+Release 1.3 is made at commit 3d86c39 (whole run and release runs, above).
+The whole run's `lock` check compared nothing in four of its six runs; every
+release run compared it. The first release run of `rau_pair` was ended by
+the kernel's out-of-memory killer when five release runs were under way, and
+was run again alone (`runs/release_1_3.rst`). The pair benches on the patched RTL (`rau_pair_eco`,
 `rau_pair_1ghz`) leave mutant 22 (`stage_sum[2]` in the all-ones term of the
 rounding carry) alive, above their bar; the bench is locked.
 
