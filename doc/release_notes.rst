@@ -45,9 +45,8 @@ the working area; ``signoff lock`` in the clone passed during the run. The
 grade's figures equal those of its own sign-off at commit 66058c8. The
 release runs on the same layouts, with the lock compared, ended ``SIGNOFF
 PASS rau_1ghz: 30 passed``, ``SIGNOFF PASS rau_eco: 30 passed`` and
-``SIGNOFF PASS rau: 29 passed``; ``rau_pair`` and ``rau_pair_eco`` failed
-the release bars on their 'tool:' row alone, and the release run of
-``rau_pair_1ghz`` is not yet recorded:
+``SIGNOFF PASS rau: 29 passed``, and the three pairs failed the release bars
+on their 'tool:' row alone:
 
 ============================== ======================================================
 Figure                         ``rau_1ghz``

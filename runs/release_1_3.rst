@@ -151,7 +151,7 @@ Level              Time                  Minutes Verdict
 ``rau_pair``       15:30:01 to 15:53:44  23      killed by the kernel's out-of-memory killer (see below)
 ``rau_pair``       16:09:24 to 17:29:21  80      ``SIGNOFF FAIL rau_pair (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, goals``
 ``rau_pair_eco``   15:45:02 to 17:30:00  105     ``SIGNOFF FAIL rau_pair_eco (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, goals``
-``rau_pair_1ghz``  16:37:57 to --        --      under way when this record was written; not recorded
+``rau_pair_1ghz``  16:37:57 to 18:14:27  97      ``SIGNOFF FAIL rau_pair_1ghz (not signed off): 29 passed; failed: parasitics; not applicable: frozen, antenna, rebuilt, goals``
 ================== ===================== ======= ==================================================================
 
 Each macro passed ``lock`` (0 of 29 locked files changed) and ``record``
@@ -159,8 +159,9 @@ Each macro passed ``lock`` (0 of 29 locked files changed) and ``record``
 took 73, 115 and 82 minutes. Under the release bars the pending 'tool:' row
 counts as a failure, so each pair fails on the parasitics of its abutted
 edge, every other check passing, ``lock``, ``record`` (20 of 20 items, 18 figures)
-and the four planted array faults among them. The mutant check of
-``rau_pair_eco`` left survivor 22 again (29 of 30, bar 85%).
+and the four planted array faults among them. The mutant checks of
+``rau_pair_eco`` and ``rau_pair_1ghz`` left survivor 22 again (29 of 30,
+bar 85%).
 
 The first schedule started a run every 15 minutes while less than 22 GB (a
 macro) or 30 GB (a pair) were in use. With three macro runs in their RTL

@@ -231,8 +231,8 @@ Not run or open
 ---------------
 
 - The grade was then signed off again in release 1.3's whole run at commit
-  3d86c39 with the same figures (``release_1_3.rst``); its release runs are
-  not yet recorded.
+  3d86c39 with the same figures, and passed its release run there
+  (``release_1_3.rst``).
 - Its pair is open on the parasitics 'tool:' row (272 of 2,668 nets at SS,
   TT and FF); flat timing of the pair stands in. Survivor 22 of the pair's
   mutant draw (above) has no better test, since the testbench is locked.

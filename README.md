@@ -53,11 +53,11 @@ in the clone then passed, as did the lock check of the two later runs (see
 the record). `make release` then ran level by level on the same layouts, at the same
 commit, with the lock compared in every run: `SIGNOFF PASS rau: 29 passed`,
 `SIGNOFF PASS rau_eco: 30 passed`, `SIGNOFF PASS rau_1ghz: 30 passed`, each
-with its 15 recorded figures repeated. `rau_pair` and `rau_pair_eco` failed
-the release bars on their 'tool:' row alone, which counts as a failure there
+with its 15 recorded figures repeated. The three pairs failed the release
+bars on their 'tool:' row alone, which counts as a failure there
 (`SIGNOFF FAIL rau_pair: 29 passed; failed: parasitics`, and the same for
-`rau_pair_eco`); the release run of `rau_pair_1ghz` was still under way when
-this was written and is not recorded.
+`rau_pair_eco` and `rau_pair_1ghz`), with lock, record and the four planted
+faults passing.
 
 **Delivered in release 1.3**, from the layouts of commit 3d86c39: `rau_eco`
 at 850 MHz (`build/eco/final`, `build/eco/views`, unchanged from release 1.2
