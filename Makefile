@@ -55,6 +55,8 @@ include $(sort $(wildcard tools/*.mk))
 -include flow_pair/pair.mk
 -include flow_eco/eco.mk
 -include flow_1ghz/grade.mk
+-include flow_4bank/derivative.mk
+-include tb_4bank/bench.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
 PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.placed.v)
@@ -197,14 +199,17 @@ signoff-checks: synth final views pair-layout
 signoff-pair: signoff-rau pair-layout
 	$(SIGNOFF) run signoff/rau_pair.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair.full
 
-# the frozen macro must come out of the frozen flow exactly as release 1.1 did, and the ECO layout exactly as
-# release 1.2 delivered it; the second digest was taken from a build of the release 1.2 commit (e8e6063)
+# the frozen macro must come out of the frozen flow exactly as release 1.1 did, the ECO layout exactly as
+# release 1.2 delivered it, and the grade's layout exactly as release 1.3 delivered it; the second digest was
+# taken from a build of the release 1.2 commit (e8e6063), the third from a build of the release 1.3 commit (3d86c39)
 RELEASE_1_1_DEF_SHA256 := 895699504c573cec5fbc0f27810c9997b322a33b2bb8755eebfca62d8aaf3007
 RELEASE_1_2_DEF_SHA256 := 2555d8a8f0c2ab44c7db95e6b14382e259ffbb7f8772af26fdbf30d10b77ca11
+RELEASE_1_3_GRADE_DEF_SHA256 := 068e10af4402dc8ea1fac6d67839d6075daf42faa5a016a086ea8f87d1d42f5a
 
 .PHONY: signoff-frozen signoff-eco signoff-eco-checks signoff-pair-eco
-signoff-frozen: $(FINAL_DIR)/rau.def $(ECO_FINAL)/rau.def
-	@printf '%s  %s\n' $(RELEASE_1_1_DEF_SHA256) $(FINAL_DIR)/rau.def $(RELEASE_1_2_DEF_SHA256) $(ECO_FINAL)/rau.def | \
+signoff-frozen: $(FINAL_DIR)/rau.def $(ECO_FINAL)/rau.def $(GRADE_FINAL)/rau.def
+	@printf '%s  %s\n' $(RELEASE_1_1_DEF_SHA256) $(FINAL_DIR)/rau.def $(RELEASE_1_2_DEF_SHA256) $(ECO_FINAL)/rau.def \
+	  $(RELEASE_1_3_GRADE_DEF_SHA256) $(GRADE_FINAL)/rau.def | \
 	  sha256sum --check
 
 # the exception-status ECO on that macro, its own checks and its pair

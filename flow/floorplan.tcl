@@ -11,7 +11,7 @@ read_lef [file join $platform_dir lef $data_sram.lef]
 read_lef [file join $platform_dir lef $tag_sram.lef]
 source $flow_dir/libraries.tcl
 read_verilog $::env(RAU_NETLIST)
-link_design rau
+link_design $design_top
 source $flow_dir/constraints.tcl
 check_endpoints
 

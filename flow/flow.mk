@@ -44,21 +44,23 @@ $(PHYS_DIR)/9_finish.def $(PHYS_DIR)/9_finish.spef $(PHYS_DIR)/9_finish.v: $(PHY
 
 # final layout for sign-off: the DEF as written, and the GDS merged with the kit's cell layouts
 FINAL_DIR ?= build/rau/final
+# the macro's name, which the final layout and its views take
+MACRO ?= rau
 KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
            $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEFS)
 KIT_GDS = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT ?= klayout
 
-$(FINAL_DIR)/rau.def: $(PHYS_DIR)/9_finish.def
+$(FINAL_DIR)/$(MACRO).def: $(PHYS_DIR)/9_finish.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FINAL_DIR)/rau.gds: $(FINAL_DIR)/rau.def scripts/def_to_gds.py
+$(FINAL_DIR)/$(MACRO).gds: $(FINAL_DIR)/$(MACRO).def scripts/def_to_gds.py
 	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
-	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd top=rau
+	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd top=$(MACRO)
 
 # the clock tree of the final layout at SS, TT and FF, SRAM clock pins included
-CLOCK_CHECK_RUN = CLOCK_CHECK_DEF=$(abspath $(FINAL_DIR)/rau.def) CLOCK_CHECK_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) \
+CLOCK_CHECK_RUN = CLOCK_CHECK_DEF=$(abspath $(FINAL_DIR)/$(MACRO).def) CLOCK_CHECK_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) \
   RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) $(OPENROAD) -no_init -exit scripts/clock_tree_check.tcl
 
 .PHONY: floorplan place cts global-route route final clock-tree-check clock-tree-check-negative phys-check phys-check-negative layout-image
@@ -77,14 +79,14 @@ global-route: $(PHYS_DIR)/7_global_route.odb
 route: $(PHYS_DIR)/8_detailed_route.odb
 	@grep -h "^phys:" $(PHYS_DIR)/reports/8_*.rpt
 
-final: $(FINAL_DIR)/rau.def $(FINAL_DIR)/rau.gds
+final: $(FINAL_DIR)/$(MACRO).def $(FINAL_DIR)/$(MACRO).gds
 	@grep -h "^phys:" $(PHYS_DIR)/reports/9_*.rpt
 
-clock-tree-check: $(FINAL_DIR)/rau.def $(PHYS_DIR)/9_finish.spef
+clock-tree-check: $(FINAL_DIR)/$(MACRO).def $(PHYS_DIR)/9_finish.spef
 	$(CLOCK_CHECK_RUN) 2>&1 | tee $(PHYS_DIR)/reports/clock_tree_check.log | grep "^clock tree:"; exit $${PIPESTATUS[0]}
 
 # a skew limit of 20 ps, which the tree cannot meet, must fail the check
-clock-tree-check-negative: $(FINAL_DIR)/rau.def $(PHYS_DIR)/9_finish.spef
+clock-tree-check-negative: $(FINAL_DIR)/$(MACRO).def $(PHYS_DIR)/9_finish.spef
 	@if CLOCK_MAX_SKEW=20 $(CLOCK_CHECK_RUN) > $(PHYS_DIR)/reports/clock_tree_check_negative.log 2>&1; then \
 	  grep "^clock tree:" $(PHYS_DIR)/reports/clock_tree_check_negative.log; \
 	  echo "clock-tree-check-negative: a skew limit of 20 ps passed"; exit 1; \
@@ -116,10 +118,10 @@ phys-check-negative: $(PHYS_DIR)/5_repair.odb
 
 # the same check on the final layout, with the chains as linked again after the clock tree
 .PHONY: phys-check-final
-phys-check-final: $(FINAL_DIR)/rau.def
+phys-check-final: $(FINAL_DIR)/$(MACRO).def
 	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def \
-	  --chains $(PHYS_DIR)/6_scan_chains.txt --placed $(FINAL_DIR)/rau.def
+	  --chains $(PHYS_DIR)/6_scan_chains.txt --placed $(FINAL_DIR)/$(MACRO).def
 
-layout-image: $(FINAL_DIR)/rau.def scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL_DIR)/rau.def) IMAGE=$(abspath $(PHYS_DIR)/rau_routed.png) \
+layout-image: $(FINAL_DIR)/$(MACRO).def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL_DIR)/$(MACRO).def) IMAGE=$(abspath $(PHYS_DIR)/rau_routed.png) \
 	  $(OPENROAD) -exit scripts/layout_image.tcl

@@ -1,3 +1,6 @@
+# the netlist's top, which is also the macro's name
+set design_top rau
+
 # kit
 set platform_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
 set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
@@ -80,7 +83,7 @@ set route_bottom_layer M2
 set route_top_layer M7
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# a speed grade lays out the same macro with settings of its own, read over these
+# a speed grade or a derivative lays out its macro with settings of its own, read over these
 if {[info exists ::env(PHYS_SETTINGS)]} {
   source $::env(PHYS_SETTINGS)
 }

@@ -1,0 +1,125 @@
+# the four-bank derivative: the release 1.2 function at four banks, at 850 MHz, in an outline of its own
+DERIV_DIR ?= build/rau_4bank
+DERIV_TOP := rau_4bank
+DERIV_RTL_FILES := $(ECO_RTL_FILES) rtl_4bank/rau_4bank.sv
+DERIV_SRC := $(DERIV_DIR)/src
+DERIV_PAIR_RTL := $(DERIV_SRC)/rtl/rau_pair_4bank.sv
+DERIV_BENCH := $(DERIV_SRC)/tb/rau_tb.sv
+DERIV_SETTINGS := flow_4bank/settings.tcl
+DERIV_SYNTH := $(DERIV_DIR)/synth/$(DERIV_TOP).synth.v
+DERIV_PHYS := $(DERIV_DIR)/phys
+DERIV_FINAL := $(DERIV_DIR)/final
+DERIV_VIEWS := $(DERIV_DIR)/views
+
+.PHONY: deriv-source deriv-synth
+
+# The pair is the patched rau_pair with its two instances made rau_4bank, and the macro's bench is the patched
+# testbench with the design under test made rau_4bank; both are derived from the patched copy, so that they
+# cannot drift from it.
+deriv-source: $(DERIV_PAIR_RTL) $(DERIV_BENCH)
+
+$(DERIV_PAIR_RTL): $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	sed -e 's/^module rau_pair (/module rau_pair_4bank (/' -e 's/^  rau u_\(west\|east\) (/  rau_4bank u_\1 (/' \
+	  $(ECO_SRC)/rtl/rau_pair.sv > $@.tmp
+	@test "$$(grep -c -e '^module rau_pair_4bank (' -e '^  rau_4bank u_\(west\|east\) (' $@.tmp)" = 3 || \
+	  { rm -f $@.tmp; echo "$@: the patched rau_pair no longer has the module line and two rau instances"; exit 1; }
+	mv $@.tmp $@
+
+$(DERIV_BENCH): $(ECO_SRC)/applied
+	@mkdir -p $(@D)
+	cp $(ECO_SRC)/tb/*.svh $(@D)/
+	sed -e 's/^  rau dut (/  rau_4bank dut (/' $(ECO_SRC)/tb/rau_tb.sv > $@.tmp
+	@test "$$(grep -c '^  rau_4bank dut (' $@.tmp)" = 1 || \
+	  { rm -f $@.tmp; echo "$@: the patched testbench no longer instantiates rau as dut"; exit 1; }
+	mv $@.tmp $@
+
+
+# synthesis with the settings of the 850 MHz release; the bank count is set by the derivative's top
+deriv-synth: $(DERIV_SYNTH)
+
+$(eval $(call content_stamp,rau_4bank.synth,$(ECO_SRC)/applied $(DERIV_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
+
+$(DERIV_SYNTH): RTL_FILES = $(DERIV_RTL_FILES)
+$(DERIV_SYNTH): $(STAMPS)/rau_4bank.synth
+	$(call synthesize,$(DERIV_TOP),$(@D),$(FUNC_SDC),,)
+
+# the layout flow of the release, with the derivative's netlist and settings, in a folder of its own
+DERIV_FLOW_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(DERIV_PHYS) RAU_NETLIST=$(DERIV_SYNTH) \
+  PHYS_SETTINGS=$(DERIV_SETTINGS) FINAL_DIR=$(DERIV_PHYS)/final
+
+.PHONY: deriv-floorplan deriv-place deriv-cts deriv-global-route deriv-route
+
+deriv-floorplan: $(DERIV_SYNTH)
+	$(DERIV_FLOW_MAKE) floorplan
+
+deriv-place: $(DERIV_SYNTH)
+	$(DERIV_FLOW_MAKE) place
+
+deriv-cts: $(DERIV_SYNTH)
+	$(DERIV_FLOW_MAKE) cts
+
+deriv-global-route: $(DERIV_SYNTH)
+	$(DERIV_FLOW_MAKE) global-route
+
+deriv-route: $(DERIV_SYNTH)
+	$(DERIV_FLOW_MAKE) $(DERIV_PHYS)/9_finish.odb
+
+# the derivative's constraints and taps on its placed design, and its bench, as every landing runs them
+.PHONY: deriv-early deriv-bench
+deriv-early: deriv-place
+	$(SIGNOFF) run signoff/rau_4bank.toml --early $(DERIV_PHYS)/5_repair.def --out build/signoff/rau_4bank.early
+
+deriv-bench: eco-source deriv-source
+	$(SIGNOFF) run signoff/rau_4bank.toml --only lock,design,bench --out build/signoff/rau_4bank.bench
+
+# hold at FF is planned: the grade's repair stage on the routed and extracted database aims past 5 ps at every corner
+DERIV_PHYS_STAMP := $(subst /,_,$(DERIV_PHYS))
+DERIV_ECO_ENV = PHYS_DIR=$(abspath $(DERIV_PHYS)) RAU_FUNC_SDC=$(abspath $(FUNC_SDC)) \
+  PHYS_SETTINGS=$(abspath $(DERIV_SETTINGS)) $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK)))
+
+$(eval $(call content_stamp,$(DERIV_PHYS_STAMP).10_hold_eco,flow_1ghz/hold_eco.tcl $(DERIV_SETTINGS) $(PHYS_COMMON) \
+  $(FLOW_DIR)/corners.tcl $(FUNC_SDC) $(SDC_HELPER) $(PHYS_HOOK) $(STAMPS)/$(DERIV_PHYS_STAMP).9_finish,$(PHYS_WORDS)))
+
+$(DERIV_PHYS)/10_hold_eco.odb: $(STAMPS)/$(DERIV_PHYS_STAMP).10_hold_eco
+	@mkdir -p $(DERIV_PHYS)/logs $(DERIV_PHYS)/reports
+	@echo "phys: 10_hold_eco"
+	@$(DERIV_ECO_ENV) $(PHYS_RUN) flow_1ghz/hold_eco.tcl > $(DERIV_PHYS)/logs/10_hold_eco.log 2>&1 || \
+	  { tail -n 40 $(DERIV_PHYS)/logs/10_hold_eco.log; echo "phys: 10_hold_eco failed, see $(DERIV_PHYS)/logs/10_hold_eco.log"; exit 1; }
+	@cat $(DERIV_PHYS)/reports/10_hold_eco.rpt
+
+$(DERIV_PHYS)/10_hold_eco.def $(DERIV_PHYS)/10_hold_eco.v $(DERIV_PHYS)/10_hold_eco.spef: $(DERIV_PHYS)/10_hold_eco.odb ;
+
+# The final layout stands under the names of the flow's last stage, so that the views, the own checks and the
+# pair are made by the release's rules; the sub-make takes these files as they are, and what it builds from
+# them by date is removed whenever they change.
+DERIV_LAYOUT := $(DERIV_DIR)/layout
+DERIV_LAYOUT_FILES := $(DERIV_LAYOUT)/9_finish.odb $(DERIV_LAYOUT)/9_finish.def $(DERIV_LAYOUT)/9_finish.v \
+  $(DERIV_LAYOUT)/9_finish.spef $(DERIV_LAYOUT)/6_scan_chains.txt $(DERIV_LAYOUT)/2_scan_swap.def
+DERIV_MAKE = $(MAKE) --no-print-directory MACRO=$(DERIV_TOP) PHYS_DIR=$(DERIV_LAYOUT) PHYS_SETTINGS=$(DERIV_SETTINGS) \
+  FINAL_DIR=$(DERIV_FINAL) VIEWS_DIR=$(DERIV_VIEWS) $(foreach file,$(DERIV_LAYOUT_FILES),-o $(file))
+
+$(DERIV_LAYOUT)/9_finish.%: $(DERIV_PHYS)/10_hold_eco.%
+	@mkdir -p $(@D)/reports
+	rm -rf $(DERIV_FINAL)/$(DERIV_TOP).gds $(DERIV_VIEWS)
+	cp $< $@
+
+$(DERIV_LAYOUT)/6_scan_chains.txt $(DERIV_LAYOUT)/2_scan_swap.def: $(DERIV_LAYOUT)/%: $(DERIV_PHYS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+ifneq ($(FINAL_DIR),$(DERIV_FINAL))
+$(DERIV_FINAL)/$(DERIV_TOP).def: $(DERIV_PHYS)/10_hold_eco.def
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
+.PHONY: deriv-hold-eco deriv-layout deriv-final
+deriv-hold-eco: deriv-route
+	$(MAKE) --no-print-directory $(DERIV_PHYS)/10_hold_eco.odb
+
+deriv-layout: deriv-hold-eco
+	$(MAKE) --no-print-directory $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def
+
+deriv-final: deriv-layout
+	$(DERIV_MAKE) $(DERIV_FINAL)/$(DERIV_TOP).gds
