@@ -56,6 +56,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow_eco/eco.mk
 -include flow_1ghz/grade.mk
 -include flow_4bank/derivative.mk
+-include flow_4bank/handoff.mk
 -include tb_4bank/bench.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
@@ -168,13 +169,38 @@ SIGNOFF_JOBS ?= 12
 # in its first 25 minutes, and then about 8 GB while its RTL check runs on one core, so no two runs may start
 # together: the ECO line first runs its own checks (about 20 minutes), and the grade line the frozen macro's own
 # checks and its own (about 30 minutes).
+# The four-bank derivative's line runs fourth, once one of the three has ended.
 SIGNOFF_LINE_JOBS ?= 5
+DERIV_SIGNOFF_LAYOUTS := deriv-synth deriv-final deriv-views deriv-pair-layout deriv-bench-source
 SIGNOFF_LAYOUTS := synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout \
-  grade-synth grade-final grade-views grade-pair-layout
+  grade-synth grade-final grade-views grade-pair-layout $(DERIV_SIGNOFF_LAYOUTS)
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -j3 signoff-line-frozen signoff-line-eco signoff-line-grade SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
+	$(MAKE) --no-print-directory -j3 signoff-line-frozen signoff-line-eco signoff-line-grade signoff-line-deriv \
+	  SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
+
+# The derivative's release is made on its own: the checkout must reach the locked limits, the frozen layouts must
+# rebuild to their digests, and then the derivative's own checks run beside its two sign-off runs.
+.PHONY: signoff-derivative signoff-line-deriv signoff-line-deriv-checks
+signoff-derivative:
+	@$(SIGNOFF) lock > build/lock.log 2>&1; status=$$?; cat build/lock.log; \
+	  [ $$status -eq 0 ] && grep -q "^LOCK PASS" build/lock.log || \
+	  { echo "signoff-derivative: the locked limits were not compared and found equal in this checkout"; exit 1; }
+	@echo "layouts started $$(date '+%F %T')"
+	$(MAKE) --no-print-directory synth final eco-final grade-layout $(DERIV_SIGNOFF_LAYOUTS)
+	@echo "layouts ended $$(date '+%F %T')"
+	$(MAKE) --no-print-directory -j2 signoff-line-deriv-checks signoff-line-deriv SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
+
+signoff-line-deriv-checks:
+	@echo "line frozen and checks started $$(date '+%F %T')"
+	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-deriv-checks
+	@echo "line frozen and checks ended $$(date '+%F %T')"
+
+signoff-line-deriv:
+	@echo "line rau_4bank started $$(date '+%F %T')"
+	$(MAKE) --no-print-directory -j1 signoff-deriv signoff-pair-deriv
+	@echo "line rau_4bank ended $$(date '+%F %T')"
 
 .PHONY: signoff-line-frozen signoff-line-eco signoff-line-grade
 signoff-line-frozen:
@@ -207,7 +233,7 @@ RELEASE_1_2_DEF_SHA256 := 2555d8a8f0c2ab44c7db95e6b14382e259ffbb7f8772af26fdbf30
 RELEASE_1_3_GRADE_DEF_SHA256 := 068e10af4402dc8ea1fac6d67839d6075daf42faa5a016a086ea8f87d1d42f5a
 
 .PHONY: signoff-frozen signoff-eco signoff-eco-checks signoff-pair-eco
-signoff-frozen: $(FINAL_DIR)/rau.def $(ECO_FINAL)/rau.def $(GRADE_FINAL)/rau.def
+signoff-frozen: $(FINAL_DIR)/rau.def $(ECO_FINAL)/rau.def grade-layout
 	@printf '%s  %s\n' $(RELEASE_1_1_DEF_SHA256) $(FINAL_DIR)/rau.def $(RELEASE_1_2_DEF_SHA256) $(ECO_FINAL)/rau.def \
 	  $(RELEASE_1_3_GRADE_DEF_SHA256) $(GRADE_FINAL)/rau.def | \
 	  sha256sum --check
@@ -225,7 +251,8 @@ signoff-pair-eco: signoff-eco eco-pair-layout
 # the release bars on the layouts that the sign-off above left and recorded; a pair's run reads its macro's report
 # of that sign-off, and each level can be run alone once its own sign-off has recorded its figures
 .PHONY: release release-rau release-pair release-eco release-pair-eco
-release: release-rau release-pair release-eco release-pair-eco release-grade release-pair-grade
+release: release-rau release-pair release-eco release-pair-eco release-grade release-pair-grade release-deriv \
+  release-pair-deriv
 
 release-rau:
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau.release

@@ -123,3 +123,21 @@ deriv-layout: deriv-hold-eco
 
 deriv-final: deriv-layout
 	$(DERIV_MAKE) $(DERIV_FINAL)/$(DERIV_TOP).gds
+
+# sign-off of the derivative and of its pair; the pair's levels check reads the derivative's report of the same run
+.PHONY: signoff-deriv signoff-deriv-checks signoff-pair-deriv release-deriv release-pair-deriv
+
+signoff-deriv: deriv-synth deriv-final deriv-bench-source
+	$(SIGNOFF) run signoff/rau_4bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_4bank.full
+
+signoff-deriv-checks: deriv-checks deriv-latency deriv-latency-negative
+
+signoff-pair-deriv: signoff-deriv deriv-pair-layout deriv-bench-source
+	$(MAKE) --no-print-directory deriv-pair-array-latency
+	$(SIGNOFF) run signoff/rau_pair_4bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_pair_4bank.full
+
+release-deriv:
+	$(SIGNOFF) run signoff/rau_4bank.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_4bank.release
+
+release-pair-deriv:
+	$(SIGNOFF) run signoff/rau_pair_4bank.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair_4bank.release
