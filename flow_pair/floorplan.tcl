@@ -6,7 +6,7 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $::env(PAIR_RAU_LEF)
 read_verilog $::env(PAIR_NETLIST)
-link_design rau_pair
+link_design $pair_top
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,12 +1,14 @@
 PAIR_DIR ?= build/pair
+PAIR_TOP ?= rau_pair
 PAIR_FINAL_DIR ?= build/rau_pair/final
+PAIR_NETLIST ?= $(PAIR_SYNTH)
 RAU_VIEWS_DIR ?= $(VIEWS_DIR)
 
 # the macro's abstract as delivered with its views, which holds the supply pins on M9 and blocks the layers below
-PAIR_RAU_LEF ?= $(RAU_VIEWS_DIR)/rau.lef
+PAIR_RAU_LEF ?= $(RAU_VIEWS_DIR)/$(MACRO).lef
 PAIR_SCRIPTS := flow_pair/settings.tcl
 PAIR_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_DIR=$(abspath $(PAIR_DIR)) PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) \
-  PAIR_NETLIST=$(abspath $(PAIR_SYNTH)) PAIR_THREADS=$(THREADS)
+  PAIR_NETLIST=$(abspath $(PAIR_NETLIST)) PAIR_TOP=$(PAIR_TOP) PAIR_MACRO=$(MACRO) PAIR_THREADS=$(THREADS)
 
 # $(call pair_stage,STAGE,SCRIPT,OTHER INPUTS)
 define pair_stage
@@ -18,7 +20,7 @@ $(PAIR_DIR)/$(1).def: flow_pair/$(2) $(3) $(PAIR_SCRIPTS)
 	@grep -h -e "^outline:" -e "^pins:" -e "^power:" -e "^ports:" -e "^route:" $(PAIR_DIR)/$(1).log || true
 endef
 
-$(eval $(call pair_stage,1_floorplan,floorplan.tcl,$(PAIR_SYNTH) $(PAIR_RAU_LEF) flow_pair/pins.tcl flow_pair/pdn.tcl))
+$(eval $(call pair_stage,1_floorplan,floorplan.tcl,$(PAIR_NETLIST) $(PAIR_RAU_LEF) flow_pair/pins.tcl flow_pair/pdn.tcl))
 $(eval $(call pair_stage,2_place,place.tcl,$(PAIR_DIR)/1_floorplan.def))
 $(eval $(call pair_stage,3_route,route.tcl,$(PAIR_DIR)/2_place.def))
 $(eval $(call pair_stage,4_finish,finish.tcl,$(PAIR_DIR)/3_route.def))
@@ -26,35 +28,38 @@ $(eval $(call pair_stage,4_finish,finish.tcl,$(PAIR_DIR)/3_route.def))
 $(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef: $(PAIR_DIR)/4_finish.def
 
 # final layout: the DEF as written, and the GDS with the macro's own GDS placed twice as a cell
-$(PAIR_FINAL_DIR)/rau_pair.def: $(PAIR_DIR)/4_finish.def
+$(PAIR_FINAL_DIR)/$(PAIR_TOP).def: $(PAIR_DIR)/4_finish.def
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(PAIR_FINAL_DIR)/rau_pair.gds: $(PAIR_FINAL_DIR)/rau_pair.def $(FINAL_DIR)/rau.gds scripts/def_to_gds.py
+$(PAIR_FINAL_DIR)/$(PAIR_TOP).gds: $(PAIR_FINAL_DIR)/$(PAIR_TOP).def $(FINAL_DIR)/$(MACRO).gds scripts/def_to_gds.py
 	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
 	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(PAIR_RAU_LEF))" \
-	  -rd cells="$(KIT_GDS) $(abspath $(FINAL_DIR)/rau.gds)" -rd top=rau_pair
+	  -rd cells="$(KIT_GDS) $(abspath $(FINAL_DIR)/$(MACRO).gds)" -rd top=$(PAIR_TOP)
 
 .PHONY: pair-layout pair-flat-timing pair-signoff pair-image
 
 # the picture beside the pair's run record, drawn from the final DEF with the macro as its abstract
-pair-image: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_RAU_LEF) scripts/layout_image.tcl
+pair-image: $(PAIR_FINAL_DIR)/$(PAIR_TOP).def $(PAIR_RAU_LEF) scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) EXTRA_LEFS=$(abspath $(PAIR_RAU_LEF)) \
-	  IMAGE=$(abspath $(PAIR_DIR)/rau_pair_routed.png) $(OPENROAD) -exit scripts/layout_image.tcl
+	  IMAGE=$(abspath $(PAIR_DIR)/$(PAIR_TOP)_routed.png) $(OPENROAD) -exit scripts/layout_image.tcl
 	mkdir -p runs/images
-	convert $(PAIR_DIR)/rau_pair_routed.png -resize 800x -colors 64 runs/images/rau_pair_routed.png
+	convert $(PAIR_DIR)/$(PAIR_TOP)_routed.png -resize 800x -colors 64 runs/images/$(PAIR_TOP)_routed.png
 
-pair-layout: $(PAIR_FINAL_DIR)/rau_pair.def $(PAIR_FINAL_DIR)/rau_pair.gds
+pair-layout: $(PAIR_FINAL_DIR)/$(PAIR_TOP).def $(PAIR_FINAL_DIR)/$(PAIR_TOP).gds
 
 # timing of the pair at each corner and mode, flat with the routed macro netlist and parasitics in both instances,
 # and with the macro's timing views in their place
 PAIR_FLAT_RUNS := SS.func SS.shift TT.func FF.func FF.shift
 PAIR_VIEW_RUNS := SS.func TT.func FF.func
 PAIR_FLAT_DIR := $(PAIR_DIR)/flat
-PAIR_TIMING_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) \
-  PAIR_SPEF=$(abspath $(PAIR_DIR)/4_finish.spef) RAU_NETLIST=$(abspath $(PHYS_DIR)/9_finish.v) \
-  RAU_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) RAU_VIEWS_DIR=$(abspath $(RAU_VIEWS_DIR)) \
-  PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) PAIR_ARRAY_LATENCY=$(abspath $(PAIR_LATENCY)) PAIR_THREADS=$(THREADS)
+# the through-bus registers in the macro's netlist, whose east and west columns form the shared edge
+PAIR_THROUGH ?= u_through
+PAIR_TIMING_ENV = FLOW_HOME=$(FLOW_HOME) PAIR_TOP=$(PAIR_TOP) PAIR_MACRO=$(MACRO) PAIR_THROUGH=$(PAIR_THROUGH) \
+  PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) PAIR_SPEF=$(abspath $(PAIR_DIR)/4_finish.spef) \
+  RAU_NETLIST=$(abspath $(PHYS_DIR)/9_finish.v) RAU_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) \
+  RAU_VIEWS_DIR=$(abspath $(RAU_VIEWS_DIR)) PAIR_RAU_LEF=$(abspath $(PAIR_RAU_LEF)) \
+  PAIR_ARRAY_LATENCY=$(abspath $(PAIR_LATENCY)) PAIR_THREADS=$(THREADS)
 PAIR_TIMING_INPUTS := $(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef scripts/pair_flat_timing.tcl \
   $(PAIR_FUNC_SDC) $(PAIR_SHIFT_SDC)
 
@@ -72,8 +77,8 @@ endef
 $(PAIR_FLAT_DIR)/flat.%.rpt: $(PAIR_TIMING_INPUTS) $(PHYS_DIR)/9_finish.v $(PHYS_DIR)/9_finish.spef
 	$(call pair_timing,$@,$*,0)
 
-$(PAIR_FLAT_DIR)/views.%.rpt: $(PAIR_TIMING_INPUTS) $(PAIR_RAU_LEF) $(RAU_VIEWS_DIR)/rau_SS.lib $(RAU_VIEWS_DIR)/rau_TT.lib \
-    $(RAU_VIEWS_DIR)/rau_FF.lib
+$(PAIR_FLAT_DIR)/views.%.rpt: $(PAIR_TIMING_INPUTS) $(PAIR_RAU_LEF) $(RAU_VIEWS_DIR)/$(MACRO)_SS.lib \
+    $(RAU_VIEWS_DIR)/$(MACRO)_TT.lib $(RAU_VIEWS_DIR)/$(MACRO)_FF.lib
 	$(call pair_timing,$@,$*,1)
 
 pair-flat-timing: $(patsubst %,$(PAIR_FLAT_DIR)/flat.%.rpt,$(PAIR_FLAT_RUNS)) \
@@ -89,7 +94,7 @@ PAIR_NEGATIVE_DIR := $(PAIR_FLAT_DIR)/negative
 pair-flat-timing-negative: $(PAIR_TIMING_INPUTS) $(PHYS_DIR)/9_finish.v $(PHYS_DIR)/9_finish.spef
 	@mkdir -p $(PAIR_NEGATIVE_DIR)
 	@awk 'declared == 0 && /^ wire /{print " wire shared_edge_cut;"; declared = 1} \
-	  /^ rau u_east /{inside = 1} inside && /\.thru_w_data\(\{/{bus = 1} \
+	  /^ $(MACRO) u_east /{inside = 1} inside && /\.thru_w_data\(\{/{bus = 1} \
 	  bus && /\}\),$$/{sub(/[^ ,]+ ?\}\),$$/, "shared_edge_cut}),"); bus = 0; inside = 0} {print}' \
 	  $(PAIR_DIR)/4_finish.v > $(PAIR_NEGATIVE_DIR)/4_finish.v
 	@if $(PAIR_TIMING_ENV) PAIR_NETLIST=$(abspath $(PAIR_NEGATIVE_DIR)/4_finish.v) PAIR_CORNER=FF PAIR_MODE=func \
@@ -110,7 +115,7 @@ PAIR_LATENCY_PARTS := $(foreach corner,$(PAIR_LATENCY_CORNERS),$(basename $(PAIR
 $(PAIR_LATENCY_PARTS): $(basename $(PAIR_LATENCY)).%.tcl: $(PAIR_DIR)/4_finish.v $(PAIR_DIR)/4_finish.spef \
     $(PHYS_DIR)/9_finish.v $(PHYS_DIR)/9_finish.spef scripts/pair_array_latency.tcl $(PAIR_FUNC_SDC) $(SDC_HELPER)
 	@mkdir -p $(@D)
-	@FLOW_HOME=$(FLOW_HOME) PAIR_CORNER=$* PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) \
+	@FLOW_HOME=$(FLOW_HOME) PAIR_CORNER=$* PAIR_TOP=$(PAIR_TOP) PAIR_NETLIST=$(abspath $(PAIR_DIR)/4_finish.v) \
 	  PAIR_SPEF=$(abspath $(PAIR_DIR)/4_finish.spef) RAU_NETLIST=$(abspath $(PHYS_DIR)/9_finish.v) \
 	  RAU_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) SDC_HELPER=$(SDC_HELPER) PAIR_THREADS=$(THREADS) \
 	  PAIR_LATENCY_OUT=$(abspath $@) $(PNR_BATCH) scripts/pair_array_latency.tcl > $(basename $@).log 2>&1 || \
@@ -131,13 +136,13 @@ pair-signoff signoff-pair: $(PAIR_LATENCY)
 # the shared edge with the views of VIEWS_DIR against flat timing of the netlist and parasitics delivered with them,
 # bit by bit in setup and hold at every corner
 VIEWS_PAIR_DIR = $(VIEWS_CHECK_DIR)/pair
-VIEWS_PAIR_ENV = RAU_NETLIST=$(abspath $(VIEWS_DIR)/rau.v) RAU_SPEF=$(abspath $(VIEWS_DIR)/rau.spef) \
-  RAU_VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_RAU_LEF=$(abspath $(VIEWS_DIR)/rau.lef)
+VIEWS_PAIR_ENV = RAU_NETLIST=$(abspath $(VIEWS_DIR)/$(MACRO).v) RAU_SPEF=$(abspath $(VIEWS_DIR)/$(MACRO).spef) \
+  RAU_VIEWS_DIR=$(abspath $(VIEWS_DIR)) PAIR_RAU_LEF=$(abspath $(VIEWS_DIR)/$(MACRO).lef)
 
-$(VIEWS_PAIR_DIR)/flat.%.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/rau.v $(VIEWS_DIR)/rau.spef $(PAIR_LATENCY)
+$(VIEWS_PAIR_DIR)/flat.%.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/$(MACRO).v $(VIEWS_DIR)/$(MACRO).spef $(PAIR_LATENCY)
 	$(call pair_timing,$@,$*.func,0,$(VIEWS_PAIR_ENV))
 
-$(VIEWS_PAIR_DIR)/views.%.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/rau.lef $(VIEWS_DIR)/rau_%.lib $(PAIR_LATENCY)
+$(VIEWS_PAIR_DIR)/views.%.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/$(MACRO).lef $(VIEWS_DIR)/$(MACRO)_%.lib $(PAIR_LATENCY)
 	$(call pair_timing,$@,$*.func,1,$(VIEWS_PAIR_ENV))
 
 $(VIEWS_PAIR_DIR)/%.pass: $(VIEWS_PAIR_DIR)/flat.%.func.rpt $(VIEWS_PAIR_DIR)/views.%.func.rpt views/compare_edge.py
@@ -157,7 +162,7 @@ views-check: views-check-pair
 # the SS model written without derates must fail the shared edge as it fails the port arcs
 VIEWS_PAIR_NEGATIVE_DIR = $(VIEWS_UNDERATED_DIR)/pair
 
-$(VIEWS_PAIR_NEGATIVE_DIR)/views.SS.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/rau.lef $(VIEWS_UNDERATED_DIR)/rau_SS.lib \
+$(VIEWS_PAIR_NEGATIVE_DIR)/views.SS.func.rpt: $(PAIR_TIMING_INPUTS) $(VIEWS_DIR)/$(MACRO).lef $(VIEWS_UNDERATED_DIR)/$(MACRO)_SS.lib \
     $(PAIR_LATENCY)
 	$(call pair_timing,$@,SS.func,1,$(VIEWS_PAIR_ENV) RAU_VIEWS_DIR=$(abspath $(VIEWS_UNDERATED_DIR)))
 

@@ -4,7 +4,8 @@ set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 set cell_lef [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef]
 set site_name asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
-set macro_master rau
+set pair_top [expr {[info exists ::env(PAIR_TOP)] ? $::env(PAIR_TOP) : "rau_pair"}]
+set macro_master [expr {[info exists ::env(PAIR_MACRO)] ? $::env(PAIR_MACRO) : "rau"}]
 set thread_count [expr {[info exists ::env(PAIR_THREADS)] ? $::env(PAIR_THREADS) : 4}]
 
 # floorplan

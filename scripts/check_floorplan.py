@@ -42,12 +42,20 @@ def fault(message):
     print("FAIL: " + message)
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings as the flow reads them, each file over the one before, so a derivative's file follows the release's."""
+    global DIE_SIZE
     settings = {}
-    for line in open(path):
-        match = re.match(r"^set (\w+) (.*)$", line.strip())
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}\"")
+    for number, path in enumerate(paths):
+        own = {}
+        for line in open(path):
+            match = re.match(r"^set (\w+) (.*)$", line.strip())
+            if match:
+                own[match.group(1)] = match.group(2).strip("{}\"")
+        # a derivative fixes an outline of its own before its first placement, and that outline is then held
+        if number > 0 and "die_width" in own:
+            DIE_SIZE = (float(own["die_width"]), float(own["die_height"]))
+        settings.update(own)
     return settings
 
 
@@ -499,7 +507,7 @@ def check_register_columns(layout, sizes, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="the release's settings, then a derivative's")
     parser.add_argument("--start", required=True, help="DEF of the netlist entering global placement")
     parser.add_argument("--placed", required=True, help="DEF after placement and repair")
     parser.add_argument("--chains", required=True)

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--layout", default="build/phys/5_repair.def", help="placed or final routed DEF")
     parser.add_argument("--netlist", default="build/phys/5_repair.v", help="netlist of the same layout")
     parser.add_argument("--liberty", nargs="*", default=[], help="timing models of the same layout")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="the release's settings, then a derivative's, whose outline is then held")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -72,7 +74,8 @@ def main():
     results.append(("SLVT share of cells", "%.2f%% (%d of %d)" % (100 * share, counts["SL"], cells),
                     "at most %.0f%%" % (100 * SLVT_LIMIT), cells > 0 and share <= SLVT_LIMIT))
 
-    # outline
+    # outline, a derivative's own where its settings give one
+    floorplan.read_settings(args.settings)
     layout = floorplan.Def(args.layout)
     ratio = layout.die[2] / layout.die[3]
     target = floorplan.ASPECT_RATIO

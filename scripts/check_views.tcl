@@ -124,17 +124,18 @@ dict for {name port} $ports {
   lappend declarations "  [dict get $port direction] $range$name;"
   lappend connections "    .$name\($name\)"
 }
-set wrapper [file join $work_dir rau_model_$corner.v]
+set macro [expr {[info exists ::env(VIEWS_MACRO)] ? $::env(VIEWS_MACRO) : "rau"}]
+set wrapper [file join $work_dir ${macro}_model_$corner.v]
 set stream [open $wrapper w]
-puts $stream "module rau_model ([join [dict keys $ports] {, }]);"
+puts $stream "module ${macro}_model ([join [dict keys $ports] {, }]);"
 puts $stream [join $declarations \n]
-puts $stream "  rau u_rau (\n[join $connections ",\n"]\n  );"
+puts $stream "  $macro u_$macro (\n[join $connections ",\n"]\n  );"
 puts $stream "endmodule"
 close $stream
 
 read_liberty $model_file
 read_verilog $wrapper
-link_design rau_model
+link_design ${macro}_model
 
 # constraints as the flat run had them: clock at the port, zero port delays, the same loads and no input drive
 set stream [open $flat_table]

@@ -19,7 +19,7 @@ foreach sram {fakeram_256x128 fakeram7_256x34} {
 # both instances as the routed macro netlist with its own parasitics
 read_verilog $::env(RAU_NETLIST)
 read_verilog $::env(PAIR_NETLIST)
-link_design -hier rau_pair
+link_design -hier [expr {[info exists ::env(PAIR_TOP)] ? $::env(PAIR_TOP) : "rau_pair"}]
 read_spef $::env(PAIR_SPEF)
 foreach instance {u_west u_east} {
   read_spef -path $instance $::env(RAU_SPEF)

@@ -16,8 +16,9 @@ foreach flavor {LVT SLVT} {
 
 # each instance is either the routed macro netlist with its own parasitics, or the macro's timing view
 if {$use_views} {
+  set macro [expr {[info exists ::env(PAIR_MACRO)] ? $::env(PAIR_MACRO) : "rau"}]
   read_lef $::env(PAIR_RAU_LEF)
-  read_liberty [file join $::env(RAU_VIEWS_DIR) rau_$corner.lib]
+  read_liberty [file join $::env(RAU_VIEWS_DIR) ${macro}_$corner.lib]
 } else {
   foreach sram {fakeram_256x128 fakeram7_256x34} {
     read_lef [file join $platform_dir lef $sram.lef]
@@ -26,7 +27,7 @@ if {$use_views} {
   read_verilog $::env(RAU_NETLIST)
 }
 read_verilog $::env(PAIR_NETLIST)
-link_design -hier rau_pair
+link_design -hier [expr {[info exists ::env(PAIR_TOP)] ? $::env(PAIR_TOP) : "rau_pair"}]
 
 read_spef $::env(PAIR_SPEF)
 if {!$use_views} {
@@ -58,8 +59,9 @@ if {$use_views} {
   set capture [get_pins {u_east/thru_w_data* u_east/thru_w_side*}]
   set edge_args [list -through $launch -to $capture]
 } else {
-  set launch [get_cells {u_west/u_through.east_*}]
-  set capture [get_cells {u_east/u_through.west_*}]
+  set through [expr {[info exists ::env(PAIR_THROUGH)] ? $::env(PAIR_THROUGH) : "u_through"}]
+  set launch [get_cells u_west/$through.east_*]
+  set capture [get_cells u_east/$through.west_*]
   set edge_args [list -from $launch -to $capture]
 }
 if {[llength $launch] != 272 || [llength $capture] != 272} {

@@ -20,13 +20,14 @@ set_propagated_clock [all_clocks]
 report_checks -path_delay max -digits 1 > $::env(VIEWS_REPORT)
 report_checks -path_delay min -digits 1 >> $::env(VIEWS_REPORT)
 
-write_timing_model -library_name rau_$corner -cell_name rau $::env(VIEWS_OUT)
+set macro [expr {[info exists ::env(VIEWS_MACRO)] ? $::env(VIEWS_MACRO) : "rau"}]
+write_timing_model -library_name ${macro}_$corner -cell_name $macro $::env(VIEWS_OUT)
 
 # the convention in the model's own comment, for the integrator who reads it
 set stream [open $::env(VIEWS_OUT)]
 set model [read $stream]
 close $stream
-set note "rau at $corner. Setup, hold, pulse width and period checks include the macro's early and late derates.\
+set note "$macro at $corner. Setup, hold, pulse width and period checks include the macro's early and late derates.\
   Clock to output arcs include none: apply the top's cell derates, and no cell check derate, to the instance."
 if {![regsub {comment : "";} $model "comment : \"$note\";" model]} {
   error "no library comment in $::env(VIEWS_OUT)"
