@@ -589,3 +589,162 @@ simulation, equivalence of the routed netlist with the patched RTL, and the
 abstract's pins against release 1.1's. A target that the grade cannot reach
 after three well-founded attempts stays in ``tb/pending`` with its best
 figure, and the views and release go on from the best routed database.
+
+Four-bank derivative
+--------------------
+
+The derivative ``rau_4bank`` is the release 1.2 function with four banks in
+place of five, hardened at 850 MHz for the smaller tile slot of a
+cost-reduced part. Its RTL is the frozen RTL with the exception-status patch
+applied (section Exception status ECO), under a top of its own,
+``rau_4bank``, which sets ``NUM_BANKS`` to 4. No file of the frozen design
+changes. The macro, its Liberty cell and its netlist top carry that name, so
+that it can share a library with ``rau``. It holds four data SRAMs
+(``fakeram_256x128``) and four tag SRAMs (``fakeram7_256x34``). The array
+check ``rau_pair_4bank`` abuts two instances, ``u_west`` and ``u_east``, as in
+section Array check. The clock is ``clk``, the modes are ``func`` (1,176 ps)
+and ``shift`` (10 ns), and the ports are those of the 850 MHz macro.
+
+Every target of this specification holds as it stands. Setup is met at SS and
+hold at SS, TT and FF with extracted parasitics and 5% OCV, the Liberty views
+agree with flat timing within 10 ps at those corners, and the static drop is
+shared as 1.5% in the macro and 0.5% in the pair. With four banks no divider
+stage follows DC, and a lone add-store is written at the seventh edge. The
+workload run must accept 1,000 spread and 500 single-address add-stores per
+1,000 cycles. The routed and signed-off figures are recorded in the four-bank
+derivative's run record.
+
+=================================== ==============================================
+Item                                Figure
+=================================== ==============================================
+first synthesis                     38,422 cells with the 8 SRAMs, 11,123
+                                    registers, 14 ps to spare by the estimate
+die                                 190.080 x 136.890 um, 26,020.1 um2, ratio
+                                    1.389, starting utilization 54.85%
+bank channel, SRAM band (plan)      16.33 um, 84.00 um tall
+static drop (plan)                  at most 1.5%, measured by sign-off, with
+                                    16.8 mW of SRAMs
+clock tree (plan)                   insertion at most 350 ps, skew at most 80 ps
+                                    and slew at most 60 ps at SS, TT and FF,
+                                    SRAM clock pins included
+placement                           40,388 cells, 55.7%, setup +84.8 ps at SS
+clock tree, placed                  setup +47.5 ps, hold +11.8 ps
+global route                        no overflow, setup +36.9 ps, hold +11.0 ps
+hold after routing (plan)           repair to 8 ps at SS, TT and FF, so that FF
+                                    keeps 5 ps or more
+=================================== ==============================================
+
+Outline
+~~~~~~~
+
+The first synthesis, with the 850 MHz settings of the release and LVT cells,
+meets 1,176 ps by its estimate with 14 ps to spare. Its latest path runs
+from a bank's A1 word select to the adder's ``stage_sum``, the forward loop
+that also leads in the release. Entering placement, with every flip-flop
+counted as its scan twin, the standard cells take 6,770.0 um2 and the SRAMs
+4 x (16.72 x 84.00 + 8.93 x 42.00) = 7,118.2 um2. At 54% the core would take
+about 25,719 um2, 189.75 x 135.54 um at 1.4 : 1, a die of about
+191.9 x 137.7 um with the core margin of 1.080 um.
+
+The die width is set on the 8.64 um grid of section Outline, at the nearer
+step, 22 x 8.64 = 190.080 um. The next step, 198.720 um, would give either
+50.5% at 1.4 : 1 or a ratio of 1.49 at 54%. The floorplan check holds the
+ratio within 1% of 1.4 and the starting utilization within one point of 54%.
+On the 190.080 um width only 498 and 499 rows meet both. The height is 499
+rows of 0.270 um inside the margin, 136.890 um, which leaves the larger of
+the two smaller margins: a ratio of 1.389 and a starting utilization of
+54.85%. The core is 187.920 x 134.730 um (3,480 sites by 499 rows). The
+first outline, 495 rows with a ratio of 1.400, gave 55.30% and failed the
+floorplan check after its first placement. The outline is set in the
+derivative's settings. The project's target check holds the die to it until
+the die area joins the specification's limits as a goal on
+``die_area_um2`` at their next review.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The floorplan script of the release draws the four bank columns side by side
+against the north edge (section Floorplan). In each, the data SRAM is
+mirrored with its pins east and faces its tag SRAM, pins west, across the
+bank's logic channel. Two 5 um register columns, four SRAM pairs and five
+2 um halos leave (187.92 - 2 x 5 - 4 x (16.72 + 8.93) - 5 x 2) / 4 =
+16.33 um for each channel. The 84.00 um SRAM band leaves 50.73 um of core
+under it for the queues, dispatch, ingress, egress and flush. Blockages fill
+the gaps between the pinless sides of neighbouring columns. The 272
+registers of each through-bus stage are held in a 5.0 um column along the
+west and east edges, 182.9 um apart, which the bus crosses in a full cycle.
+
+The through bus takes 136 bits a layer on M4 and M6 at a pitch of 0.576 um,
+the layers alternating every 0.288 um. It spans 136 x 0.576 = 78.3 um of
+each short edge, centred in the SRAM band, and bit k of ``thru_w_*`` and of
+``thru_e_*`` share height and layer. The south edge holds, from west to east
+on M5 and M7: the scan ports of chains 0 to 7, the ingress between 0.22 and
+0.47 of the width, ``clk`` on M7 at the middle, the egress between 0.53 and
+0.86, and the other chains with ``scan_en`` and ``rst_n``. The 98 ingress
+pins have 47.5 um, room for 0.97 um a layer, and the 194 egress pins
+62.7 um, room for 0.65 um a layer. The north edge has no pins.
+
+Power grid and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is that of the release, with the same strap widths, pitches
+and offsets from the core's lower edge. The M8 straps run east to west and
+meet the west and east edges at the same heights, where abutted instances
+join. The SRAMs draw 4 x 3.0 + 4 x 1.2 = 16.8 mW, against 21.0 mW in the
+five-bank macro. The bank channels are narrower than the release's (16.33
+against 23.65 um), so the RD to WB stages of a bank sit denser under the top
+rows of the channel, which are fed over M5 from the last M8 strap pair. That
+is where the drop is read first. The limit is 1.5% in the macro, measured by
+sign-off at the workload's power, and power is recorded on the workload for
+the macro and for the pair.
+
+The clock tree is built from the ``clk`` pin with the settings of the release.
+The SRAM clock pins hang on the register tree about 30 ps ahead of the mean
+register arrival by the placement estimate, which reads about 40 ps after
+extraction. Because the SRAM clock pins are the earliest sinks, that lead is
+part of the skew: the release measured 73.6 ps at SS with about 35 ps of
+lead. Insertion is limited to 350 ps, skew to 80 ps and clock slew to 60 ps
+at SS, TT and FF over every sink, SRAM clock pins included, and a tree is
+taken on only when the project's clock tree check measures all three within
+their limits at every corner.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The layout flow of the release, with the netlist and settings of the
+derivative, places 40,388 cells of 6,977.5 um2, 55.7% of the core with the
+SRAMs, none of them SLVT. Setup at SS with ideal clocks, scan flip-flops,
+clock gates, OCV and uncertainty has 84.8 ps to spare, where a placement is
+taken on with a worst slack down to -58.8 ps (5% of the period). After the
+clock tree, setup is +47.5 ps and hold +11.8 ps over SS and FF. Global route
+has no overflow, and after its repair rounds setup is +36.9 ps and hold
++11.0 ps. At the first outline of 495 rows the same rounds left hold at
+-1.4 ps at FF, on the write data of a data SRAM driven from the WB register,
+which the repair stage after routing covers.
+
+Hold at FF
+~~~~~~~~~~
+
+Hold at FF is planned as for the speed grade (section 1 GHz speed grade). The
+tree and both global-route rounds repair hold at SS and FF towards 12 ps of
+margin. The repair stage of the speed grade then runs on the routed and
+extracted database. It reads SS, TT and FF, pads every end under 8 ps with
+delay cells while every routed cell is locked, routes the touched nets again
+and extracts once more. The 8 ps leave room for the parasitics of that route,
+so that FF keeps 5 ps or more, the margin that flat timing of abutted
+instances takes. The SRAM inputs are the ends to watch, because the SRAM clock
+lead shrinks at FF. The stage reads setup at SS again after its repair, so that a
+delay cell on the WB data, which also feeds the A1 forward loop, cannot take
+slack from the latest setup path unseen.
+
+Sign-off
+~~~~~~~~
+
+Both levels have their own sign-off configuration under the specification's
+limits, and the project's own checks are those of the release. The hand-off
+netlist is flat, one module ``rau_4bank`` of kit cells and SRAMs, so that no
+module of the four-bank function shares a name with the five-bank ones in a
+library that holds both macros. The
+testbench, the scan shift simulation and the equivalence of the routed
+netlist run against the patched RTL at four banks. A target missed after
+three well-founded attempts stays in ``tb/pending`` with its best figure.
