@@ -6,7 +6,10 @@ later by reading the plan alone. Further cases came from the models and the
 tests. The plan of the exception-status ECO (release 1.2) was reviewed from
 the requirements, the change request and the plan alone, and its findings are
 DR-23 to DR-39. The plan of the 1 GHz speed grade (release 1.3) was reviewed
-in the same way, and its findings are DR-40 to DR-53. Each row gives the failing case, its severity, the fix now in the
+in the same way, and its findings are DR-40 to DR-53. The plan of the
+four-bank derivative (release 1.4) was reviewed from the requirements, the
+change request and the plan alone, and its findings are DR-54 to DR-62. DR-63
+came from the derivative's testbench. Each row gives the failing case, its severity, the fix now in the
 specification and the RTL, and the test or run that covers it.
 
 .. csv-table::
@@ -66,3 +69,13 @@ specification and the RTL, and the test or run that covers it.
    "DR-51", "low", "The grade's starting utilization is not stated", "About 54%, as the cell count is the release's; the target check holds it", "make grade-checks (target check): 53.83%"
    "DR-52", "low", "The plan leaves out the four-state simulation, clock slew, power at 1 GHz, hold at TT, multicycle paths, the placement gate and the pair's configuration", "Each stated in the grade's section", "sign-off of rau_1ghz and rau_pair_1ghz"
    "DR-53", "low", "A make target for the study of the 850 MHz layout could read as a comparison study", "Kept: it gives the plan's figures and the run record's worst paths before the grade, from one command", "run record Speed grade"
+   "DR-54", "high", "With the release's tree settings the SRAM clock pins, the earliest sinks, lead the mean register arrival by about 45 ps, which with the release's 38.6 ps spread of late registers gives 83.6 ps of skew at SS, over 80 ps", "The plan states insertion, skew and slew limits at every corner, and a tree is taken on only when the clock tree check measures them within their limits", "make deriv-checks, clock tree check: SS 260.9 / 67.7 ps, TT 188.4 / 44.7 ps, FF 148.7 / 32.4 ps insertion and skew, SRAM clock pins 35.8 ps ahead at SS"
+   "DR-55", "medium", "The drop estimate of about 0.9% scales the release's figure by SRAM power per area, but the hot spot at the top of the channels is fed by cell power, and the narrower channels hold the same stages denser: 1.57% to 1.74% by the same scaling", "The plan takes the drop from sign-off at the workload's power and reads the top of the channels first", "sign-off ir of rau_4bank: 1.05% (7.4 mV) on VDD and 0.53% on VSS on the first outline"
+   "DR-56", "low", "The plan claims hold repair to 12 ps in global route, yet gives -1.4 ps at FF after it, on the write data of a data SRAM", "The figure was read after the repair rounds, which did not reach it at the first outline; at the chosen outline global route leaves +11.0 ps, and the repair stage after routing pads what is left", "repair stage on the routed database: FF +5.8 ps before, +8.2 ps after, setup at SS unchanged at +42.9 ps"
+   "DR-57", "low", "The plan leaves out clock slew and the workload power of both levels", "Both stated in the plan", "sign-off clocks and power checks of rau_4bank and rau_pair_4bank"
+   "DR-58", "low", "A hierarchical hand-off netlist would define four-bank modules under the names of the five-bank ones in a shared library", "The hand-off netlist is flat, one module rau_4bank", "build/rau_4bank/views/rau_4bank.v holds one module"
+   "DR-59", "none", "55.30% starting utilization against 54%, taken as the nearest the width grid allows", "The project's floorplan check holds 54% within one point, and failed the first outline; 499 rows meet both tolerances", "floorplan check in CI (make deriv-phys-check): 54.85%, ratio 1.389"
+   "DR-60", "none", "190.080 um is 17.6 M9 pitches, so the M9 mesh does not repeat across abutted instances", "Not a fault: instances join on M8 at identical heights", "sign-off grid check of rau_pair_4bank"
+   "DR-61", "none", "Through-bus pins alternating every 0.288 um might fall off the M6 track", "Not a fault: the pin placement puts each pin on its layer's track", "sign-off routing and LVS of rau_4bank; pair layout with 0 route violations"
+   "DR-62", "none", "Shared edge of two instances at 1,176 ps: 551 + 551 ps of 1,141 ps leaves 39 ps", "Not a fault: each half carries its own derate, and flat timing confirms it", "make deriv-checks, flat pair timing: +731.9 ps setup at SS, +53.3 ps hold at FF on the shared edge"
+   "DR-63", "high", "An idle flush that falls due while the previous flush pass still runs is dropped, so lines first updated in sets behind that pass stay pending until aging: 40 lines still pending 1,524 cycles into the idle period, where the interface manual bounds them at C + 256 + N + 64 = 384 cycles", "None in the derivative, which keeps the release 1.2 function unchanged: both window runs stay in its bench as listed misses. The same logic is in the five-bank macros, whose bench runs do not reach the case", "derivative bench runs test=window, seeds 4 and 10 (fail, listed in tb/pending)"

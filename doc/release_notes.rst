@@ -10,7 +10,9 @@ outline, pins, pin layers and pin order, so its abstract drops into the same
 tile slot; inside, it is a layout of its own for a 1,000 ps clock
 (``build/rau_1ghz/final`` and ``build/rau_1ghz/views``). ``rau``, ``rau_eco``
 and their pairs are unchanged: ``make signoff-frozen`` checks that release
-1.1's final DEF and release 1.2's ECO final DEF are rebuilt byte for byte.
+1.1's final DEF and release 1.2's ECO final DEF are rebuilt byte for byte,
+the second against a digest taken from a build of the release 1.2 commit
+(e8e6063).
 Release 1.3 is commit 3d86c39. It delivers ``rau_eco`` at 850 MHz, byte
 for byte release 1.2's layout, and ``rau_1ghz`` at 1 GHz, both built from
 that commit. Its whole run and release runs are in the run record Release
@@ -40,13 +42,14 @@ From the whole run of ``make signoff`` on a clean clone of commit 3d86c39
 ``SIGNOFF PASS rau_1ghz: 28 passed``, ``SIGNOFF PASS rau: 27 passed`` and
 ``SIGNOFF PASS rau_eco: 28 passed``, the three array checks open on their
 'tool:' row alone, and from ``make grade-checks`` in that run. The ``lock``
-check compared nothing in the three macro runs, since the clone lay outside
-the working area; ``signoff lock`` in the clone passed during the run. The
-grade's figures equal those of its own sign-off at commit 66058c8. The
-release runs on the same layouts, with the lock compared, ended ``SIGNOFF
-PASS rau_1ghz: 30 passed``, ``SIGNOFF PASS rau_eco: 30 passed`` and
-``SIGNOFF PASS rau: 29 passed``, and the three pairs failed the release bars
-on their 'tool:' row alone:
+check compared nothing in the three macro runs and in that of ``rau_pair``,
+since the clone lay outside the working area; ``signoff lock`` in the clone
+passed during the run. The figures of ``rau`` and ``rau_eco`` equal those of
+release 1.2's whole run (commit 8ac9c4e), and the grade's those of its own
+sign-off at commit 66058c8. The release runs on the same layouts, with the
+lock compared, ended ``SIGNOFF PASS rau_1ghz: 30 passed``, ``SIGNOFF PASS
+rau_eco: 30 passed`` and ``SIGNOFF PASS rau: 29 passed``, and the three pairs
+failed the release bars on their 'tool:' row alone:
 
 ============================== ======================================================
 Figure                         ``rau_1ghz``
@@ -83,7 +86,8 @@ is the ECO layout, ``rau_eco`` (``build/eco/final`` and ``build/eco/views``).
 Release 1.1's RTL, testbench, layout scripts, constraints and synthesis
 script are unchanged, and ``make`` still builds its routed database, whose
 final DEF equals release 1.1's byte for byte. Pins, pin order and outline are
-those of release 1.1.
+those of release 1.1. The release is commit e8e6063, which records its
+release runs.
 
 Changes since 1.1
 ~~~~~~~~~~~~~~~~~
@@ -111,9 +115,9 @@ Changes since 1.1
 Figures
 ~~~~~~~
 
-From the whole run of ``make signoff`` on a clean checkout of commit 8ac9c4e,
-which ended ``SIGNOFF PASS rau_eco: 29 passed`` and ``SIGNOFF PASS rau: 28
-passed``, with both array checks open on their 'tool:' row alone:
+From the whole run of ``make signoff`` on a clean checkout of commit 8ac9c4e
+(232 minutes), which ended ``SIGNOFF PASS rau_eco: 29 passed`` and ``SIGNOFF
+PASS rau: 28 passed``, with both array checks open on their 'tool:' row alone:
 
 ============================== ======================================================
 Figure                         ``rau_eco``
@@ -121,6 +125,7 @@ Figure                         ``rau_eco``
 setup, SS                      +52.5 ps (release 1.1: +55.3 ps)
 hold                           +1.7 ps at FF, +23.2 ps at SS
 placed cells                   57,682 (222 added, 6 removed, none moved or resized)
+nets routed again              615
 power, TT                      55.6 mW on the workload
 static drop                    0.82% (5.7 mV), limit 1.5%
 clock tree                     SS 270.9 / 73.6 ps insertion and skew
@@ -128,6 +133,13 @@ bench                          100% lines, 99.5% branches, mutants 100% in the
                                default draw
 RTL check                      1,185 of 42,297 compare points on random cycles
 ============================== ======================================================
+
+The frozen check of ``rau_eco`` held the ports, pins, pin order, outline and
+the placement of every cell of release 1.1, the six removed gates excepted,
+and its counts of cells added, removed, resized and moved and of nets routed
+again stayed within the ECO's own goals (400, 150, 50, 0 and 1,500). The
+release runs on the same layouts ended ``SIGNOFF PASS rau: 29 passed`` and
+``SIGNOFF PASS rau_eco: 30 passed`` (on the testbench of commit 062a527).
 
 Open
 ~~~~
@@ -159,7 +171,7 @@ because the pair's release ran before its first power figure was recorded.
 The pair's release run was not repeated after the record, so that it fails
 on its open 'tool:' row alone is not shown by a run. The testbench additions of commit 433c38d, which
 catch further mutants of the sweeper, came after the run and change no
-design file. The release is the commit that adds this section.
+design file. The release is commit 18dac72, which adds this section.
 
 Changes since 1.0
 ~~~~~~~~~~~~~~~~~

@@ -62,3 +62,8 @@ give the timing of the whole pair, flat with the routed macro in both
 instances; the whole run gives the sign-off command's timing of the pair with
 the macro's views. "flow" marks the layout flow's own timing at its last
 stage.
+
+During the work on release 1.3, the landing checks (``bash .ci/run``) ran on
+a clean clone of commit 76a8260 with an emptied environment and the system's
+path alone, beside one sign-off run, and passed 17 of 17 steps in 19 minutes
+12 seconds on 15 cores.
