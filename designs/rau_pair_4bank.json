@@ -42,11 +42,13 @@
     }
   ],
   "bench": {
-    "top": "rau_pair_tb",
+    "top": "rau_pair_4bank_tb",
     "files": [
-      "build/eco/src/tb/rau_pair_tb.sv"
+      "tb_4bank/rau_pair_4bank_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/rau_4bank/src/tb"
+    ],
     "data": [
       "tests/cases/fp_add.hex"
     ],
@@ -54,14 +56,14 @@
     "plusargs": [
       "+test=workload +banks=4",
       "+test=resets +seed=3 +banks=4",
-      "+west=mixed +east=mixed +seed=1 +banks=4",
+      "+west=rounding +east=rounding +seed=1 +banks=4",
       "+west=mixed +east=mixed +seed=2 +heavy +banks=4",
-      "+west=reset +east=mixed +seed=3 +banks=4",
-      "+west=mixed +east=reset +seed=4 +banks=4",
-      "+west=window +east=idle +seed=4 +every_bank +banks=4",
-      "+west=idle +east=window +seed=10 +every_bank +banks=4",
-      "+west=models +east=fp +seed=8 +banks=4",
-      "+west=fp +east=models +seed=9 +banks=4",
+      "+west=reset +east=aging +seed=3 +banks=4",
+      "+west=aging +east=reset +seed=4 +banks=4",
+      "+west=idle +east=models +seed=10 +banks=4",
+      "+west=models +east=idle +seed=8 +banks=4",
+      "+west=fp +east=exceptions +seed=9 +banks=4",
+      "+west=exceptions +east=fp +seed=11 +banks=4",
       "+west=collide +east=flags +seed=5 +banks=4",
       "+west=flags +east=collide +seed=6 +banks=4"
     ]

@@ -73,6 +73,10 @@ deriv-early: deriv-place
 deriv-bench: eco-source deriv-source
 	$(SIGNOFF) run signoff/rau_4bank.toml --only lock,design,bench --out build/signoff/rau_4bank.bench
 
+.PHONY: deriv-pair-bench
+deriv-pair-bench: eco-source deriv-bench-source
+	$(SIGNOFF) run signoff/rau_pair_4bank.toml --only lock,design,bench --out build/signoff/rau_pair_4bank.bench
+
 # hold at FF is planned: the grade's repair stage on the routed and extracted database aims past 5 ps at every corner
 DERIV_PHYS_STAMP := $(subst /,_,$(DERIV_PHYS))
 DERIV_ECO_ENV = PHYS_DIR=$(abspath $(DERIV_PHYS)) RAU_FUNC_SDC=$(abspath $(FUNC_SDC)) \

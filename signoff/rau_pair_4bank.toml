@@ -61,3 +61,27 @@ extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm
 name = "FF"
 role = "fast"
 extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
+
+# faults of the array level, each of which the pair's bench must catch, planted in the derivative's sources
+# (make deriv-pair-faults moves their paths there)
+[[fault]]
+patch = "build/rau_4bank/pair_faults/through_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/rau_4bank/pair_faults/shared_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/rau_4bank/pair_faults/short_through.patch"
+fails = "bench"
+
+[[fault]]
+patch = "build/rau_4bank/pair_faults/crossed_credit.patch"
+fails = "bench"
+
+# the guard bit inverted in the all-ones term of the adder's rounding carry, the survivor of the patched
+# pair's mutant draw, which the derivative's pair bench catches with its rounding cases
+[[fault]]
+patch = "build/rau_4bank/pair_faults/round_carry.patch"
+fails = "bench"
