@@ -356,6 +356,73 @@ instances were timed together; a row that mixes the grades was not.
 The grade's SRAM power at 1 GHz is taken as 3.53 mW for each data SRAM and
 1.42 mW for each tag SRAM (the specification's figures scaled by 1,000/850).
 
+Four-bank derivative
+--------------------
+
+``rau_4bank`` is the release 1.2 function with four banks and eight SRAMs, at
+850 MHz, for the smaller tile slot of a cost-reduced part (specification,
+section Four-bank derivative). Its cell, its Liberty libraries, its netlist
+top and its GDS top are all named ``rau_4bank``, and its hand-off netlist is
+flat, so that it can share a library with ``rau``. It has the ports, modes
+and port budgets of the 850 MHz macro, and an outline and pin positions of
+its own, so it does not abut a five-bank instance. ``make deriv-final
+deriv-views`` builds it:
+
+========================================== ======================================
+File                                       Content
+========================================== ======================================
+``build/rau_4bank/final/rau_4bank.gds``    layout
+``build/rau_4bank/final/rau_4bank.def``    routed design
+``build/rau_4bank/views/rau_4bank.lef``    abstract, supply pins on M9, M1 to M8
+                                           blocked
+``build/rau_4bank/views/``                 timing models ``rau_4bank_SS.lib``,
+                                           ``rau_4bank_TT.lib`` and
+                                           ``rau_4bank_FF.lib``, netlist
+                                           ``rau_4bank.v``, parasitics, the
+                                           release's constraints as
+                                           ``rau_4bank_func.sdc``,
+                                           ``rau_4bank_shift.sdc`` and
+                                           ``rau_4bank_views.sdc``, and the pin
+                                           order ``rau_4bank_pins.csv``
+========================================== ======================================
+
+The die is 190.080 x 136.890 um (22 x 8.64 um wide), with the core 1.08 um
+inside each edge, so abutted derivatives share their tracks as the release's
+instances do. The 272 through-bus bits lie on M4 and M6 at identical heights
+on the west and east edges, within the SRAM band, and the M8 straps meet both
+edges at the same heights. The router, clock, reset and scan pins are on the
+south edge, and the north edge has none.
+
+The figures below come from ``make deriv-checks`` on the derivative's final
+layout (run record Four-bank derivative). Every port arc of the three models
+lies within 0.5 ps of flat timing, and every path of the shared edge within
+0.5 ps. The clock tree check, with the same kinds of sinks as the release:
+
+====== ================ ========== ===================================
+Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean
+                                   register arrival (ps)
+====== ================ ========== ===================================
+SS     260.9            67.7       35.8
+TT     188.4            44.7       21.8
+FF     148.7            32.4       14.0
+====== ================ ========== ===================================
+
+The mean register arrival of two abutted derivatives, timed flat, is 274.3 ps
+at SS, 203.4 ps at TT and 163.8 ps at FF. Flat timing of the pair gives the
+shared edge +731.9 ps of setup at SS and +53.3 ps of hold at FF (+79.5 ps at
+TT), so the clock offset between neighbouring derivatives must stay within
+-731 ps <= *d* <= +53 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
+um, built by the rules of section Array check.
+
+The derivative keeps a fault of the release 1.2 function that its own
+testbench found (design review DR-63). An idle flush that falls due while the
+previous flush pass still runs is dropped, so a line first updated behind that
+pass waits for aging, a flag store or a later idle flush after another
+ingress flit, beyond the bound that the interface manual gives in section
+Idle flush. Software that needs every sum at home memory within a bounded
+time sends a flag store, which is not affected. The five-bank macros have the
+same logic.
+
 Estimates
 ---------
 
