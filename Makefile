@@ -58,6 +58,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow_4bank/derivative.mk
 -include flow_4bank/handoff.mk
 -include tb_4bank/bench.mk
+-include tests/idle_flush/idle_flush.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
 PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.placed.v)

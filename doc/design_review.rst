@@ -78,4 +78,4 @@ specification and the RTL, and the test or run that covers it.
    "DR-60", "none", "190.080 um is 17.6 M9 pitches, so the M9 mesh does not repeat across abutted instances", "Not a fault: instances join on M8 at identical heights", "sign-off grid check of rau_pair_4bank"
    "DR-61", "none", "Through-bus pins alternating every 0.288 um might fall off the M6 track", "Not a fault: the pin placement puts each pin on its layer's track", "sign-off routing and LVS of rau_4bank; pair layout with 0 route violations"
    "DR-62", "none", "Shared edge of two instances at 1,176 ps: 551 + 551 ps of 1,141 ps leaves 39 ps", "Not a fault: each half carries its own derate, and flat timing confirms it", "make deriv-checks, flat pair timing: +731.9 ps setup at SS, +53.3 ps hold at FF on the shared edge"
-   "DR-63", "high", "An idle flush that falls due while the previous flush pass still runs is dropped, so lines first updated in sets behind that pass stay pending until aging: 40 lines still pending 1,524 cycles into the idle period, where the interface manual bounds them at C + 256 + N + 64 = 384 cycles", "None in the derivative, which keeps the release 1.2 function unchanged: both window runs stay in its bench as listed misses. The same logic is in the five-bank macros, whose bench runs do not reach the case", "derivative bench runs test=window, seeds 4 and 10 (fail, listed in tb/pending)"
+   "DR-63", "high", "An idle flush that falls due while the previous flush pass still runs is dropped, so lines first updated in sets behind that pass stay pending until aging: 40 lines still pending 1,524 cycles into the idle period, where the interface manual bounds them at C + 256 + N + 64 = 384 cycles", "None in the derivative, which keeps the release 1.2 function unchanged: both window runs stay in its bench as listed misses. The five-bank macros fail the same way, though their bench runs do not reach the case", "derivative bench runs test=window, seeds 4 and 10, and make test-idle-flush at five and four banks (40 words pending at the bound of 384 cycles); all fail and are listed in tb/pending. A scratch copy whose banks keep a start that arrives during a pass, and begin another pass when it ends, passes all three"

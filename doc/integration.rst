@@ -420,8 +420,8 @@ previous flush pass still runs is dropped, so a line first updated behind that
 pass waits for aging, a flag store or a later idle flush after another
 ingress flit, beyond the bound that the interface manual gives in section
 Idle flush. Software that needs every sum at home memory within a bounded
-time sends a flag store, which is not affected. The five-bank macros have the
-same logic.
+time sends a flag store, which is not affected. The five-bank macros fail the
+same way (``make test-idle-flush``).
 
 Estimates
 ---------

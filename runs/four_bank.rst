@@ -145,7 +145,18 @@ cycles at the smallest window. The interface manual bounds them at
 
 The fault is in the release 1.2 function, and the five-bank macros carry it
 too. Their bench runs do not reach it, because at five banks the same
-addresses fall in sets that the running pass has not yet visited. The
+addresses fall in sets that the running pass has not yet visited. ``make
+test-idle-flush`` sends 40 add-stores to the lowest sets while an idle flush
+runs and reads the block at the manual's bound: at five and at four banks all
+40 words are still pending::
+
+   idle flush: 5 banks, 40 words pending 384 cycles after the last flit, bound 384 cycles
+   idle flush: 4 banks, 40 words pending 384 cycles after the last flit, bound 384 cycles
+
+On a scratch copy whose banks keep a flush start that arrives during a pass
+and begin another pass when it ends, the test passes at both bank counts and
+both window runs pass at four banks. That copy is not part of the project; a
+change of the delivered function needs a change request of its own. The
 derivative keeps the delivered function as requested, so both runs stay in
 its bench as listed misses in ``tb/pending``, with coverage, mutants and the
 gate-level runs, which need every run of the bench to pass, listed with them.

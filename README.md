@@ -78,7 +78,7 @@ the three signed-off macros stay open on one row each of the pending list
 
 Other weaknesses carried from release to release:
 
-- The release 1.2 function drops an idle flush that falls due while the previous flush pass still runs, so lines first updated behind that pass stay pending until aging, past the interface manual's bound. The derivative's bench shows it in both window runs at four banks (listed in `tb/pending`); the five-bank macros carry the same logic, and their bench runs do not reach the case (design review DR-63).
+- The release 1.2 function drops an idle flush that falls due while the previous flush pass still runs, so lines first updated behind that pass stay pending until aging, past the interface manual's bound. The derivative's bench shows it in both window runs at four banks (listed in `tb/pending`); `make test-idle-flush` shows the same at five banks, which the bench runs of the five-bank macros do not reach (design review DR-63).
 - SRAM figures rest on typical-only views and are estimates, and DRC and LVS see the SRAMs as black boxes.
 - The DRC deck reads a sample of the windows in each run (71 of 352 on each macro).
 - Hold at FF has 1.7 ps of margin on `rau_eco` and 1.8 ps on `rau`.
