@@ -134,7 +134,7 @@ deriv-final: deriv-layout
 signoff-deriv: deriv-synth deriv-final deriv-bench-source
 	$(SIGNOFF) run signoff/rau_4bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_4bank.full
 
-signoff-deriv-checks: deriv-checks deriv-latency deriv-latency-negative
+signoff-deriv-checks: deriv-checks deriv-latency deriv-latency-negative deriv-fourstate
 
 signoff-pair-deriv: signoff-deriv deriv-pair-layout deriv-bench-source
 	$(MAKE) --no-print-directory deriv-pair-array-latency
@@ -145,3 +145,10 @@ release-deriv:
 
 release-pair-deriv:
 	$(SIGNOFF) run signoff/rau_pair_4bank.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau_pair_4bank.release
+
+# four-state starts of the patched RTL at four banks, the derivative's function without its wrapper, which only
+# sets the bank count
+.PHONY: deriv-fourstate
+deriv-fourstate: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory test-fourstate TESTS_RTL="$(abspath $(filter-out %/rau_pair.sv,$(ECO_RTL_FILES)))" \
+	  FOURSTATE_BANKS=4 TESTS_BUILD=$(abspath $(DERIV_DIR)/fourstate)
