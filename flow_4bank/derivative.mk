@@ -134,7 +134,7 @@ deriv-final: deriv-layout
 signoff-deriv: deriv-synth deriv-final deriv-bench-source
 	$(SIGNOFF) run signoff/rau_4bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau_4bank.full
 
-signoff-deriv-checks: deriv-checks deriv-latency deriv-latency-negative deriv-fourstate
+signoff-deriv-checks: deriv-checks deriv-latency deriv-latency-negative deriv-fourstate deriv-equiv
 
 signoff-pair-deriv: signoff-deriv deriv-pair-layout deriv-bench-source
 	$(MAKE) --no-print-directory deriv-pair-array-latency
@@ -152,3 +152,14 @@ release-pair-deriv:
 deriv-fourstate: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory test-fourstate TESTS_RTL="$(abspath $(filter-out %/rau_pair.sv,$(ECO_RTL_FILES)))" \
 	  FOURSTATE_BANKS=4 TESTS_BUILD=$(abspath $(DERIV_DIR)/fourstate)
+
+# the routed netlist against the patched RTL at four banks, scan held off and the scan outputs left out
+DERIV_EQUIV_DIR := $(DERIV_DIR)/equiv
+
+.PHONY: deriv-equiv
+deriv-equiv: deriv-layout
+	$(MAKE) --no-print-directory $(DERIV_EQUIV_DIR)/pass
+
+$(DERIV_EQUIV_DIR)/pass: RTL_FILES = $(DERIV_RTL_FILES)
+$(DERIV_EQUIV_DIR)/pass: $(DERIV_LAYOUT)/9_finish.v $(DERIV_SYNTH) $(DERIV_RTL_FILES) $(EQUIV_SCRIPTS) $(EQUIV_LAYOUT_JOB)
+	$(call prove_equal,$(DERIV_TOP),$(@D),$(DERIV_LAYOUT)/9_finish.v,$(DERIV_DIR)/synth/stages,$(EQUIV_LAYOUT_JOB),,scan_out)
