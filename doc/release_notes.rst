@@ -1,6 +1,57 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a four-bank derivative of the macro, ``rau_4bank``, for the
+smaller tile slot of a cost-reduced part. It has the release 1.2 function at
+four banks and eight SRAMs, at 850 MHz, with the ports, modes and port
+budgets of ``rau_eco``, in an outline of its own of 190.080 x 136.890 um
+(``build/rau_4bank/final`` and ``build/rau_4bank/views``). Its cell, its
+libraries and its netlist top are named ``rau_4bank``, so that it can share a
+library with ``rau``. ``rau``, ``rau_eco``, ``rau_1ghz`` and their pairs are
+unchanged: ``make signoff-frozen`` checks that release 1.1's final DEF,
+release 1.2's ECO final DEF and release 1.3's grade final DEF are rebuilt
+byte for byte, the third against a digest taken from a build of the release
+1.3 commit (3d86c39).
+
+The derivative is not signed off. Its bench shows a fault of the release 1.2
+function (section Open), which the derivative keeps unchanged as requested.
+
+Changes since 1.3
+~~~~~~~~~~~~~~~~~
+
+- Levels ``rau_4bank`` and ``rau_pair_4bank``, under locked limits of their
+  own, with the release's constraints.
+- The derivative's top ``rau_4bank`` sets four banks on the patched RTL, and
+  its bench is the patched testbench at four banks. A bench of its own for
+  the pair adds a rounding program against an exact FP32 reference, which
+  catches the rounding-carry term that survived the locked pair bench.
+- The layout flow, the views and the pair rules take the macro's and the
+  pair's names as settings. Every file they build for the delivered levels is
+  unchanged byte for byte.
+- ``make signoff-derivative`` runs the derivative's release run, and stops
+  unless ``signoff lock`` passes in the checkout first.
+- CI runs its steps in four chains side by side, with the derivative's steps
+  added.
+- The README gives the design, the delivered macros and their targets against
+  results; the history of the runs is in these notes and in ``runs/``.
+
+Open
+~~~~
+
+- The release 1.2 function drops an idle flush that falls due while the
+  previous flush pass still runs, so lines first updated behind that pass
+  wait for aging, past the interface manual's bound of *C* + 256 + *N* + 64
+  cycles. Both window runs of the derivative's bench fail on it, and with
+  them its coverage, mutant and gate-level checks, which need every run to
+  pass. ``make test-idle-flush`` shows the same at five banks, so the
+  delivered macros carry it too. A flag store is not affected. All are listed
+  in ``tb/pending``.
+- The derivative's pair is open on the parasitics 'tool:' row of the other
+  pairs, with ``make pair-flat-timing`` standing in.
+
 Release 1.3
 -----------
 

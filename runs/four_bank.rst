@@ -163,6 +163,51 @@ gate-level runs, which need every run of the bench to pass, listed with them.
 A flag store is not affected, since it waits for a running pass to end and
 then sweeps every bank again.
 
+Whole run
+---------
+
+Release 1.4's whole run is ``make signoff-derivative SIGNOFF_LINE_JOBS=6`` on
+a clean clone of commit a079947 with an empty ``build/``, in a checkout where
+the locked limits are reachable. The target first required ``signoff lock`` to
+pass there::
+
+   pass files: 0 of 32 locked files are missing or changed
+   pass pending: 0 pending rows are not on the locked list
+   LOCK PASS
+
+======================================== ============ ============ =========
+Line                                     Started      Ended        Minutes
+======================================== ============ ============ =========
+layouts: rau, its ECO and grade, the     21:03:10     21:22:03     19
+derivative, its views and its pair
+frozen digests and the derivative's own  21:22:09     21:31:13     9
+checks
+``rau_4bank``, then ``rau_pair_4bank``   21:22:09
+======================================== ============ ============ =========
+
+The frozen layouts came out to their digests::
+
+   build/rau/final/rau.def: OK
+   build/eco/final/rau.def: OK
+   build/rau_1ghz/final/rau.def: OK
+
+Every own check of the derivative passed with its negative run, with the
+figures of the second outline above: floorplan, targets, clock tree, views,
+flat pair timing, scan shift and the lone add-store latency. The derivative's
+final DEF and netlist equal those of the working build byte for byte, on
+which ``make deriv-fourstate`` (added after that commit: from unknown
+registers and two random starts, PASS) and ``make deriv-equiv`` (the routed
+netlist equivalent to the patched RTL at four banks) were run. The
+derivative's sign-off, with ``--record``, took 28 minutes::
+
+   SIGNOFF OPEN rau_4bank (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the earlier sign-off of run 2 in every place
+given: setup +50.6 ps at SS, hold +7.2 ps at FF, 44.7 mW, 0.49% drop, 38,414
+cells synthesized, 26,020.1 um2 of die. The RTL check proved all 466
+outputs, 11,123 registers and 736 SRAM inputs equal to the RTL, with no
+compare point left to random cycles.
+
 Benches
 -------
 

@@ -23,14 +23,16 @@ pins on the west and east edges, and the router pins on the south edge.
 | `rau` | 1.1 | 18dac72 (release 1.0: 4541f3c) | five, 850 MHz | 216.000 x 153.900 | `make`, `make views` | `build/rau/final`, `build/rau/views` |
 | `rau_eco` | 1.2 | e8e6063, rebuilt byte for byte at release 1.3's commit 3d86c39 | five, 850 MHz | 216.000 x 153.900 | `make eco-final eco-views` | `build/eco/final`, `build/eco/views` |
 | `rau_1ghz` | 1.3 | 3d86c39 | five, 1 GHz | 216.000 x 153.900 | `make grade-final grade-views` | `build/rau_1ghz/final`, `build/rau_1ghz/views` |
-| `rau_4bank` | 1.4, in progress | not yet made | four, 850 MHz | 190.080 x 135.810 | `make deriv-final deriv-views` | `build/rau_4bank/final`, `build/rau_4bank/views` |
+| `rau_4bank` | 1.4, not signed off | a079947 | four, 850 MHz | 190.080 x 136.890 | `make deriv-final deriv-views` | `build/rau_4bank/final`, `build/rau_4bank/views` |
 
 `rau` is the frozen macro of release 1.1, with the layout of release 1.0.
 `rau_eco` adds status register 5 (arithmetic exceptions) to it as a functional
 ECO on its routed database, and `rau_1ghz` is that function laid out again for
 a 1,000 ps clock (specification, section 1 GHz speed grade). Both keep release
 1.1's outline, pins and pin order. `rau_4bank` has the function of `rau_eco`
-at four banks in an outline of its own, and it is not signed off yet. Each
+at four banks in an outline of its own (specification, section Four-bank
+derivative). It is not signed off: its sign-off ends OPEN on two bench runs
+that a fault of the release 1.2 function fails (see Open items). Each
 macro has an array check of two abutted instances (`rau_pair`, `rau_pair_eco`,
 `rau_pair_1ghz`, `rau_pair_4bank`). The integration notes
 (`doc/integration.rst`) are the integrator's reference. The history of each
@@ -41,40 +43,47 @@ release is in the release notes (`doc/release_notes.rst`) and in `runs/`.
 Figures of `rau`, `rau_eco` and `rau_1ghz` come from release 1.3's whole run
 of commit 3d86c39 (run record Release 1.3, `runs/release_1_3.rst`), in which
 all three ended SIGNOFF PASS, as they did in the release runs on the same
-layouts. The status column covers these three, and the `rau_4bank` column
-gives only the figures that are fixed so far.
+layouts. Figures of `rau_4bank` come from release 1.4's whole run of commit
+a079947 (run record Four-bank derivative, `runs/four_bank.rst`), which ended
+`SIGNOFF OPEN rau_4bank (not signed off): 24 passed; open: bench, coverage,
+mutants, gatesim`. The status column covers the three signed-off macros.
 
 | Target | Specification | `rau` | `rau_eco` | `rau_1ghz` | `rau_4bank` | Status |
 |---|---|---|---|---|---|---|
-| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | 216.000 x 153.900 um, ratio 1.404, 53.95% entering placement | 216.000 x 153.900 um, 53.95%, release 1.1's pins | 216.000 x 153.900 um, 53.83%, release 1.1's pins | 190.080 x 135.810 um | met |
-| placed cells | about 52,000 | 57,466 final, 52,962 after placement repair | 57,682 | 57,760 | not yet signed off | met |
-| SRAMs | eight planned (four banks) | ten, five banks (run record Bank count) | ten | ten | four banks | as accepted |
-| setup at SS | no negative slack at the level's period | +55.3 ps at 1,176 ps, TNS 0 | +52.5 ps at 1,176 ps | +21.7 ps at 1,000 ps | not yet signed off | met |
-| hold at SS, TT and FF | no negative slack | +23.0, +10.4, +1.8 ps | +23.2, +10.4, +1.7 ps | +23.0, +14.7, +7.2 ps | not yet signed off | met |
-| clock tree, insertion / skew | at most 350 / 80 ps, SRAM pins included | SS 270.8 / 73.6, TT 207.1 / 56.8, FF 172.0 / 49.4 ps | SS 270.9 / 73.6, TT 207.2 / 56.7, FF 172.0 / 49.4 ps | SS 267.3 / 63.3, TT 195.6 / 46.2, FF 158.0 / 38.7 ps | not yet signed off | met |
-| clock slew at TT | at most 60 ps | 24.6 ps | 24.6 ps | 26.4 ps | not yet signed off | met |
-| static IR drop | 1.5% in the macro | 0.82% (5.7 mV) | 0.82% (5.7 mV) | 0.82% (5.8 mV), SRAM power scaled to 1 GHz | not yet signed off | met |
-| DRC, LVS, routing | kit deck, no open or short | pass, DRC on 71 of 352 windows | pass, DRC on 71 of 352 windows | pass, DRC on 71 of 352 windows | not yet signed off | met |
-| spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | not yet signed off | met |
-| single-address throughput | 500 per 1,000 cycles | 500 | 500 | 500 | not yet signed off | met |
-| lone add-store latency | SRAM write within 8 cycles | 8th edge with five banks (latency test, sweeps active) | unchanged logic | unchanged logic | not yet signed off | met |
-| SLVT share | at most 28% of cells | 0% | 0% | 8.27% (4,777 of 57,760) | not yet signed off | met |
-| Liberty views | within 10 ps of flat timing | port arcs within 1.5 ps, shared edge within 0.6 ps | port arcs within 1.5 ps, shared edge within 0.6 ps | port arcs within 1.0 ps, shared edge within 0.7 ps | not yet signed off | met |
-| mutants, coverage | 85% / 70%, 90% lines and branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 20/20, 100% lines, 99.5% branches | not yet signed off | met |
-| equivalence | netlist equal to the synthesized netlist and to the RTL | pass, 921 of 42,261 RTL compare points on random cycles | pass, 1,185 of 42,297 on random cycles, routed netlist equal to the patched RTL | pass, 920 of 42,297 on random cycles, routed netlist equal to the patched RTL | not yet signed off | met |
-| power at TT on the workload | none | 55.6 mW | 55.6 mW, 45.2 mW of it the SRAMs' estimate | 65.1 mW at 1 GHz, 53.0 mW of it the SRAMs' estimate | not yet signed off | recorded |
-| shared edge of two instances, flat | meet timing, no electrical violation | setup +646.9 ps at SS, hold +57.6 ps at FF | setup +646.9 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | not yet signed off | met flat |
+| outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | 216.000 x 153.900 um, ratio 1.404, 53.95% entering placement | 216.000 x 153.900 um, 53.95%, release 1.1's pins | 216.000 x 153.900 um, 53.83%, release 1.1's pins | 190.080 x 136.890 um, ratio 1.389, 54.85% entering placement | met |
+| placed cells | about 52,000 | 57,466 final, 52,962 after placement repair | 57,682 | 57,760 | 43,702 final, 40,388 after placement repair | met |
+| SRAMs | eight planned (four banks) | ten, five banks (run record Bank count) | ten | ten | eight, four banks | as accepted |
+| setup at SS | no negative slack at the level's period | +55.3 ps at 1,176 ps, TNS 0 | +52.5 ps at 1,176 ps | +21.7 ps at 1,000 ps | +50.6 ps at 1,176 ps | met |
+| hold at SS, TT and FF | no negative slack | +23.0, +10.4, +1.8 ps | +23.2, +10.4, +1.7 ps | +23.0, +14.7, +7.2 ps | +23.7, +14.8, +7.2 ps | met |
+| clock tree, insertion / skew | at most 350 / 80 ps, SRAM pins included | SS 270.8 / 73.6, TT 207.1 / 56.8, FF 172.0 / 49.4 ps | SS 270.9 / 73.6, TT 207.2 / 56.7, FF 172.0 / 49.4 ps | SS 267.3 / 63.3, TT 195.6 / 46.2, FF 158.0 / 38.7 ps | SS 260.9 / 67.7, TT 188.4 / 44.7, FF 148.7 / 32.4 ps | met |
+| clock slew at TT | at most 60 ps | 24.6 ps | 24.6 ps | 26.4 ps | 34.7 ps | met |
+| static IR drop | 1.5% in the macro | 0.82% (5.7 mV) | 0.82% (5.7 mV) | 0.82% (5.8 mV), SRAM power scaled to 1 GHz | 0.49% (3.5 mV) | met |
+| DRC, LVS, routing | kit deck, no open or short | pass, DRC on 71 of 352 windows | pass, DRC on 71 of 352 windows | pass, DRC on 71 of 352 windows | pass, DRC on 56 of 280 windows | met |
+| spread-address throughput | 1,000 add-stores per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | met |
+| single-address throughput | 500 per 1,000 cycles | 500 | 500 | 500 | 500 | met |
+| lone add-store latency | SRAM write within 8 cycles | 8th edge with five banks (latency test, sweeps active) | unchanged logic | unchanged logic | 7th edge (`make deriv-latency`) | met |
+| SLVT share | at most 28% of cells | 0% | 0% | 8.27% (4,777 of 57,760) | 0% | met |
+| Liberty views | within 10 ps of flat timing | port arcs within 1.5 ps, shared edge within 0.6 ps | port arcs within 1.5 ps, shared edge within 0.6 ps | port arcs within 1.0 ps, shared edge within 0.7 ps | port arcs within 0.5 ps, shared edge within 0.5 ps | met |
+| mutants, coverage | 85% / 70%, 90% lines and branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 20/20, 100% lines, 99.5% branches | not judged on its own bench (two runs fail); the pair's bench 30/30, 20/20, 100% lines and branches | met |
+| equivalence | netlist equal to the synthesized netlist and to the RTL | pass, 921 of 42,261 RTL compare points on random cycles | pass, 1,185 of 42,297 on random cycles, routed netlist equal to the patched RTL | pass, 920 of 42,297 on random cycles, routed netlist equal to the patched RTL | pass, every compare point proved, routed netlist equal to the patched RTL (`make deriv-equiv`) | met |
+| power at TT on the workload | none | 55.6 mW | 55.6 mW, 45.2 mW of it the SRAMs' estimate | 65.1 mW at 1 GHz, 53.0 mW of it the SRAMs' estimate | 44.7 mW | recorded |
+| shared edge of two instances, flat | meet timing, no electrical violation | setup +646.9 ps at SS, hold +57.6 ps at FF | setup +646.9 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.9 ps at SS, hold +53.3 ps at FF | met flat |
 | array check (setup at SS, hold at FF, power) | SIGNOFF PASS | `rau_pair` OPEN on parasitics (27 passed), +234.4 ps, +26.5 ps, 111.5 mW | `rau_pair_eco` OPEN on parasitics (28 passed), +234.4 ps, +26.5 ps, 111.6 mW | `rau_pair_1ghz` OPEN on parasitics (28 passed), +141.6 ps, +26.6 ps, 130.6 mW | `rau_pair_4bank` not yet signed off | open (tool) |
 
 ## Open items
 
-`rau_4bank` and `rau_pair_4bank` are not signed off yet. The array checks of
-the three signed-off macros stay open on one row each of the pending list
-(`tb/pending`), which the release bars count as a failure:
+`rau_4bank` is not signed off, and the array checks stay open, on these rows
+of the pending list (`tb/pending`), which the release bars count as a
+failure:
 
 | Row | Cause | Stand-in |
 |---|---|---|
-| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics` | the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (a 'tool:' row) | `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses |
+| `rau_4bank:bench` (runs `test=window`, seeds 4 and 10), `rau_4bank:gatesim` (the same runs), `rau_4bank:coverage`, `rau_4bank:mutants` | the release 1.2 function drops an idle flush that falls due while a flush pass still runs (below); coverage and mutants need every run to pass | none: the runs stay in the bench as listed misses; the pair's bench judges mutants and coverage of the same RTL |
+| `test-idle-flush` | the same fault, shown at five and four banks against the interface manual's bound | none |
+| `rau_pair:parasitics`, `rau_pair_eco:parasitics`, `rau_pair_1ghz:parasitics`, `rau_pair_4bank:parasitics` | the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics (a 'tool:' row) | `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses |
+
+The levels check of `rau_pair_4bank` is open as well, since it reads the
+derivative's open run.
 
 Other weaknesses carried from release to release:
 
@@ -106,8 +115,9 @@ and four-state tests, the ECO's bench at three and four banks and its early
 sign-off; and the benches of the ECO's patched copy, the derivative and its
 pair. Each check with a negative run has it, each step keeps its log in
 `build/ci/`, and the script ends with a count of passed and failed steps.
-A trial on a clean clone with an emptied environment took 474 seconds on 15
-cores, beside other runs.
+A trial on a clean clone of commit ef38e32 with an emptied environment and
+the system's path alone passed 26 of 26 steps in 8 minutes 26 seconds on 15
+cores, beside a sign-off run.
 
 | Command | What it does |
 |---|---|
