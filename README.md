@@ -92,7 +92,7 @@ Other weaknesses carried from release to release:
 - The DRC deck reads a sample of the windows in each run (71 of 352 on each macro).
 - Hold at FF has 1.7 ps of margin on `rau_eco` and 1.8 ps on `rau`.
 - Some compare points of the RTL check rest on random cycles (run record Compare points of the RTL check left to random cycles).
-- The pair benches on the patched RTL leave mutant 22 (`stage_sum[2]` in the all-ones term of the rounding carry) alive. They stay above their bar, and the bench is locked.
+- The locked pair bench on the patched RTL (`rau_pair_eco`, `rau_pair_1ghz`) leaves mutant 22 (`stage_sum[2]` in the all-ones term of the rounding carry) alive, above its bar. The derivative's own pair bench catches that term, planted as a fault of `rau_pair_4bank`. It leaves out the window program, which fails on the dropped idle flush as the derivative's window runs do.
 - Some draws of the mutant check leave survivors: an extra SRAM read that only the SRAM pins show, the egress grant order between banks (left free by the interface), the add-store counter past bit 25 (beyond the bench's cycle budget) and, on the ECO's bench, a clock gate enable held open (power only). Every draw passes its bars (run records Release 1.1 and ECO exceptions).
 
 ## Building and testing
