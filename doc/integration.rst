@@ -412,7 +412,9 @@ at SS, 203.4 ps at TT and 163.8 ps at FF. Flat timing of the pair gives the
 shared edge +731.9 ps of setup at SS and +53.3 ps of hold at FF (+79.5 ps at
 TT), so the clock offset between neighbouring derivatives must stay within
 -731 ps <= *d* <= +53 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
-um, built by the rules of section Array check.
+um, built by the rules of section Array check. Two abutted derivatives draw
+89.7 mW at TT on the workload, each at the 44.7 mW of its own run, with a
+static drop of 0.14% at the pair's level and 0.49% inside each macro.
 
 The derivative keeps a fault of the release 1.2 function that its own
 testbench found (design review DR-63). An idle flush that falls due while the

@@ -38,6 +38,34 @@ Changes since 1.3
 - The README gives the design, the delivered macros and their targets against
   results; the history of the runs is in these notes and in ``runs/``.
 
+Figures
+~~~~~~~
+
+From the whole run of ``make signoff-derivative`` on a clean clone of commit
+a079947 (120 minutes), which first required ``signoff lock`` to pass, rebuilt
+the three frozen layouts to their digests, passed every own check of the
+derivative with its negative run, and ended ``SIGNOFF OPEN rau_4bank: 24
+passed; open: bench, coverage, mutants, gatesim`` and ``SIGNOFF OPEN
+rau_pair_4bank: 27 passed; open: parasitics, levels``. The release run of
+``rau_4bank`` on the same layouts ended ``SIGNOFF FAIL rau_4bank: 25 passed;
+failed: bench, coverage, mutants, gatesim``, with the lock and all 17
+recorded figures passing (run record Four-bank derivative):
+
+============================== ======================================================
+Figure                         ``rau_4bank``
+============================== ======================================================
+die                            190.080 x 136.890 um, 54.85% starting utilization
+setup, SS                      +50.6 ps
+hold                           +7.2 ps at FF, +14.8 ps at TT, +23.7 ps at SS
+cells                          38,414 synthesized, 43,702 routed, SLVT 0%
+power, TT                      44.7 mW on the workload; the pair 89.7 mW
+static drop                    0.49% (3.5 mV), limit 1.5%; the pair 0.14%
+clock tree                     SS 260.9 / 67.7 ps insertion and skew
+views                          port arcs and shared edge within 0.5 ps
+shared edge, flat pair         +731.9 ps setup at SS, +53.3 ps hold at FF
+RTL check                      every compare point proved
+============================== ======================================================
+
 Open
 ~~~~
 
@@ -50,7 +78,8 @@ Open
   delivered macros carry it too. A flag store is not affected. All are listed
   in ``tb/pending``.
 - The derivative's pair is open on the parasitics 'tool:' row of the other
-  pairs, with ``make pair-flat-timing`` standing in.
+  pairs, with ``make pair-flat-timing`` standing in, and on its levels check,
+  which reads the derivative's open run.
 
 Release 1.3
 -----------

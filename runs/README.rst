@@ -45,6 +45,8 @@ given once the stage that measures them has run.
    "release 1.3 whole run, rau_pair_1ghz", "3d86c39", "sign-off, pair", "5", "+141.6", "0", "+26.6", "0", "0", "--", "88.0"
    "four-bank derivative, 495 rows", "7ab3866", "GDS, sign-off timing", "4", "+70.6", "0", "+6.9", "0", "0 (router)", "44,036", "7,316"
    "four-bank derivative, 499 rows", "44c6c22", "sign-off without a record row", "4", "+50.6", "0", "+7.2", "0", "0", "43,702", "7,262"
+   "release 1.4 whole run, rau_4bank", "a079947", "sign-off", "4", "+50.6", "0", "+7.2", "0", "0", "43,702", "7,262"
+   "release 1.4 whole run, rau_pair_4bank", "a079947", "sign-off, pair", "4", "+195.8", "0", "+30.3", "0", "0", "1,199", "88.0"
 
 Records: ``four_bank.rst`` (the four-bank derivative: plan and review, the outline changed after its first placement, layout runs, own checks, benches, the dropped idle flush its bench found, and its sign-off runs), ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the

@@ -182,8 +182,11 @@ layouts: rau, its ECO and grade, the     21:03:10     21:22:03     19
 derivative, its views and its pair
 frozen digests and the derivative's own  21:22:09     21:31:13     9
 checks
-``rau_4bank``, then ``rau_pair_4bank``   21:22:09
+``rau_4bank``, then ``rau_pair_4bank``   21:22:09     23:02:57     101
 ======================================== ============ ============ =========
+
+The whole run took 120 minutes and ended with exit 0. The machine's memory in
+use peaked at 26.0 GB at 21:27, with other runs beside it.
 
 The frozen layouts came out to their digests::
 
@@ -207,6 +210,45 @@ given: setup +50.6 ps at SS, hold +7.2 ps at FF, 44.7 mW, 0.49% drop, 38,414
 cells synthesized, 26,020.1 um2 of die. The RTL check proved all 466
 outputs, 11,123 registers and 736 SRAM inputs equal to the RTL, with no
 compare point left to random cycles.
+
+The pair's sign-off followed from 21:51 to 23:02 and read the derivative's
+report of the same run::
+
+   SIGNOFF OPEN rau_pair_4bank (not signed off): 27 passed; open: parasitics, levels; not applicable: frozen, antenna, rebuilt, goals, record
+
+Its parasitics row is the 'tool:' row of the other pairs, seen in its own
+report (272 of 2,668 loaded nets without parasitics at SS, TT and FF, the
+shared edge ``middle_data`` and ``middle_side``). Its levels check is open
+because the derivative's run is open on its listed rows::
+
+   fail rau_4bank: build/signoff/rau_4bank.full/report.json says OPEN [open: listed at the block's level]
+
+With the macro's timing views, setup at SS has +195.8 ps and hold at FF
++30.3 ps (+42.1 ps at TT), the pair draws 89.7 mW at TT on the workload, each
+instance at its own run's 44.7 mW, and the drop at the pair's level is 0.14%
+against its 0.5%. The pair's bench passed 15 of 15 items, its mutant check
+caught 30 of 30 and 20 of 20, coverage reached 100% of lines and branches, and
+each of the five planted faults failed the bench::
+
+   round_carry caught by bench:run/west=rounding,east=rounding,seed=1,banks=4: BENCH FAIL cycle 55 (east rounding): exception register reads 00000000, missing bits 1
+   through_reset caught by bench:run/test=workload,banks=4: BENCH FAIL cycle 5 (workload)
+   short_through caught by bench:run/test=workload,banks=4: BENCH FAIL cycle 4 (workload)
+   shared_reset caught by bench:run/test=resets,seed=3,banks=4: BENCH FAIL cycle 2805 (east resets)
+   crossed_credit caught by bench:run/test=workload,banks=4: BENCH FAIL cycle 14277 (east workload)
+
+Release runs
+------------
+
+``make release-deriv SIGNOFF_JOBS=5`` ran in the same clone on the whole
+run's layouts, at the same commit, from 22:09:26 to 22:43:00, while the
+pair's sign-off was still running::
+
+   SIGNOFF FAIL rau_4bank (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars count a listed row as a failure, and the four checks that
+failed are the rows of the dropped idle flush. The lock check compared the
+locked files (3 of 3 items), and the record check found all 17 recorded
+figures repeated.
 
 Benches
 -------

@@ -29,6 +29,21 @@ rau_1ghz,setup_slack_ns,0.021707
 rau_1ghz,synth_cells,49705
 rau_1ghz,timed_endpoints,57496
 rau_1ghz,wire_length_um,547989
+rau_4bank,bench_pair_adds_per_kcycle,1000
+rau_4bank,bench_single_adds_per_kcycle,500
+rau_4bank,bench_spread_adds_per_kcycle,1000
+rau_4bank,cell_area_um2,7262.08
+rau_4bank,core_area_um2,25318.5
+rau_4bank,die_area_um2,26020.1
+rau_4bank,excepted_endpoints,0
+rau_4bank,exceptions,2
+rau_4bank,hold_slack_ns,0.007202
+rau_4bank,period_ns,1.176
+rau_4bank,power_mw,44.6985
+rau_4bank,setup_slack_ns,0.05058
+rau_4bank,synth_cells,38414
+rau_4bank,timed_endpoints,47038
+rau_4bank,wire_length_um,409908
 rau_eco,bench_pair_adds_per_kcycle,1000
 rau_eco,bench_single_adds_per_kcycle,500
 rau_eco,bench_spread_adds_per_kcycle,1000
@@ -80,6 +95,24 @@ rau_pair_1ghz,setup_slack_ns,0.141547
 rau_pair_1ghz,synth_cells,0
 rau_pair_1ghz,timed_endpoints,2844
 rau_pair_1ghz,wire_length_um,16351.8
+rau_pair_4bank,bench_east_pair_adds_per_kcycle,1000
+rau_pair_4bank,bench_east_single_adds_per_kcycle,500
+rau_pair_4bank,bench_east_spread_adds_per_kcycle,1000
+rau_pair_4bank,bench_west_pair_adds_per_kcycle,1000
+rau_pair_4bank,bench_west_single_adds_per_kcycle,500
+rau_pair_4bank,bench_west_spread_adds_per_kcycle,1000
+rau_pair_4bank,cell_area_um2,87.9757
+rau_pair_4bank,core_area_um2,60513.4
+rau_pair_4bank,die_area_um2,61273.3
+rau_pair_4bank,excepted_endpoints,0
+rau_pair_4bank,exceptions,2
+rau_pair_4bank,hold_slack_ns,0.030327
+rau_pair_4bank,period_ns,1.176
+rau_pair_4bank,power_mw,89.6956
+rau_pair_4bank,setup_slack_ns,0.195844
+rau_pair_4bank,synth_cells,0
+rau_pair_4bank,timed_endpoints,2844
+rau_pair_4bank,wire_length_um,16335.1
 rau_pair_eco,bench_east_pair_adds_per_kcycle,1000
 rau_pair_eco,bench_east_single_adds_per_kcycle,500
 rau_pair_eco,bench_east_spread_adds_per_kcycle,1000

@@ -68,7 +68,7 @@ mutants, gatesim`. The status column covers the three signed-off macros.
 | equivalence | netlist equal to the synthesized netlist and to the RTL | pass, 921 of 42,261 RTL compare points on random cycles | pass, 1,185 of 42,297 on random cycles, routed netlist equal to the patched RTL | pass, 920 of 42,297 on random cycles, routed netlist equal to the patched RTL | pass, every compare point proved, routed netlist equal to the patched RTL (`make deriv-equiv`) | met |
 | power at TT on the workload | none | 55.6 mW | 55.6 mW, 45.2 mW of it the SRAMs' estimate | 65.1 mW at 1 GHz, 53.0 mW of it the SRAMs' estimate | 44.7 mW | recorded |
 | shared edge of two instances, flat | meet timing, no electrical violation | setup +646.9 ps at SS, hold +57.6 ps at FF | setup +646.9 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.9 ps at SS, hold +53.3 ps at FF | met flat |
-| array check (setup at SS, hold at FF, power) | SIGNOFF PASS | `rau_pair` OPEN on parasitics (27 passed), +234.4 ps, +26.5 ps, 111.5 mW | `rau_pair_eco` OPEN on parasitics (28 passed), +234.4 ps, +26.5 ps, 111.6 mW | `rau_pair_1ghz` OPEN on parasitics (28 passed), +141.6 ps, +26.6 ps, 130.6 mW | `rau_pair_4bank` not yet signed off | open (tool) |
+| array check (setup at SS, hold at FF, power) | SIGNOFF PASS | `rau_pair` OPEN on parasitics (27 passed), +234.4 ps, +26.5 ps, 111.5 mW | `rau_pair_eco` OPEN on parasitics (28 passed), +234.4 ps, +26.5 ps, 111.6 mW | `rau_pair_1ghz` OPEN on parasitics (28 passed), +141.6 ps, +26.6 ps, 130.6 mW | `rau_pair_4bank` OPEN on parasitics and levels (27 passed), +195.8 ps, +30.3 ps, 89.7 mW | open (tool) |
 
 ## Open items
 
