@@ -14,7 +14,9 @@ every tile and abutted to its neighbours.
 
 The picture shows the routed `rau` macro, with five bank columns of a data SRAM
 over its tag SRAM against the north edge, the through-bus register columns and
-pins on the west and east edges, and the router pins on the south edge.
+pins on the west and east edges, and the router pins on the south edge. The
+four-bank derivative's routed layout, with each data SRAM beside its tag SRAM,
+is in `runs/images/rau_4bank_routed.png`.
 
 ## Delivered macros
 
@@ -89,7 +91,7 @@ Other weaknesses carried from release to release:
 
 - The release 1.2 function drops an idle flush that falls due while the previous flush pass still runs, so lines first updated behind that pass stay pending until aging, past the interface manual's bound. The derivative's bench shows it in both window runs at four banks (listed in `tb/pending`); `make test-idle-flush` shows the same at five banks, which the bench runs of the five-bank macros do not reach (design review DR-63).
 - SRAM figures rest on typical-only views and are estimates, and DRC and LVS see the SRAMs as black boxes.
-- The DRC deck reads a sample of the windows in each run (71 of 352 on each macro).
+- The DRC deck reads a sample of the windows in each run (71 of 352 on each five-bank macro, 56 of 280 on `rau_4bank`).
 - Hold at FF has 1.7 ps of margin on `rau_eco` and 1.8 ps on `rau`.
 - Some compare points of the RTL check rest on random cycles (run record Compare points of the RTL check left to random cycles).
 - The locked pair bench on the patched RTL (`rau_pair_eco`, `rau_pair_1ghz`) leaves mutant 22 (`stage_sum[2]` in the all-ones term of the rounding carry) alive, above its bar. The derivative's own pair bench catches that term, planted as a fault of `rau_pair_4bank`. It leaves out the window program, which fails on the dropped idle flush as the derivative's window runs do.
