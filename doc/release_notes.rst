@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 adds a four-bank derivative of the macro, ``rau_4bank``, for the
+Release 1.4 is commit a079947. It adds a four-bank derivative of the macro, ``rau_4bank``, for the
 smaller tile slot of a cost-reduced part. It has the release 1.2 function at
 four banks and eight SRAMs, at 850 MHz, with the ports, modes and port
 budgets of ``rau_eco``, in an outline of its own of 190.080 x 136.890 um
@@ -48,8 +48,10 @@ derivative with its negative run, and ended ``SIGNOFF OPEN rau_4bank: 24
 passed; open: bench, coverage, mutants, gatesim`` and ``SIGNOFF OPEN
 rau_pair_4bank: 27 passed; open: parasitics, levels``. The release run of
 ``rau_4bank`` on the same layouts ended ``SIGNOFF FAIL rau_4bank: 25 passed;
-failed: bench, coverage, mutants, gatesim``, with the lock and all 17
-recorded figures passing (run record Four-bank derivative):
+failed: bench, coverage, mutants, gatesim``, and that of ``rau_pair_4bank``
+ended ``SIGNOFF FAIL rau_pair_4bank: 28 passed; failed: parasitics,
+levels``, each with the lock and every recorded figure passing (17 and 20),
+and the pair's five planted faults caught (run record Four-bank derivative):
 
 ============================== ======================================================
 Figure                         ``rau_4bank``

@@ -250,6 +250,15 @@ failed are the rows of the dropped idle flush. The lock check compared the
 locked files (3 of 3 items), and the record check found all 17 recorded
 figures repeated.
 
+``make release-pair-deriv SIGNOFF_JOBS=14`` followed in the same clone after
+the whole run, from 23:12 to 23:45::
+
+   SIGNOFF FAIL rau_pair_4bank (not signed off): 28 passed; failed: parasitics, levels; not applicable: frozen, antenna, rebuilt, goals
+
+The parasitics 'tool:' row and the levels check, open on the derivative's
+listed rows, count as failures under the release bars. The lock check, the
+record check (20 figures repeated) and the five planted faults passed.
+
 Benches
 -------
 
