@@ -211,8 +211,12 @@ cells synthesized, 26,020.1 um2 of die. The RTL check proved all 466
 outputs, 11,123 registers and 736 SRAM inputs equal to the RTL, with no
 compare point left to random cycles.
 
-The pair's sign-off followed from 21:51 to 23:02 and read the derivative's
-report of the same run::
+.. image:: images/rau_pair_4bank_routed.png
+
+The pair places the two derivatives as abstracts between its strips of port
+buffers, with its M9 straps over both (``make deriv-pair-image``). The pair's
+sign-off followed from 21:51 to 23:02 and read the derivative's report of the
+same run::
 
    SIGNOFF OPEN rau_pair_4bank (not signed off): 27 passed; open: parasitics, levels; not applicable: frozen, antenna, rebuilt, goals, record
 
