@@ -125,7 +125,7 @@ cores, beside a sign-off run.
 |---|---|
 | `make` | synthesis, equivalence, layout of `rau` to GDS, the hand-off views, early sign-off |
 | `make views` | hand-off views of `rau` in `build/rau/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, pin order |
-| `make signoff` | every layout from the sources to GDS, then the frozen, ECO and grade lines side by side, each running the sign-off command with `--record` and the project's own checks on its levels (220 minutes on 15 cores, peak 43.1 GB, in release 1.3's whole run) |
+| `make signoff` | every layout from the sources to GDS, then the frozen, ECO and grade lines side by side and the derivative's line when one of them ends, each running the sign-off command with `--record` and the project's own checks on its levels (the three lines took 220 minutes on 15 cores, peak 43.1 GB, in release 1.3's whole run; with the derivative's line it has not been run whole) |
 | `make signoff-frozen` | checks that release 1.1's, release 1.2's and release 1.3's grade final DEFs are rebuilt byte for byte |
 | `make release` | the sign-off command with the release bars on every level (`make release-rau`, `release-pair`, `release-eco`, `release-pair-eco`, `release-grade`, `release-pair-grade`, `release-deriv`, `release-pair-deriv` one at a time) |
 | `make eco-layout` | the exception-status ECO on release 1.1's routed database, stage by stage (`build/eco/phys`) |
