@@ -1,5 +1,4 @@
 # four-bank derivative of Brivet-RAU: limits of the block specification
-# the die area joins these limits as a goal once the derivative's outline is fixed
 
 kind = "block"
 kit = "asap7"
@@ -93,3 +92,11 @@ min = 1000
 [[goal]]
 figure = "bench_single_adds_per_kcycle"
 min = 500
+
+# outline of the derivative, fixed before its first placement: die 190.080 x 136.890 um (22 steps of the
+# 8.64 um width grid by 499 rows), ratio 1.389 at 54.85% starting utilization, the nearest to 1.4 : 1 at 54%
+# that the width grid and the row grid allow
+[[goal]]
+figure = "die_area_um2"
+min = 26020.0
+max = 26021.0
