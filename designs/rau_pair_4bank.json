@@ -1,23 +1,23 @@
 {
   "top": "rau_pair_4bank",
   "files": [
-    "build/eco/src/rtl/rau.sv",
-    "build/eco/src/rtl/rau_bank.sv",
-    "build/eco/src/rtl/rau_bank_queue.sv",
-    "build/eco/src/rtl/rau_clock_gate.sv",
-    "build/eco/src/rtl/rau_config.sv",
-    "build/eco/src/rtl/rau_dispatch.sv",
-    "build/eco/src/rtl/rau_egress.sv",
-    "build/eco/src/rtl/rau_evict_buffer.sv",
-    "build/eco/src/rtl/rau_flush.sv",
-    "build/eco/src/rtl/rau_fp32_add.sv",
-    "build/eco/src/rtl/rau_ingress.sv",
-    "build/eco/src/rtl/rau_line_divide.sv",
-    "build/eco/src/rtl/rau_line_modulo.sv",
-    "build/eco/src/rtl/rau_reset.sv",
-    "build/eco/src/rtl/rau_sram_data.sv",
-    "build/eco/src/rtl/rau_sram_tag.sv",
-    "build/eco/src/rtl/rau_through.sv",
+    "build/eco2/src/rtl/rau.sv",
+    "build/eco2/src/rtl/rau_bank.sv",
+    "build/eco2/src/rtl/rau_bank_queue.sv",
+    "build/eco2/src/rtl/rau_clock_gate.sv",
+    "build/eco2/src/rtl/rau_config.sv",
+    "build/eco2/src/rtl/rau_dispatch.sv",
+    "build/eco2/src/rtl/rau_egress.sv",
+    "build/eco2/src/rtl/rau_evict_buffer.sv",
+    "build/eco2/src/rtl/rau_flush.sv",
+    "build/eco2/src/rtl/rau_fp32_add.sv",
+    "build/eco2/src/rtl/rau_ingress.sv",
+    "build/eco2/src/rtl/rau_line_divide.sv",
+    "build/eco2/src/rtl/rau_line_modulo.sv",
+    "build/eco2/src/rtl/rau_reset.sv",
+    "build/eco2/src/rtl/rau_sram_data.sv",
+    "build/eco2/src/rtl/rau_sram_tag.sv",
+    "build/eco2/src/rtl/rau_through.sv",
     "rtl_4bank/rau_4bank.sv",
     "build/rau_4bank/src/rtl/rau_pair_4bank.sv"
   ],

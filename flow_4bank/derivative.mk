@@ -1,7 +1,7 @@
 # the four-bank derivative: the release 1.2 function at four banks, at 850 MHz, in an outline of its own
 DERIV_DIR ?= build/rau_4bank
 DERIV_TOP := rau_4bank
-DERIV_RTL_FILES := $(ECO_RTL_FILES) rtl_4bank/rau_4bank.sv
+DERIV_RTL_FILES := $(ECO2_RTL_FILES) rtl_4bank/rau_4bank.sv
 DERIV_SRC := $(DERIV_DIR)/src
 DERIV_PAIR_RTL := $(DERIV_SRC)/rtl/rau_pair_4bank.sv
 DERIV_BENCH := $(DERIV_SRC)/tb/rau_tb.sv
@@ -18,18 +18,18 @@ DERIV_VIEWS := $(DERIV_DIR)/views
 # cannot drift from it.
 deriv-source: $(DERIV_PAIR_RTL) $(DERIV_BENCH)
 
-$(DERIV_PAIR_RTL): $(ECO_SRC)/applied
+$(DERIV_PAIR_RTL): $(ECO2_SRC)/applied
 	@mkdir -p $(@D)
 	sed -e 's/^module rau_pair (/module rau_pair_4bank (/' -e 's/^  rau u_\(west\|east\) (/  rau_4bank u_\1 (/' \
-	  $(ECO_SRC)/rtl/rau_pair.sv > $@.tmp
+	  $(ECO2_SRC)/rtl/rau_pair.sv > $@.tmp
 	@test "$$(grep -c -e '^module rau_pair_4bank (' -e '^  rau_4bank u_\(west\|east\) (' $@.tmp)" = 3 || \
 	  { rm -f $@.tmp; echo "$@: the patched rau_pair no longer has the module line and two rau instances"; exit 1; }
 	mv $@.tmp $@
 
-$(DERIV_BENCH): $(ECO_SRC)/applied
+$(DERIV_BENCH): $(ECO2_SRC)/applied
 	@mkdir -p $(@D)
-	cp $(ECO_SRC)/tb/*.svh $(@D)/
-	sed -e 's/^  rau dut (/  rau_4bank dut (/' $(ECO_SRC)/tb/rau_tb.sv > $@.tmp
+	cp $(ECO2_SRC)/tb/*.svh $(@D)/
+	sed -e 's/^  rau dut (/  rau_4bank dut (/' $(ECO2_SRC)/tb/rau_tb.sv > $@.tmp
 	@test "$$(grep -c '^  rau_4bank dut (' $@.tmp)" = 1 || \
 	  { rm -f $@.tmp; echo "$@: the patched testbench no longer instantiates rau as dut"; exit 1; }
 	mv $@.tmp $@
@@ -38,31 +38,40 @@ $(DERIV_BENCH): $(ECO_SRC)/applied
 # synthesis with the settings of the 850 MHz release; the bank count is set by the derivative's top
 deriv-synth: $(DERIV_SYNTH)
 
-$(eval $(call content_stamp,rau_4bank.synth,$(ECO_SRC)/applied $(DERIV_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
+$(eval $(call content_stamp,rau_4bank.synth,$(ECO2_SRC)/applied $(DERIV_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
 
 $(DERIV_SYNTH): RTL_FILES = $(DERIV_RTL_FILES)
 $(DERIV_SYNTH): $(STAMPS)/rau_4bank.synth
 	$(call synthesize,$(DERIV_TOP),$(@D),$(FUNC_SDC),,)
 
-# the layout flow of the release, with the derivative's netlist and settings, in a folder of its own
+# chip integration holds release 1.4's pins, so the layout places every signal pin from its table
+DERIV_RELEASE_PINS := flow_4bank/release_1_4_pins.txt
+DERIV_RELEASE_PIN_ORDER := flow_4bank/release_1_4_pin_order.csv
+DERIV_PINS := $(DERIV_DIR)/release_pins.txt
+
+$(DERIV_PINS): $(DERIV_RELEASE_PINS)
+	@mkdir -p $(@D)
+	grep -v '^#' $< > $@
+
+# the layout flow of the release, with the derivative's netlist, settings and pins, in a folder of its own
 DERIV_FLOW_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(DERIV_PHYS) RAU_NETLIST=$(DERIV_SYNTH) \
-  PHYS_SETTINGS=$(DERIV_SETTINGS) FINAL_DIR=$(DERIV_PHYS)/final
+  PHYS_SETTINGS=$(DERIV_SETTINGS) PHYS_PINS=$(DERIV_PINS) FINAL_DIR=$(DERIV_PHYS)/final
 
 .PHONY: deriv-floorplan deriv-place deriv-cts deriv-global-route deriv-route
 
-deriv-floorplan: $(DERIV_SYNTH)
+deriv-floorplan: $(DERIV_SYNTH) $(DERIV_PINS)
 	$(DERIV_FLOW_MAKE) floorplan
 
-deriv-place: $(DERIV_SYNTH)
+deriv-place: $(DERIV_SYNTH) $(DERIV_PINS)
 	$(DERIV_FLOW_MAKE) place
 
-deriv-cts: $(DERIV_SYNTH)
+deriv-cts: $(DERIV_SYNTH) $(DERIV_PINS)
 	$(DERIV_FLOW_MAKE) cts
 
-deriv-global-route: $(DERIV_SYNTH)
+deriv-global-route: $(DERIV_SYNTH) $(DERIV_PINS)
 	$(DERIV_FLOW_MAKE) global-route
 
-deriv-route: $(DERIV_SYNTH)
+deriv-route: $(DERIV_SYNTH) $(DERIV_PINS)
 	$(DERIV_FLOW_MAKE) $(DERIV_PHYS)/9_finish.odb
 
 # the derivative's constraints and taps on its placed design, and its bench, as every landing runs them
@@ -70,11 +79,11 @@ deriv-route: $(DERIV_SYNTH)
 deriv-early: deriv-place
 	$(SIGNOFF) run signoff/rau_4bank.toml --early $(DERIV_PHYS)/5_repair.def --out build/signoff/rau_4bank.early
 
-deriv-bench: eco-source deriv-source
+deriv-bench: eco2-source deriv-source
 	$(SIGNOFF) run signoff/rau_4bank.toml --only lock,design,bench --out build/signoff/rau_4bank.bench
 
 .PHONY: deriv-pair-bench
-deriv-pair-bench: eco-source deriv-bench-source
+deriv-pair-bench: eco2-source deriv-bench-source
 	$(SIGNOFF) run signoff/rau_pair_4bank.toml --only lock,design,bench --out build/signoff/rau_pair_4bank.bench
 
 # hold at FF is planned: the grade's repair stage on the routed and extracted database aims past 5 ps at every corner
@@ -149,8 +158,8 @@ release-pair-deriv:
 # four-state starts of the patched RTL at four banks, the derivative's function without its wrapper, which only
 # sets the bank count
 .PHONY: deriv-fourstate
-deriv-fourstate: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory test-fourstate TESTS_RTL="$(abspath $(filter-out %/rau_pair.sv,$(ECO_RTL_FILES)))" \
+deriv-fourstate: $(ECO2_SRC)/applied
+	$(MAKE) --no-print-directory test-fourstate TESTS_RTL="$(abspath $(filter-out %/rau_pair.sv,$(ECO2_RTL_FILES)))" \
 	  FOURSTATE_BANKS=4 TESTS_BUILD=$(abspath $(DERIV_DIR)/fourstate)
 
 # the routed netlist against the patched RTL at four banks, scan held off and the scan outputs left out

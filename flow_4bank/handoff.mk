@@ -21,7 +21,7 @@ deriv-views: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def
 deriv-pair-synth: $(DERIV_PAIR_SYNTH)
 
 # the Makefile sets PAIR_KEEP_NETS after this file is read, so the stamp takes it when it runs
-$(eval $(call content_stamp,rau_pair_4bank.synth,$(ECO_SRC)/applied $(DERIV_RTL_FILES) $(DERIV_PAIR_RTL) $(PAIR_FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_LEFS) $$(PAIR_KEEP_NETS)))
+$(eval $(call content_stamp,rau_pair_4bank.synth,$(ECO2_SRC)/applied $(DERIV_RTL_FILES) $(DERIV_PAIR_RTL) $(PAIR_FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_LEFS) $$(PAIR_KEEP_NETS)))
 
 # the derivative is a hardened macro inside its pair, so it stays a black box here
 $(DERIV_PAIR_SYNTH): RTL_FILES = $(DERIV_RTL_FILES) $(DERIV_PAIR_RTL)
@@ -41,7 +41,43 @@ deriv-pair-array-latency: deriv-pair-layout
 deriv-checks: deriv-views deriv-pair-layout
 	$(DERIV_HANDOFF_MAKE) clock-tree-check clock-tree-check-negative views-check views-check-negative \
 	  pair-flat-timing pair-flat-timing-negative
-	$(MAKE) --no-print-directory deriv-phys-check-final deriv-targets deriv-targets-negative deriv-scan-sim
+	$(MAKE) --no-print-directory deriv-phys-check-final deriv-targets deriv-targets-negative deriv-scan-sim \
+	  deriv-release-pins deriv-release-pins-negative
+
+# the final layout's signal pins and the delivered pin order must equal release 1.4's
+.PHONY: deriv-release-pins deriv-release-pins-negative
+DERIV_PIN_CHECK := $(DERIV_DIR)/pin_check
+
+# $(call deriv_compare_pins,DEF,PIN ORDER,FOLDER)
+define deriv_compare_pins
+@mkdir -p $(3)
+$(PYTHON) scripts/release_pins.py $(1) $(3)/pins.txt
+grep -v '^#' $(DERIV_RELEASE_PINS) | diff - $(3)/pins.txt > $(3)/pins.diff && \
+  grep -v '^#' $(DERIV_RELEASE_PIN_ORDER) | diff - $(2) > $(3)/pin_order.diff || \
+  { head -n 20 $(3)/pins.diff $(3)/pin_order.diff; echo "pins differ from release 1.4's"; exit 1; }
+@echo "$(1): $$(wc -l < $(3)/pins.txt) signal pins and the pin order equal release 1.4's"
+endef
+
+deriv-release-pins: deriv-views
+	$(call deriv_compare_pins,$(DERIV_FINAL)/$(DERIV_TOP).def,$(DERIV_VIEWS)/$(DERIV_TOP)_pins.csv,$(DERIV_PIN_CHECK)/pass)
+
+# a copy of the final DEF with the first pin of thru_e_data[7] moved by one track must be rejected
+deriv-release-pins-negative: deriv-views
+	@rm -rf $(DERIV_PIN_CHECK)/negative
+	@mkdir -p $(DERIV_PIN_CHECK)/negative
+	perl -pe 'if (/^    - thru_e_data\[7\] / .. /;\s*$$/) { s/((?:FIXED|PLACED) \( -?\d+ )(-?\d+)/$$1 . ($$2 + 36)/e }' \
+	  $(DERIV_FINAL)/$(DERIV_TOP).def > $(DERIV_PIN_CHECK)/negative/moved.def
+	@! cmp -s $(DERIV_FINAL)/$(DERIV_TOP).def $(DERIV_PIN_CHECK)/negative/moved.def || \
+	  { echo "deriv-release-pins-negative: thru_e_data[7] was not found"; exit 1; }
+	@if $(MAKE) --no-print-directory -s deriv-compare-pins-copy > $(DERIV_PIN_CHECK)/negative/check.log 2>&1; then \
+	  cat $(DERIV_PIN_CHECK)/negative/check.log; echo "deriv-release-pins-negative: the moved pin passed"; exit 1; fi
+	@grep -q "thru_e_data\[7\]" $(DERIV_PIN_CHECK)/negative/pins.diff || \
+	  { cat $(DERIV_PIN_CHECK)/negative/check.log; echo "deriv-release-pins-negative: no difference at thru_e_data[7]"; exit 1; }
+	@echo "deriv-release-pins-negative: the moved pin was rejected"
+
+.PHONY: deriv-compare-pins-copy
+deriv-compare-pins-copy:
+	$(call deriv_compare_pins,$(DERIV_PIN_CHECK)/negative/moved.def,$(DERIV_VIEWS)/$(DERIV_TOP)_pins.csv,$(DERIV_PIN_CHECK)/negative)
 
 deriv-phys-check-final: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def
 	$(PYTHON) scripts/check_floorplan.py --settings $(DERIV_CHECK_SETTINGS) --start $(DERIV_LAYOUT)/2_scan_swap.def \

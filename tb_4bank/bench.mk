@@ -37,7 +37,7 @@ $(DERIV_LATENCY_BENCH): tests/latency/latency_bench.sv
 
 .PHONY: deriv-latency deriv-latency-negative
 
-deriv-latency: $(ECO_SRC)/applied $(DERIV_LATENCY_BENCH)
+deriv-latency: $(ECO2_SRC)/applied $(DERIV_LATENCY_BENCH)
 	@mkdir -p $(DERIV_LATENCY_DIR)/pass
 	cd $(DERIV_LATENCY_DIR)/pass && $(SIM_RUN) $(SIM_THREADS) 2 $(DERIV_LATENCY_FILES) $(SIM_TOP) latency_4bank_tb \
 	  +edge=$(DERIV_LATENCY_EDGE) > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
@@ -45,7 +45,7 @@ deriv-latency: $(ECO_SRC)/applied $(DERIV_LATENCY_BENCH)
 	@grep -q "^PASS latency" $(DERIV_LATENCY_DIR)/pass/run.log || { echo "deriv-latency: no verdict"; exit 1; }
 
 # the same run expecting the sixth edge must fail on every lone add-store
-deriv-latency-negative: $(ECO_SRC)/applied $(DERIV_LATENCY_BENCH)
+deriv-latency-negative: $(ECO2_SRC)/applied $(DERIV_LATENCY_BENCH)
 	@rm -rf $(DERIV_LATENCY_DIR)/negative
 	@mkdir -p $(DERIV_LATENCY_DIR)/negative
 	@if cd $(DERIV_LATENCY_DIR)/negative && $(SIM_RUN) $(SIM_THREADS) 2 $(DERIV_LATENCY_FILES) $(SIM_TOP) latency_4bank_tb \
@@ -68,7 +68,7 @@ DERIV_PAIR_FAULTS := $(patsubst tests/pair_faults/%,$(DERIV_DIR)/pair_faults/%,$
 define deriv_pair_fault
 	@mkdir -p $(@D)
 	sed -e 's|^--- a/rtl/rau_pair\.sv|--- a/$(DERIV_PAIR_RTL)|' -e 's|^+++ b/rtl/rau_pair\.sv|+++ b/$(DERIV_PAIR_RTL)|' \
-	  -e 's|^--- a/rtl/|--- a/$(ECO_SRC)/rtl/|' -e 's|^+++ b/rtl/|+++ b/$(ECO_SRC)/rtl/|' \
+	  -e 's|^--- a/rtl/|--- a/$(ECO2_SRC)/rtl/|' -e 's|^+++ b/rtl/|+++ b/$(ECO2_SRC)/rtl/|' \
 	  -e 's/^\(.\)  rau u_\(west\|east\) (/\1  rau_4bank u_\2 (/' $< > $@.tmp
 	patch --dry-run --batch --forward -p2 -d build < $@.tmp > $@.log || { cat $@.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
