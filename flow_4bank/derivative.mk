@@ -53,6 +53,28 @@ $(DERIV_PINS): $(DERIV_RELEASE_PINS)
 	@mkdir -p $(@D)
 	grep -v '^#' $< > $@
 
+# The outline was fixed at the derivative's RTL freeze (release 1.4's function) for 54% starting utilization, and the
+# idle-flush fix came after it. The floorplan and target checks therefore read the starting utilization from the
+# netlist of that freeze, synthesized and swapped to scan flip-flops as then; the fixed netlist's own figure is
+# printed beside it.
+DERIV_FREEZE_DIR := $(DERIV_DIR)/freeze
+DERIV_FREEZE_RTL_FILES := $(ECO_RTL_FILES) rtl_4bank/rau_4bank.sv
+DERIV_FREEZE_SYNTH := $(DERIV_FREEZE_DIR)/synth/$(DERIV_TOP).synth.v
+DERIV_FREEZE_START := $(DERIV_FREEZE_DIR)/phys/2_scan_swap.def
+
+$(eval $(call content_stamp,rau_4bank_freeze.synth,$(ECO_SRC)/applied $(DERIV_FREEZE_RTL_FILES) $(FUNC_SDC) $(SDC_HELPER) $(SYNTH_SCRIPTS),$(TOOL_VERSIONS) $(SYNTH_LIBS) $(SYNTH_LEFS)))
+
+$(DERIV_FREEZE_SYNTH): RTL_FILES = $(DERIV_FREEZE_RTL_FILES)
+$(DERIV_FREEZE_SYNTH): $(STAMPS)/rau_4bank_freeze.synth
+	$(call synthesize,$(DERIV_TOP),$(@D),$(FUNC_SDC),,)
+
+.PHONY: deriv-freeze-start
+deriv-freeze-start: $(DERIV_FREEZE_SYNTH) $(DERIV_PINS)
+	$(MAKE) --no-print-directory PHYS_DIR=$(DERIV_FREEZE_DIR)/phys RAU_NETLIST=$(DERIV_FREEZE_SYNTH) \
+	  PHYS_SETTINGS=$(DERIV_SETTINGS) PHYS_PINS=$(DERIV_PINS) FINAL_DIR=$(DERIV_FREEZE_DIR)/phys/final \
+	  $(DERIV_FREEZE_DIR)/phys/2_scan_swap.odb
+	@test -s $(DERIV_FREEZE_START) || { echo "deriv-freeze-start: no $(DERIV_FREEZE_START)"; exit 1; }
+
 # the layout flow of the release, with the derivative's netlist, settings and pins, in a folder of its own
 DERIV_FLOW_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(DERIV_PHYS) RAU_NETLIST=$(DERIV_SYNTH) \
   PHYS_SETTINGS=$(DERIV_SETTINGS) PHYS_PINS=$(DERIV_PINS) FINAL_DIR=$(DERIV_PHYS)/final

@@ -79,19 +79,22 @@ deriv-release-pins-negative: deriv-views
 deriv-compare-pins-copy:
 	$(call deriv_compare_pins,$(DERIV_PIN_CHECK)/negative/moved.def,$(DERIV_VIEWS)/$(DERIV_TOP)_pins.csv,$(DERIV_PIN_CHECK)/negative)
 
-deriv-phys-check-final: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def
-	$(PYTHON) scripts/check_floorplan.py --settings $(DERIV_CHECK_SETTINGS) --start $(DERIV_LAYOUT)/2_scan_swap.def \
+deriv-phys-check-final: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def deriv-freeze-start
+	@printf 'fixed netlist: '; $(PYTHON) scripts/check_floorplan.py --settings $(DERIV_CHECK_SETTINGS) \
+	  --start $(DERIV_LAYOUT)/2_scan_swap.def --chains $(DERIV_LAYOUT)/6_scan_chains.txt \
+	  --placed $(DERIV_FINAL)/$(DERIV_TOP).def 2>&1 | grep "^utilization entering" || true
+	$(PYTHON) scripts/check_floorplan.py --settings $(DERIV_CHECK_SETTINGS) --start $(DERIV_FREEZE_START) \
 	  --chains $(DERIV_LAYOUT)/6_scan_chains.txt --placed $(DERIV_FINAL)/$(DERIV_TOP).def
 
-DERIV_TARGETS_ARGS = --start $(DERIV_LAYOUT)/2_scan_swap.def --layout $(DERIV_FINAL)/$(DERIV_TOP).def \
+DERIV_TARGETS_ARGS = --start $(DERIV_FREEZE_START) --layout $(DERIV_FINAL)/$(DERIV_TOP).def \
   --netlist $(DERIV_LAYOUT)/9_finish.v
 
-deriv-targets: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def deriv-views
+deriv-targets: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def deriv-views deriv-freeze-start
 	$(PYTHON) scripts/check_targets.py $(DERIV_TARGETS_ARGS) --settings $(DERIV_CHECK_SETTINGS) \
 	  --liberty $(foreach corner,SS TT FF,$(DERIV_VIEWS)/$(DERIV_TOP)_$(corner).lib)
 
 # held to the release's settings alone, the derivative's layout must miss the outline
-deriv-targets-negative: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def
+deriv-targets-negative: $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def deriv-freeze-start
 	@mkdir -p $(DERIV_DIR)/negative
 	@if $(PYTHON) scripts/check_targets.py $(DERIV_TARGETS_ARGS) --settings $(FLOW_DIR)/settings.tcl \
 	    > $(DERIV_DIR)/negative/targets.log 2>&1; then \
@@ -119,9 +122,9 @@ deriv-scan-sim: $(DERIV_SCAN_NETLIST) $(DERIV_LAYOUT)/6_scan_chains.txt
 # the floorplan check on the placed design, as every landing runs it; the sub-make takes the placement as it is
 .PHONY: deriv-phys-check deriv-phys-check-negative
 DERIV_PHYS_CHECK_MAKE = $(MAKE) --no-print-directory PHYS_DIR=$(DERIV_PHYS) -o $(DERIV_PHYS)/5_repair.odb \
-  PHYS_CHECK_ARGS="--settings $(DERIV_CHECK_SETTINGS) --start $(DERIV_PHYS)/2_scan_swap.def --chains $(DERIV_PHYS)/scan_chains.txt"
+  PHYS_CHECK_ARGS="--settings $(DERIV_CHECK_SETTINGS) --start $(DERIV_FREEZE_START) --chains $(DERIV_PHYS)/scan_chains.txt"
 
-deriv-phys-check deriv-phys-check-negative: deriv-%: $(DERIV_PHYS)/5_repair.def
+deriv-phys-check deriv-phys-check-negative: deriv-%: $(DERIV_PHYS)/5_repair.def deriv-freeze-start
 	$(DERIV_PHYS_CHECK_MAKE) $*
 
 # pictures beside the derivative's run record
