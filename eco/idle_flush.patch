@@ -14,14 +14,14 @@ diff -ruN a/rtl/rau_bank.sv b/rtl/rau_bank.sv
 -  // between sparse flits still reach the last sets
 +  // A flush start that arrives while a pass runs extends the pass rather than being dropped: the pass goes on
 +  // from the set under its pointer, wraps past set 255 and ends at the set before it, so every set is visited
-+  // once more after the start. The end is taken from the pointer alone, which keeps the late advance term out
-+  // of the new register.
++  // once more after the start. A set that is skipped as clean in the cycle of the start may take a write in
++  // that cycle, so it is visited again.
    assign flush_begin = flush_start && !flush_active;
 +  assign flush_again = flush_start && flush_active;
    assign flush_advance = flush_active && (!flush_dirty || (sweep_issue && flush_pending));
    assign aging_advance = aging_on && (!aging_dirty || aging_blocked || (sweep_issue && !flush_pending));
  
-@@ -214,13 +219,19 @@
+@@ -214,13 +219,20 @@
      if (rst) begin
        flush_active <= 1'b0;
        flush_pointer <= 8'd0;
@@ -40,8 +40,9 @@ diff -ruN a/rtl/rau_bank.sv b/rtl/rau_bank.sv
 +        if (flush_pointer == flush_last && !flush_again)
 +          flush_active <= 1'b0;
 +      end
++      // the last set is the one before the set that the pointer holds after this cycle
 +      if (flush_again)
-+        flush_last <= flush_pointer - 8'd1;
++        flush_last <= flush_advance ? flush_pointer : flush_pointer - 8'd1;
      end
    end
  
