@@ -6,7 +6,7 @@ model gives the bit-exact result of every addition and checks flit traces of
 the whole block. The Murphi models check the ordering protocol of the links
 and the bank pipeline cycle by cycle, at the smallest size at which requests
 collide. ``make model`` runs all of them outside CI (about seven minutes on
-four threads).
+four threads, on a machine shared with other jobs).
 
 Reference model
 ---------------
@@ -45,6 +45,13 @@ Command                                         Result
 ``python3 model/rau_model.py --run INGRESS``    untimed egress trace of an ingress flit list
 ``python3 model/rau_model.py --fadd A B``       one sum
 =============================================== ===============================
+
+The model is untimed. It keeps the idle flush count only as a register for
+configuration writes and status reads, and its block sends lines only on a
+conflict miss or a flag store. It has no idle flush and checks no pending
+bound: the trace checker takes the lines of an idle flush like any other line
+that folds pending terms in order. The idle flush rule is checked by the bank
+pipeline model and the benches.
 
 The self-test compares ``fadd`` with the host adder on about 40,000 random
 normal sums and on known corner sums. It then plants seven faults in traces
@@ -120,7 +127,11 @@ resets                       1       any
 The model leaves out status reads, configuration writes, the bank pipeline
 (each bank operation is one step, and the pipeline model covers the rest) and
 the latency of the ingress wires, which hold no state of their own. The idle
-flush may start whenever the ingress buffer is empty.
+flush may start whenever the ingress buffer is empty. With one set a bank, a
+bank's pass still has its one set to visit while it runs, so a start that
+meets it changes nothing, under the delivered rule (start dropped, DR-63) and
+under the idle flush ECO (pass extended) alike; the bank pipeline model checks
+where the two differ.
 
 Bank pipeline model
 -------------------
@@ -130,6 +141,16 @@ Each cycle chooses the ingress input (nothing, an add-store, the flag store
 or the start of an idle flush), whether egress takes a flit, and whether the
 epoch advances. An add-store spends one cycle in DC and then waits in the
 queue, whose head may issue in the next cycle.
+
+The flush sweeper follows the idle flush ECO (design review DR-63). A flush
+start from rest, for a flag store or an idle flush, runs a pass over sets 0 and
+1. An idle flush start may also arrive while a pass runs: it then extends the
+pass, which goes on from its pointer, wraps after the last set, and ends at
+the set before the one its pointer holds after the cycle of the start (the
+set of that cycle itself when the pointer advances in it), as in
+``eco/idle_flush.patch``. No idle flush start arrives while a flag store waits
+or is swept. The pass pointer and its last set go back to 0 and 1 when a pass
+ends, where the RTL leaves them, since nothing reads them then.
 
 The issue source follows the youngest operation to the same set still in the
 pipeline.
@@ -177,6 +198,11 @@ lone add-store latency         with no other add-store in the bank and egress
 aging                          a line that is old when an aging pass starts
                                has left by three cycles after the pass ends,
                                when egress was never refused
+later idle flush start         a line dirty when an idle flush start meets
+                               a running pass (after that cycle's write) has
+                               left, or its set has been visited, when the
+                               pass ends; so it is swept within two set
+                               visits of the start (256 in the design)
 deadlock                       from every state the bank can drain (liveness)
 ============================== ============================================
 
@@ -190,12 +216,15 @@ terms                        3       unbounded
 bank queue entries           2       8
 eviction buffer entries      2       4
 flag stores                  1       any
+idle flush starts            any     one an idle period
 epoch                        3 ages  16 or 8 epochs
 ============================ ======= ===============================
 
 The model leaves out the ingress buffer, dispatch and the divider stage of
 three or five banks, the 64-cycle forced sweep slot, reset, status reads and
-the epoch counter itself. Saturating ages stand for the rule that the epoch
+the epoch counter itself, and idle flush starts during a flag store's wait or
+sweep (add-stores are held then, so no line is dirtied behind a flag store's
+pass). Saturating ages stand for the rule that the epoch
 never wraps between two visits of a line. The latency and aging checks hold
 only on paths on which egress never refused a flit.
 
@@ -203,21 +232,40 @@ Results
 -------
 
 Run with Rumur 2025.02.02 on four threads. Each fault is a switch in the
-model and must give its counterexample.
+model and must give its counterexample. A fault run stops at its first error;
+with four threads the states it explores, and its counterexample, vary from
+run to run.
 
 =================================== ========== ========= ======================================================
 Run                                 States     Time (s)  Result
 =================================== ========== ========= ======================================================
-link order, fixed rules             4,025,578  63        no error
-flag store sent before evictions    3,515      0         flag store sent before an older item
-egress credit counter on the tree   5,426,326  82        liveness violated, no line leaves after the reset
-bank pipeline, fixed rules          1,842,283  162       no error
-room rule without the issuer        31,827     1         eviction buffer overflow (buffer of one entry)
-sweeps without the reserved entry   42,711     1         lone add-store did not issue after its push
-aging without the old-line-hit      96,379     1         old line still pending after a full aging pass
-flag released on an empty sweep     32,081     0         flag store sent before an older term
-aging skips on port and room        114,945    1         old line still pending after a full aging pass
+link order, fixed rules             4,025,578  37        no error
+flag store sent before evictions    79,921     0         flag store sent before an older item
+egress credit counter on the tree   5,426,326  62        liveness violated, no line leaves after the reset
+bank pipeline, fixed rules          1,842,283  139       no error (no later idle flush starts)
+bank pipeline, later flush starts   3,179,708  44        no error (no drain check)
+room rule without the issuer        20,585     0         eviction buffer overflow (buffer of one entry)
+sweeps without the reserved entry   256,117    2         lone add-store did not issue after its push
+aging without the old-line-hit      853,373    8         old line still pending after a full aging pass
+flag released on an empty sweep     126,300    1         flag store sent before an older term
+aging skips on port and room        666,580    6         old line still pending after a full aging pass
+flush start dropped (DR-63)         12,729     0         line dirty at a later idle flush start still pending
+                                                         when the pass ends
+last set ignores the advance        4,264      0         line dirty at a later idle flush start still pending
+                                                         when the pass ends
 =================================== ========== ========= ======================================================
+
+The bank pipeline model runs twice without a fault. Idle flush starts during
+a pass nearly double the states, and the drain check takes most of the time of
+a run: the whole model, run once by hand, gave no error on 3,179,708 states in
+297 s on a shared machine, at the 300 s time-out of a run. The first run
+(``LATER_FLUSH_STARTS=false``) keeps idle flush starts to a bank at rest, with
+exactly the states of the model before the idle flush ECO, and checks
+everything including the drain; the second (``DRAIN_CHECK=false``) lets them
+arrive during a pass and checks everything but the drain. The fault runs use
+the whole model, the two idle flush faults without the drain check.
+``make model`` took 6 min 15 s before the idle flush ECO and 7 min 1 s after
+it, on the same shared machine.
 
 Two further runs are not part of ``make model``. With two words per line the
 bank pipeline model reaches 14,260,000 states in 228 s without an error, but
@@ -246,6 +294,21 @@ sweeper's visit in later passes too, so the longest pending time of the
 interface manual (section Longest pending time) is not guaranteed. The model therefore skips only a set
 held by an operation of the previous cycle, which evicts the old line itself,
 and waits on the port and the room. With this rule every check passes.
+
+**Idle flush start during a running pass (DR-63).** Before the idle flush
+ECO the model let an idle flush start only with no pass running, so the start
+that the interface manual dropped never met a pass, and the model could not
+show its cost. With the start allowed during a pass and dropped
+(``FAULT_FLUSH_START_DROPPED``), an idle flush starts from rest while an
+add-store to set 0 is in A1; in the next cycle the pass skips set 0, still
+clean; in the cycle after, the add-store writes set 0 and a second idle flush
+start arrives as the pass leaves set 1. The start is dropped, and the pass
+ends with the line of set 0 pending until aging or a further flush, the
+fault of DR-63. With the extended pass every check passes. A pass that
+extends to the set before the pointer of the start's cycle even when the
+pointer advances in it (``FAULT_LAST_IGNORES_ADVANCE``) misses a set that is
+written in the cycle of the start as the pass leaves it, and fails the same
+check.
 
 **Decisions taken in the pipeline model.** The dirty bit is read in RD, after
 the WB of the previous edge. A read issued four cycles after a sweep of its
@@ -279,4 +342,10 @@ flag store sent before evictions    a conflict miss whose line waits for egress 
                                     flag store is decoded
 egress credit counter on the tree   reset with egress credits returned in the first cycles after
                                     the reset ends, then add-stores and a flag store
+flush start dropped (DR-63)         as in Findings: an idle flush from rest while an add-store to
+                                    set 0 is in A1, then a second idle flush two cycles later, as
+                                    the add-store writes set 0 and the pass leaves set 1
+last set ignores the advance        an idle flush from rest, add-stores to set 1, and a second idle
+                                    flush in the cycle in which the pass leaves set 1 while the
+                                    first add-store writes it
 =================================== ==============================================================

@@ -58,10 +58,17 @@ def bank_summary(steps):
             for x in range(2)
         )
         due = "".join("t%d" % t for t in range(8) if state.get("due[%d]" % t) == "true")
-        rows.append(short("%3d  %-44s RD %-14s A1 %-14s A2 %-20s WB %-20s evb %s q %s %s aging %s due {%s} flag %s" % (
+        row = "%3d  %-44s RD %-14s A1 %-14s A2 %-20s WB %-20s evb %s q %s %s aging %s due {%s} flag %s" % (
             cycle, rule, op(state, "rd"), op(state, "a1"), op(state, "a2"), op(state, "wb"),
             state.get("evict_count", "?"), state.get("queue_count", "?"), sram,
-            state.get("aging_pointer", "?"), due, state.get("flag", "?"))))
+            state.get("aging_pointer", "?"), due, state.get("flag", "?"))
+        # flush pass (pointer and last set) and the sets dirty at a later idle flush start not yet visited
+        if "flush_last" in state:
+            running = state.get("idle_flush") == "true" or state.get("flag") == "FLAG_SWEEP"
+            flush = "s%s..s%s" % (state.get("flush_pointer", "?"), state.get("flush_last", "?")) if running else "-"
+            behind = ",".join("s%d" % x for x in range(2) if state.get("flush_behind[%d]" % x) == "true")
+            row += " flush %s behind {%s}" % (flush, behind)
+        rows.append(short(row))
     return rows
 
 

@@ -12,12 +12,23 @@ const
   FAULT_NO_OLD_HIT_EVICTION: false;
   FAULT_FLAG_ON_EMPTY_SWEEP: false;
 
+  -- true drops an idle flush start that arrives while a pass runs (the delivered rule, DR-63) instead of
+  -- extending the pass
+  FAULT_FLUSH_START_DROPPED: false;
+  -- true sets the last set of an extended pass to the one before the pointer of the start's cycle, also when
+  -- the pointer advances in that cycle
+  FAULT_LAST_IGNORES_ADVANCE: false;
+
   -- true skips a set for any issue rule, which can leave an old line pending for a further pass
   AGING_SKIPS_ON_PORT_AND_ROOM: false;
 
+  -- true lets an idle flush start arrive while a pass runs, false keeps it to a bank at rest; make model runs the
+  -- drain check without such starts and such starts without the drain check, each within its time-out
+  LATER_FLUSH_STARTS: true;
+  DRAIN_CHECK: true;
+
 type
   set_t: 0..SETS-1;
-  pointer_t: 0..SETS;
   tag_t: scalarset(TAGS);
   word_t: 0..WORDS-1;
   term_t: 0..TERMS-1;
@@ -96,7 +107,9 @@ var
   flag_terms: count_t;
   flags_left: 0..1;
   idle_flush: boolean;
-  flush_pointer: pointer_t;
+  flush_pointer: set_t;
+  flush_last: set_t;
+  flush_behind: array[set_t] of boolean;
   aging_pointer: set_t;
 
   issued: count_t;
@@ -336,6 +349,11 @@ var
   issued_add: boolean;
   issued_sweep: boolean;
   lone: boolean;
+  flush_running: boolean;
+  flush_advanced: boolean;
+  flush_from: set_t;
+  flush_again: boolean;
+  pass_ends: boolean;
   victim: victim_t;
   visit: boolean;
   placed: boolean;
@@ -385,10 +403,14 @@ begin
   endif;
 
   -- flush sweeps wait on a blocked set, aging sweeps skip a set that the previous cycle's operation holds
+  flush_running := flag = FLAG_SWEEP | idle_flush;
+  flush_advanced := false;
+  flush_from := flush_pointer;
+  flush_again := false;
   if !issued_add & !dc_valid then
-    if (flag = FLAG_SWEEP | idle_flush) & flush_pointer < SETS then
+    if flush_running then
       if !dirty[flush_pointer] then
-        flush_pointer := flush_pointer + 1;
+        flush_advanced := true;
       else
         source := Source(flush_pointer);
         if source != BLOCKED & SweepRoom() then
@@ -397,8 +419,12 @@ begin
           next_rd.set := flush_pointer;
           next_rd.source := source;
           issued_sweep := true;
-          flush_pointer := flush_pointer + 1;
+          flush_advanced := true;
         endif;
+      endif;
+      if flush_advanced then
+        flush_behind[flush_from] := false;
+        flush_pointer := (flush_pointer + 1) % SETS;
       endif;
 
     else
@@ -524,6 +550,7 @@ begin
           endif;
         endfor;
       endfor;
+      flush_behind[wb.set] := false;
     endif;
 
     next_second.valid := true;
@@ -568,18 +595,39 @@ begin
     flag_terms := issued;
     flags_left := flags_left - 1;
   case IDLE_FLUSH:
-    idle_flush := true;
-    flush_pointer := 0;
+    -- a start from rest runs sets 0 to SETS-1; a later start extends the running pass, which goes on from its
+    -- pointer, wraps past set SETS-1 and ends at the set before the one its pointer holds after this cycle
+    if !flush_running then
+      idle_flush := true;
+      flush_pointer := 0;
+      flush_last := SETS - 1;
+    else
+      -- every line dirty after this cycle's write is to leave, or its set to be visited, before the pass ends
+      flush_behind := dirty;
+      if !FAULT_FLUSH_START_DROPPED then
+        flush_again := true;
+        if flush_advanced & !FAULT_LAST_IGNORES_ADVANCE then
+          flush_last := flush_from;
+        else
+          flush_last := (flush_from + SETS - 1) % SETS;
+        endif;
+      endif;
+    endif;
   case NOTHING:
   endswitch;
 
-  -- sweep sequencer
-  if flush_pointer = SETS then
+  -- sweep sequencer: the pass ends when it advances from its last set, unless a later start extends it in that cycle
+  pass_ends := flush_advanced & flush_from = flush_last & !flush_again;
+  if pass_ends then
+    for x: set_t do
+      assert !flush_behind[x] "line dirty at a later idle flush start still pending when the pass ends";
+    endfor;
     if flag = FLAG_SWEEP then
       flag := FLAG_READY;
     endif;
     idle_flush := false;
     flush_pointer := 0;
+    flush_last := SETS - 1;
   endif;
 
   rd := next_rd;
@@ -591,6 +639,7 @@ begin
   if flag = FLAG_WAIT & PipelineEmpty() & !idle_flush then
     flag := FLAG_SWEEP;
     flush_pointer := 0;
+    flush_last := SETS - 1;
   endif;
 
   -- epoch advance ages every copy of every line
@@ -631,6 +680,10 @@ begin
   flags_left := 1;
   idle_flush := false;
   flush_pointer := 0;
+  flush_last := SETS - 1;
+  for x: set_t do
+    flush_behind[x] := false;
+  endfor;
   aging_pointer := 0;
   issued := 0;
   undefine term_set;
@@ -669,7 +722,7 @@ ruleset egress_ready: boolean; advance: boolean do
   endrule;
 
   rule "idle flush"
-    flag = NO_FLAG & !idle_flush & !dc_valid
+    flag = NO_FLAG & !dc_valid & (!idle_flush | LATER_FLUSH_STARTS)
   ==>
   var none: request_t;
   begin
@@ -704,4 +757,4 @@ invariant "every term held exactly once when the pipeline is empty"
   endforall;
 
 liveness "every term can reach egress and the bank can drain"
-  PipelineEmpty() & flag = NO_FLAG & evict_count = 0 & !AnyDirty();
+  !DRAIN_CHECK | (PipelineEmpty() & flag = NO_FLAG & evict_count = 0 & !AnyDirty());
