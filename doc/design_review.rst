@@ -9,7 +9,9 @@ DR-23 to DR-39. The plan of the 1 GHz speed grade (release 1.3) was reviewed
 in the same way, and its findings are DR-40 to DR-53. The plan of the
 four-bank derivative (release 1.4) was reviewed from the requirements, the
 change request and the plan alone, and its findings are DR-54 to DR-62. DR-63
-came from the derivative's testbench. Each row gives the failing case, its severity, the fix now in the
+came from the derivative's testbench. The plan of the idle flush fix (release
+1.5) was reviewed from the requirements, the change request and the plan
+alone, and its findings are DR-64 to DR-82. Each row gives the failing case, its severity, the fix now in the
 specification and the RTL, and the test or run that covers it.
 
 .. csv-table::
@@ -79,3 +81,22 @@ specification and the RTL, and the test or run that covers it.
    "DR-61", "none", "Through-bus pins alternating every 0.288 um might fall off the M6 track", "Not a fault: the pin placement puts each pin on its layer's track", "sign-off routing and LVS of rau_4bank; pair layout with 0 route violations"
    "DR-62", "none", "Shared edge of two instances at 1,176 ps: 551 + 551 ps of 1,141 ps leaves 39 ps", "Not a fault: each half carries its own derate, and flat timing confirms it", "make deriv-checks, flat pair timing: +731.9 ps setup at SS, +53.3 ps hold at FF on the shared edge"
    "DR-63", "high", "An idle flush that falls due while the previous flush pass still runs is dropped, so lines first updated in sets behind that pass stay pending until aging: 40 lines still pending 1,524 cycles into the idle period, where the interface manual bounds them at C + 256 + N + 64 = 384 cycles", "None in the derivative, which keeps the release 1.2 function unchanged: both window runs stay in its bench as listed misses. The five-bank macros fail the same way, though their bench runs do not reach the case", "derivative bench runs test=window, seeds 4 and 10, and make test-idle-flush at five and four banks (40 words pending at the bound of 384 cycles); all fail and are listed in tb/pending. A scratch copy whose banks keep a start that arrives during a pass, and begin another pass when it ends, passes all three"
+   "DR-64", "high", "The look-ahead dirty bit of the next set is read before a write lands in it, so an extended pass could pass over a line written while it waited", "The look-ahead bit is loaded at each advance from the dirty bits after that cycle's write and reloaded in every cycle in which the pointer holds, so it lags by one cycle only. A set skipped as clean in the cycle of a later start is visited again (end register loaded with the pointer when it advances in that cycle). A write from a flit before the idle period lands before the start for idle counts of 32 or more (DR-71)", "bank pipeline model: run bank_flush_last_ignores_advance (end from the pointer alone) gives the counterexample, bank_later_flush_starts passes; bench runs of the bound with the start while the pass waits for room"
+   "DR-65", "high", "A start in the cycle in which the pass ends could still be dropped", "A pass ends only when it advances from its end set with no start in that cycle; a start from rest needs no pass running, so every start either begins or extends a pass", "bank pipeline model (later starts in every cycle of a pass); mutant runs of make test-idle-flush-mutants"
+   "DR-66", "high", "Every later idle start moves the end of a pass, so a flag store that waits for banks at rest could be held without limit", "A flag store holds ingress, so after it at most one idle period falls due. The sequencer passes no idle start on while a flag store's sweep runs, since that sweep already visits every line dirty before the idle period. An idle start while the flag store waits for a running pass extends that pass once, by at most one pass", "bench runs of the flag tests (test=flags with credits withheld); interface manual, section Idle flush"
+   "DR-67", "medium", "An extended pass ends away from set 255, and a later start from rest might begin where it ended", "Not a fault: a start from rest loads the pointer with 0 and the end with 255, and no other logic reads set 255 as the end", "equivalence of the routed netlists with the fixed RTL; bench runs of the bound, several passes in each"
+   "DR-68", "high", "Flits that follow the idle period take the bank's port before its sweeps, so a dirty set can wait, and the bound does not hold whatever flits follow", "Not changed in the RTL: add-stores win the port so that a lone add-store keeps its latency with sweeps active (DR-2). A dirty set waits for a free issue cycle, at most 60 cycles while its bank is kept busy in every cycle. The interface manual now states that the bound holds while the following flits leave each bank a free issue cycle for each of its dirty sets", "interface manual, section Idle flush; not tested with a bank kept busy in every cycle"
+   "DR-69", "medium", "The wait for eviction room assumes room frees only as egress sends lines and is granted to the waiting sweep", "Not a fault: each bank has its own four-entry eviction buffer, of which a sweep leaves one entry for a lone add-store, and egress takes one line a cycle from the banks; the bound assumes egress credits returned promptly, as the manual states", "bench runs of the bound with credits held back while the pass waits for room"
+   "DR-70", "medium", "Aging sweeps are not addressed", "Not a fault: the aging sweeper has its own pointer; a flush sweep takes precedence at issue, and aging evictions count in N", "bench runs of the bound with the window on (test=window)"
+   "DR-71", "medium", "With a small idle count a write from a flit before the idle period can land behind the pointer after the start", "The specification and the interface manual count the lines written when the idle period falls due; with credits returned promptly a bank's queue of eight add-stores and its pipeline are empty about 24 cycles after its last flit, so the bound holds for every line from an idle count of 32", "derived from the pipeline, not tested at the limit; the bench runs of the bound use idle counts of 24 or more with the queues empty"
+   "DR-72", "low", "The bound's figures are loose: the start delay, a set visited twice, the 64 cycles", "The specification gives the start delay (the banks see the start two cycles after the idle count is reached), the sets visited for each moment and what the 64 cycles hold", "specification, section Idle flush ECO"
+   "DR-73", "none", "Several later idle periods in one pass", "Not a fault: each later start moves the end to 256 visits after it and never earlier. Restarting the pass at set 0 on every start was rejected, since starts more often than a pass would keep the pointer in the lower sets", "bank pipeline model; bench runs of the bound with several later periods in one pass"
+   "DR-74", "low", "One start pulse meets banks in different states, and the planned tests name one running pass", "The rule is per bank and does not depend on the bank count; the tests check every line of every bank", "bench runs of the bound at five and four banks"
+   "DR-75", "low", "Reset is covered only by the end register's reset value", "The end register is reset to 255 with the pass; the four-state simulation runs on the fixed RTL", "make deriv-fourstate and the sign-off's gate-level runs from random starts"
+   "DR-76", "medium", "Directed moments only; off-by-one faults of the new logic would survive a check of the final values", "The bound's runs time every line against the bound, and planted faults of the new logic must fail them", "make test-idle-flush-mutants; the sign-off's mutant check on the bench with the new runs"
+   "DR-77", "low", "The reference model must follow the sweeper to the cycle if egress is compared bit for bit", "Not a fault: the Python reference model has no timing and sends lines only on a conflict miss or a flag store; the testbench compares the sums that reach home memory, which do not depend on how partial sums are grouped", "models description, section on the reference model"
+   "DR-78", "medium", "The end compare and the end register's next state add logic after the late advance term", "The advance term is a 2:1 select into the end register, as into the pointer; the end compare replaces a compare with a constant on a path that already held it", "ECO timing reports of the patched ends before and after (run record Idle flush ECO)"
+   "DR-79", "medium", "Hold and the clock tree after the ECO are not planned", "New flip-flops take the leaf of the nearest chained flip-flop on the ungated tree; the speed grade's hold repair stage runs on each routed database and pads every end under 8 ps at SS, TT and FF", "clock tree check and sign-off hold at SS, TT and FF of each level; views within 10 ps of flat timing"
+   "DR-80", "medium", "Scan stitching of the new flip-flops on the routed databases", "Each new flip-flop joins the chain of its nearest chained flip-flop, as in release 1.2's ECO; the chain lengths are in the integration notes", "scan shift simulation of every chain on each ECO netlist, with its negative run"
+   "DR-81", "low", "How the ECO netlist is made decides whether the routed netlist equals the RTL", "Cones of the registers whose next state changed are copied from the netlist of the fixed RTL, synthesized with the grade's own settings; register names match", "equivalence of each routed netlist with the RTL of both patches, and the sign-off's RTL check"
+   "DR-82", "low", "The documents do not yet state the rule, the start delay, the pass lengths or the effect on flag stores", "The specification (section Idle flush ECO), the interface manual (section Idle flush) and the integration notes describe them", "the documents of this release"

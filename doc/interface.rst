@@ -332,20 +332,39 @@ Idle flush
 
 The idle flush count starts a sweep of every dirty set in every bank after
 that many consecutive cycles with ``ig_valid`` at 0. The idle counter restarts
-at the next ingress flit, so an idle block flushes once. A flush that has
-started finishes its pass over the 256 sets of every bank. The flit that ends
-the idle period does not stop the pass, and a later idle period does not
-restart it while it runs, so sparse flits cannot keep the flush away from the
-upper sets. A line first updated in a set that the pass has already visited
-waits for a later flush. An idle flush does not hold ingress and sends no flag
-store.
+at the next ingress flit, so an idle block flushes once per idle period. A
+pass over the 256 sets of a bank runs to its end: the flit that ends the idle
+period does not stop it, so sparse flits cannot keep the flush away from the
+upper sets. An idle period that falls due while a pass still runs extends the
+pass instead of starting a new one. The pass goes on from the set that it has
+reached, wraps from set 255 to set 0, and ends at the set before the one that
+it had reached. Each set is so visited exactly once after the later idle
+period falls due, as in a pass from rest. An idle flush does not hold ingress and sends no
+flag store.
+
+Macros delivered before release 1.5 (``rau`` of releases 1.1 to 1.4, and the
+four-bank derivative of release 1.4) drop an idle flush that falls due while
+a pass still runs. In them, a line first updated in a set that the running
+pass has already visited waits for aging, a flag store, or the next idle
+period after a further flit, and the bound below does not hold for it.
 
 With an idle flush count of *C*, egress credits returned promptly and *N*
 dirty lines in the block, each of these lines has left egress within
-*C* + 256 + *N* + 64 cycles of the last ingress flit before the idle period,
-whatever flits follow it. Each bank visits one set a cycle and waits for
-eviction room only in cycles in which egress sends another line. The 64
-cycles cover the pipeline, the credit loop and the start of the flush.
+*C* + 256 + *N* + 64 cycles of the last ingress flit before the idle period.
+Each bank visits one set a cycle and waits for eviction room only in cycles
+in which egress sends another line. The 64 cycles cover the pipeline, the
+credit loop and the start of the flush. The bound holds for every line from
+an idle flush count of 32, by which the bank queues and pipelines have
+written every add-store of the flits before the idle period. Flits that
+follow the idle period do not stop the pass, but their add-stores take a
+bank's port before its sweeps. The bound holds while they leave each bank a
+free issue cycle for each of its dirty sets; a bank kept busy in every cycle
+takes a dirty set at least every 60 cycles, as the aging sweeper does.
+
+While the sweep of a flag store runs, an idle period that falls due starts
+nothing, because that sweep already visits every dirty line. An idle period
+that falls due while a flag store waits for a running pass extends that
+pass, so the flag store may wait for one further pass.
 
 Longest pending time
 ~~~~~~~~~~~~~~~~~~~~

@@ -748,3 +748,125 @@ library that holds both macros. The
 testbench, the scan shift simulation and the equivalence of the routed
 netlist run against the patched RTL at four banks. A target missed after
 three well-founded attempts stays in ``tb/pending`` with its best figure.
+
+Idle flush ECO
+--------------
+
+Release 1.5 corrects a fault of the release 1.2 function that the four-bank
+derivative's testbench found (design review DR-63). A bank began a flush pass
+only from rest and dropped a flush start that arrived while its pass ran. An
+idle period that fell due during a pass therefore left every line first
+updated behind the pass pending until aging, past the interface manual's
+bound (section Idle flush). The fix is a second patch (``eco/``), applied
+after the exception-status patch to a copy of the frozen RTL, and a patch of
+the testbench copy that adds the bound's own runs. No locked file changes.
+
+============================ ======================================================
+Level and pair               What it is
+============================ ======================================================
+``rau_eco2``,                the fix as a functional ECO on release 1.2's routed
+``rau_pair_eco2``            database, five banks at 850 MHz, under the limits of
+                             ``rau`` and ``rau_pair``
+``rau_1ghz_eco``,            the fix as a functional ECO on release 1.3's routed
+``rau_pair_1ghz_eco``        speed grade, under the limits of ``rau_1ghz`` and
+                             ``rau_pair_1ghz``
+``rau_4bank``,               the derivative laid out again from the RTL with both
+``rau_pair_4bank``           patches, in its locked outline and with release 1.4's
+                             pins
+============================ ======================================================
+
+The two ECO macros keep the name ``rau``, and every port, pin, the pin order,
+the outline and the placement of the layout they start from.
+
+Rule
+~~~~
+
+Each bank keeps the set at which its pass ends in an 8-bit register,
+``flush_last``. A start from rest loads the pointer with 0 and the end with
+255, as before. A start that arrives while the pass runs leaves the pointer
+alone and loads the end with the set before the one that the pointer holds
+after that cycle: the pointer minus one, or the pointer itself when it
+advances in the same cycle. The pass goes on, wraps from set 255 to set 0 and
+ends at that set, so every set is visited after the cycle of the start. The
+pass ends when it advances from the end set with no start in that cycle, so a
+start in the last cycle of a pass also extends it. The end register takes the
+advance term, which comes late from the issue logic, only as the select of a
+2:1 choice, as the pointer itself does. A rule that took the end from the
+pointer alone was tried first: the bank pipeline model showed that it misses a
+set skipped as clean in the cycle of the start while a write lands in it.
+
+The flush sequencer does not pass an idle start on while the sweep of a flag
+store runs. Ingress is then held, so no line becomes dirty behind that sweep,
+and it visits every line that was dirty when the idle period fell due. A flag
+store in an idle block is therefore still sent in cycle 265. An idle period
+that falls due while a flag store waits for a running pass extends that pass,
+which delays the flag store by at most one further pass.
+
+Bound
+~~~~~
+
+Let the last ingress flit before the idle period be in cycle 0. The idle
+counter reaches *C* in cycle *C*, the sequencer registers the start, and the
+banks see it in cycle *C* + 2. From then each bank visits at most 256 sets in
+pointer order, each set once: a clean set in one cycle, a dirty set when its
+sweep issues. A sweep waits for eviction room only in cycles in which egress
+sends another line, at most *N* cycles over the block, and for the write port
+and the set hazards of operations already issued. The last swept line then
+needs the pipeline, the eviction buffer, egress and the credit loop, which
+with the start delay fit in 64 cycles. Every line dirty in cycle *C* therefore
+leaves within *C* + 256 + *N* + 64 cycles, whatever the pointer was when the
+start came:
+
+================================== ===========================================
+Later start arrives                Sets visited after it
+================================== ===========================================
+at the first set of the pass       0 (or 1) to 255, then up to the set before
+midway, at set *p*                 *p* to 255, then 0 to *p* - 1
+at the last set                    255, then 0 to 254
+while waiting for room at set *p*  *p* (after the wait, counted in *N*) to
+                                   255, then 0 to *p* - 1
+================================== ===========================================
+
+Two rules were rejected. Keeping one more start pending and running a second
+pass after the running one takes up to 255 visits more when the later period
+falls due early in a pass, about 2 x 256 + *N* cycles. Restarting the pass at
+set 0 on every start never reaches the upper sets when idle periods fall due
+more often than a pass takes.
+
+The bound has two conditions that the interface manual states. It counts the
+lines whose add-stores were written when the idle period fell due, and with
+egress credits returned promptly a bank's queue of eight add-stores and its
+pipeline are empty about 24 cycles after its last flit, so the bound holds
+for every line from an idle flush count of 32. Flits that follow the idle
+period take a bank's port before its sweeps (design review DR-2), so a dirty
+set waits for a free issue cycle, and for at most 60 cycles while the bank is
+kept busy in every cycle. The bound holds while the following flits leave
+each bank a free issue cycle for each of its dirty sets.
+
+Size
+~~~~
+
+Each bank gains eight flip-flops and an 8-bit equality compare in place of
+the compare with 255, with the next-state logic of the end register. The
+sequencer gains one gate on its start. With five banks that is 40 flip-flops
+and about 150 to 300 gates, and the ECO's goals bound the cells added at 600,
+removed at 150, resized at 50, moved at 0 and the nets rerouted at 1,500.
+
+ECO steps
+~~~~~~~~~
+
+The steps are those of the exception-status ECO (section Exception status
+ECO), on release 1.2's routed database for ``rau_eco2`` and on release 1.3's
+for ``rau_1ghz_eco``, each with the netlist of its own grade, followed by the
+speed grade's hold repair stage on the routed and extracted database (section
+1 GHz speed grade), which pads every end under 8 ps at SS, TT and FF. Release
+1.2 left 1.7 ps at FF on ``rau_eco``; the stage brings it past 5 ps.
+
+The derivative is laid out by its own flow (section Four-bank derivative)
+from the RTL with both patches, with every signal pin placed from release
+1.4's pin table, and the project's pin check holds its pins and pin order to
+release 1.4's. Its outline was fixed at its RTL freeze for 54% starting
+utilization (54.85% with release 1.4's netlist), and the fix's cells come on
+top (55.02%). The floorplan and target checks read the starting utilization
+of the freeze netlist, which ``make`` synthesizes again from release 1.4's
+function.
