@@ -50,7 +50,7 @@
       "+test=reset +seed=3 +banks=4",
       "+test=window +seed=4 +banks=4",
       "+test=window +seed=10 +banks=4",
-      "+test=idle +seed=7 +long_count +banks=4",
+      "+test=idle +seed=7 +long_count +restart +banks=4",
       "+test=models +seed=8 +banks=4",
       "+test=fp +banks=4",
       "+test=collide +seed=5 +banks=4",

@@ -58,8 +58,8 @@
       "+test=resets +seed=3 +banks=4",
       "+west=rounding +east=rounding +seed=1 +banks=4",
       "+west=mixed +east=mixed +seed=2 +heavy +banks=4",
-      "+west=reset +east=aging +seed=3 +banks=4",
-      "+west=aging +east=reset +seed=4 +banks=4",
+      "+west=reset +east=window +seed=3 +banks=4",
+      "+west=window +east=reset +seed=4 +every_bank +banks=4",
       "+west=idle +east=models +seed=10 +banks=4",
       "+west=models +east=idle +seed=8 +banks=4",
       "+west=fp +east=exceptions +seed=9 +banks=4",

@@ -695,10 +695,19 @@ module rau_pair_4bank_link (
     pending_limit = 0;
   endtask
 
+  // The window program of the macro's bench, whose idle flushes fall due between its phases and while earlier
+  // passes still run, followed by the aging program, which adds the epoch wrap and the flag store into a full block.
+  task automatic run_window_aging();
+    run_window();
+    flush_and_wait();
+    run_aging();
+  endtask
+
   task automatic run(string name);
     case (name)
       "rounding": run_rounding();
       "aging": run_aging();
+      "window": run_window_aging();
       default: run_program(name);
     endcase
   endtask
