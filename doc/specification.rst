@@ -828,16 +828,21 @@ while waiting for room at set *p*  *p* (after the wait, counted in *N*) to
 ================================== ===========================================
 
 Two rules were rejected. Keeping one more start pending and running a second
-pass after the running one takes up to 255 visits more when the later period
-falls due early in a pass, about 2 x 256 + *N* cycles. Restarting the pass at
-set 0 on every start never reaches the upper sets when idle periods fall due
-more often than a pass takes.
+pass after the running one also visits every set within about 256 visits of
+the later start, but keeps the banks sweeping for up to 511 visits when the
+later period falls due early in a pass, and a flag store waits for all of
+them (676 cycles in the testbench, against 265). Restarting the pass at set 0
+on every start never reaches the upper sets when idle periods fall due more
+often than a pass takes.
 
 The bound has two conditions that the interface manual states. It counts the
 lines whose add-stores were written when the idle period fell due, and with
 egress credits returned promptly a bank's queue of eight add-stores and its
 pipeline are empty about 24 cycles after its last flit, so the bound holds
-for every line from an idle flush count of 32. Flits that follow the idle
+for every line from an idle flush count of 32. The testbench finds the first
+miss below a count of 5 with five banks and 4 with four, where the last
+add-store is still in the pipeline when the pass passes its set; release 1.2
+misses the same lines. Flits that follow the idle
 period take a bank's port before its sweeps (design review DR-2), so a dirty
 set waits for a free issue cycle, and for at most 60 cycles while the bank is
 kept busy in every cycle. The bound holds while the following flits leave
