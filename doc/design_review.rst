@@ -103,4 +103,4 @@ specification and the RTL, and the test or run that covers it.
    "DR-82", "low", "The documents do not yet state the rule, the start delay, the pass lengths or the effect on flag stores", "The specification (section Idle flush ECO), the interface manual (section Idle flush) and the integration notes describe them", "the documents of this release"
    "DR-83", "medium", "With an idle count below 5 (five banks) or 4 (four banks) the last add-store is still in the pipeline when the pass passes its set, and its line waits for aging, a flag store or a further flit; release 1.2 misses the same lines", "Not changed: the interface manual gives the bound from an idle count of 32", "bench program idle_restart, moment close; interface manual, section Idle flush"
    "DR-84", "medium", "Add-stores held behind a flag store are written after it leaves; if the idle period fell due during the flag store's sweep, no later idle flush comes without a further flit, and their lines wait for aging or a flag store; release 1.2 behaves the same", "Not changed in this release; the integration notes state it", "found by the bench program idle_restart; not a bench run of its own"
-   "DR-85", "low", "With an idle count of 2 or less, a flag store into an idle block leaves after 520 cycles, not 265, because the idle pass starts before the flag store's sweep; release 1.2 behaves the same", "Not changed; the interface manual's 265 cycles hold from an idle count of 5", "found by the bench program idle_restart, moment flag"
+   "DR-85", "low", "With an idle count of 2 or less, a flag store into an idle block leaves after 520 cycles, not 265, because the idle pass starts before the flag store's sweep; release 1.2 behaves the same", "Not changed; the interface manual gives the 265 cycles with the idle flush off or at a count of 3 or more", "found by the bench program idle_restart, moment flag"

@@ -205,7 +205,8 @@ placed into the egress output register. It is then sent as the next flit
 after those lines, and ingress resumes in the cycle after it is sent. A flag
 store costs at least 256 cycles of sweep in each bank. In an idle block with
 no dirty line and with egress credits, a flag store whose flit is on ingress
-in cycle 0 leaves egress in cycle 265, with three, four or five banks.
+in cycle 0 leaves egress in cycle 265, with three, four or five banks, when
+the idle flush is off or its count is 3 or more.
 
 Status reads are held behind a flag store like every other flit.
 
