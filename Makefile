@@ -55,6 +55,8 @@ include $(sort $(wildcard tools/*.mk))
 -include flow_pair/pair.mk
 -include flow_eco/eco.mk
 -include flow_1ghz/grade.mk
+-include flow_eco2/source.mk
+-include flow_eco2/eco2.mk
 -include flow_4bank/derivative.mk
 -include flow_4bank/handoff.mk
 -include tb_4bank/bench.mk
@@ -89,8 +91,9 @@ help:
 	@echo "make model         protocol and pipeline models"
 	@echo "make all           every stage above, the layout to GDS and the hand-off views"
 	@echo "make views         hand-off views of rau: LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order"
-	@echo "make signoff       every level from the sources, the ECO included, the sign-off command on each, and the own checks"
-	@echo "make release       the release bars on the signed-off layouts of every level"
+	@echo "make signoff       the levels of release 1.5 (rau_eco2, rau_1ghz_eco, rau_4bank and their pairs) from the sources,"
+	@echo "                   the sign-off command on each and the own checks, after the digests of releases 1.1 to 1.3"
+	@echo "make release       the release bars on the signed-off layouts of those six levels"
 	@echo "make eco-synth     the exception-status patch applied to a copy of the frozen RTL, and synthesized"
 	@echo "make eco-layout    the ECO on the routed macro of release 1.1"
 	@echo "make eco-checks    the own checks on the ECO layout, its views and its pair"
@@ -163,55 +166,65 @@ final-targets: final views
 SIGNOFF_RECORD ?= --record
 SIGNOFF_JOBS ?= 12
 
-# Every layout is built first, one stage after the other, so that the sign-off runs below only read them. The
-# frozen macro and its pair, the ECO macro and its pair, and the speed grade and its pair are then three lines
-# of runs side by side, each on SIGNOFF_LINE_JOBS cores. Within a line the macro's run comes before its pair's,
-# since the pair's levels check reads its report. A macro's run needs 15 to 24 GB while its timing checks run,
-# in its first 25 minutes, and then about 8 GB while its RTL check runs on one core, so no two runs may start
-# together: the ECO line first runs its own checks (about 20 minutes), and the grade line the frozen macro's own
-# checks and its own (about 30 minutes).
-# The four-bank derivative's line runs fourth, once one of the three has ended.
+# The levels that chip integration takes are the idle-flush fix on release 1.2's macro (rau_eco2), on release 1.3's
+# grade (rau_1ghz_eco) and in the four-bank derivative (rau_4bank), with their pairs. Every layout is built first,
+# and the three release layouts that the fix starts from are checked against their digests. The three lines then
+# run side by side, each sign-off run on SIGNOFF_LINE_JOBS cores, the macro's run before its pair's, since the
+# pair's levels check reads its report. A macro's run needs 15 to 24 GB in its first 25 minutes, and about 8 GB
+# while its RTL check runs on one core, so the lines start their macro runs some 15 minutes apart: the derivative's
+# line at once, the ECO line after its own checks, the grade's line after its own checks and the idle-flush tests.
+# The superseded levels (rau, rau_eco, rau_1ghz and their pairs) keep their own targets below and are not run here.
 SIGNOFF_LINE_JOBS ?= 5
 DERIV_SIGNOFF_LAYOUTS := deriv-synth deriv-final deriv-views deriv-pair-layout deriv-bench-source
-SIGNOFF_LAYOUTS := synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout \
-  grade-synth grade-final grade-views grade-pair-layout $(DERIV_SIGNOFF_LAYOUTS)
+FIVE_BANK_SIGNOFF_LAYOUTS := synth final views eco-synth eco-final grade-layout \
+  eco2-synth eco2-final eco2-views eco2-pair-layout 1ghz-eco-synth 1ghz-eco-final 1ghz-eco-views 1ghz-eco-pair-layout
 
-signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS)
-	$(MAKE) --no-print-directory -j3 signoff-line-frozen signoff-line-eco signoff-line-grade signoff-line-deriv \
-	  SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
-
-# The derivative's release is made on its own: the checkout must reach the locked limits, the frozen layouts must
-# rebuild to their digests, and then the derivative's own checks run beside its two sign-off runs.
-.PHONY: signoff-derivative signoff-line-deriv signoff-line-deriv-checks
-signoff-derivative:
+.PHONY: signoff-lock signoff-layouts-five signoff-layouts-deriv
+signoff-lock:
+	@mkdir -p build
 	@$(SIGNOFF) lock > build/lock.log 2>&1; status=$$?; cat build/lock.log; \
 	  [ $$status -eq 0 ] && grep -q "^LOCK PASS" build/lock.log || \
-	  { echo "signoff-derivative: the locked limits were not compared and found equal in this checkout"; exit 1; }
+	  { echo "the locked limits were not compared and found equal in this checkout"; exit 1; }
+
+signoff-layouts-five:
+	$(MAKE) --no-print-directory $(FIVE_BANK_SIGNOFF_LAYOUTS)
+
+signoff-layouts-deriv:
+	$(MAKE) --no-print-directory $(DERIV_SIGNOFF_LAYOUTS)
+
+signoff: signoff-lock
 	@echo "layouts started $$(date '+%F %T')"
-	$(MAKE) --no-print-directory synth final eco-final grade-layout $(DERIV_SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory eco-source eco2-source
+	$(MAKE) --no-print-directory -j2 signoff-layouts-five signoff-layouts-deriv
 	@echo "layouts ended $$(date '+%F %T')"
-	$(MAKE) --no-print-directory -j2 signoff-line-deriv-checks signoff-line-deriv SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
+	$(MAKE) --no-print-directory signoff-frozen
+	$(MAKE) --no-print-directory -j3 signoff-line-deriv signoff-line-eco2 signoff-line-1ghz-eco \
+	  SIGNOFF_JOBS=$(SIGNOFF_LINE_JOBS)
 
-signoff-line-deriv-checks:
-	@echo "line frozen and checks started $$(date '+%F %T')"
-	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-deriv-checks
-	@echo "line frozen and checks ended $$(date '+%F %T')"
-
-signoff-line-deriv:
+.PHONY: signoff-line-deriv signoff-line-eco2 signoff-line-1ghz-eco
+signoff-line-deriv: signoff-lock
 	@echo "line rau_4bank started $$(date '+%F %T')"
-	$(MAKE) --no-print-directory -j1 signoff-deriv signoff-pair-deriv
+	$(MAKE) --no-print-directory -j1 signoff-deriv signoff-deriv-checks signoff-pair-deriv
 	@echo "line rau_4bank ended $$(date '+%F %T')"
 
-.PHONY: signoff-line-frozen signoff-line-eco signoff-line-grade
-signoff-line-frozen:
-	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-rau signoff-pair
+signoff-line-eco2: signoff-lock
+	@echo "line rau_eco2 started $$(date '+%F %T')"
+	$(MAKE) --no-print-directory -j1 signoff-eco2-checks signoff-eco2 signoff-pair-eco2
+	@echo "line rau_eco2 ended $$(date '+%F %T')"
 
-signoff-line-eco:
-	$(MAKE) --no-print-directory -j1 signoff-eco-checks signoff-eco signoff-pair-eco
+signoff-line-1ghz-eco: signoff-lock
+	@echo "line rau_1ghz_eco started $$(date '+%F %T')"
+	$(MAKE) --no-print-directory -j1 signoff-1ghz-eco-checks test-idle-flush test-idle-flush-negative \
+	  test-idle-flush-mutants signoff-1ghz-eco signoff-pair-1ghz-eco
+	@echo "line rau_1ghz_eco ended $$(date '+%F %T')"
 
-signoff-line-grade:
-	$(MAKE) --no-print-directory -j1 signoff-checks signoff-grade-checks signoff-grade signoff-pair-grade
+# the superseded levels, one line after the other, as releases 1.1 to 1.3 signed them off
+.PHONY: signoff-superseded
+signoff-superseded: signoff-lock
+	$(MAKE) --no-print-directory synth final views pair-layout eco-synth eco-final eco-views eco-pair-layout \
+	  grade-synth grade-final grade-views grade-pair-layout
+	$(MAKE) --no-print-directory -j1 signoff-frozen signoff-checks signoff-rau signoff-pair signoff-eco-checks \
+	  signoff-eco signoff-pair-eco signoff-grade-checks signoff-grade signoff-pair-grade
 
 signoff-rau: synth final views
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/rau.full
@@ -251,9 +264,10 @@ signoff-pair-eco: signoff-eco eco-pair-layout
 
 # the release bars on the layouts that the sign-off above left and recorded; a pair's run reads its macro's report
 # of that sign-off, and each level can be run alone once its own sign-off has recorded its figures
-.PHONY: release release-rau release-pair release-eco release-pair-eco
-release: release-rau release-pair release-eco release-pair-eco release-grade release-pair-grade release-deriv \
-  release-pair-deriv
+.PHONY: release release-superseded release-rau release-pair release-eco release-pair-eco
+release: release-eco2 release-pair-eco2 release-1ghz-eco release-pair-1ghz-eco release-deriv release-pair-deriv
+
+release-superseded: release-rau release-pair release-eco release-pair-eco release-grade release-pair-grade
 
 release-rau:
 	$(SIGNOFF) run signoff/rau.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/rau.release
