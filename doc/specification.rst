@@ -854,8 +854,10 @@ Size
 Each bank gains eight flip-flops and an 8-bit equality compare in place of
 the compare with 255, with the next-state logic of the end register. The
 sequencer gains one gate on its start. With five banks that is 40 flip-flops
-and about 150 to 300 gates, and the ECO's goals bound the cells added at 600,
-removed at 150, resized at 50, moved at 0 and the nets rerouted at 1,500.
+and up to about 300 gates, about 340 cells, and the old end compare and
+start logic that it replaces, up to about 75 gates. The ECO's goals, about
+twice these counts, bound the cells added at 700, removed at 150, resized at
+50 (the hold repair only), moved at 0 and the nets rerouted at 1,500.
 
 ECO steps
 ~~~~~~~~~

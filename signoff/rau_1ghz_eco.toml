@@ -47,7 +47,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_083624_", "_083625_", "_084189_", "_084190_", "_084191_", "_084692_", "_084694_", "_085284_", "_085285_", "_085287_", "_085288_", "_085856_", "_085857_", "_086268_", "rebuffer3687"]
 reason = "the fourteen gates of the old next-state cones of flush_active in the five banks and of the flush sequencer's start register, and one buffer that the grade's timing repair put on such a cone, drive nothing once the patched cones take their place, so the ECO removes them; the hold repair after it only adds delay cells in free sites and resizes or moves nothing"
 
-# Bounds from the size of the patch, about twice the counts of the plan (the plan of the fix, section Size): one
+# Bounds from the size of the patch, about twice the counts that the specification gives (section Idle flush ECO): one
 # 8-bit register, an 8-bit equality compare and its next-state mux a bank, 40 flip-flops and up to about 300 gates
 # at five banks, so about 340 cells added and 700 allowed; the old end compare with 255 and the start's next-state
 # logic it replaces, up to about 15 gates a bank, 75 at five banks, so 150 removed; each added cell brings one new

@@ -44,7 +44,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["_081078_", "_084201_", "_084202_", "_084643_", "_084644_", "_085264_", "_085926_", "_085927_", "_085928_", "_086508_", "_087134_"]
 reason = "the eleven gates of the old next-state cones of flush_active in the five banks and of the flush sequencer's start register drive nothing once the patched cones take their place, so the ECO removes them; the hold repair after it only adds delay cells in free sites and resizes or moves nothing"
 
-# Bounds from the size of the patch, about twice the counts of the plan (the plan of the fix, section Size): one
+# Bounds from the size of the patch, about twice the counts that the specification gives (section Idle flush ECO): one
 # 8-bit register, an 8-bit equality compare and its next-state mux a bank, 40 flip-flops and up to about 300 gates
 # at five banks, so about 340 cells added and 700 allowed; the old end compare with 255 and the start's next-state
 # logic it replaces, up to about 15 gates a bank, 75 at five banks, so 150 removed; each added cell brings one new
