@@ -416,14 +416,57 @@ um, built by the rules of section Array check. Two abutted derivatives draw
 89.7 mW at TT on the workload, each at the 44.7 mW of its own run, with a
 static drop of 0.14% at the pair's level and 0.49% inside each macro.
 
-The derivative keeps a fault of the release 1.2 function that its own
-testbench found (design review DR-63). An idle flush that falls due while the
-previous flush pass still runs is dropped, so a line first updated behind that
-pass waits for aging, a flag store or a later idle flush after another
-ingress flit, beyond the bound that the interface manual gives in section
-Idle flush. Software that needs every sum at home memory within a bounded
-time sends a flag store, which is not affected. The five-bank macros fail the
-same way (``make test-idle-flush``).
+Release 1.5 lays the derivative out again with the idle-flush fix (section
+Idle flush fix). Its outline, pins, pin order and file names are those of
+release 1.4, so a floorplan made with release 1.4's abstract takes the new
+macro unchanged.
+
+Idle flush fix
+--------------
+
+Release 1.5 corrects a fault of the function delivered since release 1.1
+(design review DR-63). An idle flush that fell due while the previous flush
+pass still ran was dropped, so a line first updated behind that pass waited
+for aging, a flag store, or an idle flush after a further ingress flit, past
+the bound that the interface manual gives in section Idle flush. Each bank
+now extends a running pass around its sets when a later idle period falls
+due, so the bound holds. Flag stores were not affected, and they are not
+delayed by the fix in an idle block. The interface manual gives the new rule,
+the bound's conditions (an idle flush count of 32 or more, and following
+flits that leave each bank free issue cycles) and the flag store's one
+further pass when it waits for a running one.
+
+============================ ============================== ==================================
+Macro                        Replaces                       Built by
+============================ ============================== ==================================
+``rau`` of ``rau_eco2``      ``rau`` of release 1.2         ``make eco2-final eco2-views``
+                             (``rau_eco``, 850 MHz)         (``build/rau_eco2/final``, ``views``)
+``rau`` of ``rau_1ghz_eco``  ``rau`` of release 1.3         ``make 1ghz-eco-final 1ghz-eco-views``
+                             (``rau_1ghz``, 1 GHz)          (``build/rau_1ghz_eco/final``, ``views``)
+``rau_4bank``                ``rau_4bank`` of release 1.4   ``make deriv-final deriv-views``
+                                                            (``build/rau_4bank/final``, ``views``)
+============================ ============================== ==================================
+
+The two five-bank macros are functional ECOs of the layouts they replace.
+They keep the cell name ``rau``, the outline, every pin, the pin order and the
+placement of every cell of their start (the sign-off's frozen check), so an
+array laid out with release 1.2 or 1.3 takes them in place. Their timing
+models, netlist, parasitics and GDS change and must be taken together. Each
+adds 40 flip-flops, which join the 16 scan chains, so that every chain is
+854 or 855 flip-flops long: a tester program for the earlier macros must be
+generated again. The recorded figures of each level are in the run record
+Idle flush ECO.
+
+Every earlier macro carries the fault: ``rau`` of releases 1.1 to 1.3
+(``rau``, ``rau_eco``, ``rau_1ghz``) and the derivative of release 1.4.
+Until the fixed macros are in place, software that needs every sum at home
+memory within a bounded time sends a flag store.
+
+Two behaviours remain as before (design review DR-84 and DR-85). Add-stores
+held behind a flag store are written after it leaves, and if the idle period
+fell due during the flag store's sweep, their lines wait for a further flit,
+aging or a flag store. With an idle flush count of 2 or less, a flag store
+into an idle block leaves after about 520 cycles instead of 265.
 
 Estimates
 ---------
