@@ -46,6 +46,11 @@ $(STAMPS)/$(1): $(filter-out FORCE,$(2)) FORCE
 	@scripts/stamp $$@ $(2) -- $(3)
 endef
 
+# sign-off runs record their figures and use 12 cores unless a line sets fewer; set before the includes, whose
+# rule templates expand them when they are read
+SIGNOFF_RECORD ?= --record
+SIGNOFF_JOBS ?= 12
+
 include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include model/model.mk
@@ -163,8 +168,6 @@ final-targets: final views
 	$(PYTHON) scripts/check_targets.py --start $(PHYS_DIR)/2_scan_swap.def --layout $(FINAL_DIR)/rau.def --netlist $(PHYS_DIR)/9_finish.v \
 	  --liberty $(foreach corner,SS TT FF,$(VIEWS_DIR)/rau_$(corner).lib)
 
-SIGNOFF_RECORD ?= --record
-SIGNOFF_JOBS ?= 12
 
 # The levels that chip integration takes are the idle-flush fix on release 1.2's macro (rau_eco2), on release 1.3's
 # grade (rau_1ghz_eco) and in the four-bank derivative (rau_4bank), with their pairs. Every layout is built first,

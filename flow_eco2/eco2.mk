@@ -288,3 +288,12 @@ endef
 
 $(eval $(call eco2_level,ECO2L,eco2))
 $(eval $(call eco2_level,GECO,1ghz-eco))
+
+# pictures beside the run record, drawn from each level's final DEF
+.PHONY: eco2-image 1ghz-eco-image
+eco2-image 1ghz-eco-image: %-image: %-final scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath build/$(if $(filter eco2,$*),rau_eco2,rau_1ghz_eco)/final/rau.def) \
+	  IMAGE=$(abspath build/$(if $(filter eco2,$*),rau_eco2,rau_1ghz_eco)/rau_routed.png) $(OPENROAD) -exit scripts/layout_image.tcl
+	mkdir -p runs/images
+	convert build/$(if $(filter eco2,$*),rau_eco2,rau_1ghz_eco)/rau_routed.png -resize 600x -colors 64 \
+	  runs/images/$(if $(filter eco2,$*),rau_eco2,rau_1ghz_eco)_routed.png
