@@ -81,7 +81,7 @@ specification and the RTL, and the test or run that covers it.
    "DR-60", "none", "190.080 um is 17.6 M9 pitches, so the M9 mesh does not repeat across abutted instances", "Not a fault: instances join on M8 at identical heights", "sign-off grid check of rau_pair_4bank"
    "DR-61", "none", "Through-bus pins alternating every 0.288 um might fall off the M6 track", "Not a fault: the pin placement puts each pin on its layer's track", "sign-off routing and LVS of rau_4bank; pair layout with 0 route violations"
    "DR-62", "none", "Shared edge of two instances at 1,176 ps: 551 + 551 ps of 1,141 ps leaves 39 ps", "Not a fault: each half carries its own derate, and flat timing confirms it", "make deriv-checks, flat pair timing: +731.9 ps setup at SS, +53.3 ps hold at FF on the shared edge"
-   "DR-63", "high", "An idle flush that falls due while the previous flush pass still runs is dropped, so lines first updated in sets behind that pass stay pending until aging: 40 lines still pending 1,524 cycles into the idle period, where the interface manual bounds them at C + 256 + N + 64 = 384 cycles", "None in the derivative, which keeps the release 1.2 function unchanged: both window runs stay in its bench as listed misses. The five-bank macros fail the same way, though their bench runs do not reach the case", "derivative bench runs test=window, seeds 4 and 10, and make test-idle-flush at five and four banks (40 words pending at the bound of 384 cycles); all fail and are listed in tb/pending. A scratch copy whose banks keep a start that arrives during a pass, and begin another pass when it ends, passes all three"
+   "DR-63", "high", "An idle flush that falls due while the previous flush pass still runs is dropped, so lines first updated in sets behind that pass stay pending until aging: 40 lines still pending 1,524 cycles into the idle period, where the interface manual bounds them at C + 256 + N + 64 = 384 cycles", "Release 1.5: a start that meets a running pass extends it around the sets to the set before the one its pointer holds after that cycle, and a flag store's sweep takes no idle start (specification, section Idle flush ECO); delivered as ECOs on releases 1.2 and 1.3 (rau_eco2, rau_1ghz_eco) and in the derivative laid out again (rau_4bank). Release 1.4 kept it unchanged", "derivative bench runs test=window, seeds 4 and 10, now passing; bench program idle_restart in the idle run of every level; make test-idle-flush at five and four banks, with its negative run on the release 1.2 function and 11 planted faults (make test-idle-flush-mutants); bank pipeline model runs bank_later_flush_starts and bank_flush_start_dropped"
    "DR-64", "high", "The look-ahead dirty bit of the next set is read before a write lands in it, so an extended pass could pass over a line written while it waited", "The look-ahead bit is loaded at each advance from the dirty bits after that cycle's write and reloaded in every cycle in which the pointer holds, so it lags by one cycle only. A set skipped as clean in the cycle of a later start is visited again (end register loaded with the pointer when it advances in that cycle). A write from a flit before the idle period lands before the start for idle counts of 32 or more (DR-71)", "bank pipeline model: run bank_flush_last_ignores_advance (end from the pointer alone) gives the counterexample, bank_later_flush_starts passes; bench runs of the bound with the start while the pass waits for room"
    "DR-65", "high", "A start in the cycle in which the pass ends could still be dropped", "A pass ends only when it advances from its end set with no start in that cycle; a start from rest needs no pass running, so every start either begins or extends a pass", "bank pipeline model (later starts in every cycle of a pass); mutant runs of make test-idle-flush-mutants"
    "DR-66", "high", "Every later idle start moves the end of a pass, so a flag store that waits for banks at rest could be held without limit", "A flag store holds ingress, so after it at most one idle period falls due. The sequencer passes no idle start on while a flag store's sweep runs, since that sweep already visits every line dirty before the idle period. An idle start while the flag store waits for a running pass extends that pass once, by at most one pass", "bench runs of the flag tests (test=flags with credits withheld); interface manual, section Idle flush"

@@ -124,6 +124,11 @@ Its pins and pin order equal release 1.4's (``make deriv-release-pins``,
 871 signal pins), and its starting utilization is 54.87% with the fixed
 netlist and 54.85% with the freeze netlist.
 
+Pictures of the routed layouts, drawn from the final DEFs by ``make
+eco2-image 1ghz-eco-image deriv-image``: ``runs/images/rau_eco2_routed.png``,
+``runs/images/rau_1ghz_eco_routed.png`` and
+``runs/images/rau_4bank_routed.png``.
+
 What failed on the way
 ----------------------
 
