@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 corrects a fault of the function delivered since release 1.1
+(design review DR-63). An idle flush that fell due while the previous flush
+pass still ran was dropped, so lines first updated behind that pass waited
+for aging, a flag store or a further flit, past the bound of the interface
+manual (section Idle flush). Each bank now extends a running pass around its
+sets when a later idle period falls due, and the flush sequencer passes no
+idle start on while a flag store's sweep runs. The fix is delivered in three
+macros:
+
+- ``rau_eco2``: the fix as a functional ECO on release 1.2's routed macro,
+  five banks at 850 MHz, cell ``rau``, with release 1.2's ports, pins, pin
+  order, outline and placement;
+- ``rau_1ghz_eco``: the same ECO on release 1.3's routed 1 GHz grade, cell
+  ``rau``, with release 1.3's pins and placement;
+- ``rau_4bank``: the four-bank derivative laid out again from the RTL with
+  the fix, in its locked outline and with release 1.4's pins and pin order.
+
+``rau`` of releases 1.1 to 1.3 and the derivative of release 1.4 carry the
+fault and are superseded. ``make signoff-frozen`` still rebuilds the first
+three byte for byte, since the ECOs start from them, and release 1.4's commit
+(a079947) builds its derivative.
+
+Changes since 1.4
+~~~~~~~~~~~~~~~~~
+
+- ``eco/idle_flush.patch``, applied after the exception-status patch to a
+  copy of the frozen RTL (``make eco2-source``), and
+  ``eco/idle_flush_tb.patch`` on the testbench copy, whose program
+  ``idle_restart`` times every pending line against the bound at the first
+  set of a pass, midway, at the last set, close behind the last write and
+  while the banks wait for eviction room.
+- ``make test-idle-flush`` passes on the fixed copy; its negative run fails
+  on the release 1.2 function, and 11 planted faults of the fix are caught
+  (``make test-idle-flush-mutants``). The bank pipeline model follows the new
+  rule and catches the dropped start.
+- The ECO levels reuse release 1.2's ECO stages with a cone pass that reads
+  nets the routed design already computes, a scan link that spreads the new
+  flip-flops over the chains, and the speed grade's hold repair stage.
+- The derivative's floorplan and target checks read the starting
+  utilization of its RTL freeze, and its pins and pin order are checked
+  against release 1.4's.
+- ``make signoff`` runs the three lines of this release side by side; the
+  superseded levels keep their targets. CI adds the fixed copy, the ECO
+  levels' benches and early sign-off, and the idle flush tests.
+- The interface manual gives the new rule, the conditions of the bound and
+  the flag store's one further pass when it waits for a running one; the
+  specification gives the rule and its bound worked through (section Idle
+  flush ECO), and the design review the findings DR-64 to DR-85.
+
+Figures
+~~~~~~~
+
+From the sign-off runs with ``--record`` in the working checkout at commit
+3c94e9a (run record Idle flush ECO), not from a whole run on a clean clone:
+
+============================== ==================== ==================== ====================
+Figure                         ``rau_eco2``         ``rau_1ghz_eco``     ``rau_4bank``
+============================== ==================== ==================== ====================
+sign-off                       PASS, 29 passed      PASS, 29 passed      PASS, 28 passed
+setup, SS                      +52.4 ps             +21.7 ps             +66.0 ps
+hold, SS / TT / FF             +23.2 / +16.5 / +6.7 +22.4 / +14.6 / +7.2 +28.0 / +16.9 / +8.7
+cells added / removed          324 / 11             325 / 15             laid out again
+power, TT, workload            55.7 mW              65.2 mW              44.7 mW
+array check                    no verdict (below)   no verdict (below)   no verdict (below)
+============================== ==================== ==================== ====================
+
+Open
+~~~~
+
+- The whole run on a clean clone and ``make release`` of the six levels were
+  not run for this release.
+- No pair has a verdict: the runs of the two ECO pairs passed every check
+  they finished but for those that read their macro's report while the
+  macro was signed off again (passed in a later run of those checks alone),
+  and their planted faults were unfinished at landing; the derivative's pair
+  erred on a full disk in its first run, and its second was unfinished. All
+  are open on their parasitics 'tool:' rows, with ``make pair-flat-timing``
+  standing in.
+- The bound's conditions (an idle count of 32 or more, following flits that
+  leave each bank free issue cycles) are not run in the bench, and two
+  behaviours of earlier releases around flag stores remain (DR-84, DR-85).
+
 Release 1.4
 -----------
 

@@ -47,8 +47,11 @@ given once the stage that measures them has run.
    "four-bank derivative, 499 rows", "44c6c22", "sign-off without a record row", "4", "+50.6", "0", "+7.2", "0", "0", "43,702", "7,262"
    "release 1.4 whole run, rau_4bank", "a079947", "sign-off", "4", "+50.6", "0", "+7.2", "0", "0", "43,702", "7,262"
    "release 1.4 whole run, rau_pair_4bank", "a079947", "sign-off, pair", "4", "+195.8", "0", "+30.3", "0", "0", "1,199", "88.0"
+   "idle flush fix, rau_4bank laid out again", "3c94e9a", "sign-off", "4", "+66.0", "0", "+8.7", "0", "0", "44,054", "7,301"
+   "idle flush ECO, rau_eco2", "3c94e9a", "sign-off", "5", "+52.4", "0", "+6.7", "0", "0", "57,995", "9,385"
+   "idle flush ECO, rau_1ghz_eco", "3c94e9a", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "58,070", "9,377"
 
-Records: ``four_bank.rst`` (the four-bank derivative: plan and review, the outline changed after its first placement, layout runs, own checks, benches, the dropped idle flush its bench found, and its sign-off runs), ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
+Records: ``idle_flush.rst`` (the dropped idle flush fixed: the failing case, the rule and the model's counterexample to its first form, the tests, the ECO stages on releases 1.2 and 1.3, the derivative laid out again, sign-off of the three macros and their pairs, and what failed on the way), ``four_bank.rst`` (the four-bank derivative: plan and review, the outline changed after its first placement, layout runs, own checks, benches, the dropped idle flush its bench found, and its sign-off runs), ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the
 testbench's surviving mutants, further DRC draws and the whole run of release
 1.1), ``closure.rst`` (grid outline, scan chains linked by clock cluster,

@@ -53,23 +53,25 @@ write and while the banks wait for eviction room with credits held back, and
 times every pending line against *C* + 256 + *N* + 64. A flag store into the
 empty block must then leave in 265 cycles.
 
-================================ ================================================
-Check                            Result
-================================ ================================================
-``make test-idle-flush``         PASS at 5 and 4 banks on the fixed copy
-``make test-idle-flush-negative`` the release 1.2 function fails every run, e.g.
-                                 ``idle restart first: 2 of 37 lines still
-                                 pending 373 cycles after the last flit``
-``make test-idle-flush-mutants`` 11 of 11 planted faults caught at 5 and 4
-                                 banks (41 s); one equivalent fault (the end
-                                 register's reset value) passes and is not
-                                 counted
-``make model``                   every run gives its expected verdict; the
-                                 dropped start and the end from the pointer
-                                 alone are caught
-derivative bench and pair bench  15 of 15 and 15 of 15 (``make deriv-bench
-                                 deriv-pair-bench``), the window runs included
-================================ ================================================
+==================================== =============================================
+Check                                Result
+==================================== =============================================
+``make test-idle-flush``             PASS at 5 and 4 banks on the fixed copy
+``make test-idle-flush-negative``    the release 1.2 function fails every run,
+                                     e.g. ``idle restart first: 2 of 37 lines
+                                     still pending 373 cycles after the last
+                                     flit``
+``make test-idle-flush-mutants``     11 of 11 planted faults caught at 5 and 4
+                                     banks (41 s); one equivalent fault (the end
+                                     register's reset value) passes and is not
+                                     counted
+``make model``                       every run gives its expected verdict; the
+                                     dropped start and the end from the pointer
+                                     alone are caught
+derivative bench and pair bench      15 of 15 and 15 of 15 (``make deriv-bench
+                                     deriv-pair-bench``), the window runs
+                                     included
+==================================== =============================================
 
 ECO stages
 ----------
@@ -102,15 +104,15 @@ cells added / removed / resized / moved   324 / 11 / 0 / 0     325 / 15 / 0 / 0
 Flow timing of the extracted layouts (ps), before the ECO, after its stages
 and after the hold repair:
 
-======= ====== ====== ====== ====== ====== ====== ======
-Level   Corner Setup  Setup  Setup  Hold   Hold   Hold
-                start  ECO    repair start  ECO    repair
-======= ====== ====== ====== ====== ====== ====== ======
-eco2    SS     44.2   44.0   44.0   23.3   13.0   23.2
-eco2    FF     388.9  388.8  388.8  2.3    1.9    8.4
-1ghz    SS     14.4   14.4   14.4   24.8   17.4   26.5
-1ghz    FF     293.0  293.7  293.7  8.1    -0.7   8.2
-======= ====== ====== ====== ====== ====== ====== ======
+============ ====== ======== ====== ======== ======== ====== ========
+Level        Corner Setup,   Setup, Setup,   Hold,    Hold,  Hold,
+                    start    ECO    repair   start    ECO    repair
+============ ====== ======== ====== ======== ======== ====== ========
+rau_eco2     SS     44.2     44.0   44.0     23.3     13.0   23.2
+rau_eco2     FF     388.9    388.8  388.8    2.3      1.9    8.4
+rau_1ghz_eco SS     14.4     14.4   14.4     24.8     17.4   26.5
+rau_1ghz_eco FF     293.0    293.7  293.7    8.1      -0.7   8.2
+============ ====== ======== ====== ======== ======== ====== ========
 
 The worst path at SS stays where it was, on the dispatch to queue entry path
 of ``rau_eco2`` and the WB data to adder path of ``rau_1ghz_eco``. Of the
@@ -123,6 +125,69 @@ hold at FF 4.2 ps before and 9.5 ps after the repair stage (5 delay cells).
 Its pins and pin order equal release 1.4's (``make deriv-release-pins``,
 871 signal pins), and its starting utilization is 54.87% with the fixed
 netlist and 54.85% with the freeze netlist.
+
+Sign-off
+--------
+
+Each level's sign-off ran with ``--record`` in the working checkout, the
+macro runs at 3 to 5 cores beside one another, not as a whole run on a clean
+clone. The macro verdicts, as printed::
+
+   SIGNOFF PASS rau_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rau_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rau_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+========================= ==================== ==================== ====================
+Figure                    ``rau_eco2``         ``rau_1ghz_eco``     ``rau_4bank``
+========================= ==================== ==================== ====================
+setup, SS                 +52.4 ps             +21.7 ps             +66.0 ps
+hold, SS / TT / FF        +23.2 / +16.5 / +6.7 +22.4 / +14.6 / +7.2 +28.0 / +16.9 / +8.7
+worst hold path at FF     a queue entry to a   a queue entry to     WB data to a data
+                          scan input (shift    ``rd_tag``           SRAM's write data
+                          link)
+static drop               0.82% (5.7 mV)       0.82% (5.8 mV)       0.54% (3.8 mV)
+clock slew, TT            26.9 ps              26.4 ps              35.5 ps
+power, TT, workload       55.7 mW              65.2 mW              44.7 mW
+mutants                   30 / 30, 20 / 20     30 / 30, 20 / 20     30 / 30, 18 / 20
+lines, branches           100%, 99.5%          100%, 99.5%          100%, 99.5%
+RTL check                 922 of 13,677        903 of 13,677        every register
+                          registers on random  registers on random  proved
+                          cycles               cycles
+frozen check              0 changes of ports,  0 changes            --
+                          pins, pin order,
+                          outline, placement
+cells added / removed     324 / 11 (goal 700   325 / 15             --
+                          / 150)
+nets rerouted             661 (goal 1,500)     670                  --
+========================= ==================== ==================== ====================
+
+The first runs of ``rau_eco2`` and ``rau_1ghz_eco`` ended ``SIGNOFF FAIL
+(not signed off): 29 passed; failed: record`` for the missing ``--record``
+alone, and their runs with it repeated every figure.
+
+The pairs:
+
+========================= ==================================================
+Pair                      State at landing
+========================= ==================================================
+``rau_pair_eco2``         24 checks passed; OPEN on parasitics (the 'tool:'
+                          row); power, drop and levels erred ("there is no
+                          file build/signoff/rau_eco2.full/report.json") and
+                          passed in a run of those three after the macro's
+                          run (111.7 mW); planted faults unfinished
+``rau_pair_1ghz_eco``     26 checks passed; OPEN on parasitics; levels failed
+                          ("report.json says FAIL") and passed with power and
+                          drop in a later run (130.8 mW); planted faults
+                          unfinished
+``rau_pair_4bank``        first run 27 passed, faults erred on the full disk
+                          (setup +286.1 ps, hold +28.2 ps, 89.7 mW); second
+                          run unfinished
+========================= ==================================================
+
+Flat timing of two abutted instances (``make pair-flat-timing``, part of each
+level's own checks) gives the shared edge +646.8 ps setup at SS and +57.6 ps
+hold at FF on ``rau_eco2``, +521.8 and +55.2 ps on ``rau_1ghz_eco`` and
++746.4 and +50.9 ps on ``rau_4bank``.
 
 Pictures of the routed layouts, drawn from the final DEFs by ``make
 eco2-image 1ghz-eco-image deriv-image``: ``runs/images/rau_eco2_routed.png``,
@@ -143,6 +208,21 @@ What failed on the way
 - A sub-make that passed the grade's settings ran release 1.3's hold stage
   again. Its DEF came out byte for byte, but the copy step removed the grade's
   GDS and derived files, which were rebuilt; the start stamp is now held.
+- The first sign-off runs of ``rau_eco2`` and ``rau_1ghz_eco`` went without
+  ``--record``: the ECO levels' rule templates expanded the sign-off
+  defaults before the Makefile set them. Each passed 29 checks and failed
+  the record check alone (``runs/signoff.csv has no row``), and their pairs
+  did not start. The defaults are now set before the includes.
+- The second run of ``rau_1ghz_eco``, started beside four other sign-off
+  runs, was stopped by the kernel's out-of-memory killer at 47.9 GB in use,
+  and was started again at 3 cores with a guard that pauses it above 45 GB.
+- The machine's disk filled while the derivative's pair ran: its planted
+  faults could not copy the project (``No space left on device``), so the
+  faults check erred. Old clones were removed and the pair was run again.
+- The pairs of the two ECO levels were started beside their macros' second
+  runs, which empty their report folders; each pair's drop and levels checks
+  read the macro's report and found none. Those two checks were run again
+  once the macros' runs had ended (section Sign-off).
 - A first derivative synthesis gave 55.02% starting utilization, over the
   project's 54% +- 1, by synthesis scatter; the floorplan and target checks
   now read the freeze netlist's figure (specification, section Idle flush ECO).

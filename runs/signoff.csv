@@ -29,21 +29,36 @@ rau_1ghz,setup_slack_ns,0.021707
 rau_1ghz,synth_cells,49705
 rau_1ghz,timed_endpoints,57496
 rau_1ghz,wire_length_um,547989
+rau_1ghz_eco,bench_pair_adds_per_kcycle,1000
+rau_1ghz_eco,bench_single_adds_per_kcycle,500
+rau_1ghz_eco,bench_spread_adds_per_kcycle,1000
+rau_1ghz_eco,cell_area_um2,9377.49
+rau_1ghz_eco,core_area_um2,32448.1
+rau_1ghz_eco,die_area_um2,33242.4
+rau_1ghz_eco,excepted_endpoints,0
+rau_1ghz_eco,exceptions,2
+rau_1ghz_eco,hold_slack_ns,0.007176
+rau_1ghz_eco,period_ns,1
+rau_1ghz_eco,power_mw,65.1973
+rau_1ghz_eco,setup_slack_ns,0.021707
+rau_1ghz_eco,synth_cells,49987
+rau_1ghz_eco,timed_endpoints,57656
+rau_1ghz_eco,wire_length_um,551170
 rau_4bank,bench_pair_adds_per_kcycle,1000
 rau_4bank,bench_single_adds_per_kcycle,500
 rau_4bank,bench_spread_adds_per_kcycle,1000
-rau_4bank,cell_area_um2,7262.08
+rau_4bank,cell_area_um2,7300.91
 rau_4bank,core_area_um2,25318.5
 rau_4bank,die_area_um2,26020.1
 rau_4bank,excepted_endpoints,0
 rau_4bank,exceptions,2
-rau_4bank,hold_slack_ns,0.007202
+rau_4bank,hold_slack_ns,0.008749
 rau_4bank,period_ns,1.176
-rau_4bank,power_mw,44.6985
-rau_4bank,setup_slack_ns,0.05058
-rau_4bank,synth_cells,38414
-rau_4bank,timed_endpoints,47038
-rau_4bank,wire_length_um,409908
+rau_4bank,power_mw,44.7059
+rau_4bank,setup_slack_ns,0.065996
+rau_4bank,synth_cells,38376
+rau_4bank,timed_endpoints,47166
+rau_4bank,wire_length_um,404274
 rau_eco,bench_pair_adds_per_kcycle,1000
 rau_eco,bench_single_adds_per_kcycle,500
 rau_eco,bench_spread_adds_per_kcycle,1000
@@ -59,6 +74,21 @@ rau_eco,setup_slack_ns,0.052456
 rau_eco,synth_cells,49689
 rau_eco,timed_endpoints,57496
 rau_eco,wire_length_um,567803
+rau_eco2,bench_pair_adds_per_kcycle,1000
+rau_eco2,bench_single_adds_per_kcycle,500
+rau_eco2,bench_spread_adds_per_kcycle,1000
+rau_eco2,cell_area_um2,9385.28
+rau_eco2,core_area_um2,32448.1
+rau_eco2,die_area_um2,33242.4
+rau_eco2,excepted_endpoints,0
+rau_eco2,exceptions,2
+rau_eco2,hold_slack_ns,0.006714
+rau_eco2,period_ns,1.176
+rau_eco2,power_mw,55.6859
+rau_eco2,setup_slack_ns,0.052408
+rau_eco2,synth_cells,49472
+rau_eco2,timed_endpoints,57656
+rau_eco2,wire_length_um,571539
 rau_pair,bench_east_pair_adds_per_kcycle,1000
 rau_pair,bench_east_single_adds_per_kcycle,500
 rau_pair,bench_east_spread_adds_per_kcycle,1000
@@ -106,10 +136,10 @@ rau_pair_4bank,core_area_um2,60513.4
 rau_pair_4bank,die_area_um2,61273.3
 rau_pair_4bank,excepted_endpoints,0
 rau_pair_4bank,exceptions,2
-rau_pair_4bank,hold_slack_ns,0.030327
+rau_pair_4bank,hold_slack_ns,0.028234
 rau_pair_4bank,period_ns,1.176
-rau_pair_4bank,power_mw,89.6956
-rau_pair_4bank,setup_slack_ns,0.195844
+rau_pair_4bank,power_mw,89.7104
+rau_pair_4bank,setup_slack_ns,0.286082
 rau_pair_4bank,synth_cells,0
 rau_pair_4bank,timed_endpoints,2844
 rau_pair_4bank,wire_length_um,16335.1
