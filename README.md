@@ -26,11 +26,11 @@ so lines updated behind that pass waited past the interface manual's bound
 (design review DR-63; specification, section Idle flush ECO). Chip
 integration takes the three fixed macros:
 
-| Level | Cell | Replaces | Banks, clock | Outline (um) | Built by | Layout and views |
-|---|---|---|---|---|---|---|
-| `rau_eco2` | `rau` | `rau_eco` of release 1.2, as a functional ECO on its routed database | five, 850 MHz | 216.000 x 153.900 | `make eco2-final eco2-views` | `build/rau_eco2/final`, `build/rau_eco2/views` |
-| `rau_1ghz_eco` | `rau` | `rau_1ghz` of release 1.3, as a functional ECO on its routed database | five, 1 GHz | 216.000 x 153.900 | `make 1ghz-eco-final 1ghz-eco-views` | `build/rau_1ghz_eco/final`, `build/rau_1ghz_eco/views` |
-| `rau_4bank` | `rau_4bank` | the derivative of release 1.4, laid out again | four, 850 MHz | 190.080 x 136.890 | `make deriv-final deriv-views` | `build/rau_4bank/final`, `build/rau_4bank/views` |
+| Level | Cell | Commit | Replaces | Banks, clock | Outline (um) | Built by | Layout and views |
+|---|---|---|---|---|---|---|---|
+| `rau_eco2` | `rau` | 3c94e9a | `rau_eco` of release 1.2, as a functional ECO on its routed database | five, 850 MHz | 216.000 x 153.900 | `make eco2-final eco2-views` | `build/rau_eco2/final`, `build/rau_eco2/views` |
+| `rau_1ghz_eco` | `rau` | 3c94e9a | `rau_1ghz` of release 1.3, as a functional ECO on its routed database | five, 1 GHz | 216.000 x 153.900 | `make 1ghz-eco-final 1ghz-eco-views` | `build/rau_1ghz_eco/final`, `build/rau_1ghz_eco/views` |
+| `rau_4bank` | `rau_4bank` | 3c94e9a | the derivative of release 1.4, laid out again | four, 850 MHz | 190.080 x 136.890 | `make deriv-final deriv-views` | `build/rau_4bank/final`, `build/rau_4bank/views` |
 
 The ECO macros keep the ports, pins, pin order, outline and placement of the
 layouts they replace, and the derivative keeps release 1.4's pins and pin
@@ -38,8 +38,9 @@ order, so floorplans take them unchanged (integration notes, section Idle
 flush fix). Every earlier macro carries the fault: `rau` of release 1.1
 (commit 18dac72), `rau_eco` of release 1.2 (e8e6063), `rau_1ghz` of release
 1.3 (3d86c39) and `rau_4bank` of release 1.4 (a079947). `make` still builds
-them, and `make signoff-frozen` checks that the first three come out byte for
-byte, since the ECOs start from them. Their sign-off targets remain
+the first three, and `make signoff-frozen` checks that they come out byte for
+byte, since the ECOs start from them; release 1.4's commit builds its
+derivative. Their sign-off targets remain
 (`make signoff-superseded`, `make release-superseded`), but `make signoff`
 does not run the sign-off command on them again: nothing in them changed, and
 they are no longer delivered. Each macro has an array check of two abutted
