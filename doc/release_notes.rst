@@ -75,10 +75,12 @@ Open
 
 - The whole run on a clean clone and ``make release`` of the six levels were
   not run for this release.
-- No pair has a verdict: the runs of the two ECO pairs passed every check
-  they finished but for those that read their macro's report while the
-  macro was signed off again (passed in a later run of those checks alone),
-  and their planted faults were unfinished at landing; the derivative's pair
+- No pair is signed off. ``rau_pair_eco2`` ended SIGNOFF FAIL with 25
+  passed, failing only the power, drop and levels checks, which read its
+  macro's report while the macro was signed off again and passed in a later
+  run of those three; ``rau_pair_1ghz_eco`` passed every check it finished
+  but levels (passed likewise in a later run), and its planted faults were
+  unfinished at landing; the derivative's pair
   erred on a full disk in its first run, and its second was unfinished. All
   are open on their parasitics 'tool:' rows, with ``make pair-flat-timing``
   standing in.

@@ -170,11 +170,13 @@ The pairs:
 ========================= ==================================================
 Pair                      State at landing
 ========================= ==================================================
-``rau_pair_eco2``         24 checks passed; OPEN on parasitics (the 'tool:'
-                          row); power, drop and levels erred ("there is no
-                          file build/signoff/rau_eco2.full/report.json") and
-                          passed in a run of those three after the macro's
-                          run (111.7 mW); planted faults unfinished
+``rau_pair_eco2``         ``SIGNOFF FAIL (not signed off): 25 passed;
+                          failed: power, ir, levels; open: parasitics``; the
+                          three erred ("there is no file
+                          build/signoff/rau_eco2.full/report.json") and passed
+                          in a run of those three after the macro's run
+                          (111.7 mW); 4 of 4 planted faults caught; setup
+                          +234.4 ps, hold +26.4 ps
 ``rau_pair_1ghz_eco``     26 checks passed; OPEN on parasitics; levels failed
                           ("report.json says FAIL") and passed with power and
                           drop in a later run (130.8 mW); planted faults

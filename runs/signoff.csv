@@ -161,3 +161,20 @@ rau_pair_eco,setup_slack_ns,0.234365
 rau_pair_eco,synth_cells,0
 rau_pair_eco,timed_endpoints,2844
 rau_pair_eco,wire_length_um,16351.8
+rau_pair_eco2,bench_east_pair_adds_per_kcycle,1000
+rau_pair_eco2,bench_east_single_adds_per_kcycle,500
+rau_pair_eco2,bench_east_spread_adds_per_kcycle,1000
+rau_pair_eco2,bench_west_pair_adds_per_kcycle,1000
+rau_pair_eco2,bench_west_single_adds_per_kcycle,500
+rau_pair_eco2,bench_west_spread_adds_per_kcycle,1000
+rau_pair_eco2,cell_area_um2,87.9757
+rau_pair_eco2,core_area_um2,76055.1
+rau_pair_eco2,die_area_um2,76907.8
+rau_pair_eco2,excepted_endpoints,0
+rau_pair_eco2,exceptions,2
+rau_pair_eco2,hold_slack_ns,0.026447
+rau_pair_eco2,period_ns,1.176
+rau_pair_eco2,setup_slack_ns,0.234403
+rau_pair_eco2,synth_cells,0
+rau_pair_eco2,timed_endpoints,2844
+rau_pair_eco2,wire_length_um,16351.8

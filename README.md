@@ -77,12 +77,12 @@ Open items).
 | ECO size | goals from the patch | 324 cells added, 11 removed, 0 resized, 0 moved | 325 added, 15 removed, 0 resized, 0 moved | laid out again | met |
 | power at TT on the workload | none | 55.7 mW | 65.2 mW at 1 GHz | 44.7 mW | recorded |
 | shared edge of two instances, flat | meet timing, no electrical violation | setup +646.8 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +746.4 ps at SS, hold +50.9 ps at FF | met flat |
-| array check | SIGNOFF PASS | no verdict: 24 checks passed, OPEN on parasitics (tool), power, drop and levels passed in a run after the macro's, planted faults unfinished at landing; +234.4 ps SS, +26.4 ps FF, 111.7 mW | no verdict: 26 passed, OPEN on parasitics (tool), levels passed in a run after the macro's, planted faults unfinished at landing; +141.5 ps, +26.6 ps, 130.8 mW | first run 27 passed, faults erred on a full disk; second run unfinished at landing; +286.1 ps, +28.2 ps, 89.7 mW | open |
+| array check | SIGNOFF PASS | FAIL, 25 passed, 4 of 4 planted faults caught; failed power, drop and levels, which read the macro's report while it was rewritten, and passed in a later run of those three; OPEN on parasitics (tool); +234.4 ps SS, +26.4 ps FF, 111.7 mW | no verdict: 26 passed, OPEN on parasitics (tool), levels passed in a run after the macro's, planted faults unfinished at landing; +141.5 ps, +26.6 ps, 130.8 mW | first run 27 passed, faults erred on a full disk; second run unfinished at landing; +286.1 ps, +28.2 ps, 89.7 mW | open |
 
 ## Open items
 
 - The release's whole run, `make signoff` on a clean clone with an empty `build/`, has not been run for release 1.5, and neither has `make release` of the six levels. The figures above come from the same sign-off runs made line by line in the working checkout. The first runs of `rau_eco2` and `rau_1ghz_eco` went without `--record`, because the ECO levels' rule templates expanded the sign-off defaults before they were set; they passed 29 checks and failed the record check alone, and were run again with `--record`.
-- No pair has a verdict of this release. Each pair's run was started beside its macro's second run, which emptied the macro's report, so the power, drop and levels checks that read it erred or failed; they passed in a later run of those checks alone. The planted-fault checks of the two ECO pairs and the derivative pair's second run (its first erred on a full disk) were still running when the work landed.
+- No pair has a verdict of this release. Each pair's run was started beside its macro's second run, which emptied the macro's report, so the power, drop and levels checks that read it erred or failed; they passed in a later run of those checks alone. `rau_pair_eco2` ended `SIGNOFF FAIL (not signed off): 25 passed; failed: power, ir, levels; open: parasitics`, its four planted faults caught. The planted-fault check of `rau_pair_1ghz_eco` and the derivative pair's second run (its first erred on a full disk) were still running when the work landed.
 - The array checks are also open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in.
 - The bench program of the bound runs inside the idle run of each level (`+restart`), not as a run of its own, because the sign-off command takes at most 12 runs and every level has 12.
 - The bound holds from an idle flush count of 32 and while flits that follow leave each bank free issue cycles (interface manual, section Idle flush; design review DR-68 and DR-71); neither limit is run in the bench. Add-stores held behind a flag store can wait past an idle period that fell due during the flag store's sweep, and an idle count of 2 or less delays a flag store into an idle block, as in every earlier release (DR-84, DR-85).
