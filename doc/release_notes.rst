@@ -67,7 +67,7 @@ setup, SS                      +52.4 ps             +21.7 ps             +66.0 p
 hold, SS / TT / FF             +23.2 / +16.5 / +6.7 +22.4 / +14.6 / +7.2 +28.0 / +16.9 / +8.7
 cells added / removed          324 / 11             325 / 15             laid out again
 power, TT, workload            55.7 mW              65.2 mW              44.7 mW
-array check                    no verdict (below)   no verdict (below)   no verdict (below)
+array check                    FAIL, 25 passed      no verdict (below)   no verdict (below)
 ============================== ==================== ==================== ====================
 
 Open
