@@ -196,10 +196,15 @@ alone or with others. The minimum reset length is three cycles of ``clk``.
 During a reset the instance drops ``ig_credit`` and ``eg_valid`` from the
 second cycle with ``rst_n`` at 0, discards ingress flits and loses every
 pending sum. After reset it accepts the first ingress flit three cycles after
-``rst_n`` returns to 1. The interface manual gives the cycles. A reset of one
-instance does not reach its neighbours, and the through bus passes every
-instance in reset with its latency of two cycles. ``rst_n`` has the router's
-input budget of 470 ps, measured from the mean register arrival.
+``rst_n`` returns to 1. The interface manual gives the cycles. The router's
+ends of both links must be reset in the same cycles as ``rst_n``, because a
+reset returns four new ingress credits and clears the instance's egress credit
+count. A router that kept its credit state would overrun the ingress buffer,
+losing add-stores or applying them twice, or would never return another
+egress credit, which stops egress. A reset of one instance does not reach its
+neighbours, and the through bus passes every instance in reset with its
+latency of two cycles. ``rst_n`` has the router's input budget of 470 ps,
+measured from the mean register arrival.
 
 Power
 -----

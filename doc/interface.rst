@@ -55,13 +55,16 @@ block has a four-entry ingress buffer. The router starts with no credits after
 reset and the block returns the four credits as single-cycle pulses on
 ``ig_credit``. The router may send a flit (``ig_valid`` = 1) in any cycle in
 which it holds a credit, and spends that credit. Each buffer entry that is
-read out returns one credit, at most one a cycle. A flit sent without a credit
-is a protocol error and its outcome is undefined.
+read out returns one credit. Credits are returned one a cycle in order, so a
+credit can wait behind earlier ones. A flit sent without a credit is a
+protocol error and its outcome is undefined.
 
-The credit loop is at most three cycles: an entry read out in cycle *n* is
-credited on ``ig_credit`` in cycle *n* + 1, and the router can use that credit
-for a flit in cycle *n* + 2. With four entries the link sustains one flit a
-cycle.
+With no earlier credit waiting, the credit loop is three cycles: an entry read
+out in cycle *n* is credited on ``ig_credit`` in cycle *n* + 1, and the router
+can use that credit for a flit in cycle *n* + 2. After reset, a router that
+sends a flit in every cycle from *e* + 3 (section `Reset`_) receives each
+credit in cycle *n* + 2 until a cycle passes with no entry read out. In both
+cases the four entries sustain one flit a cycle.
 
 Ingress flit
 ~~~~~~~~~~~~
@@ -182,12 +185,14 @@ compares the tag and then:
 Add-stores are taken from ingress in order, one a cycle. A bank can complete
 one add-store every two cycles to one line. Add-stores to different lines of
 one bank that each read their line from the SRAM also complete at one every
-two cycles (512 in 1,024 cycles, with aging on or off). With
-addresses spread over the banks the block accepts one add-store every cycle;
-with every add-store to one address it accepts one every two cycles. Two lines
-of one bank updated in turn, one flit a cycle, also complete at one a cycle
-with aging on, because the aging sweeper skips the set of the previous cycle's
-operation and visits no clean set.
+two cycles (512 in 1,024 cycles, with aging on or off). With line addresses
+that take the banks in turn, the block accepts one add-store every cycle. With
+every add-store to one address it accepts one every two cycles. Two lines of
+one bank updated in turn, one flit a cycle, also complete at one a cycle with
+aging on while no other set of that bank is dirty, because the aging sweeper
+skips the set of the previous cycle's operation and visits no clean set. With
+other dirty sets in the bank, the aging sweeper takes one cycle after every 56
+busy cycles (section `Accumulate window`_).
 
 Flag stores
 ~~~~~~~~~~~
@@ -204,9 +209,11 @@ empty, no dirty line remains, and every line evicted before it has been
 placed into the egress output register. It is then sent as the next flit
 after those lines, and ingress resumes in the cycle after it is sent. A flag
 store costs at least 256 cycles of sweep in each bank. In an idle block with
-no dirty line and with egress credits, a flag store whose flit is on ingress
-in cycle 0 leaves egress in cycle 265, with three, four or five banks, when
-the idle flush is off or its count is 3 or more.
+no dirty line, no running idle flush pass and egress credits, a flag store
+whose flit is on ingress in cycle 0 leaves egress in cycle 265, with three,
+four or five banks, when the idle flush is off or its count is 3 or more. A
+flag store that meets a running pass starts its sweep when that pass has
+ended.
 
 Status reads are held behind a flag store like every other flit.
 
@@ -289,12 +296,13 @@ reply is not decoded until that reply has been sent, and clears nothing
 before then.
 
 A status read with nothing ahead of it on ingress is decoded in the cycle
-after its flit is on ingress. For a lone add-store whose flit is on ingress in
-cycle 0, the add-store's line is written at the end of cycle 6 (four banks)
-or 7 (three or five banks), so a status read of register 5 whose flit is on
-ingress in cycle 6 or later (four banks), or 7 or later (three or five
-banks), returns its exception. A read whose flit arrives earlier replies
-without it, and the next read of register 5 returns it.
+after its flit is on ingress. Behind an add-store that waits for room in its
+bank queue, the decode cycle of the next flit is free. For a lone add-store
+whose flit is on ingress in cycle 0, the add-store's line is written at the
+end of cycle 6 (four banks) or 7 (three or five banks), so a status read of
+register 5 whose flit is on ingress in cycle 6 or later (four banks), or 7 or
+later (three or five banks), returns its exception. A read whose flit arrives
+earlier replies without it, and the next read of register 5 returns it.
 
 A status read does not wait for older add-stores that are still in a bank
 queue. To collect the exceptions of every earlier add-store, software sends a
@@ -402,7 +410,8 @@ Reset
 distributed through two further register stages, so every register with a
 reset clears at the same edge. The link ends (ingress buffer and credit
 return, egress credit counter and output register) are reset from the pin
-register. Let cycle *e* be the first cycle with ``rst_n`` at 1 after a reset.
+register. The router's ends of both links must be reset in the same cycles as
+``rst_n``. Let cycle *e* be the first cycle with ``rst_n`` at 1 after a reset.
 
 ================================ ==========================================
 Event                            Cycle
@@ -454,6 +463,7 @@ sweeps against a lone add-store                 A sweep never issues to the set 
 configuration write in mid-traffic              Takes effect for every flit behind it.
 status read with egress blocked                 The reply waits for a credit; a second status read holds
                                                 ingress until the first reply is sent.
+status reply against a later flag store         Order on egress is free.
 status read of register 5 against a new         The exception is not in the reply and stays set for the next
 exception in the same cycle                     read of register 5 (section `Arithmetic exceptions`_).
 exceptions in several banks in one cycle        Each sets its bit. One read returns them together.

@@ -36,8 +36,9 @@ outline                           1.4 times as wide as tall, 54% starting
 layers                            signals on M1 to M7, M8 and M9 for power
 threshold voltage                 LVT by default, SLVT on at most 28% of cells
 static IR drop                    1.5% per rail inside the macro
-throughput                        one add-store a cycle spread over the banks,
-                                  one every two cycles to one address
+throughput                        one add-store a cycle with line addresses
+                                  that take the banks in turn, one every two
+                                  cycles to one address
 lone add-store latency            SRAM write within 8 cycles of the flit
 ================================= ==============================================
 
