@@ -136,7 +136,12 @@ tree, with the SRAM clock pins fed ahead of the registers because the SRAM
 inputs need more hold than a register's clock-to-output gives at FF. The
 figures below are from ``make clock-tree-check`` on the final layout, with
 extracted parasitics, and count the 13,635 sinks (13,625 registers and the 10
-SRAM clock pins) from the ``clk`` pin.
+SRAM clock pins) from the ``clk`` pin. Insertion and skew are read in the
+functional mode. The check also reads the late transition at every pin of the
+tree, which is the ``clk`` pin, the inputs and outputs of the clock buffers,
+inverters and clock gates, and the sinks, at each corner in both the
+functional and the shift mode, and fails when any of them exceeds the slew
+limit of the specification.
 
 ====== ================ ========== ===================================
 Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean

@@ -2,6 +2,7 @@ FLOW_DIR ?= flow
 PHYS_DIR ?= build/phys
 RAU_NETLIST ?= build/rau/synth/rau.synth.v
 RAU_FUNC_SDC ?= constraints/rau_func.sdc
+RAU_SHIFT_SDC ?= constraints/rau_shift.sdc
 PYTHON ?= python3
 OPENROAD ?= openroad
 PHYS_RUN = $(if $(PNR_BATCH),$(PNR_BATCH),$(PNR) -exit)
@@ -59,9 +60,11 @@ $(FINAL_DIR)/$(MACRO).gds: $(FINAL_DIR)/$(MACRO).def scripts/def_to_gds.py
 	$(KLAYOUT) -zz -r scripts/def_to_gds.py -rd def_file=$(abspath $<) -rd gds_file=$(abspath $@) \
 	  -rd tech=$(KIT)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd top=$(MACRO)
 
-# the clock tree of the final layout at SS, TT and FF, SRAM clock pins included
+# the clock tree of the final layout at SS, TT and FF, SRAM clock pins included: insertion and skew in the
+# functional mode, and the slew at every pin of the tree in the functional and shift modes
 CLOCK_CHECK_RUN = CLOCK_CHECK_DEF=$(abspath $(FINAL_DIR)/$(MACRO).def) CLOCK_CHECK_SPEF=$(abspath $(PHYS_DIR)/9_finish.spef) \
-  RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) $(OPENROAD) -no_init -exit scripts/clock_tree_check.tcl
+  RAU_FUNC_SDC=$(abspath $(RAU_FUNC_SDC)) RAU_SHIFT_SDC=$(abspath $(RAU_SHIFT_SDC)) \
+  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/clock_tree_check.tcl
 
 .PHONY: floorplan place cts global-route route final clock-tree-check clock-tree-check-negative phys-check phys-check-negative layout-image
 
@@ -83,18 +86,30 @@ final: $(FINAL_DIR)/$(MACRO).def $(FINAL_DIR)/$(MACRO).gds
 	@grep -h "^phys:" $(PHYS_DIR)/reports/9_*.rpt
 
 clock-tree-check: $(FINAL_DIR)/$(MACRO).def $(PHYS_DIR)/9_finish.spef
-	$(CLOCK_CHECK_RUN) 2>&1 | tee $(PHYS_DIR)/reports/clock_tree_check.log | grep "^clock tree:"; exit $${PIPESTATUS[0]}
+	status=0; for mode in func shift; do \
+	  CLOCK_CHECK_MODE=$$mode $(CLOCK_CHECK_RUN) 2>&1 | tee $(PHYS_DIR)/reports/clock_tree_check_$$mode.log | grep "^clock tree:"; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
-# a skew limit of 20 ps, which the tree cannot meet, must fail the check
+# a skew limit of 20 ps and a slew limit of 10 ps, which the tree cannot meet, must fail the check in both modes
+CLOCK_NEGATIVE_LOG = $(PHYS_DIR)/reports/clock_tree_check_negative
 clock-tree-check-negative: $(FINAL_DIR)/$(MACRO).def $(PHYS_DIR)/9_finish.spef
-	@if CLOCK_MAX_SKEW=20 $(CLOCK_CHECK_RUN) > $(PHYS_DIR)/reports/clock_tree_check_negative.log 2>&1; then \
-	  grep "^clock tree:" $(PHYS_DIR)/reports/clock_tree_check_negative.log; \
-	  echo "clock-tree-check-negative: a skew limit of 20 ps passed"; exit 1; \
+	@if CLOCK_MAX_SKEW=20 CLOCK_MAX_SLEW=10 CLOCK_CHECK_MODE=func $(CLOCK_CHECK_RUN) > $(CLOCK_NEGATIVE_LOG).log 2>&1; then \
+	  grep "^clock tree:" $(CLOCK_NEGATIVE_LOG).log; \
+	  echo "clock-tree-check-negative: a skew limit of 20 ps and a slew limit of 10 ps passed"; exit 1; \
 	fi
-	@grep -q "^clock tree: FAIL.* skew .* over 20.0 ps" $(PHYS_DIR)/reports/clock_tree_check_negative.log || \
-	  { tail -n 20 $(PHYS_DIR)/reports/clock_tree_check_negative.log; echo "clock-tree-check-negative: no skew failure reported"; exit 1; }
-	@grep "^clock tree: FAIL" $(PHYS_DIR)/reports/clock_tree_check_negative.log
-	@echo "clock-tree-check-negative: the tighter limit was rejected"
+	@if CLOCK_MAX_SLEW=10 CLOCK_CHECK_MODE=shift $(CLOCK_CHECK_RUN) > $(CLOCK_NEGATIVE_LOG)_shift.log 2>&1; then \
+	  grep "^clock tree:" $(CLOCK_NEGATIVE_LOG)_shift.log; \
+	  echo "clock-tree-check-negative: a slew limit of 10 ps passed in the shift mode"; exit 1; \
+	fi
+	@grep -q "^clock tree: FAIL.* skew .* over 20.0 ps" $(CLOCK_NEGATIVE_LOG).log || \
+	  { tail -n 20 $(CLOCK_NEGATIVE_LOG).log; echo "clock-tree-check-negative: no skew failure reported"; exit 1; }
+	@grep -q "^clock tree: FAIL.* func slew .* over 10.0 ps" $(CLOCK_NEGATIVE_LOG).log || \
+	  { tail -n 20 $(CLOCK_NEGATIVE_LOG).log; echo "clock-tree-check-negative: no func slew failure reported"; exit 1; }
+	@grep -q "^clock tree: FAIL.* shift slew .* over 10.0 ps" $(CLOCK_NEGATIVE_LOG)_shift.log || \
+	  { tail -n 20 $(CLOCK_NEGATIVE_LOG)_shift.log; echo "clock-tree-check-negative: no shift slew failure reported"; exit 1; }
+	@grep -h "^clock tree: FAIL" $(CLOCK_NEGATIVE_LOG).log $(CLOCK_NEGATIVE_LOG)_shift.log
+	@echo "clock-tree-check-negative: the tighter limits were rejected"
 
 PHYS_CHECK_ARGS = --settings $(FLOW_DIR)/settings.tcl --start $(PHYS_DIR)/2_scan_swap.def --chains $(PHYS_DIR)/scan_chains.txt
 
