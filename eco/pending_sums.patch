@@ -87,7 +87,7 @@
    logic                      config_go;
 --- a/rtl/rau_flush.sv
 +++ b/rtl/rau_flush.sv
-@@ -21,6 +21,7 @@
+@@ -21,10 +21,14 @@
    input  logic                   flag_pop,
  
    input  logic                   flit_arrived,
@@ -95,7 +95,14 @@
    input  logic [15:0]            idle_limit,
  
    input  logic [23:0]            window,
-@@ -46,6 +47,7 @@
++  // the epoch period reads the written register, a cycle after the write
++  /* verilator lint_off UNUSEDSIGNAL */
+   input  logic [23:0]            window_value,
++  /* verilator lint_on UNUSEDSIGNAL */
+   input  logic                   window_write,
+   output logic [EPOCH_WIDTH-1:0] epoch
+ );
+@@ -46,9 +50,11 @@
    logic                  flag_flush;
    logic [15:0]           idle_cycles_q;
    logic                  idle_fired_q;
@@ -103,7 +110,11 @@
    logic                  idle_flush;
    logic                  flush_start_q;
    logic [23:0]           remaining_q;
-@@ -110,13 +112,18 @@
++  logic                  window_written_q;
+   logic [EPOCH_WIDTH-1:0] epoch_q;
+ 
+   assign banks_idle    = &bank_idle;
+@@ -110,13 +116,18 @@
    assign flag_value   = flag_value_q;
  
    // idle flush
@@ -123,7 +134,7 @@
        idle_cycles_q <= '0;
        idle_fired_q  <= 1'b0;
      end else begin
-@@ -129,28 +136,28 @@
+@@ -129,26 +140,35 @@
      end
    end
  
@@ -144,17 +155,24 @@
  
    // epoch period
 +  // A window write keeps the running period unless the new window is shorter than what remains of it, or the
-+  // window was or becomes 0, so writes repeated within a period do not hold the epoch back.
++  // window was or becomes 0, so writes repeated within a period do not hold the epoch back. The compare reads the
++  // written register a cycle after the write, to keep it off the decode path.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      window_written_q <= 1'b0;
++    end else begin
++      window_written_q <= window_write;
++    end
++  end
++
    always_ff @(posedge clk) begin
      if (rst) begin
        remaining_q <= '0;
        epoch_q     <= '0;
 -    end else if (window_write) begin
-+    end else if (window_write && (window_value == 24'd0 || remaining_q == 24'd0 || window_value < remaining_q)) begin
-       remaining_q <= window_value;
+-      remaining_q <= window_value;
++    end else if (window_written_q && (window == 24'd0 || remaining_q == 24'd0 || window < remaining_q)) begin
++      remaining_q <= window;
      end else if (remaining_q == 24'd1) begin
--      remaining_q <= window;
-+      remaining_q <= window_write ? window_value : window;
+       remaining_q <= window;
        epoch_q     <= epoch_q + 1'b1;
-     end else if (remaining_q != 24'd0) begin
-       remaining_q <= remaining_q - 24'd1;
