@@ -47,9 +47,9 @@
       "+test=mixed +seed=1 +rounds=2 +banks=5",
       "+test=mixed +seed=3 +heavy +banks=5",
       "+test=reset +seed=3 +banks=5",
-      "+test=window +seed=4 +banks=5",
+      "+test=window +seed=4 +rewrite +banks=5",
       "+test=window +seed=10 +banks=5",
-      "+test=idle +seed=7 +long_count +restart +banks=5",
+      "+test=idle +seed=7 +long_count +restart +quiet +banks=5",
       "+test=models +seed=8 +banks=5",
       "+test=fp +banks=5",
       "+test=collide +seed=5 +banks=5",

@@ -48,9 +48,9 @@
       "+test=mixed +seed=1 +rounds=2 +banks=4",
       "+test=mixed +seed=3 +heavy +banks=4",
       "+test=reset +seed=3 +banks=4",
-      "+test=window +seed=4 +banks=4",
+      "+test=window +seed=4 +rewrite +banks=4",
       "+test=window +seed=10 +banks=4",
-      "+test=idle +seed=7 +long_count +restart +banks=4",
+      "+test=idle +seed=7 +long_count +restart +quiet +banks=4",
       "+test=models +seed=8 +banks=4",
       "+test=fp +banks=4",
       "+test=collide +seed=5 +banks=4",

@@ -3,7 +3,8 @@
 # level (rau_eco2, rau_1ghz_eco and the four-bank derivative) reads this copy.
 ECO2_DIR ?= build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := eco/exceptions.patch eco/idle_flush.patch eco/pending_sums.patch $(wildcard eco/idle_flush_tb.patch)
+ECO2_PATCHES := eco/exceptions.patch eco/idle_flush.patch eco/pending_sums.patch $(wildcard eco/idle_flush_tb.patch) \
+  $(wildcard eco/pending_sums_tb.patch)
 ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco2-source
