@@ -219,7 +219,8 @@ signoff-line-eco2: signoff-lock
 signoff-line-1ghz-eco: signoff-lock
 	@echo "line rau_1ghz_eco started $$(date '+%F %T')"
 	$(MAKE) --no-print-directory -j1 signoff-1ghz-eco-checks test-idle-flush test-idle-flush-negative \
-	  test-idle-flush-mutants signoff-1ghz-eco signoff-pair-1ghz-eco
+	  test-idle-flush-mutants test-pending-sums test-pending-sums-negative \
+	  test-pending-sums-mutants signoff-1ghz-eco signoff-pair-1ghz-eco
 	@echo "line rau_1ghz_eco ended $$(date '+%F %T')"
 
 # the superseded levels, one line after the other, as releases 1.1 to 1.3 signed them off
