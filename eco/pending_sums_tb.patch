@@ -33,7 +33,7 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
    endtask
  
    task automatic use_up_credits();
-@@ -1761,6 +1771,441 @@
+@@ -1761,6 +1771,449 @@
        fail({"unknown moment ", moment});
    endtask
  
@@ -304,9 +304,15 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +    longint lines [$];
 +    longint written;
 +    longint stopped;
++    longint saved_limit;
 +    string left_lines;
 +    int left;
 +    pending_rest();
++
++    // the lines are meant to stay pending past the window's bound, so the run's own bound is held off until a
++    // flag store has taken them
++    saved_limit = pending_limit;
++    pending_limit = 0;
 +    send(config_write(0, 2048));
 +    while (ig_queue.size() > 0)
 +      tick();
@@ -348,6 +354,8 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +      $display("pending sums rewrite, window 0 written in cycle %0d: %0d lines one epoch old, hit twice, still pending %0d cycles after it",
 +               stopped, lines.size(), cycle - stopped);
 +    end
++    flush_and_wait();
++    pending_limit = saved_limit;
 +  endtask
 +
 +  task automatic pending_rewrite();
@@ -475,7 +483,7 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
  
    task automatic run_program(string name);
      case (name)
-@@ -1777,6 +2222,7 @@
+@@ -1777,6 +2230,7 @@
        "flag_exit": run_flag_exit();
        "backlog_skip": run_backlog_skip();
        "idle_restart": run_idle_restart();
