@@ -101,11 +101,14 @@ foreach edit $edits {
 }
 
 # old cone logic that now drives nothing goes, one level after the other
+# a net can be queued again by a second driver removed before it is visited
 set removed 0
 set pending $rewired
+set destroyed [dict create]
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  if {[dict exists $destroyed $net]} continue
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
   set driver NULL
   set live 0
@@ -136,6 +139,7 @@ while {[llength $pending] > 0} {
     incr removed
     lappend pending {*}[lsort -unique $inputs]
   }
+  dict set destroyed $net 1
   odb::dbNet_destroy $net
 }
 
