@@ -109,6 +109,9 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed database that the edits patch")
     parser.add_argument("--prefix", default="", help="put before the names of the new netlist's cells and nets, so "
                         "that they never meet the names that an earlier ECO gave the database")
+    parser.add_argument("--keep-unproven", default=None, metavar="PATTERN",
+                        help="registers whose name matches keep their routed cones where the SAT sweep leaves their "
+                        "next state unproven; the equivalence of the routed netlist with the RTL decides them")
     arguments = parser.parse_args()
 
     # the cones as cone_diff takes them
@@ -137,6 +140,35 @@ def main():
                 outputs.append(words)
             else:
                 raise SystemExit(f"cone_reuse: cannot read {line!r}")
+
+    # Registers that no patch changes, but whose next state the sweep cannot prove equal (a line divider
+    # synthesized in another structure), keep their routed cones, and only the cells that the remaining roots
+    # reach are copied.
+    if arguments.keep_unproven:
+        pattern = re.compile(arguments.keep_unproven)
+        kept_cones = [words for words in registers
+                      if words[3].endswith("not proven equal by SAT") and pattern.search(words[1])]
+        registers = [words for words in registers if words not in kept_cones]
+        print(f"cone_reuse: {len(kept_cones)} registers matching {arguments.keep_unproven} keep their routed cones, "
+              f"their next state unproven by the sweep")
+        for words in kept_cones:
+            print(f"cone_reuse: keep {words[1]}")
+        output_of = {}
+        for name, (master, pins) in cells.items():
+            for pin, reference in pins:
+                if pin in cone_diff.OUTPUT_PINS:
+                    output_of[reference[1]] = name
+        reached = set()
+        pending = [words[5].split() for words in registers] + [words[2].split() for words in outputs]
+        while pending:
+            reference = pending.pop()
+            if reference[0] != "net" or reference[1] not in output_of or output_of[reference[1]] in reached:
+                continue
+            name = output_of[reference[1]]
+            reached.add(name)
+            pending.extend(inner for pin, inner in cells[name][1] if pin not in cone_diff.OUTPUT_PINS)
+        cells = {name: cells[name] for name in cells if name in reached}
+        order = [name for name in order if name in reached]
 
     # nets that the copied cells drive
     driven = {}

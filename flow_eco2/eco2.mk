@@ -61,6 +61,11 @@ GECO_FUNC_SDC := $(GRADE_FUNC_SDC)
 GECO_LIBERTY := $(call kit_libs,LVT,SS) $(call kit_libs,SLVT,SS)
 GECO_MAKE_VARS := RAU_FUNC_SDC=$(GRADE_FUNC_SDC) VIEWS_SDC=$(GRADE_VIEWS_SDC) PAIR_FUNC_SDC=$(GRADE_PAIR_FUNC_SDC)
 
+# The data registers of the bank queues take their next state through the line divider, which the patches leave
+# alone but synthesis may build in another structure; where the SAT sweep gives up on them, they keep their routed
+# cones, and the equivalence of the routed netlist with the RTL (eco2-equiv, 1ghz-eco-equiv) proves them.
+ECO2_KEEP_UNPROVEN := --keep-unproven u_queue[.]g_entry
+
 # folders of each level
 # $(call eco2_folders,PREFIX)
 define eco2_folders
@@ -90,7 +95,7 @@ $(eval $(call eco2_folders,GECO))
 eco2_stage_make = $(MAKE) --no-print-directory ECO_PHYS_DIR=$($(1)_PHYS) PHYS_DIR=$($(1)_START) \
   ECO_OLD_SYNTH=$($(1)_OLD_SYNTH) ECO_NEW_SYNTH=$($(1)_SYNTH) ECO_START_STAMP=$($(1)_START_STAMP) \
   ECO_LIBERTY="$($(1)_LIBERTY)" PHYS_SETTINGS=$($(1)_SETTINGS) RAU_FUNC_SDC=$($(1)_FUNC_SDC) \
-  ECO_CONE_DIFF=flow_eco2/cone_reuse.py ECO_CONE_ARGS="--routed $($(1)_START)/9_finish.v --prefix r15_" \
+  ECO_CONE_DIFF=flow_eco2/cone_reuse.py ECO_CONE_ARGS="--routed $($(1)_START)/9_finish.v --prefix r15_ $(ECO2_KEEP_UNPROVEN)" \
   ECO_SCAN_LINK=flow_eco2/scan_link.tcl \
   ECO_CONE_INPUTS="flow_eco/cone_diff.py flow_eco2/cone_reuse.py $($(1)_START)/9_finish.v" \
   $(foreach file,$($(1)_START_FILES) $($(1)_OLD_SYNTH) $($(1)_START_STAMP),-o $(file))
