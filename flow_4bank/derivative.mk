@@ -108,22 +108,46 @@ deriv-bench: eco2-source deriv-source
 deriv-pair-bench: eco2-source deriv-bench-source
 	$(SIGNOFF) run signoff/rau_pair_4bank.toml --only lock,design,bench --out build/signoff/rau_pair_4bank.bench
 
-# hold at FF is planned: the grade's repair stage on the routed and extracted database aims past 5 ps at every corner
+# hold at FF is planned: the grade's repair stage on the routed and extracted database aims past 5 ps at every corner.
+# Before it, the clock slew stage gives the SRAM clock buffers at the far end of long leaf nets a buffer of their
+# own, or resizes the drivers of other clock nets with a load transition over the target at SS, TT or FF, which
+# leaves room under the specification's 60 ps.
+CLOCK_SLEW_TARGET ?= 55.0
 DERIV_PHYS_STAMP := $(subst /,_,$(DERIV_PHYS))
-DERIV_ECO_ENV = PHYS_DIR=$(abspath $(DERIV_PHYS)) RAU_FUNC_SDC=$(abspath $(FUNC_SDC)) \
-  PHYS_SETTINGS=$(abspath $(DERIV_SETTINGS)) $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK)))
+DERIV_HOLD := $(DERIV_DIR)/hold
+DERIV_HOLD_STAMP := $(subst /,_,$(DERIV_HOLD))
+DERIV_ECO_ENV = RAU_FUNC_SDC=$(abspath $(FUNC_SDC)) PHYS_SETTINGS=$(abspath $(DERIV_SETTINGS)) \
+  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK)))
 
-$(eval $(call content_stamp,$(DERIV_PHYS_STAMP).10_hold_eco,flow_1ghz/hold_eco.tcl $(DERIV_SETTINGS) $(PHYS_COMMON) \
-  $(FLOW_DIR)/corners.tcl $(FUNC_SDC) $(SDC_HELPER) $(PHYS_HOOK) $(STAMPS)/$(DERIV_PHYS_STAMP).9_finish,$(PHYS_WORDS)))
+$(eval $(call content_stamp,$(DERIV_HOLD_STAMP).9_clock_slew,flow_4bank/clock_slew.tcl $(DERIV_SETTINGS) $(PHYS_COMMON) \
+  $(FLOW_DIR)/corners.tcl $(FUNC_SDC) $(SDC_HELPER) $(PHYS_HOOK) $(STAMPS)/$(DERIV_PHYS_STAMP).9_finish,$(PHYS_WORDS) \
+  CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET)))
 
-$(DERIV_PHYS)/10_hold_eco.odb: $(STAMPS)/$(DERIV_PHYS_STAMP).10_hold_eco
-	@mkdir -p $(DERIV_PHYS)/logs $(DERIV_PHYS)/reports
+$(DERIV_HOLD)/9_clock_slew.odb: $(STAMPS)/$(DERIV_HOLD_STAMP).9_clock_slew
+	@mkdir -p $(DERIV_HOLD)/logs $(DERIV_HOLD)/reports
+	@echo "phys: 9_clock_slew"
+	@$(DERIV_ECO_ENV) PHYS_DIR=$(abspath $(DERIV_HOLD)) CLOCK_SLEW_START=$(abspath $(DERIV_PHYS)/9_finish) \
+	  CLOCK_SLEW_TARGET=$(CLOCK_SLEW_TARGET) $(PHYS_RUN) flow_4bank/clock_slew.tcl > $(DERIV_HOLD)/logs/9_clock_slew.log 2>&1 || \
+	  { tail -n 40 $(DERIV_HOLD)/logs/9_clock_slew.log; echo "phys: 9_clock_slew failed, see $(DERIV_HOLD)/logs/9_clock_slew.log"; exit 1; }
+	@grep "clock slew: [0-9]" $(DERIV_HOLD)/reports/9_clock_slew.rpt
+
+$(DERIV_HOLD)/9_clock_slew.spef: $(DERIV_HOLD)/9_clock_slew.odb ;
+
+# the repair stage reads 9_finish.odb and 9_finish.spef of its folder: in the hold folder, links to the clock slew
+# stage's database and extraction
+$(eval $(call content_stamp,$(DERIV_HOLD_STAMP).10_hold_eco,flow_1ghz/hold_eco.tcl $(DERIV_SETTINGS) $(PHYS_COMMON) \
+  $(FLOW_DIR)/corners.tcl $(FUNC_SDC) $(SDC_HELPER) $(PHYS_HOOK) $(STAMPS)/$(DERIV_HOLD_STAMP).9_clock_slew,$(PHYS_WORDS)))
+
+$(DERIV_HOLD)/10_hold_eco.odb: $(STAMPS)/$(DERIV_HOLD_STAMP).10_hold_eco $(DERIV_HOLD)/9_clock_slew.odb
+	@mkdir -p $(DERIV_HOLD)/logs $(DERIV_HOLD)/reports
 	@echo "phys: 10_hold_eco"
-	@$(DERIV_ECO_ENV) $(PHYS_RUN) flow_1ghz/hold_eco.tcl > $(DERIV_PHYS)/logs/10_hold_eco.log 2>&1 || \
-	  { tail -n 40 $(DERIV_PHYS)/logs/10_hold_eco.log; echo "phys: 10_hold_eco failed, see $(DERIV_PHYS)/logs/10_hold_eco.log"; exit 1; }
-	@cat $(DERIV_PHYS)/reports/10_hold_eco.rpt
+	@ln -sfn 9_clock_slew.odb $(DERIV_HOLD)/9_finish.odb
+	@ln -sfn 9_clock_slew.spef $(DERIV_HOLD)/9_finish.spef
+	@$(DERIV_ECO_ENV) PHYS_DIR=$(abspath $(DERIV_HOLD)) $(PHYS_RUN) flow_1ghz/hold_eco.tcl > $(DERIV_HOLD)/logs/10_hold_eco.log 2>&1 || \
+	  { tail -n 40 $(DERIV_HOLD)/logs/10_hold_eco.log; echo "phys: 10_hold_eco failed, see $(DERIV_HOLD)/logs/10_hold_eco.log"; exit 1; }
+	@cat $(DERIV_HOLD)/reports/10_hold_eco.rpt
 
-$(DERIV_PHYS)/10_hold_eco.def $(DERIV_PHYS)/10_hold_eco.v $(DERIV_PHYS)/10_hold_eco.spef: $(DERIV_PHYS)/10_hold_eco.odb ;
+$(DERIV_HOLD)/10_hold_eco.def $(DERIV_HOLD)/10_hold_eco.v $(DERIV_HOLD)/10_hold_eco.spef: $(DERIV_HOLD)/10_hold_eco.odb ;
 
 # The final layout stands under the names of the flow's last stage, so that the views, the own checks and the
 # pair are made by the release's rules; the sub-make takes these files as they are, and what it builds from
@@ -134,7 +158,7 @@ DERIV_LAYOUT_FILES := $(DERIV_LAYOUT)/9_finish.odb $(DERIV_LAYOUT)/9_finish.def 
 DERIV_MAKE = $(MAKE) --no-print-directory MACRO=$(DERIV_TOP) PHYS_DIR=$(DERIV_LAYOUT) PHYS_SETTINGS=$(DERIV_SETTINGS) \
   FINAL_DIR=$(DERIV_FINAL) VIEWS_DIR=$(DERIV_VIEWS) $(foreach file,$(DERIV_LAYOUT_FILES),-o $(file))
 
-$(DERIV_LAYOUT)/9_finish.%: $(DERIV_PHYS)/10_hold_eco.%
+$(DERIV_LAYOUT)/9_finish.%: $(DERIV_HOLD)/10_hold_eco.%
 	@mkdir -p $(@D)/reports
 	rm -rf $(DERIV_FINAL)/$(DERIV_TOP).gds $(DERIV_VIEWS)
 	cp $< $@
@@ -144,14 +168,14 @@ $(DERIV_LAYOUT)/6_scan_chains.txt $(DERIV_LAYOUT)/2_scan_swap.def: $(DERIV_LAYOU
 	cp $< $@
 
 ifneq ($(FINAL_DIR),$(DERIV_FINAL))
-$(DERIV_FINAL)/$(DERIV_TOP).def: $(DERIV_PHYS)/10_hold_eco.def
+$(DERIV_FINAL)/$(DERIV_TOP).def: $(DERIV_HOLD)/10_hold_eco.def
 	@mkdir -p $(@D)
 	cp $< $@
 endif
 
 .PHONY: deriv-hold-eco deriv-layout deriv-final
 deriv-hold-eco: deriv-route
-	$(MAKE) --no-print-directory $(DERIV_PHYS)/10_hold_eco.odb
+	$(MAKE) --no-print-directory $(DERIV_HOLD)/10_hold_eco.odb
 
 deriv-layout: deriv-hold-eco
 	$(MAKE) --no-print-directory $(DERIV_LAYOUT_FILES) $(DERIV_FINAL)/$(DERIV_TOP).def
