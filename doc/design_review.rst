@@ -12,7 +12,8 @@ change request and the plan alone, and its findings are DR-54 to DR-62. DR-63
 came from the derivative's testbench. The plan of the idle flush fix (release
 1.5) was reviewed from the requirements, the change request and the plan
 alone, and its findings are DR-64 to DR-82. DR-83 to DR-85 came from the
-testbench of the fix. Each row gives the failing case, its severity, the fix now in the
+testbench of the fix. DR-86 to DR-88 came from cases of sums left pending
+and from the clock tree check's coverage of the specification's slew limit. Each row gives the failing case, its severity, the fix now in the
 specification and the RTL, and the test or run that covers it.
 
 .. csv-table::
@@ -89,7 +90,7 @@ specification and the RTL, and the test or run that covers it.
    "DR-68", "high", "Flits that follow the idle period take the bank's port before its sweeps, so a dirty set can wait, and the bound does not hold whatever flits follow", "Not changed in the RTL: add-stores win the port so that a lone add-store keeps its latency with sweeps active (DR-2). A dirty set waits for a free issue cycle, at most 60 cycles while its bank is kept busy in every cycle. The interface manual now states that the bound holds while the following flits leave each bank a free issue cycle for each of its dirty sets", "interface manual, section Idle flush; not tested with a bank kept busy in every cycle"
    "DR-69", "medium", "The wait for eviction room assumes room frees only as egress sends lines and is granted to the waiting sweep", "Not a fault: each bank has its own four-entry eviction buffer, of which a sweep leaves one entry for a lone add-store, and egress takes one line a cycle from the banks; the bound assumes egress credits returned promptly, as the manual states", "bench runs of the bound with credits held back while the pass waits for room"
    "DR-70", "medium", "Aging sweeps are not addressed", "Not a fault: the aging sweeper has its own pointer; a flush sweep takes precedence at issue, and aging evictions count in N", "bench runs of the bound with the window on (test=window)"
-   "DR-71", "medium", "With a small idle count a write from a flit before the idle period can land behind the pointer after the start", "The specification and the interface manual count the lines written when the idle period falls due; with credits returned promptly a bank's queue of eight add-stores and its pipeline are empty about 24 cycles after its last flit, so the bound holds for every line from an idle count of 32", "bench program idle_restart, moment close: idle counts around the last write's delay pass from 5 (five banks) and 4 (four banks); below them a line is missed, on release 1.2 as well (DR-83)"
+   "DR-71", "medium", "With a small idle count a write from a flit before the idle period can land behind the pointer after the start", "The idle count runs only in quiet cycles, after every add-store of the earlier flits has been written, so the bound holds at every count from 1 (DR-83)", "bench program idle_restart, moment close; bench program pending_sums, case queue at idle counts 1 to 16"
    "DR-72", "low", "The bound's figures are loose: the start delay, a set visited twice, the 64 cycles", "The specification gives the start delay (the banks see the start two cycles after the idle count is reached), the sets visited for each moment and what the 64 cycles hold", "specification, section Idle flush ECO"
    "DR-73", "none", "Several later idle periods in one pass", "Not a fault: each later start moves the end to 256 visits after it and never earlier. Restarting the pass at set 0 on every start was rejected, since starts more often than a pass would keep the pointer in the lower sets", "bank pipeline model; bench runs of the bound with several later periods in one pass"
    "DR-74", "low", "One start pulse meets banks in different states, and the planned tests name one running pass", "The rule is per bank and does not depend on the bank count; the tests check every line of every bank", "bench runs of the bound at five and four banks"
@@ -101,6 +102,9 @@ specification and the RTL, and the test or run that covers it.
    "DR-80", "medium", "Scan stitching of the new flip-flops on the routed databases", "Each new flip-flop joins the chain of its nearest chained flip-flop, as in release 1.2's ECO; the chain lengths are in the integration notes", "scan shift simulation of every chain on each ECO netlist, with its negative run"
    "DR-81", "low", "How the ECO netlist is made decides whether the routed netlist equals the RTL", "Cones of the registers whose next state changed are copied from the netlist of the fixed RTL, synthesized with the grade's own settings; register names match", "equivalence of each routed netlist with the RTL of both patches, and the sign-off's RTL check"
    "DR-82", "low", "The documents do not yet state the rule, the start delay, the pass lengths or the effect on flag stores", "The specification (section Idle flush ECO), the interface manual (section Idle flush) and the integration notes describe them", "the documents of this release"
-   "DR-83", "medium", "With an idle count below 5 (five banks) or 4 (four banks) the last add-store is still in the pipeline when the pass passes its set, and its line waits for aging, a flag store or a further flit; release 1.2 misses the same lines", "Not changed: the interface manual gives the bound from an idle count of 32", "bench program idle_restart, moment close; interface manual, section Idle flush"
-   "DR-84", "medium", "Add-stores held behind a flag store are written after it leaves; if the idle period fell due during the flag store's sweep, no later idle flush comes without a further flit, and their lines wait for aging or a flag store; release 1.2 behaves the same", "Not changed in this release; the integration notes state it", "found by the bench program idle_restart; not a bench run of its own"
-   "DR-85", "low", "With an idle count of 2 or less, a flag store into an idle block leaves after 520 cycles, not 265, because the idle pass starts before the flag store's sweep; release 1.2 behaves the same", "Not changed; the interface manual gives the 265 cycles with the idle flush off or at a count of 3 or more", "found by the bench program idle_restart, moment flag"
+   "DR-83", "medium", "The idle period is timed from the last flit, so add-stores still in a bank queue or pipeline when the pass passes their sets (behind same-address add-stores at counts up to 16, or waiting for eviction room while egress credits are withheld) are written behind it, and their lines wait for aging, a flag store or a further flit", "The idle count runs only in quiet cycles: no flit arriving or waiting in the ingress buffer or the divide stage, no flag store in progress, and every bank's queue and pipeline free of add-stores; the bound counts from the first quiet cycle", "bench program pending_sums, cases queue and credits, at five, four and three banks (make test-pending-sums); each fails on the release 1.5 function (make test-pending-sums-negative)"
+   "DR-84", "medium", "Add-stores held behind a flag store are written after it leaves; if the idle period fell due during the flag store's sweep, no later idle flush comes without a further flit, and their lines wait for aging or a flag store", "A flag store in progress keeps the block from being quiet, so the idle count starts after the flag store has left and its held add-stores are written", "bench program pending_sums, case flag, at idle counts 61 and 259 to 263, at five, four and three banks; fails on the release 1.5 function"
+   "DR-85", "low", "With an idle count of 1, a flag store into an idle block leaves after 521 cycles, not 265, because the idle pass starts before the flag store's sweep", "The flag store's own flit makes its cycles not quiet, so no idle pass starts before its sweep, and it leaves in cycle 265 at every idle count", "bench program idle_restart, moment flag (count 16)"
+   "DR-86", "high", "A window written again within its period restarts the epoch period, so software that writes its configuration more often than once a window switches aging off, and sums stay pending past 2 W + 16,384 + 64 cycles", "A window write keeps the running period unless the new window is shorter than what remains, the window was 0 or the new value is 0; the compare reads the written register a cycle after the write", "bench program pending_sums, case rewrite (the window written again every 1,024 cycles), at five, four and three banks; fails on the release 1.5 function"
+   "DR-87", "medium", "An idle period that falls due during a flag store's sweep starts nothing and sets the fired flag, so no later idle period comes without a further flit", "No idle period falls due while a flag store is in progress (DR-84), and the sequencer's guard on the flag sweep is removed", "bench program pending_sums, case flag; idle-flush mutant flag_extended (the count running during a flag store), caught by idle_restart"
+   "DR-88", "medium", "The clock tree check reads insertion and skew only, and the sign-off reads clock slew at TT alone, so the specification's 60 ps clock slew limit at SS and FF is not checked", "The clock tree check reads the slew at every pin of the clock network at SS, TT and FF in both modes and fails over the limit; make signoff runs it on each delivered macro's final layout", "make clock-tree-check and its negative run on each delivered macro"

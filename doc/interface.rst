@@ -211,8 +211,7 @@ after those lines, and ingress resumes in the cycle after it is sent. A flag
 store costs at least 256 cycles of sweep in each bank. In an idle block with
 no dirty line, no running idle flush pass and egress credits, a flag store
 whose flit is on ingress in cycle 0 leaves egress in cycle 265, with three,
-four or five banks, when the idle flush is off or its count is 3 or more. A
-flag store that meets a running pass starts its sweep when that pass has
+four or five banks, at every idle flush count. A flag store that meets a running pass starts its sweep when that pass has
 ended.
 
 Status reads are held behind a flag store like every other flit.
@@ -234,8 +233,10 @@ effect in the cycle after it is decoded, so every add-store behind it on
 ingress sees the new value. A window of 1 to 2,047 cycles is raised to 2,048
 with a 4-bit epoch (four or five banks), and a window of 1 to 4,095 to 4,096
 with a 3-bit epoch (three banks). The register holds and reads back the raised
-value. Writing the window restarts the epoch period counter; the epoch number
-is kept.
+value. A window write keeps the running epoch period, or shortens it to the
+new window where that is shorter than what remains of the period. A write to
+a window of 0 starts a full period, and a write of 0 stops the epoch. The
+epoch number is kept.
 
 Status registers
 ~~~~~~~~~~~~~~~~
@@ -340,40 +341,38 @@ Idle flush
 ~~~~~~~~~~
 
 The idle flush count starts a sweep of every dirty set in every bank after
-that many consecutive cycles with ``ig_valid`` at 0. The idle counter restarts
-at the next ingress flit, so an idle block flushes once per idle period. A
-pass over the 256 sets of a bank runs to its end: the flit that ends the idle
+that many consecutive quiet cycles. A cycle is quiet when ``ig_valid`` is 0,
+no flit waits in the ingress buffer, no flag store is in progress and every
+add-store taken from ingress has been written into its bank. The idle counter
+restarts in every other cycle, so an idle block flushes once per idle period,
+and only after the add-stores of the flits before the idle period have been
+written, also where they waited behind a flag store, behind add-stores to the
+same line or for eviction room. No idle flush falls due while a flag store is
+in progress. A pass over the 256 sets of a bank runs to its end: the flit that ends the idle
 period does not stop it, so sparse flits cannot keep the flush away from the
 upper sets. An idle period that falls due while a pass still runs extends the
 pass instead of starting a new one. The pass goes on from the set that it has
 reached, wraps from set 255 to set 0, and ends at the set before the one that
 it had reached. Each set is so visited exactly once after the later idle
-period falls due, as in a pass from rest. An idle flush does not hold ingress and sends no
-flag store.
-
-Macros delivered before release 1.5 (``rau`` of releases 1.1 to 1.4, and the
-four-bank derivative of release 1.4) drop an idle flush that falls due while
-a pass still runs. In them, a line first updated in a set that the running
-pass has already visited waits for aging, a flag store, or the next idle
-period after a further flit, and the bound below does not hold for it.
+period falls due, as in a pass from rest. An idle flush does not hold
+ingress and sends no flag store.
 
 With an idle flush count of *C*, egress credits returned promptly and *N*
 dirty lines in the block, each of these lines has left egress within
-*C* + 256 + *N* + 64 cycles of the last ingress flit before the idle period.
-Each bank visits one set a cycle and waits for eviction room only in cycles
-in which egress sends another line. The 64 cycles cover the pipeline, the
-credit loop and the start of the flush. The bound holds for every line from
-an idle flush count of 32, by which the bank queues and pipelines have
-written every add-store of the flits before the idle period. Flits that
+*C* + 256 + *N* + 64 cycles of the first quiet cycle of the idle period, at
+every count from 1. Each bank visits one set a cycle and waits for eviction
+room only in cycles in which egress sends another line. The 64 cycles cover
+the pipeline, the credit loop and the start of the flush. With egress credits
+returned promptly, the first quiet cycle comes at most 128 cycles after the
+later of the last ingress flit and the departure of a flag store among those
+flits. The ingress buffer, the divide stage and the bank queues hold at most
+45 add-stores, and each is written within two cycles of the one before it.
+Add-stores that wait for eviction room while egress credits are withheld are
+written once credits return, and the idle period begins after them. Flits that
 follow the idle period do not stop the pass, but their add-stores take a
 bank's port before its sweeps. The bound holds while they leave each bank a
 free issue cycle for each of its dirty sets; a bank kept busy in every cycle
 takes a dirty set at least every 60 cycles, as the aging sweeper does.
-
-While the sweep of a flag store runs, an idle period that falls due starts
-nothing, because that sweep already visits every dirty line. An idle period
-that falls due while a flag store waits for a running pass extends that
-pass, so the flag store may wait for one further pass.
 
 Longest pending time
 ~~~~~~~~~~~~~~~~~~~~

@@ -753,27 +753,26 @@ three well-founded attempts stays in ``tb/pending`` with its best figure.
 Idle flush ECO
 --------------
 
-Release 1.5 corrects a fault of the release 1.2 function that the four-bank
-derivative's testbench found (design review DR-63). A bank began a flush pass
-only from rest and dropped a flush start that arrived while its pass ran. An
-idle period that fell due during a pass therefore left every line first
-updated behind the pass pending until aging, past the interface manual's
-bound (section Idle flush). The fix is a second patch (``eco/``), applied
-after the exception-status patch to a copy of the frozen RTL, and a patch of
-the testbench copy that adds the bound's own runs. No locked file changes.
+The delivered function is the frozen RTL with three patches (``eco/``),
+applied in turn to a copy of it: exception status, the idle-flush patch and
+the pending-sums patch. The idle-flush patch lets a flush start that arrives
+while a pass runs extend the pass (design review DR-63). The pending-sums
+patch times the idle period over quiet cycles only and keeps the epoch period
+across window writes (DR-83, DR-84, DR-86, DR-87). Patches of the testbench
+copy add the runs of both. No locked file changes.
 
 ============================ ======================================================
 Level and pair               What it is
 ============================ ======================================================
-``rau_eco2``,                the fix as a functional ECO on release 1.2's routed
-``rau_pair_eco2``            database, five banks at 850 MHz, under the limits of
-                             ``rau`` and ``rau_pair``
-``rau_1ghz_eco``,            the fix as a functional ECO on release 1.3's routed
-``rau_pair_1ghz_eco``        speed grade, under the limits of ``rau_1ghz`` and
-                             ``rau_pair_1ghz``
-``rau_4bank``,               the derivative laid out again from the RTL with both
-``rau_pair_4bank``           patches, in its locked outline and with release 1.4's
-                             pins
+``rau_eco2``,                both patches as a functional ECO on release 1.2's
+``rau_pair_eco2``            routed database, five banks at 850 MHz, under the
+                             limits of ``rau`` and ``rau_pair``
+``rau_1ghz_eco``,            both patches as a functional ECO on release 1.3's
+``rau_pair_1ghz_eco``        routed speed grade, under the limits of ``rau_1ghz``
+                             and ``rau_pair_1ghz``
+``rau_4bank``,               the derivative laid out again from the RTL with all
+``rau_pair_4bank``           three patches, in its locked outline and with
+                             release 1.4's pins
 ============================ ======================================================
 
 The two ECO macros keep the name ``rau``, and every port, pin, the pin order,
@@ -796,19 +795,36 @@ advance term, which comes late from the issue logic, only as the select of a
 pointer alone was tried first: the bank pipeline model showed that it misses a
 set skipped as clean in the cycle of the start while a write lands in it.
 
-The flush sequencer does not pass an idle start on while the sweep of a flag
-store runs. Ingress is then held, so no line becomes dirty behind that sweep,
-and it visits every line that was dirty when the idle period fell due. A flag
-store in an idle block is therefore still sent in cycle 265. An idle period
-that falls due while a flag store waits for a running pass extends that pass,
-which delays the flag store by at most one further pass.
+The sequencer counts quiet cycles. A cycle is quiet when no flit arrives,
+the ingress buffer and the divide stage are empty, the flag store state is
+idle, and every bank's ``adds_written`` is high: its queue is empty and no
+pipeline stage holds an add-store (sweeps do not count). Any other cycle
+clears the count and the fired flag, so a start is issued only when every
+add-store of the earlier flits has set its line dirty. A quiet cycle needs
+the flag state idle, so no idle start meets a flag store, and a flag store in
+an idle block is sent in cycle 265 at every idle count.
+
+Window writes
+~~~~~~~~~~~~~
+
+The epoch counter ``remaining_q`` counts the period down to 1, then reloads
+the window and advances the epoch. In the cycle after a window write, the
+counter loads the window register only where the counter is 0 (window off),
+the new window is 0, or the new window is less than the counter. Otherwise
+the counter runs on and reloads the new window at the end of the period. The
+compare reads the window register, not the decoded flit, to keep the 24-bit
+compare off the decode path.
+Writes of the same window at any rate so leave the epoch advancing once per
+window, which the bound of the interface manual (section Longest pending
+time) needs, and a shorter window takes effect within a cycle of its write.
 
 Bound
 ~~~~~
 
-Let the last ingress flit before the idle period be in cycle 0. The idle
-counter reaches *C* in cycle *C*, the sequencer registers the start, and the
-banks see it in cycle *C* + 2. From then each bank visits at most 256 sets in
+Let the first quiet cycle of the idle period be cycle 0. The idle counter
+reaches *C* in cycle *C*, the sequencer registers the start, and the banks
+see it in cycle *C* + 2. Every add-store of the flits before the idle period
+was written before cycle 0. From then each bank visits at most 256 sets in
 pointer order, each set once: a clean set in one cycle, a dirty set when its
 sweep issues. A sweep waits for eviction room only in cycles in which egress
 sends another line, at most *N* cycles over the block, and for the write port
@@ -836,14 +852,16 @@ them (676 cycles in the testbench, against 265). Restarting the pass at set 0
 on every start never reaches the upper sets when idle periods fall due more
 often than a pass takes.
 
-The bound has two conditions that the interface manual states. It counts the
-lines whose add-stores were written when the idle period fell due, and with
-egress credits returned promptly a bank's queue of eight add-stores and its
-pipeline are empty about 24 cycles after its last flit, so the bound holds
-for every line from an idle flush count of 32. The testbench finds the first
-miss below a count of 5 with five banks and 4 with four, where the last
-add-store is still in the pipeline when the pass passes its set; release 1.2
-misses the same lines. Flits that follow the idle
+The first quiet cycle follows the last flit by the time the block needs to
+write what it holds. The ingress buffer (4), the divide stage (1) and the
+bank queues (8 each) hold at most 45 add-stores with five banks. With egress
+credits returned promptly each is written within two cycles of the one before
+it (two to the same set, one cycle otherwise, and an eviction that egress
+takes within a cycle), plus the pipeline, so the interface manual gives the
+first quiet cycle as at most 128 cycles after the later of the last flit and
+a flag store's departure. While egress credits are withheld, add-stores that
+wait for eviction room keep the block from being quiet, and the count starts
+after them. Flits that follow the idle
 period take a bank's port before its sweeps (design review DR-2), so a dirty
 set waits for a free issue cycle, and for at most 60 cycles while the bank is
 kept busy in every cycle. The bound holds while the following flits leave
@@ -852,13 +870,20 @@ each bank a free issue cycle for each of its dirty sets.
 Size
 ~~~~
 
-Each bank gains eight flip-flops and an 8-bit equality compare in place of
-the compare with 255, with the next-state logic of the end register. The
-sequencer gains one gate on its start. With five banks that is 40 flip-flops
-and up to about 300 gates, about 340 cells, and the old end compare and
-start logic that it replaces, up to about 75 gates. The ECO's goals, about
-twice these counts, bound the cells added at 700, removed at 150, resized at
-50 (the hold repair only), moved at 0 and the nets rerouted at 1,500.
+For the idle-flush patch, each bank gains eight flip-flops and an 8-bit
+equality compare in place of the compare with 255, with the next-state logic
+of the end register. With five banks that is 40 flip-flops and up to about
+300 gates, about 340 cells, and the old end compare and start logic that it
+replaces, up to about 75 gates. The pending-sums patch adds one flip-flop (the
+window write, delayed), the quiet term (about eight gates a bank and ten at
+the top), the restart of the 16-bit idle counter (about 50 gates) and the
+epoch counter's compare and load (about 150 gates), about 260 cells, and
+replaces the old next-state logic of the idle counter, the fired flag and the
+epoch counter, about 150 gates. The hold stage adds up to about 60 delay
+cells. Both patches together are about 660 cells added and 225 removed. The
+ECO's goals, about twice these counts, bound the cells added at 1,300,
+removed at 450, resized at 50 (the hold repair only), moved at 0 and the nets
+rerouted at 3,000.
 
 ECO steps
 ~~~~~~~~~
