@@ -177,6 +177,7 @@ final-targets: final views
 # pair's levels check reads its report. A macro's run needs 15 to 24 GB in its first 25 minutes, and about 8 GB
 # while its RTL check runs on one core, so the lines start their macro runs some 15 minutes apart: the derivative's
 # line at once, the ECO line after its own checks, the grade's line after its own checks and the idle-flush tests.
+# Each line goes on past a failed step (-k), so that every run is made and the line still fails at its end.
 # The superseded levels (rau, rau_eco, rau_1ghz and their pairs) keep their own targets below and are not run here.
 SIGNOFF_LINE_JOBS ?= 5
 DERIV_SIGNOFF_LAYOUTS := deriv-synth deriv-final deriv-views deriv-pair-layout deriv-bench-source
@@ -208,17 +209,17 @@ signoff: signoff-lock
 .PHONY: signoff-line-deriv signoff-line-eco2 signoff-line-1ghz-eco
 signoff-line-deriv: signoff-lock
 	@echo "line rau_4bank started $$(date '+%F %T')"
-	$(MAKE) --no-print-directory -j1 signoff-deriv signoff-deriv-checks signoff-pair-deriv
+	$(MAKE) --no-print-directory -k -j1 signoff-deriv signoff-deriv-checks signoff-pair-deriv
 	@echo "line rau_4bank ended $$(date '+%F %T')"
 
 signoff-line-eco2: signoff-lock
 	@echo "line rau_eco2 started $$(date '+%F %T')"
-	$(MAKE) --no-print-directory -j1 signoff-eco2-checks signoff-eco2 signoff-pair-eco2
+	$(MAKE) --no-print-directory -k -j1 signoff-eco2-checks signoff-eco2 signoff-pair-eco2
 	@echo "line rau_eco2 ended $$(date '+%F %T')"
 
 signoff-line-1ghz-eco: signoff-lock
 	@echo "line rau_1ghz_eco started $$(date '+%F %T')"
-	$(MAKE) --no-print-directory -j1 signoff-1ghz-eco-checks test-idle-flush test-idle-flush-negative \
+	$(MAKE) --no-print-directory -k -j1 signoff-1ghz-eco-checks test-idle-flush test-idle-flush-negative \
 	  test-idle-flush-mutants test-pending-sums test-pending-sums-negative \
 	  test-pending-sums-mutants signoff-1ghz-eco signoff-pair-1ghz-eco
 	@echo "line rau_1ghz_eco ended $$(date '+%F %T')"
