@@ -191,11 +191,13 @@ signoff-lock:
 	  [ $$status -eq 0 ] && grep -q "^LOCK PASS" build/lock.log || \
 	  { echo "the locked limits were not compared and found equal in this checkout"; exit 1; }
 
+# each chain's goals one after the other: the later ones read files of the earlier ones that no rule of this make
+# names, since sub-makes build them
 signoff-layouts-five:
-	$(MAKE) --no-print-directory $(FIVE_BANK_SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory -j1 $(FIVE_BANK_SIGNOFF_LAYOUTS)
 
 signoff-layouts-deriv:
-	$(MAKE) --no-print-directory $(DERIV_SIGNOFF_LAYOUTS)
+	$(MAKE) --no-print-directory -j1 $(DERIV_SIGNOFF_LAYOUTS)
 
 signoff: signoff-lock
 	@echo "layouts started $$(date '+%F %T')"
