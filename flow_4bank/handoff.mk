@@ -39,10 +39,10 @@ deriv-pair-array-latency: deriv-pair-layout
 .PHONY: deriv-phys-check-final deriv-targets deriv-targets-negative deriv-scan-sim
 
 deriv-checks: deriv-views deriv-pair-layout
-	$(DERIV_HANDOFF_MAKE) clock-tree-check clock-tree-check-negative views-check views-check-negative \
-	  pair-flat-timing pair-flat-timing-negative
+	$(DERIV_HANDOFF_MAKE) views-check views-check-negative pair-flat-timing pair-flat-timing-negative
 	$(MAKE) --no-print-directory deriv-phys-check-final deriv-targets deriv-targets-negative deriv-scan-sim \
 	  deriv-release-pins deriv-release-pins-negative
+	$(DERIV_HANDOFF_MAKE) clock-tree-check-negative clock-tree-check
 
 # the final layout's signal pins and the delivered pin order must equal release 1.4's
 .PHONY: deriv-release-pins deriv-release-pins-negative

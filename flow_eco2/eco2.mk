@@ -214,13 +214,14 @@ $(2)-pair-layout: $(2)-views $(2)-pair-faults $(PAIR_SYNTH)
 	$($(1)_MAKE) pair-layout
 
 # the own checks of the release on the level's layout, its views and its pair
+# the clock tree check comes last, so that a tree over a limit still leaves every other check run
 $(2)-checks: $(2)-final $(2)-views $(2)-pair-layout $(2)-views-pins $(2)-views-pins-negative $(2)-equiv
-	$($(1)_MAKE) phys-check-final clock-tree-check clock-tree-check-negative views-check views-check-negative \
-	  pair-flat-timing pair-flat-timing-negative
+	$($(1)_MAKE) phys-check-final views-check views-check-negative pair-flat-timing pair-flat-timing-negative
 	$(PYTHON) scripts/check_targets.py --start $($(1)_LAYOUT)/2_scan_swap.def --layout $($(1)_FINAL)/rau.def \
 	  --netlist $($(1)_LAYOUT)/9_finish.v --liberty $(foreach corner,SS TT FF,$($(1)_VIEWS)/rau_$(corner).lib)
 	$(MAKE) --no-print-directory scan-sim scan-sim-negative SCAN_NETLIST=$($(1)_LAYOUT)/9_finish.v \
 	  SCAN_CHAINS=$($(1)_LAYOUT)/6_scan_chains.txt SCAN_BUILD=$($(1)_DIR)/scan
+	$($(1)_MAKE) clock-tree-check-negative clock-tree-check
 
 # the ECO leaves the pins alone: the abstract's pins and the pin order must equal release 1.1's
 $(2)-views-pins: $(2)-views views
