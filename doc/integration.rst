@@ -9,7 +9,8 @@ power and time the instances. The port behaviour is specified in the interface
 manual.
 
 Unless a figure names another run, the figures here come from the whole
-sign-off run of both levels recorded in ``runs/closure.rst``.
+sign-off run of release 1.6 (run record Pending sums), on the final layout of
+the macro that the section describes.
 
 Views
 -----
@@ -134,31 +135,37 @@ Clock
 ``clk`` enters on M7 at the middle of the south edge. The macro holds its own
 tree, with the SRAM clock pins fed ahead of the registers because the SRAM
 inputs need more hold than a register's clock-to-output gives at FF. The
-figures below are from ``make clock-tree-check`` on the final layout, with
-extracted parasitics, and count the 13,635 sinks (13,625 registers and the 10
-SRAM clock pins) from the ``clk`` pin. Insertion and skew are read in the
-functional mode. The check also reads the late transition at every pin of the
-tree, which is the ``clk`` pin, the inputs and outputs of the clock buffers,
-inverters and clock gates, and the sinks, at each corner in both the
-functional and the shift mode, and fails when any of them exceeds the slew
-limit of the specification.
+figures below are from ``make clock-tree-check`` on the final layout of
+``rau_eco2``, with extracted parasitics, and count the 13,688 sinks (13,678
+registers and the 10 SRAM clock pins) from the ``clk`` pin. Insertion and skew
+are read in the functional mode. The check also reads the late transition at
+every pin of the tree, which is the ``clk`` pin, the inputs and outputs of the
+clock buffers, inverters and clock gates, and the sinks, at each corner in
+both the functional and the shift mode, and fails when any of them exceeds the
+slew limit of the specification. The slew is the same in both modes.
 
-====== ================ ========== ===================================
-Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean
-                                   register arrival (ps)
-====== ================ ========== ===================================
-SS     270.8            73.6       35.2
-TT     207.1            56.8       22.6
-FF     172.0            49.4       15.9
-====== ================ ========== ===================================
+====== ================ ========== ====================== ====================
+Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
+                                   of the mean register   pin of the tree (ps)
+                                   arrival (ps)
+====== ================ ========== ====================== ====================
+SS     271.0            73.6       35.3                   101.4
+TT     207.3            56.8       22.7                   91.4
+FF     172.1            49.3       16.0                   90.8
+====== ================ ========== ====================== ====================
+
+The slew misses the specification's 60 ps at the inputs of the SRAM clock
+buffers at the far end of three long leaf nets, in the tree that ``rau_eco2``
+keeps from release 1.1's layout; the register and SRAM clock pins themselves
+stay under 35 ps on that tree.
 
 The timing models carry this insertion delay inside their arcs, so the level
 above times the macro from its ``clk`` pin. A level whose own ports face the
 registers of the instances, as the router's do, counts its port budgets from
 their mean clock arrival: ``rau_pair`` does this with a virtual clock whose
 latency is the mean arrival at the registers of both instances, timed flat at
-each corner (SS 288.9 ps, TT 215.4 ps, FF 174.6 ps, which includes the pair's
-own clock buffers).
+each corner (SS 289.2 ps, TT 215.7 ps, FF 174.8 ps for two ``rau_eco2``
+instances, which includes the pair's own clock buffers).
 
 Clock offset between neighbours
 -------------------------------
@@ -169,9 +176,9 @@ from the east column of the west instance to the west column of the east
 instance cross the shared edge. A positive *d* costs hold on them and a
 negative *d* costs setup, one picosecond for each picosecond of offset.
 
-The limits come from the flat timing of ``rau_pair`` (``make
-pair-flat-timing``), which reads the routed netlist and parasitics of the
-macro in both instances. The pair clocks both instances over equal branches
+The limits come from the flat timing of two abutted ``rau_eco2`` instances
+(``make eco2-checks``, which runs ``pair-flat-timing``), which reads the
+routed netlist and parasitics of the macro in both instances. The pair clocks both instances over equal branches
 from one root buffer, so the slack of the shared edge is the offset it still
 allows. The uncertainty of the specification (35 ps for setup and 10 ps for
 hold) is already taken from these slacks.
@@ -179,10 +186,10 @@ hold) is already taken from these slacks.
 ===== ====== ========================== =========================
 Mode  Corner Shared edge setup (ps)     Shared edge hold (ps)
 ===== ====== ========================== =========================
-func  SS     646.9                      154.0
+func  SS     646.8                      154.0
 func  TT     798.6                      93.1
 func  FF     884.8                      57.6
-shift SS     9,470.9                    154.0
+shift SS     9,470.8                    154.0
 shift FF     9,708.8                    57.6
 ===== ====== ========================== =========================
 
@@ -319,46 +326,48 @@ then reads register 5. The interface manual gives the rules and cycles
 1 GHz speed grade
 -----------------
 
-``rau_1ghz`` is a faster bin of the release 1.2 macro for a 1,000 ps clock.
-Release 1.3 delivers it, built from commit 3d86c39, beside ``rau_eco``
-(release 1.2's layout, rebuilt byte for byte from the same commit); the run
-record Release 1.3 holds their whole sign-off run and release runs, and the
-figures below come from that whole run.
-It has the function, the outline, the pins, their layers and the pin order of
-``rau_eco``, so it takes the same tile slot, and its LEF compares equal to
-release 1.1's pin for pin (873 pins and 967 pin-order rows). Inside, it is a
-layout of its own, synthesized for 1,000 ps with SLVT cells on 8.27% of its
-logic. ``make grade-final grade-views`` builds it:
+The 1 GHz speed grade is a faster bin of the macro for a 1,000 ps clock. Its
+layout was made for release 1.3 (``rau_1ghz``, synthesized for 1,000 ps with
+SLVT cells on 8.27% of its logic), and the grade delivered now is that layout
+with the ECO of the idle-flush and pending-sums patches, ``rau_1ghz_eco``. It
+has the function, the outline, the pins, their layers and the pin order of
+``rau_eco2``, so it takes the same tile slot, and its LEF compares equal to
+release 1.1's pin for pin (873 pins and 967 pin-order rows). ``make
+1ghz-eco-final 1ghz-eco-views`` builds it:
 
-================================== ===============================================
-File                               Content
-================================== ===============================================
-``build/rau_1ghz/final/rau.gds``   layout
-``build/rau_1ghz/final/rau.def``   routed design
-``build/rau_1ghz/views/``          abstract, timing models at SS, TT and FF,
-                                   netlist, parasitics, the grade's constraints
-                                   under the names ``rau_func.sdc`` and
-                                   ``rau_views.sdc``, ``rau_shift.sdc``, and the
-                                   pin order
-================================== ===============================================
+======================================= ===============================================
+File                                    Content
+======================================= ===============================================
+``build/rau_1ghz_eco/final/rau.gds``    layout
+``build/rau_1ghz_eco/final/rau.def``    routed design
+``build/rau_1ghz_eco/views/``           abstract, timing models at SS, TT and FF,
+                                        netlist, parasitics, the grade's
+                                        constraints under the names
+                                        ``rau_func.sdc`` and ``rau_views.sdc``,
+                                        ``rau_shift.sdc``, and the pin order
+======================================= ===============================================
 
 The chip clocks a row of grade instances at 1,000 ps, with the port budgets
 of the interface scaled to that period (constraints notes, section The 1 GHz
-speed grade). The clock tree check of the grade's final layout, with the same
-sinks as the release:
+speed grade). The grade delivered is ``rau_1ghz_eco`` (section Delivered
+macros), whose clock tree check, with the same kinds of sinks as
+``rau_eco2``, gives:
 
-====== ================ ========== ===================================
-Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean
-                                   register arrival (ps)
-====== ================ ========== ===================================
-SS     267.3            63.3       33.2
-TT     195.6            46.2       20.9
-FF     158.0            38.7       14.1
-====== ================ ========== ===================================
+====== ================ ========== ====================== ====================
+Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
+                                   of the mean register   pin of the tree (ps)
+                                   arrival (ps)
+====== ================ ========== ====================== ====================
+SS     267.8            63.8       33.3                   112.2
+TT     195.8            46.3       20.9                   99.5
+FF     158.1            38.8       14.2                   95.8
+====== ================ ========== ====================== ====================
 
-The mean register arrival of two abutted grade instances, timed flat, is
-291.1 ps at SS, 216.3 ps at TT and 174.6 ps at FF. Flat timing of the pair
-(``make grade-checks``) gives the shared edge +521.8 ps of setup at SS and
+The slew misses the specification's 60 ps at the input of an SRAM clock
+buffer on a long leaf net of the tree kept from release 1.3's layout. The mean
+register arrival of two abutted ``rau_1ghz_eco`` instances, timed flat, is
+291.2 ps at SS, 216.4 ps at TT and 174.7 ps at FF. Flat timing of the pair
+(``make 1ghz-eco-checks``) gives the shared edge +521.8 ps of setup at SS and
 +55.2 ps of hold at FF (+83.7 ps at TT), so the offset between neighbouring
 grade instances must stay within -521 ps <= *d* <= +55 ps. Only two grade
 instances were timed together; a row that mixes the grades was not.
@@ -369,7 +378,7 @@ The grade's SRAM power at 1 GHz is taken as 3.53 mW for each data SRAM and
 Four-bank derivative
 --------------------
 
-``rau_4bank`` is the release 1.2 function with four banks and eight SRAMs, at
+``rau_4bank`` is the delivered function with four banks and eight SRAMs, at
 850 MHz, for the smaller tile slot of a cost-reduced part (specification,
 section Four-bank derivative). Its cell, its Liberty libraries, its netlist
 top and its GDS top are all named ``rau_4bank``, and its hand-off netlist is
@@ -404,79 +413,105 @@ edges at the same heights. The router, clock, reset and scan pins are on the
 south edge, and the north edge has none.
 
 The figures below come from ``make deriv-checks`` on the derivative's final
-layout (run record Four-bank derivative). Every port arc of the three models
-lies within 0.5 ps of flat timing, and every path of the shared edge within
-0.5 ps. The clock tree check, with the same kinds of sinks as the release:
+layout. Every port arc of the three models lies within 0.5 ps of flat
+timing, and every path of the shared edge within 0.6 ps. The clock tree
+check counts 11,164 sinks (11,156 registers and the 8 SRAM clock pins):
 
-====== ================ ========== ===================================
-Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead of the mean
-                                   register arrival (ps)
-====== ================ ========== ===================================
-SS     260.9            67.7       35.8
-TT     188.4            44.7       21.8
-FF     148.7            32.4       14.0
-====== ================ ========== ===================================
+====== ================ ========== ====================== ====================
+Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
+                                   of the mean register   pin of the tree (ps)
+                                   arrival (ps)
+====== ================ ========== ====================== ====================
+SS     250.2            63.5       34.5                   54.6
+TT     181.6            44.0       23.1                   46.9
+FF     144.4            34.1       17.0                   45.9
+====== ================ ========== ====================== ====================
 
-The mean register arrival of two abutted derivatives, timed flat, is 274.3 ps
-at SS, 203.4 ps at TT and 163.8 ps at FF. Flat timing of the pair gives the
-shared edge +731.9 ps of setup at SS and +53.3 ps of hold at FF (+79.5 ps at
+The mean register arrival of two abutted derivatives, timed flat, is 273.4 ps
+at SS, 202.8 ps at TT and 163.3 ps at FF. Flat timing of the pair gives the
+shared edge +731.8 ps of setup at SS and +52.8 ps of hold at FF (+78.9 ps at
 TT), so the clock offset between neighbouring derivatives must stay within
--731 ps <= *d* <= +53 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
-um, built by the rules of section Array check. Two abutted derivatives draw
-89.7 mW at TT on the workload, each at the 44.7 mW of its own run, with a
-static drop of 0.14% at the pair's level and 0.49% inside each macro.
+-731 ps <= *d* <= +52 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
+um, built by the rules of section Array check. Two abutted derivatives of
+release 1.5's layout drew 89.7 mW at TT on the workload, with a static drop of
+0.14% at the pair's level; the pair's run on this layout had not ended. Each
+macro draws 44.7 mW in its own run, with 0.49% of static drop inside it.
 
-Release 1.5 lays the derivative out again with the idle-flush fix (section
-Idle flush fix). Its outline, pins, pin order and file names are those of
-release 1.4, so a floorplan made with release 1.4's abstract takes the new
-macro unchanged.
+The derivative delivered now is laid out from the RTL with all three patches
+(section Delivered macros). Its outline, pins, pin order and file names are
+those of release 1.4, so a floorplan made with release 1.4's abstract takes
+it unchanged.
 
-Idle flush fix
---------------
+Delivered macros
+----------------
 
-Release 1.5 corrects a fault of the function delivered since release 1.1
-(design review DR-63). An idle flush that fell due while the previous flush
-pass still ran was dropped, so a line first updated behind that pass waited
-for aging, a flag store, or an idle flush after a further ingress flit, past
-the bound that the interface manual gives in section Idle flush. Each bank
-now extends a running pass around its sets when a later idle period falls
-due, so the bound holds. Flag stores were not affected, and they are not
-delayed by the fix in an idle block. The interface manual gives the new rule,
-the bound's conditions (an idle flush count of 32 or more, and following
-flits that leave each bank free issue cycles) and the flag store's one
-further pass when it waits for a running one.
+Chip integration takes three macros, all with the function of the interface
+manual, that is the frozen RTL with the exception-status, idle-flush and
+pending-sums patches:
 
 ============================ ============================== ==================================
-Macro                        Replaces                       Built by
+Macro                        Layout                         Built by
 ============================ ============================== ==================================
-``rau`` of ``rau_eco2``      ``rau`` of release 1.2         ``make eco2-final eco2-views``
-                             (``rau_eco``, 850 MHz)         (``build/rau_eco2/final``, ``views``)
-``rau`` of ``rau_1ghz_eco``  ``rau`` of release 1.3         ``make 1ghz-eco-final 1ghz-eco-views``
-                             (``rau_1ghz``, 1 GHz)          (``build/rau_1ghz_eco/final``, ``views``)
-``rau_4bank``                ``rau_4bank`` of release 1.4   ``make deriv-final deriv-views``
-                                                            (``build/rau_4bank/final``, ``views``)
+``rau`` of ``rau_eco2``      ECO on release 1.2's routed    ``make eco2-final eco2-views``
+                             ``rau_eco``, 850 MHz           (``build/rau_eco2/final``, ``views``)
+``rau`` of ``rau_1ghz_eco``  ECO on release 1.3's routed    ``make 1ghz-eco-final 1ghz-eco-views``
+                             ``rau_1ghz``, 1 GHz            (``build/rau_1ghz_eco/final``, ``views``)
+``rau_4bank``                laid out from the RTL, four    ``make deriv-final deriv-views``
+                             banks, 850 MHz                 (``build/rau_4bank/final``, ``views``)
 ============================ ============================== ==================================
 
-The two five-bank macros are functional ECOs of the layouts they replace.
-They keep the cell name ``rau``, the outline, every pin, the pin order and the
-placement of every cell of their start (the sign-off's frozen check), so an
-array laid out with release 1.2 or 1.3 takes them in place. Their timing
-models, netlist, parasitics and GDS change and must be taken together. Each
-adds 40 flip-flops, which join the 16 scan chains, so that every chain is
-854 or 855 flip-flops long: a tester program for the earlier macros must be
-generated again. The recorded figures of each level are in the run record
-Idle flush ECO.
+The two five-bank macros keep the cell name ``rau``, the outline, every pin,
+the pin order and the placement of every cell of their start (the sign-off's
+frozen check), so an array laid out with release 1.2 or 1.3 takes them in
+place. The derivative keeps release 1.4's pins and pin order. The timing
+models, netlist, parasitics and GDS of each change and must be taken
+together. Each five-bank macro has 41 flip-flops more than its start, which
+join the 16 scan chains, so that every chain is 854 or 855 flip-flops long: a
+tester program for an earlier macro must be generated again.
 
-Every earlier macro carries the fault: ``rau`` of releases 1.1 to 1.3
-(``rau``, ``rau_eco``, ``rau_1ghz``) and the derivative of release 1.4.
-Until the fixed macros are in place, software that needs every sum at home
-memory within a bounded time sends a flag store.
+Each macro's clock tree, from its own final layout, and the clock offset
+allowed between two abutted instances of it, from their flat timing:
 
-Two behaviours remain as before (design review DR-84 and DR-85). Add-stores
-held behind a flag store are written after it leaves, and if the idle period
-fell due during the flag store's sweep, their lines wait for a further flit,
-aging or a flag store. With an idle flush count of 2 or less, a flag store
-into an idle block leaves after about 520 cycles instead of 265.
+============== ====== ============ ========== ========== ========== ===================
+Macro          Corner Insertion    Skew (ps)  SRAM lead  Clock      Shared edge setup /
+                      (ps)                    (ps)       slew (ps)  hold (ps)
+============== ====== ============ ========== ========== ========== ===================
+rau_eco2       SS     271.0        73.6       35.3       101.4      646.8 / 154.0
+rau_eco2       TT     207.3        56.8       22.7       91.4       798.6 / 93.1
+rau_eco2       FF     172.1        49.3       16.0       90.8       884.8 / 57.6
+rau_1ghz_eco   SS     267.8        63.8       33.3       112.2      521.8 / 129.8
+rau_1ghz_eco   TT     195.8        46.3       20.9       99.5       662.1 / 83.7
+rau_1ghz_eco   FF     158.1        38.8       14.2       95.8       740.1 / 55.2
+rau_4bank      SS     250.2        63.5       34.5       54.6       731.8 / 117.3
+rau_4bank      TT     181.6        44.0       23.1       46.9       861.0 / 78.9
+rau_4bank      FF     144.4        34.1       17.0       45.9       931.9 / 52.8
+============== ====== ============ ========== ========== ========== ===================
+
+The clock offset *d* between neighbours (section Clock offset between
+neighbours) must stay within -646 ps <= *d* <= +57 ps for ``rau_eco2``,
+-521 ps <= *d* <= +55 ps for ``rau_1ghz_eco`` and -731 ps <= *d* <= +52 ps for
+``rau_4bank``. The clock slew of ``rau_eco2`` and ``rau_1ghz_eco`` is over the
+specification's 60 ps at the inputs of SRAM clock buffers on long leaf nets
+of the trees kept from their starts; the register and SRAM clock pins stay
+below it.
+
+Idle flush and window writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle flush count runs over quiet cycles only, so an idle flush starts
+once every add-store of the flits before the idle period has been written,
+and no idle flush falls due while a flag store is in progress. A flag store
+into an idle block leaves in cycle 265 at every idle flush count. A window
+write keeps the running epoch period, or shortens it to a smaller window, so
+software may write its configuration at every job start. The interface
+manual gives the rules and bounds (sections Configuration registers and Idle
+flush).
+
+Earlier macros, ``rau`` of releases 1.1 to 1.5 and the derivatives of
+releases 1.4 and 1.5, can leave sums pending for good: after window writes
+less than a window apart, behind a flag store, behind same-address
+add-stores, or after a wait for eviction room. Software that needs every sum
+at home memory within a bounded time sends a flag store to them.
 
 Estimates
 ---------

@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 mends four ways in which the function of release 1.5 left
+combined sums pending for good under legal input, and measures the
+specification's clock slew limit at SS, TT and FF (design review DR-83 to
+DR-88):
+
+- a window written again within its period restarted the epoch period, so
+  writes more often than once a window stopped aging; a window write now keeps
+  the running period, or shortens it to a smaller window;
+- the idle count ran from the last ingress flit, so add-stores held behind a
+  flag store, behind same-address add-stores in a bank queue, or waiting for
+  eviction room while egress credits were withheld, were written behind the
+  flush pass and stayed pending; the count now runs over quiet cycles only,
+  after every add-store of the earlier flits has been written, and no idle
+  period falls due during a flag store, which leaves in cycle 265 at every
+  idle count;
+- the project's clock tree check reads the slew at every pin of the tree in
+  both modes and fails over the limit, and ``make signoff`` fails with it.
+
+The mend is delivered in the same three macros as release 1.5, with the same
+cells, pins, pin order and outlines:
+
+- ``rau_eco2``: the idle-flush and pending-sums patches as a functional ECO on
+  release 1.2's routed macro, five banks at 850 MHz;
+- ``rau_1ghz_eco``: the same ECO on release 1.3's routed 1 GHz grade;
+- ``rau_4bank``: the four-bank derivative laid out again from the RTL with all
+  three patches, with a clock slew stage before its hold stage.
+
+The macros of release 1.5 carry the four faults and are superseded. Both ECO
+macros keep the clock trees of their starts, whose slew at the inputs of some
+SRAM clock buffers is over the limit (a listed miss, below).
+
+Changes since 1.5
+~~~~~~~~~~~~~~~~~
+
+- ``eco/pending_sums.patch`` after the idle-flush patch: ``adds_written`` of
+  each bank and the divide stage's ``lane_empty`` make the quiet term of the
+  idle count; the epoch counter compares the window register with what
+  remains a cycle after the write.
+- ``eco/pending_sums_tb.patch``: the bench program ``pending_sums`` (cases
+  rewrite, flag, queue, credits), carried by the sign-off benches in the
+  window run (``+rewrite``) and the idle run (``+quiet``);
+  ``make test-pending-sums``, its negative run on the release 1.5 function and
+  13 planted faults of the mend (``make test-pending-sums-mutants``).
+- The ECO stages: a net queued twice is no longer destroyed twice, and the
+  bank queues' data registers keep their routed cones where the SAT sweep
+  cannot prove the resynthesized line divider equal; the equivalence of the
+  routed netlist with the RTL proves them. The ECO goals follow the larger
+  patch.
+- The clock tree check reads the slew at every pin in the functional and
+  shift modes; the derivative's flow gains a clock slew stage.
+- ``make signoff`` runs each line past a failed step, and its two layout
+  chains build their goals in order, which an empty ``build/`` needs.
+- The interface manual, the specification (section Idle flush ECO), the
+  design review and the integration notes describe the mended function and
+  give each delivered macro's clock tree figures and neighbour window.
+
+Figures
+~~~~~~~
+
+From the whole run, ``make signoff`` on a clean clone of commit 7e7edc3 with
+an empty ``build/`` (run record Pending sums):
+
+================== ===================== ===================== =====================
+Figure             ``rau_eco2``          ``rau_1ghz_eco``      ``rau_4bank``
+================== ===================== ===================== =====================
+verdict            none at landing       SIGNOFF PASS, 29      SIGNOFF PASS, 28
+                   (equiv undecided)     passed                passed
+setup at SS        +51.6 ps              +21.7 ps              +48.2 ps
+hold at FF         +6.8 ps               +6.7 ps               +2.5 ps
+clock slew, tree   101.4 ps at SS        112.2 ps at SS        54.6 ps at SS
+power at TT        55.7 mW               65.2 mW               44.7 mW
+static drop        0.82%                 0.82%                 0.49%
+ECO size           533 / 129 / 0 / 0     516 / 139 / 0 / 0     --
+neighbour window   -646 to +57 ps        -521 to +55 ps        -731 to +52 ps
+================== ===================== ===================== =====================
+
+``rau_eco2``'s figures come from a run of its timing, clock, power, drop,
+frozen and DRC checks alone, since its whole-run sign-off had not ended.
+
+Open
+~~~~
+
+- ``rau_eco2``: the sign-off's equivalence of the routed netlist with the
+  resynthesized one was undecided after 2.5 hours (the bank queues' line
+  divider, which the ECO keeps from release 1.2); its pair did not run.
+- The clock slew of both ECO macros, over the specification's 60 ps at the
+  inputs of SRAM clock buffers on long leaf nets.
+- The derivative's hold at FF, +2.5 ps against the 5 ps planned.
+- The array checks' parasitics tool rows, and ``make release``.
+
 Release 1.5
 -----------
 

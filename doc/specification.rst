@@ -707,7 +707,12 @@ part of the skew: the release measured 73.6 ps at SS with about 35 ps of
 lead. Insertion is limited to 350 ps, skew to 80 ps and clock slew to 60 ps
 at SS, TT and FF over every sink, SRAM clock pins included, and a tree is
 taken on only when the project's clock tree check measures all three within
-their limits at every corner.
+their limits at every corner. The check reads the slew at every pin of the
+tree (the clock pin, buffers, clock gates and sinks) in the functional and
+shift modes. Before the hold stage, a clock slew stage gives the SRAM clock
+buffers at the far end of a leaf net over 55 ps a buffer of their own halfway
+from the net's driver, and makes the driver of any other such net larger in
+place where the larger cell fits.
 
 First placement
 ~~~~~~~~~~~~~~~
@@ -895,11 +900,19 @@ speed grade's hold repair stage on the routed and extracted database (section
 1 GHz speed grade), which pads every end under 8 ps at SS, TT and FF. Release
 1.2 left 1.7 ps at FF on ``rau_eco``; the stage brings it past 5 ps.
 
+The two ECO macros keep the clock trees of the layouts they start from. The
+project's clock tree check reads slews over 60 ps at the inputs of SRAM clock
+buffers and at clock gates on long leaf nets of those trees (101.4 ps and
+112.2 ps at SS), while on release 1.1's layout, whose tree ``rau_eco2``
+keeps, every register and SRAM clock pin stays under 35 ps. Splitting those nets or copying their drivers on the
+routed databases skewed the registers behind them or loaded the nets above
+them, so the trees are delivered as they are and the slew is a listed miss.
+
 The derivative is laid out by its own flow (section Four-bank derivative)
-from the RTL with both patches, with every signal pin placed from release
+from the RTL with all three patches, with every signal pin placed from release
 1.4's pin table, and the project's pin check holds its pins and pin order to
 release 1.4's. Its outline was fixed at its RTL freeze for 54% starting
-utilization (54.85% with release 1.4's netlist), and the fix's cells come on
-top (55.02%). The floorplan and target checks read the starting utilization
+utilization (54.85% with release 1.4's netlist), and the patches' cells come
+on top. The floorplan and target checks read the starting utilization
 of the freeze netlist, which ``make`` synthesizes again from release 1.4's
 function.

@@ -50,8 +50,16 @@ given once the stage that measures them has run.
    "idle flush fix, rau_4bank laid out again", "3c94e9a", "sign-off", "4", "+66.0", "0", "+8.7", "0", "0", "44,054", "7,301"
    "idle flush ECO, rau_eco2", "3c94e9a", "sign-off", "5", "+52.4", "0", "+6.7", "0", "0", "57,995", "9,385"
    "idle flush ECO, rau_1ghz_eco", "3c94e9a", "sign-off", "5", "+21.7", "0", "+7.2", "0", "0", "58,070", "9,377"
+   "pending sums, window compare in the write's cycle, rau_eco2", "c308706", "ECO route (flow timing)", "5", "-332.4", "-7,965.7", "+2.3 (FF)", "0", "0 (router)", "--", "--"
+   "pending sums, cones copied for unproven queue registers, rau_eco2", "before 42d9423", "ECO route (flow timing)", "5", "-240.0", "-52,630.0", "+1.1 (FF)", "0", "0 (router)", "--", "--"
+   "release 1.6 whole run, rau_4bank", "7e7edc3", "sign-off", "4", "+48.2", "0", "+2.5", "0", "0", "43,429", "7,294"
+   "release 1.6 whole run, rau_1ghz_eco", "7e7edc3", "sign-off", "5", "+21.7", "0", "+6.7", "0", "0", "58,137", "9,385"
+   "release 1.6, rau_eco2: slack, clocks, power, drop, frozen, DRC alone", "7e7edc3", "sign-off, partial (working checkout, same layout)", "5", "+51.6", "0", "+6.8", "0", "0", "--", "--"
+   "release 1.6 whole run, rau_pair_1ghz_eco", "7e7edc3", "sign-off, pair", "5", "+68.1", "0", "+26.6", "0", "0", "1,199", "--"
 
-Records: ``idle_flush.rst`` (the dropped idle flush fixed: the failing case, the rule and the model's counterexample to its first form, the tests, the ECO stages on releases 1.2 and 1.3, the derivative laid out again, sign-off of the three macros and their pairs, and what failed on the way), ``four_bank.rst`` (the four-bank derivative: plan and review, the outline changed after its first placement, layout runs, own checks, benches, the dropped idle flush its bench found, and its sign-off runs), ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
+Records: ``pending_sums.rst`` (the four cases of sums left pending, the mend,
+its ECO and the clock slew measured at every pin, with the whole run of
+release 1.6), ``idle_flush.rst`` (the dropped idle flush fixed: the failing case, the rule and the model's counterexample to its first form, the tests, the ECO stages on releases 1.2 and 1.3, the derivative laid out again, sign-off of the three macros and their pairs, and what failed on the way), ``four_bank.rst`` (the four-bank derivative: plan and review, the outline changed after its first placement, layout runs, own checks, benches, the dropped idle flush its bench found, and its sign-off runs), ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the
 testbench's surviving mutants, further DRC draws and the whole run of release
 1.1), ``closure.rst`` (grid outline, scan chains linked by clock cluster,
@@ -74,3 +82,9 @@ During the work on release 1.3, the landing checks (``bash .ci/run``) ran on
 a clean clone of commit 76a8260 with an emptied environment and the system's
 path alone, beside one sign-off run, and passed 17 of 17 steps in 19 minutes
 12 seconds on 15 cores.
+
+For release 1.6, the landing checks ran on a clean clone of commit e86c367
+with an emptied environment and the system's path alone, at lower priority
+beside the whole run's sign-off lines, and passed 37 of 37 steps in 38
+minutes 4 seconds; the derivative pair's bench was the longest step (31
+minutes).

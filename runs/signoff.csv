@@ -32,33 +32,33 @@ rau_1ghz,wire_length_um,547989
 rau_1ghz_eco,bench_pair_adds_per_kcycle,1000
 rau_1ghz_eco,bench_single_adds_per_kcycle,500
 rau_1ghz_eco,bench_spread_adds_per_kcycle,1000
-rau_1ghz_eco,cell_area_um2,9377.49
+rau_1ghz_eco,cell_area_um2,9384.68
 rau_1ghz_eco,core_area_um2,32448.1
 rau_1ghz_eco,die_area_um2,33242.4
 rau_1ghz_eco,excepted_endpoints,0
 rau_1ghz_eco,exceptions,2
-rau_1ghz_eco,hold_slack_ns,0.007176
+rau_1ghz_eco,hold_slack_ns,0.006673
 rau_1ghz_eco,period_ns,1
-rau_1ghz_eco,power_mw,65.1973
-rau_1ghz_eco,setup_slack_ns,0.021707
-rau_1ghz_eco,synth_cells,49987
-rau_1ghz_eco,timed_endpoints,57656
-rau_1ghz_eco,wire_length_um,551170
+rau_1ghz_eco,power_mw,65.2083
+rau_1ghz_eco,setup_slack_ns,0.021706
+rau_1ghz_eco,synth_cells,49700
+rau_1ghz_eco,timed_endpoints,57660
+rau_1ghz_eco,wire_length_um,553671
 rau_4bank,bench_pair_adds_per_kcycle,1000
 rau_4bank,bench_single_adds_per_kcycle,500
 rau_4bank,bench_spread_adds_per_kcycle,1000
-rau_4bank,cell_area_um2,7300.91
+rau_4bank,cell_area_um2,7294.29
 rau_4bank,core_area_um2,25318.5
 rau_4bank,die_area_um2,26020.1
 rau_4bank,excepted_endpoints,0
 rau_4bank,exceptions,2
-rau_4bank,hold_slack_ns,0.008749
+rau_4bank,hold_slack_ns,0.002515
 rau_4bank,period_ns,1.176
-rau_4bank,power_mw,44.7059
-rau_4bank,setup_slack_ns,0.065996
-rau_4bank,synth_cells,38376
-rau_4bank,timed_endpoints,47166
-rau_4bank,wire_length_um,404274
+rau_4bank,power_mw,44.6996
+rau_4bank,setup_slack_ns,0.048172
+rau_4bank,synth_cells,38651
+rau_4bank,timed_endpoints,47170
+rau_4bank,wire_length_um,410685
 rau_eco,bench_pair_adds_per_kcycle,1000
 rau_eco,bench_single_adds_per_kcycle,500
 rau_eco,bench_spread_adds_per_kcycle,1000
@@ -125,6 +125,24 @@ rau_pair_1ghz,setup_slack_ns,0.141547
 rau_pair_1ghz,synth_cells,0
 rau_pair_1ghz,timed_endpoints,2844
 rau_pair_1ghz,wire_length_um,16351.8
+rau_pair_1ghz_eco,bench_east_pair_adds_per_kcycle,1000
+rau_pair_1ghz_eco,bench_east_single_adds_per_kcycle,500
+rau_pair_1ghz_eco,bench_east_spread_adds_per_kcycle,1000
+rau_pair_1ghz_eco,bench_west_pair_adds_per_kcycle,1000
+rau_pair_1ghz_eco,bench_west_single_adds_per_kcycle,500
+rau_pair_1ghz_eco,bench_west_spread_adds_per_kcycle,1000
+rau_pair_1ghz_eco,cell_area_um2,87.9757
+rau_pair_1ghz_eco,core_area_um2,76055.1
+rau_pair_1ghz_eco,die_area_um2,76907.8
+rau_pair_1ghz_eco,excepted_endpoints,0
+rau_pair_1ghz_eco,exceptions,2
+rau_pair_1ghz_eco,hold_slack_ns,0.026559
+rau_pair_1ghz_eco,period_ns,1
+rau_pair_1ghz_eco,power_mw,130.775
+rau_pair_1ghz_eco,setup_slack_ns,0.06813
+rau_pair_1ghz_eco,synth_cells,0
+rau_pair_1ghz_eco,timed_endpoints,2844
+rau_pair_1ghz_eco,wire_length_um,16351.8
 rau_pair_4bank,bench_east_pair_adds_per_kcycle,1000
 rau_pair_4bank,bench_east_single_adds_per_kcycle,500
 rau_pair_4bank,bench_east_spread_adds_per_kcycle,1000

@@ -1,0 +1,275 @@
+Pending sums
+============
+
+Release 1.6 mends four ways in which the release 1.5 function left combined
+sums pending for good under legal input, and measures the clock slew limit at
+every corner. The three delivered macros take the mend: ``rau_eco2`` and
+``rau_1ghz_eco`` as an ECO of both patches on release 1.2's and release 1.3's
+routed databases, and ``rau_4bank`` laid out again from the RTL. The rules are
+in the specification, section Idle flush ECO, and the interface manual,
+sections Configuration registers and Idle flush.
+
+Failing cases
+-------------
+
+``make test-pending-sums-negative`` runs the four cases of the bench program
+``pending_sums`` on the release 1.5 function at 5, 4 and 3 banks. Each fails
+with lines still pending past the bound, for example at five banks::
+
+   rewrite: all 20 lines pending in cycle 20,886 (window 2,048 written again every 1,024 cycles)
+   flag:    3 lines (bank 0 set 0, bank 1 set 2, bank 2 set 4) pending 6,000 cycles after the last flit
+   queue:   line B (bank 0 set 1) pending, 10 of 16 idle counts
+   credits: the 4 lines in sets 0 to 3 pending, 5 of 5 runs
+
+The window write loaded the epoch counter with the written value, so writes
+less than a window apart kept the epoch from advancing. The idle counter ran
+from the last ingress flit, while add-stores of earlier flits could still wait
+behind a flag store, behind same-address add-stores in a bank queue, or for
+eviction room, and a pass that started before they were written skipped their
+sets as clean. An idle period that fell due during a flag store's sweep was not
+passed on and set the fired flag all the same.
+
+Mend
+----
+
+``eco/pending_sums.patch``, applied after the idle-flush patch:
+
+- The idle count advances only in quiet cycles: no flit arriving or waiting
+  in the ingress buffer or the divide stage, the flag state idle, and every
+  bank's new ``adds_written`` high (queue empty, no pipeline stage holding an
+  add-store). Any other cycle restarts the count and clears the fired flag.
+  The sequencer's guard on the flag sweep goes, since no idle period can fall
+  due during a flag store.
+- In the cycle after a window write, the epoch counter loads the window
+  register only where the counter is 0, the window is 0 or the window is
+  below what remains; otherwise it runs on and reloads at the end of the
+  period.
+
+The first form compared the decoded window with the counter in the cycle of
+the write. The ECO on release 1.2's database then missed setup by 332.4 ps at
+SS on ``remaining_q`` and ``epoch_q`` (217.0 ps at 1 GHz), behind the ingress
+read pointer, the decode and the window's raise to its minimum. The compare
+now reads the window register a cycle later.
+
+Tests
+-----
+
+==================================== =============================================
+Check                                Result
+==================================== =============================================
+``make test-pending-sums``           every case passes at 5, 4 and 3 banks on the
+                                     mended copy (11 s); each idle case also
+                                     checks that no line leaves before the
+                                     reference cycle plus the count
+``make test-pending-sums-negative``  every case fails on the release 1.5
+                                     function with lines pending past the bound
+``make test-pending-sums-mutants``   9 of 9 planted faults of the mend caught at
+                                     every bank count they apply to; 4
+                                     equivalent ones run and are not counted
+``make test-idle-flush``,            pass; 10 of 10 planted faults caught, and
+``test-idle-flush-mutants``          ``end_before_pointer`` moves to the
+                                     equivalent ones (its reason is in its
+                                     patch: with the quiet count no write lands
+                                     in the cycle of a later start)
+sign-off benches                     the window run of seed 4 carries the rewrite
+                                     case (``+rewrite``) and the idle run the
+                                     flag, queue and credits cases (``+quiet``);
+                                     ``make eco2-bench``: 12 of 12 runs, 70.6 s
+==================================== =============================================
+
+The bench cannot see the first quiet cycle, so the idle cases allow 128
+cycles after the latest of the last flit, the flag store's departure and the
+credits' return. A mend that started its count up to about 128 cycles late
+would still pass them.
+
+ECO stages
+----------
+
+Both ECO levels cover the idle-flush patch and the pending-sums patch against
+the start's own netlist. At 850 MHz, synthesis built the line divider of the
+new netlist in another structure, and the SAT sweep could not prove the next
+state of 560 bank queue data registers (tag bits 54 to 67) equal within its
+conflict limit. Copying their cones gave 1,225 cells added, 779 removed and
+setup -240.0 ps at SS. Those registers now keep their routed cones
+(``--keep-unproven``), and the equivalence of the routed netlist with the RTL
+proves them.
+
+========================================= ==================== ====================
+Figure                                    ``rau_eco2``         ``rau_1ghz_eco``
+========================================= ==================== ====================
+start                                     release 1.2 final    release 1.3 final
+registers taken (new)                     91 (41)              91 (41)
+queue registers kept, unproven            560                  0
+cone cells, copied                        1,677, 463           1,669, 459
+routed nets read in place of cone cells   191                  212
+scan links, mean / largest distance       9.0 / 54.4 um        4.9 / 30.0 um
+chain lengths                             854 to 855           854 to 855
+new cells legalized, largest step         525, 7.16 um         515, 10.42 um
+nets routed, violations                   890, 0               902, 0
+hold repair delay cells                   8                    1
+cells added / removed / resized / moved   533 / 129 / 0 / 0    516 / 139 / 0 / 0
+========================================= ==================== ====================
+
+Flow timing of the extracted layouts (ps), before the ECO, after its stages
+and after the hold repair:
+
+============ ====== ======== ====== ======== ======== ====== ========
+Level        Corner Setup,   Setup, Setup,   Hold,    Hold,  Hold,
+                    start    ECO    repair   start    ECO    repair
+============ ====== ======== ====== ======== ======== ====== ========
+rau_eco2     SS     44.2     37.4   37.4     23.3     19.8   19.8
+rau_eco2     FF     388.9    388.7  388.7    2.3      2.3    8.4
+rau_1ghz_eco SS     14.4     14.4   14.4     24.8     21.1   24.7
+rau_1ghz_eco FF     293.0    292.9  292.9    8.1      1.1    8.2
+============ ====== ======== ====== ======== ======== ====== ========
+
+Of the patches' own ends, the worst setup is 37.4 ps at ``remaining_q[6]``
+at 850 MHz and 46.7 ps at ``remaining_q[13]`` at 1 GHz.
+
+The derivative was laid out again by its own flow: 38,659 cells after
+synthesis, setup +31.7 ps at SS after routing, then the clock slew stage and
+the hold stage (below).
+
+Clock slew
+----------
+
+The clock tree check now reads the slew at every pin of the tree in both
+modes. On the final layouts (``make signoff``'s checks):
+
+============== ======== ======== ======== ================================================
+Macro          SS (ps)  TT (ps)  FF (ps)  Worst pin
+============== ======== ======== ======== ================================================
+rau_eco2       101.4    91.4     90.8     input of an SRAM clock buffer, leaf net of 204 um
+rau_1ghz_eco   112.2    99.5     95.8     input of an SRAM clock buffer
+rau_4bank      54.6     46.9     45.9     input of a leaf buffer
+============== ======== ======== ======== ================================================
+
+The derivative's flow gained a clock slew stage before its hold stage
+(``flow_4bank/clock_slew.tcl``). Its four leaf nets over 55 ps (58.7 to
+62.4 ps at SS) each gave the SRAM clock buffer at their far end a BUFx12f of
+its own halfway from the driver. After it: no net over 55 ps, setup +35.9 ps,
+hold at FF 1.7 ps, which the hold stage brought to 8.3 ps with 20 delay cells.
+
+The same stage was tried on the two ECO macros' routed databases, whose trees
+come from releases 1.1 and 1.3, and not taken:
+
+================================================ =========== ==============
+Attempt                                          rau_eco2    rau_1ghz_eco
+================================================ =========== ==============
+none (as delivered)                              101.6       112.3
+far half of every slow net's loads behind a new  stopped on  75.7, hold at
+buffer halfway                                   an overlap  FF -11.8 ps
+                                                             (177 delay
+                                                             cells)
+SRAM clock buffers behind a new buffer next to   69.9        88.5
+the driver, other drivers resized in place
+SRAM clock buffers behind a new buffer halfway,  108.1       65.4
+other drivers resized in place
+drivers copied onto their input net, without     111.2,      167.0, 133.8
+and with a check of that net's headroom          127.7
+================================================ =========== ==============
+
+Worst slew at SS in ps over the tree's nets, from the stage's own extraction.
+The gated subtrees' root nets and long leaf nets have drivers with no room to
+grow, splitting them skews the registers behind them, and copies load the
+clock gates and the root net. The trees stay as delivered, and the slew is a
+listed miss of both ECO macros.
+
+Whole run
+---------
+
+``make signoff`` on a clean clone of commit 7e7edc3 with an empty
+``build/``, 13:33 until the work landed at 17:30 (15 cores, three lines of 5 jobs after the
+layouts):
+
+- lock: LOCK PASS (32 of 32 files); layouts 13:33:33 to 14:02:31 (29
+  minutes), both chains one after the other within themselves;
+  ``make signoff-frozen``: all three digests OK (release 1.2's ECO was
+  rebuilt with the fixed netlist edit and came out byte for byte);
+- the final DEFs equal those built in the working checkout (digests
+  compared), where the target check and scan shift simulation of the ECO
+  levels ran (below).
+
+The verdicts, as printed::
+
+   SIGNOFF PASS rau_4bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rau_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN rau_pair_1ghz_eco (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+
+No check of any run in the whole run printed FAIL or ERROR. ``rau_eco2``'s
+run was still in its
+``equiv`` check, which compares the routed netlist with the resynthesized one
+and had run 2.5 hours of SAT on the bank queues' line divider: the ECO keeps
+release 1.2's divider cones, which the new synthesis built in another
+structure. Its pair had not started. Its figures in the table come from a run
+of slack, clocks, power, ir, frozen, goals and drc alone in the working
+checkout (``build/signoff/rau_eco2.parts``), whose goals check failed only on
+the bench and outline figures that such a run does not measure.
+
+========================= ==================== ==================== ====================
+Figure                    ``rau_eco2``         ``rau_1ghz_eco``     ``rau_4bank``
+========================= ==================== ==================== ====================
+setup at SS               +51.6 ps             +21.7 ps             +48.2 ps
+hold at SS / TT / FF      +17.3 / +13.3 /      +21.7 / +15.6 /      +24.5 / +14.1 /
+                          +6.8 ps              +6.7 ps              +2.5 ps
+power at TT               55.7 mW              65.2 mW              44.7 mW
+static drop               0.82%                0.82%                0.49%
+clock slew at TT, sinks   28.7 ps              26.4 ps              29.8 ps
+mutants, control          not reported         30/30, 20/20         30/30, 18/20
+lines, branches           not reported         100%, 99.5%          100%, 99.5%
+ECO cells added /         533 / 129 / 0 / 0,   516 / 139 / 0 / 0,   --
+removed / resized /       1,210 nets           1,224 nets
+moved, nets
+========================= ==================== ==================== ====================
+
+The one branch not covered on each level is the idle counter's saturation at
+65,535 quiet cycles (``rau_flush.sv``, the else of the compare with
+``16'hFFFF``), which no run reaches.
+
+Own checks of the line (``make eco2-checks``, ``1ghz-eco-checks``,
+``deriv-checks``), each with its negative run:
+
+- routed netlists EQUIVALENT to the RTL with all patches (the equivalence
+  checker, scan held off), all three;
+- pins and pin order equal to release 1.1's (873 pins, 967 rows) on both
+  ECO macros, and to release 1.4's on the derivative (871 signal pins);
+- views: every port arc within 1.5, 1.0 and 0.5 ps of flat timing, the shared
+  edge within 0.6, 0.7 and 0.6 ps;
+- flat pair: shared edge +646.8 / +521.8 / +731.8 ps setup at SS and +57.6 /
+  +55.2 / +52.8 ps hold at FF;
+- clock tree: insertion and skew within limits on all three; slew over
+  60 ps on both ECO macros (section Clock slew), so their check fails and the
+  whole run ends with a failure;
+- target check PASS (SLVT 0%, 8.24%, 0%) and scan shift of 16 chains with
+  its negative run, the ECO levels' in the working checkout;
+- the idle flush and pending-sums tests, their negative runs and both sets of
+  planted faults.
+
+What failed or went unchecked
+-----------------------------
+
+- ``rau_eco2`` has no verdict: its sign-off's ``equiv`` check was undecided
+  when the work landed (above). In that check an undecided point fails, so the
+  level may end SIGNOFF FAIL there. Two ways out for the next run: an RTL or
+  synthesis form whose netlist keeps release 1.2's divider structure (the
+  first form of the mend did, with 50 registers taken and no queue register
+  unproven), or an ECO that copies the divider cones with timing repair. The
+  equivalence checker proves the routed netlist equal to the RTL with all
+  patches, and the sign-off's RTL check, which rests undecided points on
+  random cycles, passed on ``rau_1ghz_eco`` (904 of 42,420 compare points on
+  random cycles).
+- ``rau_pair_eco2`` did not run: it waits for its macro's report.
+  ``rau_pair_4bank``'s run was in its planted faults at landing, with no
+  failed check before them.
+- The clock slew of both ECO macros is over the limit (section Clock slew),
+  so their clock tree check fails and ``make signoff`` ends with a failure.
+- The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned
+  (its hold stage reads 8.3 ps at FF in the flow's timing).
+- In the whole run of 7e7edc3, the ECO levels' target check and scan shift
+  simulation came after their failing clock tree check in one recipe and did
+  not run; they passed on the same layouts in the working checkout, and the
+  check order is mended in e86c367.
+- ``make release`` was not run.
+- The first layouts of the mend were built by hand in the working checkout
+  before the whole run; the whole run rebuilt every layout from its commit
+  and gave the same final DEFs.
