@@ -182,7 +182,7 @@ final-targets: final views
 SIGNOFF_LINE_JOBS ?= 5
 DERIV_SIGNOFF_LAYOUTS := deriv-synth deriv-final deriv-views deriv-pair-layout deriv-bench-source
 FIVE_BANK_SIGNOFF_LAYOUTS := synth final views eco-synth eco-final grade-layout \
-  eco2-synth eco2-final eco2-views eco2-pair-layout 1ghz-eco-synth 1ghz-eco-final 1ghz-eco-views 1ghz-eco-pair-layout
+  eco2-synth eco2-final eco2-views eco2-pair-layout eco2-reference 1ghz-eco-synth 1ghz-eco-final 1ghz-eco-views 1ghz-eco-pair-layout
 
 .PHONY: signoff-lock signoff-layouts-five signoff-layouts-deriv
 signoff-lock:

@@ -122,6 +122,40 @@ $(GECO_VIEWS)/rau_views.sdc: $(GRADE_VIEWS_SDC)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The synthesized netlist that sign-off compares rau_eco2's routed netlist with. The routed netlist keeps the line
+# divider cones of release 1.2's layout for 560 bank queue registers (ECO2_KEEP_UNPROVEN), which the SAT sweep of
+# sign-off's equivalence check could not prove against the divider of the 850 MHz resynthesis in 2.5 hours. The
+# netlist given is built as an ECO in the same way: release 1.2's synthesized netlist, which release 1.2's sign-off
+# proved equal to that layout, with the cone edits of the two patches computed against it by cone_reuse.py and
+# applied by flow_eco2/reference.tcl. The level's RTL check and eco2-equiv prove the routed netlist against the RTL.
+# rau_1ghz_eco's resynthesis keeps release 1.3's divider, and its sign-off reads the resynthesized netlist itself.
+ECO2L_REFERENCE_DIR := $(ECO2L_DIR)/reference
+ECO2L_REFERENCE := $(ECO2L_REFERENCE_DIR)/rau.synth.v
+ECO2L_SIGNOFF_INPUTS := $(ECO2L_REFERENCE)
+GECO_SIGNOFF_INPUTS :=
+
+.PHONY: eco2-reference
+eco2-reference: $(ECO2L_REFERENCE)
+
+$(eval $(call content_stamp,rau_eco2.reference,flow_eco2/reference.tcl flow_eco2/cone_reuse.py flow_eco/cone_diff.py \
+  flow_eco/eco_common.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/scan.tcl $(ECO2L_OLD_SYNTH) \
+  $(ECO2L_SYNTH),$(TOOL_VERSIONS) $(ECO2L_LIBERTY) $(ECO2_KEEP_UNPROVEN)))
+
+$(ECO2L_REFERENCE): $(STAMPS)/rau_eco2.reference $(ECO2L_OLD_SYNTH) $(ECO2L_SYNTH)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "reference netlist of rau_eco2 in $(@D)"
+	@REFERENCE_STEP=start REFERENCE_DIR=$(abspath $(@D)) REFERENCE_START=$(abspath $(ECO2L_OLD_SYNTH)) \
+	  $(PHYS_RUN) flow_eco2/reference.tcl > $(@D)/start.log 2>&1 || { tail -n 20 $(@D)/start.log; exit 1; }
+	@$(PYTHON) flow_eco2/cone_reuse.py --old $(ECO2L_OLD_SYNTH) --new $(ECO2L_SYNTH) --edits $(@D)/edits.tcl \
+	  --work $(@D)/cones --liberty $(ECO2L_LIBERTY) --routed $(@D)/start.v --prefix r15_ $(ECO2_KEEP_UNPROVEN) \
+	  > $(@D)/cone_reuse.log 2>&1 || { tail -n 20 $(@D)/cone_reuse.log; exit 1; }
+	@grep -h -e "points compared" -e "keep their routed cones" -e "cells copied" $(@D)/cone_reuse.log
+	@REFERENCE_STEP=edit REFERENCE_DIR=$(abspath $(@D)) REFERENCE_START=$(abspath $(ECO2L_OLD_SYNTH)) \
+	  REFERENCE_EDITS=$(abspath $(@D)/edits.tcl) $(PHYS_RUN) flow_eco2/reference.tcl > $(@D)/edit.log 2>&1 || \
+	  { tail -n 20 $(@D)/edit.log; exit 1; }
+	@grep -h "^reference:" $(@D)/edit.log
+
 # the rules of one level
 # $(call eco2_level,PREFIX,TARGET PREFIX)
 define eco2_level
@@ -259,7 +293,7 @@ $(2)-bench: eco2-source
 # sign-off of the level and of its pair; the pair's levels check reads the level's report of the same run
 .PHONY: signoff-$(2) signoff-$(2)-checks signoff-pair-$(2) release-$(2) release-pair-$(2)
 
-signoff-$(2): $(2)-final
+signoff-$(2): $(2)-final $($(1)_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/$($(1)_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$($(1)_NAME).full
 
 signoff-$(2)-checks: $(2)-checks
@@ -269,7 +303,7 @@ signoff-pair-$(2): signoff-$(2) $(2)-pair-layout
 	$(SIGNOFF) run signoff/$(subst rau_,rau_pair_,$($(1)_NAME)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
 	  --out build/signoff/$(subst rau_,rau_pair_,$($(1)_NAME)).full
 
-release-$(2):
+release-$(2): $($(1)_SIGNOFF_INPUTS)
 	$(SIGNOFF) run signoff/$($(1)_NAME).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$($(1)_NAME).release
 
 release-pair-$(2):

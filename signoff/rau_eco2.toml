@@ -3,11 +3,12 @@ design = "designs/rau_eco2.json"
 # the last query of the RTL proof needs about an hour on the routed netlist, and its time-out is 2 minutes times this
 patience = 40
 
-# the copy of the frozen RTL with the exception-status, idle-flush and pending-sums patches, resynthesized with the
-# 850 MHz settings, and release 1.2's routed macro after the ECO of the last two patches and the hold repair on its
-# routed database
+# the synthesized netlist of the copy of the frozen RTL with the exception-status, idle-flush and pending-sums
+# patches, built as an ECO: release 1.2's synthesized netlist with the cone edits of the last two patches
+# (flow_eco2/eco2.mk, eco2-reference, which says why), and release 1.2's routed macro after the ECO of those two
+# patches and the hold repair on its routed database
 [files]
-synth = "build/rau_eco2/synth/rau.synth.v"
+synth = "build/rau_eco2/reference/rau.synth.v"
 def = "build/rau_eco2/final/rau.def"
 gds = "build/rau_eco2/final/rau.gds"
 
