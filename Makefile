@@ -97,7 +97,7 @@ help:
 	@echo "make model         protocol and pipeline models"
 	@echo "make all           every stage above, the layout to GDS and the hand-off views"
 	@echo "make views         hand-off views of rau: LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, pin order"
-	@echo "make signoff       the levels of release 1.5 (rau_eco2, rau_1ghz_eco, rau_4bank and their pairs) from the sources,"
+	@echo "make signoff       the levels of release 1.6 (rau_eco2, rau_1ghz_eco, rau_4bank and their pairs) from the sources,"
 	@echo "                   the sign-off command on each and the own checks, after the digests of releases 1.1 to 1.3"
 	@echo "make release       the release bars on the signed-off layouts of those six levels"
 	@echo "make eco-synth     the exception-status patch applied to a copy of the frozen RTL, and synthesized"
@@ -170,9 +170,10 @@ final-targets: final views
 	  --liberty $(foreach corner,SS TT FF,$(VIEWS_DIR)/rau_$(corner).lib)
 
 
-# The levels that chip integration takes are the idle-flush fix on release 1.2's macro (rau_eco2), on release 1.3's
-# grade (rau_1ghz_eco) and in the four-bank derivative (rau_4bank), with their pairs. Every layout is built first,
-# and the three release layouts that the fix starts from are checked against their digests. The three lines then
+# The levels that chip integration takes are the idle-flush and pending-sums patches on release 1.2's macro
+# (rau_eco2), on release 1.3's grade (rau_1ghz_eco) and in the four-bank derivative (rau_4bank), with their pairs.
+# Every layout is built first, and the three release layouts that the patches start from are checked against their
+# digests. The three lines then
 # run side by side, each sign-off run on SIGNOFF_LINE_JOBS cores, the macro's run before its pair's, since the
 # pair's levels check reads its report. A macro's run needs 15 to 24 GB in its first 25 minutes, and about 8 GB
 # while its RTL check runs on one core, so the lines start their macro runs some 15 minutes apart: the derivative's

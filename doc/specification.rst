@@ -900,6 +900,19 @@ speed grade's hold repair stage on the routed and extracted database (section
 1 GHz speed grade), which pads every end under 8 ps at SS, TT and FF. Release
 1.2 left 1.7 ps at FF on ``rau_eco``; the stage brings it past 5 ps.
 
+Sign-off proves each ECO macro's routed netlist equal to a synthesized
+netlist of the patched RTL. For ``rau_1ghz_eco`` that is the resynthesized
+netlist. For ``rau_eco2`` the 850 MHz resynthesis builds the bank queues' line
+divider in another structure than release 1.2's layout, whose cones the ECO
+keeps for 560 bank queue data registers where its SAT sweep leaves them
+unproven, and sign-off's SAT sweep left the same registers undecided.
+``rau_eco2``'s synthesized netlist is therefore built as an ECO as well:
+release 1.2's synthesized netlist, which release 1.2's sign-off proved equal
+to its layout, with the cone edits of the two patches computed against it in
+the same way (``make eco2-reference``). Sign-off's RTL check and the
+project's equivalence run prove the routed netlist against the RTL with all
+three patches.
+
 The two ECO macros keep the clock trees of the layouts they start from. The
 project's clock tree check reads slews over 60 ps at the inputs of SRAM clock
 buffers and at clock gates on long leaf nets of those trees (101.4 ps and

@@ -128,7 +128,8 @@ $(GECO_VIEWS)/rau_views.sdc: $(GRADE_VIEWS_SDC)
 # netlist given is built as an ECO in the same way: release 1.2's synthesized netlist, which release 1.2's sign-off
 # proved equal to that layout, with the cone edits of the two patches computed against it by cone_reuse.py and
 # applied by flow_eco2/reference.tcl. The level's RTL check and eco2-equiv prove the routed netlist against the RTL.
-# rau_1ghz_eco's resynthesis keeps release 1.3's divider, and its sign-off reads the resynthesized netlist itself.
+# The sweep proves rau_1ghz_eco's resynthesized divider equal to release 1.3's (no register kept unproven), and its
+# sign-off reads the resynthesized netlist itself.
 ECO2L_REFERENCE_DIR := $(ECO2L_DIR)/reference
 ECO2L_REFERENCE := $(ECO2L_REFERENCE_DIR)/rau.synth.v
 ECO2L_SIGNOFF_INPUTS := $(ECO2L_REFERENCE)

@@ -245,19 +245,67 @@ Own checks of the line (``make eco2-checks``, ``1ghz-eco-checks``,
 - the idle flush and pending-sums tests, their negative runs and both sets of
   planted faults.
 
+Sign-off of ``rau_eco2`` against an ECO-built netlist
+------------------------------------------------------
+
+The undecided check was read from the whole run's files: the miter that
+``equiv`` left for SAT (77 kB, after the sweeps at lower conflict limits) held
+the next state of the bank queue data registers, whose cones the ECO keeps
+from release 1.2 (``--keep-unproven``) and which the 850 MHz resynthesis
+builds through another line divider. Sign-off's RTL check of the same run had
+ended and rested 915 compare points on random cycles.
+
+Commit ec8d7d8 gives ``rau_eco2``'s sign-off a synthesized netlist built as
+an ECO (``make eco2-reference``): release 1.2's synthesized netlist, which
+release 1.2's sign-off proved equal to its layout, with the cone edits of the
+two patches computed against it by ``cone_reuse.py`` (same old and new
+netlists, same ``--keep-unproven``) and applied by
+``flow_eco2/reference.tcl``:
+
+========================================= ====================
+Figure                                    reference netlist
+========================================= ====================
+registers taken (new)                     91 (41)
+queue registers kept, unproven            560
+cone cells copied                         501 of 1,677
+nets of the start read in their place     266
+cells added / removed                     542 / 126
+cells                                     50,115
+========================================= ====================
+
+The reference was first written in the whole run's clone by the commands of
+the rule, typed out; ``make eco2-reference`` in the working checkout then
+wrote the same file (compared with ``cmp``), in 18 minutes, nearly all of it
+the SAT sweep of ``cone_reuse.py``. A run of ``size`` and ``equiv`` alone on
+the whole run's layout passed in 31 and 51 s.
+
+The whole sign-off then ran in the whole run's clone at ec8d7d8 (layouts and
+their stamps unchanged since 7e7edc3), with 5 jobs, 18:36 to 19:20::
+
+   SIGNOFF PASS rau_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- equiv: 466 of 466 outputs, 13,678 of 13,678 registers' next states,
+  clocks and resets and 920 of 920 macro inputs proved equal to the
+  synthesized netlist (502 s);
+- rtl: 12,763 of 13,678 next states proved equal to the RTL, 0 differences
+  in 64 random runs of 20,000 cycles; 915 of 42,420 compare points rest on
+  those cycles (911 bank queue data registers, three of the divide stage's
+  held bank bits, one adder register);
+- setup +51.6 ps at SS; hold +17.3 / +13.3 / +6.8 ps at SS / TT / FF; 55.7 mW;
+  0.82% (5.7 mV); clock slew at TT 28.7 ps at the sinks; mutants 30 of 30
+  and 20 of 20; lines 100%, branches 99.5%; frozen: no change beyond the 129
+  listed cells; goals 533 / 129 / 0 / 0 and 1,210 nets; DRC on 71 of 352
+  windows.
+
 What failed or went unchecked
 -----------------------------
 
-- ``rau_eco2`` has no verdict: its sign-off's ``equiv`` check was undecided
-  when the work landed (above). In that check an undecided point fails, so the
-  level may end SIGNOFF FAIL there. Two ways out for the next run: an RTL or
-  synthesis form whose netlist keeps release 1.2's divider structure (the
-  first form of the mend did, with 50 registers taken and no queue register
-  unproven), or an ECO that copies the divider cones with timing repair. The
-  equivalence checker proves the routed netlist equal to the RTL with all
-  patches, and the sign-off's RTL check, which rests undecided points on
-  random cycles, passed on ``rau_1ghz_eco`` (904 of 42,420 compare points on
-  random cycles).
+- In the whole run, ``rau_eco2``'s sign-off had no verdict: its ``equiv``
+  check against the resynthesized netlist was undecided when the work landed.
+  It passed against the ECO-built netlist (section above). Sign-off's RTL
+  check rests 915 (``rau_eco2``) and 904 (``rau_1ghz_eco``) compare points
+  on random cycles; the equivalence checker proves both routed netlists equal
+  to the RTL with all patches.
 - ``rau_pair_eco2`` did not run: it waits for its macro's report.
   ``rau_pair_4bank``'s run was in its planted faults at landing, with no
   failed check before them.

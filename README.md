@@ -55,16 +55,20 @@ and in `runs/`.
 
 The figures of the three macros come from the whole run of release 1.6:
 `make signoff` on a clean clone of commit 7e7edc3 with an empty `build/`,
-with `--record` (run record Pending sums, `runs/pending_sums.rst`). The target
+with `--record` (run record Pending sums, `runs/pending_sums.rst`).
+`rau_eco2`'s sign-off, which had no verdict in that run, and the array checks
+of `rau_eco2` and `rau_4bank` ran afterwards in the same clone at commit
+ec8d7d8, on the same layouts, with `rau_eco2` compared against its ECO-built
+synthesized netlist (specification, section Idle flush ECO). The target
 check and scan shift simulation of the two ECO macros, which that commit's
 check order left unrun after their clock tree check failed, ran on the same
 layouts (equal DEF digests) in the working checkout.
 
 | Target | Specification | `rau_eco2` | `rau_1ghz_eco` | `rau_4bank` | Status |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | no verdict: the whole run's sign-off was still in its equiv check at landing (below); a run of slack, clocks, power, ir, frozen and drc alone passed them | PASS, 29 passed | PASS, 28 passed | met |
+| sign-off | SIGNOFF PASS | PASS, 29 passed (ec8d7d8) | PASS, 29 passed | PASS, 28 passed | met |
 | outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | release 1.2's, kept (frozen check) | release 1.3's, kept | 190.080 x 136.890 um, 54.85% at its freeze | met |
-| setup at SS | no negative slack at the level's period | +51.6 ps at 1,176 ps (partial run) | +21.7 ps at 1,000 ps | +48.2 ps at 1,176 ps | met |
+| setup at SS | no negative slack at the level's period | +51.6 ps at 1,176 ps | +21.7 ps at 1,000 ps | +48.2 ps at 1,176 ps | met |
 | hold at SS, TT and FF | no negative slack; 5 ps at FF planned | +17.3, +13.3, +6.8 ps | +21.7, +15.6, +6.7 ps | +24.5, +14.1, +2.5 ps | met; the derivative's FF hold is under the planned 5 ps |
 | clock tree, insertion / skew | at most 350 / 80 ps, SRAM pins included | SS 271.0 / 73.6, TT 207.3 / 56.8, FF 172.1 / 49.3 ps | SS 267.8 / 63.8, TT 195.8 / 46.3, FF 158.1 / 38.8 ps | SS 250.2 / 63.5, TT 181.6 / 44.0, FF 144.4 / 34.1 ps | met |
 | clock slew at SS, TT and FF | at most 60 ps | 101.4, 91.4, 90.8 ps at the input of an SRAM clock buffer (28.7 ps at TT at the sinks, sign-off) | 112.2, 99.5, 95.8 ps at the input of an SRAM clock buffer (26.4 ps at TT at the sinks) | 54.6, 46.9, 45.9 ps | missed by both ECO macros |
@@ -75,8 +79,8 @@ layouts (equal DEF digests) in the working checkout.
 | longest pending time, idle flush bound | 2 W + 16,384 + 64 cycles; C + 256 + N + 64 from the first quiet cycle | bench programs `pending_sums` and `idle_restart` in the window and idle runs | same | same | met |
 | SLVT share | at most 28% of cells | 0% | 8.24% (4,791 of 58,137) | 0% | met |
 | Liberty views | within 10 ps of flat timing | port arcs within 1.5 ps, shared edge within 0.6 ps | port arcs within 1.0 ps, shared edge within 0.7 ps | port arcs within 0.5 ps, shared edge within 0.6 ps | met |
-| mutants, coverage | 85% / 70%, 90% lines and branches | not recorded: the run had no report at landing | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 18/20, 100% lines, 99.5% branches | met |
-| equivalence | netlist equal to the synthesized netlist and to the RTL | open: the sign-off's equiv check (routed netlist against the resynthesized one) was undecided after 2.5 hours at landing; the routed netlist is EQUIVALENT to the RTL with all patches (equivalence checker) | pass, 904 of 42,420 compare points on random cycles (bank queue data registers), routed netlist equal to the RTL with all patches | pass, every compare point proved | met |
+| mutants, coverage | 85% / 70%, 90% lines and branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 18/20, 100% lines, 99.5% branches | met |
+| equivalence | netlist equal to the synthesized netlist and to the RTL | pass against the ECO-built synthesized netlist (every compare point proved), 915 of 42,420 RTL compare points on random cycles (911 of them bank queue data registers), routed netlist equal to the RTL with all patches | pass, 904 of 42,420 compare points on random cycles (bank queue data registers), routed netlist equal to the RTL with all patches | pass, every compare point proved | met |
 | ECO size | goals from the patches | 533 cells added, 129 removed, 0 resized, 0 moved, 1,210 nets | 516 cells added, 139 removed, 0 resized, 0 moved, 1,224 nets | laid out again | met |
 | power at TT on the workload | none | 55.7 mW | 65.2 mW at 1 GHz | 44.7 mW | recorded |
 | shared edge of two instances, flat | meet timing, no electrical violation | setup +646.8 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.8 ps at SS, hold +52.8 ps at FF | met flat |
@@ -91,7 +95,7 @@ layouts (equal DEF digests) in the working checkout.
 - `make release` (the release bars) has not been run on the six levels of this release.
 - The bench cannot see the first quiet cycle of an idle period, so the idle flush cases allow 128 cycles for the block to become quiet after the later of the last flit, a flag store's departure and the credits' return; a count that started up to about 128 cycles late would pass them. The bound's condition on flits that follow the idle period (interface manual, section Idle flush; design review DR-68) is not run in the bench.
 - The bench programs run inside the window and idle runs of each level (`+rewrite`, `+restart`, `+quiet`), not as runs of their own, because the sign-off command takes at most 12 runs and every level has 12.
-- The bank queue data registers of both ECO macros keep their routed cones where the ECO's SAT sweep gave up on the resynthesized line divider; the sign-off's RTL check rests 904 compare points on random cycles (the same registers), and `make eco2-checks` and `1ghz-eco-checks` prove the routed netlists equal to the RTL.
+- `rau_eco2`'s bank queue data registers keep their routed cones where the ECO's SAT sweep gave up on the resynthesized line divider, so its sign-off compares the routed netlist with an ECO-built synthesized netlist (release 1.2's, with the patches' cone edits; `make eco2-reference`) rather than the resynthesized one, against which 2.5 hours of SAT decided nothing. The sign-off's RTL check rests 915 (`rau_eco2`) and 904 (`rau_1ghz_eco`) compare points on random cycles (most of them bank queue data registers), and `make eco2-checks` and `1ghz-eco-checks` prove the routed netlists equal to the RTL.
 - SRAM figures rest on typical-only views and are estimates, and DRC and LVS see the SRAMs as black boxes. The DRC deck reads a sample of the windows in each run.
 
 ## Building and testing
