@@ -57,8 +57,8 @@
       "+west=mixed +east=mixed +seed=2 +heavy +banks=5",
       "+west=reset +east=mixed +seed=3 +banks=5",
       "+west=mixed +east=reset +seed=4 +banks=5",
-      "+west=window +east=idle +seed=4 +every_bank +banks=5",
-      "+west=idle +east=window +seed=10 +every_bank +banks=5",
+      "+west=window +east=idle +seed=4 +every_bank +restart +quiet +banks=5",
+      "+west=idle +east=window +seed=10 +every_bank +restart +quiet +banks=5",
       "+west=models +east=fp +seed=8 +banks=5",
       "+west=fp +east=models +seed=9 +banks=5",
       "+west=collide +east=flags +seed=5 +banks=5",
