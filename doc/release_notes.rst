@@ -83,12 +83,17 @@ power at TT        55.7 mW               65.2 mW               44.7 mW
 static drop        0.82%                 0.82%                 0.49%
 ECO size           533 / 129 / 0 / 0     516 / 139 / 0 / 0     --
 neighbour window   -646 to +57 ps        -521 to +55 ps        -731 to +52 ps
+array check        OPEN, 28 passed,      OPEN, 28 passed,      FAIL, 27 passed:
+                   parasitics (tool)     parasitics (tool)     faults (compile
+                   (ec8d7d8)                                   time-out), record
+                                                               (ec8d7d8)
 ================== ===================== ===================== =====================
 
 ``rau_eco2``'s whole-run sign-off had not ended at landing (its equiv check
 against the resynthesized netlist); its sign-off ran again in the same clone
 at commit ec8d7d8, on the same layout, against the ECO-built synthesized
-netlist, and gave the figures above.
+netlist, and gave the figures above. The array checks of ``rau_eco2`` and
+``rau_4bank`` ran there too, after the whole run.
 
 Open
 ~~~~
@@ -96,7 +101,15 @@ Open
 - The clock slew of both ECO macros, over the specification's 60 ps at the
   inputs of SRAM clock buffers on long leaf nets.
 - The derivative's hold at FF, +2.5 ps against the 5 ps planned.
-- The array checks' parasitics tool rows, and ``make release``.
+- The array checks' parasitics tool rows. ``rau_pair_4bank``'s run failed
+  on its planted faults, whose benches hit the compile time-out under load,
+  and on its record, since it ran without ``--record``.
+- Two mutants survive the five-bank pair benches: the adder's rounding-carry
+  term, and ``flush_again`` stuck at 0 in one bank, which the pairs' idle runs
+  now catch with ``+restart +quiet`` (own run with the fault planted); the
+  mutant draw has not run again.
+- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone (SIGNOFF
+  PASS, 30 passed on each), not on ``rau_4bank`` or the pairs.
 
 Release 1.5
 -----------

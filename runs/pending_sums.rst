@@ -297,6 +297,75 @@ their stamps unchanged since 7e7edc3), with 5 jobs, 18:36 to 19:20::
   listed cells; goals 533 / 129 / 0 / 0 and 1,210 nets; DRC on 71 of 352
   windows.
 
+The release bars (``signoff run ... --release``, as ``make release-eco2`` and
+``release-1ghz-eco`` run them) then ran in the same clone with 4 jobs, on
+``rau_eco2`` from 20:04 to 20:53 and on ``rau_1ghz_eco`` from 21:56 to
+22:54, each comparing its figures with those recorded::
+
+   SIGNOFF PASS rau_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rau_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``rau_4bank``'s and the pairs' release runs were not made.
+
+Array checks after the whole run
+--------------------------------
+
+Both ran in the same clone, with 5 jobs each, beside ``rau_eco2``'s run and
+each other: ``rau_pair_4bank`` from 18:07 (its whole-run run had been stopped
+in its planted faults at landing), and ``rau_pair_eco2`` from 19:22, once
+``rau_eco2``'s report said PASS::
+
+   SIGNOFF OPEN rau_pair_eco2 (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+   SIGNOFF FAIL rau_pair_4bank (not signed off): 27 passed; failed: faults, record; open: parasitics; not applicable: frozen, antenna, rebuilt, goals
+
+==================== ==================== ====================
+Figure               ``rau_pair_eco2``    ``rau_pair_4bank``
+==================== ==================== ====================
+setup at SS          +139.1 ps            +225.9 ps
+hold at SS / TT / FF +64.5 / +41.8 /      +62.8 / +41.0 /
+                     +26.4 ps             +27.4 ps
+power at TT          111.7 mW             89.7 mW
+static drop          0.12%                0.14%
+planted faults       4 of 4 caught        none decided (below)
+mutants, control     29/30, 19/20         30/30, 20/20
+==================== ==================== ====================
+
+``rau_pair_4bank`` failed on two checks that say nothing of the design. In
+``faults``, the bench of every planted fault and of the clean copy hit the
+60-minute compile time-out of the derivative's pair bench, with three
+sign-off runs and a release run compiling beside it ("bench does not run
+without the fault either"); release 1.4's run of the same bench caught all
+five. In ``record``, the run had been started by hand without ``--record``,
+so it compared its setup (+225.9 ps) with the figure recorded for release
+1.5's layout (+286.1 ps); its rows in ``runs/signoff.csv`` are still release
+1.5's.
+
+The parasitics row is the array checks' standing tool row: 272 of 2,668
+loaded nets, the shared-edge nets that join by abutment, have no wire at the
+pair level (``tb/pending``); ``make pair-flat-timing`` stands in.
+
+Two mutants survived ``rau_pair_eco2``'s bench, as they had survived
+``rau_pair_1ghz_eco``'s in the whole run (same draw): mutant 22, the
+rounding-carry term of the adder, which the locked pair bench does not reach
+(the derivative's own pair bench catches it, section Four-bank derivative of
+the release notes of 1.4), and mutant 107, ``flush_again`` stuck at 0 as the
+condition of ``flush_last`` in bank 1 of the east instance: a start that meets
+a running pass then does not extend it. The pair's idle runs did not carry
+the idle-restart and quiet cases that the macro benches carry. Planted by
+hand into a copy of the patched RTL (bank 1 of the east instance only,
+selected by its instance path), the fault passed the idle run as configured
+(``+west=window +east=idle +seed=4 +every_bank``) and failed it with
+``+restart +quiet`` added ("idle restart first: 1 of 37 lines still pending
+373 cycles after the last flit"); the unmutated copy passed both idle runs
+with ``+restart +quiet`` at 1,176 ps and 1,000 ps. The two five-bank pairs'
+idle runs carry ``+restart +quiet`` from commit 08e4f0e; the
+pair runs above ran before it.
+
+With the new idle runs, ``signoff run signoff/rau_pair_eco2.toml --only
+lock,design,bench`` in the working checkout passed: 15 of 15 bench items, 12
+runs BENCH PASS, 802 s. The mutant draw and the full pair runs were not run
+again.
+
 What failed or went unchecked
 -----------------------------
 
@@ -306,9 +375,15 @@ What failed or went unchecked
   check rests 915 (``rau_eco2``) and 904 (``rau_1ghz_eco``) compare points
   on random cycles; the equivalence checker proves both routed netlists equal
   to the RTL with all patches.
-- ``rau_pair_eco2`` did not run: it waits for its macro's report.
-  ``rau_pair_4bank``'s run was in its planted faults at landing, with no
-  failed check before them.
+- In the whole run, ``rau_pair_eco2`` did not run and ``rau_pair_4bank``
+  was in its planted faults at landing. After it, ``rau_pair_eco2`` ended
+  SIGNOFF OPEN on its parasitics tool row alone, and ``rau_pair_4bank``
+  SIGNOFF FAIL on its planted faults (compile time-outs under load) and its
+  record (run without ``--record``); a whole run of that pair with
+  ``--record`` on an unloaded machine is still to be made.
+- Mutant 22 (the adder's rounding-carry term) survives the locked five-bank
+  pair bench; mutant 107 is caught by the pairs' idle runs since 08e4f0e in
+  an own run, but the pairs' mutant draws have not run again.
 - The clock slew of both ECO macros is over the limit (section Clock slew),
   so their clock tree check fails and ``make signoff`` ends with a failure.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned
@@ -317,7 +392,7 @@ What failed or went unchecked
   simulation came after their failing clock tree check in one recipe and did
   not run; they passed on the same layouts in the working checkout, and the
   check order is mended in e86c367.
-- ``make release`` was not run.
+- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone.
 - The first layouts of the mend were built by hand in the working checkout
   before the whole run; the whole run rebuilt every layout from its commit
   and gave the same final DEFs.

@@ -77,18 +77,18 @@ rau_eco,wire_length_um,567803
 rau_eco2,bench_pair_adds_per_kcycle,1000
 rau_eco2,bench_single_adds_per_kcycle,500
 rau_eco2,bench_spread_adds_per_kcycle,1000
-rau_eco2,cell_area_um2,9385.28
+rau_eco2,cell_area_um2,9392.16
 rau_eco2,core_area_um2,32448.1
 rau_eco2,die_area_um2,33242.4
 rau_eco2,excepted_endpoints,0
 rau_eco2,exceptions,2
-rau_eco2,hold_slack_ns,0.006714
+rau_eco2,hold_slack_ns,0.006758
 rau_eco2,period_ns,1.176
-rau_eco2,power_mw,55.6859
-rau_eco2,setup_slack_ns,0.052408
-rau_eco2,synth_cells,49472
-rau_eco2,timed_endpoints,57656
-rau_eco2,wire_length_um,571539
+rau_eco2,power_mw,55.6926
+rau_eco2,setup_slack_ns,0.051569
+rau_eco2,synth_cells,50105
+rau_eco2,timed_endpoints,57660
+rau_eco2,wire_length_um,573115
 rau_pair,bench_east_pair_adds_per_kcycle,1000
 rau_pair,bench_east_single_adds_per_kcycle,500
 rau_pair,bench_east_spread_adds_per_kcycle,1000
@@ -190,9 +190,10 @@ rau_pair_eco2,core_area_um2,76055.1
 rau_pair_eco2,die_area_um2,76907.8
 rau_pair_eco2,excepted_endpoints,0
 rau_pair_eco2,exceptions,2
-rau_pair_eco2,hold_slack_ns,0.026447
+rau_pair_eco2,hold_slack_ns,0.026395
 rau_pair_eco2,period_ns,1.176
-rau_pair_eco2,setup_slack_ns,0.234403
+rau_pair_eco2,power_mw,111.69
+rau_pair_eco2,setup_slack_ns,0.139107
 rau_pair_eco2,synth_cells,0
 rau_pair_eco2,timed_endpoints,2844
 rau_pair_eco2,wire_length_um,16351.8

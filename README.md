@@ -84,15 +84,16 @@ layouts (equal DEF digests) in the working checkout.
 | ECO size | goals from the patches | 533 cells added, 129 removed, 0 resized, 0 moved, 1,210 nets | 516 cells added, 139 removed, 0 resized, 0 moved, 1,224 nets | laid out again | met |
 | power at TT on the workload | none | 55.7 mW | 65.2 mW at 1 GHz | 44.7 mW | recorded |
 | shared edge of two instances, flat | meet timing, no electrical violation | setup +646.8 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.8 ps at SS, hold +52.8 ps at FF | met flat |
-| array check | SIGNOFF PASS | not run: it waits for its macro's report | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +68.1 ps SS, +26.6 ps FF, 130.8 mW, 0.14% | no verdict: its planted faults were still running at landing, and none of its finished checks had failed | open |
+| array check | SIGNOFF PASS | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +139.1 ps SS, +26.4 ps FF, 111.7 mW, 0.12% (ec8d7d8) | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +68.1 ps SS, +26.6 ps FF, 130.8 mW, 0.14% | FAIL, 27 passed: faults (every fault's bench and the clean bench hit the compile time-out under load) and record (run started without `--record`); +225.9 ps SS, +27.4 ps FF, 89.7 mW, 0.14% (ec8d7d8) | open |
 
 ## Open items
 
 - Clock slew: the trees that `rau_eco2` and `rau_1ghz_eco` keep from releases 1.1 and 1.3 exceed the specification's 60 ps at the inputs of SRAM clock buffers on long leaf nets and at clock gates (101.4 ps and 112.2 ps at SS), so the project's clock tree check fails on both and `make signoff` ends with a failure. Repairs on their routed databases (splits, drivers resized in place or copied) were tried and left 65 to 167 ps or skewed the registers behind them (run record Pending sums); the trees are delivered as they are. The derivative meets the limit after its clock slew stage.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned at FF (its flow's hold stage reads 8.3 ps).
-- No array check of this release has a verdict but `rau_pair_1ghz_eco`'s, SIGNOFF OPEN on its parasitics tool row alone. `rau_pair_4bank`'s run was in its planted faults when the work landed, and `rau_pair_eco2` had not started, since it reads `rau_eco2`'s report.
+- `rau_pair_4bank` ended SIGNOFF FAIL on two checks that say nothing of the design: its planted faults, whose benches (the clean one included) hit the 60-minute compile time-out with three sign-off runs beside them, and its record, since the run was started without `--record` and compared against release 1.5's layout; its rows in `runs/signoff.csv` are still release 1.5's. A whole run of the pair with `--record` on an unloaded machine is still to be made.
+- Two mutants survive the five-bank pair benches (`rau_pair_eco2`, `rau_pair_1ghz_eco`): the adder's rounding-carry term, which the locked pair bench has no program for (the derivative's pair bench catches it), and `flush_again` stuck at 0 in one bank of the east instance. The pairs' idle runs now carry `+restart +quiet`, which catch the second in an own run with the fault planted; the pair sign-offs of this release ran before that change, and the mutant draw has not run again.
 - The array checks are open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in.
-- `make release` (the release bars) has not been run on the six levels of this release.
+- `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). `rau_4bank`'s was not run. The pairs cannot pass it while their parasitics tool rows stand.
 - The bench cannot see the first quiet cycle of an idle period, so the idle flush cases allow 128 cycles for the block to become quiet after the later of the last flit, a flag store's departure and the credits' return; a count that started up to about 128 cycles late would pass them. The bound's condition on flits that follow the idle period (interface manual, section Idle flush; design review DR-68) is not run in the bench.
 - The bench programs run inside the window and idle runs of each level (`+rewrite`, `+restart`, `+quiet`), not as runs of their own, because the sign-off command takes at most 12 runs and every level has 12.
 - `rau_eco2`'s bank queue data registers keep their routed cones where the ECO's SAT sweep gave up on the resynthesized line divider, so its sign-off compares the routed netlist with an ECO-built synthesized netlist (release 1.2's, with the patches' cone edits; `make eco2-reference`) rather than the resynthesized one, against which 2.5 hours of SAT decided nothing. The sign-off's RTL check rests 915 (`rau_eco2`) and 904 (`rau_1ghz_eco`) compare points on random cycles (most of them bank queue data registers), and `make eco2-checks` and `1ghz-eco-checks` prove the routed netlists equal to the RTL.
