@@ -1,5 +1,9 @@
 include = "signoff/rau_pair_4bank.limits.toml"
 design = "designs/rau_pair_4bank.json"
+# the derivative's pair bench compiled for over 50 minutes on one core (one file of the testbench's programs), and
+# each planted fault compiles it again; with the patience of 3 that the command took unset, that compile timed out
+# at 60 minutes, and every time-out is multiplied by this
+patience = 10
 
 # port and clock buffers alone; every register is inside the two instances of rau_4bank
 cells = 1199
