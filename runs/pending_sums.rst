@@ -340,6 +340,14 @@ so it compared its setup (+225.9 ps) with the figure recorded for release
 1.5's layout (+286.1 ps); its rows in ``runs/signoff.csv`` are still release
 1.5's.
 
+A run of the planted faults alone (``--only faults``, 22:29 to 23:35, the
+machine's load about five) timed out in the same way on all five faults:
+single files of the bench compiled for over 50 minutes on one core, and the
+command's patience of 3 gives the compile 60 minutes. The run was stopped
+before its clean bench ended. ``signoff/rau_pair_4bank.toml`` sets patience
+to 10 from commit 4c1af36; the pair's whole run with it and with
+``--record`` is still to be made.
+
 The parasitics row is the array checks' standing tool row: 272 of 2,668
 loaded nets, the shared-edge nets that join by abutment, have no wire at the
 pair level (``tb/pending``); ``make pair-flat-timing`` stands in.

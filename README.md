@@ -90,7 +90,7 @@ layouts (equal DEF digests) in the working checkout.
 
 - Clock slew: the trees that `rau_eco2` and `rau_1ghz_eco` keep from releases 1.1 and 1.3 exceed the specification's 60 ps at the inputs of SRAM clock buffers on long leaf nets and at clock gates (101.4 ps and 112.2 ps at SS), so the project's clock tree check fails on both and `make signoff` ends with a failure. Repairs on their routed databases (splits, drivers resized in place or copied) were tried and left 65 to 167 ps or skewed the registers behind them (run record Pending sums); the trees are delivered as they are. The derivative meets the limit after its clock slew stage.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned at FF (its flow's hold stage reads 8.3 ps).
-- `rau_pair_4bank` ended SIGNOFF FAIL on two checks that say nothing of the design: its planted faults, whose benches (the clean one included) hit the 60-minute compile time-out with three sign-off runs beside them, and its record, since the run was started without `--record` and compared against release 1.5's layout; its rows in `runs/signoff.csv` are still release 1.5's. A whole run of the pair with `--record` on an unloaded machine is still to be made.
+- `rau_pair_4bank` ended SIGNOFF FAIL on two checks that say nothing of the design: its planted faults, whose benches (the clean one included) hit the 60-minute compile time-out with three sign-off runs beside them, and its record, since the run was started without `--record` and compared against release 1.5's layout; its rows in `runs/signoff.csv` are still release 1.5's. A run of the faults alone timed out the same way, since single files of the derivative's pair bench compile for over 50 minutes; the pair's configuration now sets patience 10 (commit 4c1af36), and its whole run with `--record` is still to be made.
 - Two mutants survive the five-bank pair benches (`rau_pair_eco2`, `rau_pair_1ghz_eco`): the adder's rounding-carry term, which the locked pair bench has no program for (the derivative's pair bench catches it), and `flush_again` stuck at 0 in one bank of the east instance. The pairs' idle runs now carry `+restart +quiet`, which catch the second in an own run with the fault planted; the pair sign-offs of this release ran before that change, and the mutant draw has not run again.
 - The array checks are open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in.
 - `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). `rau_4bank`'s was not run. The pairs cannot pass it while their parasitics tool rows stand.
