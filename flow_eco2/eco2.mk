@@ -157,6 +157,9 @@ $(ECO2L_REFERENCE): $(STAMPS)/rau_eco2.reference $(ECO2L_OLD_SYNTH) $(ECO2L_SYNT
 	  { tail -n 20 $(@D)/edit.log; exit 1; }
 	@grep -h "^reference:" $(@D)/edit.log
 
+# the clock slew stage's target over the tree's nets, 5 ps inside the specification's limit of 60 ps
+ECO2_CLOCK_SLEW_TARGET := 55.0
+
 # the rules of one level
 # $(call eco2_level,PREFIX,TARGET PREFIX)
 define eco2_level
@@ -172,17 +175,35 @@ $(2)-edits: $(2)-start $($(1)_SYNTH)
 $(2)-stages: $(2)-start $($(1)_SYNTH)
 	$($(1)_STAGE_MAKE) eco-layout
 
+# The clock slew stage reads the ECO's final database and its extraction and writes 9_clock_slew in the level's
+# hold folder (flow_eco2/clock_slew.tcl says what it mends and how).
+$$(eval $$(call content_stamp,$(subst /,_,$($(1)_HOLD)).9_clock_slew,flow_eco2/clock_slew.tcl $($(1)_SETTINGS) \
+  $(PHYS_COMMON) $(FLOW_DIR)/corners.tcl $($(1)_FUNC_SDC) $(SDC_HELPER) $(PHYS_HOOK) \
+  $(STAMPS)/$(subst /,_,$($(1)_PHYS)).eco_final,$(PHYS_WORDS) CLOCK_SLEW_TARGET=$(ECO2_CLOCK_SLEW_TARGET)))
+
+$($(1)_HOLD)/9_clock_slew.odb: $(STAMPS)/$(subst /,_,$($(1)_HOLD)).9_clock_slew
+	@mkdir -p $($(1)_HOLD)/logs $($(1)_HOLD)/reports
+	@echo "$($(1)_NAME): 9_clock_slew"
+	@PHYS_DIR=$(abspath $($(1)_HOLD)) RAU_FUNC_SDC=$(abspath $($(1)_FUNC_SDC)) PHYS_SETTINGS=$(abspath $($(1)_SETTINGS)) \
+	  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK))) CLOCK_SLEW_START=$(abspath $($(1)_PHYS))/eco_final \
+	  CLOCK_SLEW_TARGET=$(ECO2_CLOCK_SLEW_TARGET) $(PHYS_RUN) flow_eco2/clock_slew.tcl \
+	  > $($(1)_HOLD)/logs/9_clock_slew.log 2>&1 || { tail -n 40 $($(1)_HOLD)/logs/9_clock_slew.log; \
+	  echo "$($(1)_NAME): 9_clock_slew failed, see $($(1)_HOLD)/logs/9_clock_slew.log"; exit 1; }
+	@grep "clock slew: [0-9]" $($(1)_HOLD)/reports/9_clock_slew.rpt
+
+$($(1)_HOLD)/9_clock_slew.spef $($(1)_HOLD)/9_clock_slew.def: $($(1)_HOLD)/9_clock_slew.odb ;
+
 # The repair stage reads 9_finish.odb and 9_finish.spef of its folder and writes 10_hold_eco there; in the level's
-# hold folder these are links to the ECO's final database and its extraction.
+# hold folder these are links to the clock slew stage's database and its extraction.
 $$(eval $$(call content_stamp,$(subst /,_,$($(1)_HOLD)).10_hold_eco,flow_1ghz/hold_eco.tcl $($(1)_SETTINGS) \
   $(PHYS_COMMON) $(FLOW_DIR)/corners.tcl $($(1)_FUNC_SDC) $(SDC_HELPER) $(PHYS_HOOK) \
-  $(STAMPS)/$(subst /,_,$($(1)_PHYS)).eco_final,$(PHYS_WORDS)))
+  $(STAMPS)/$(subst /,_,$($(1)_HOLD)).9_clock_slew,$(PHYS_WORDS)))
 
-$($(1)_HOLD)/10_hold_eco.odb: $(STAMPS)/$(subst /,_,$($(1)_HOLD)).10_hold_eco
+$($(1)_HOLD)/10_hold_eco.odb: $(STAMPS)/$(subst /,_,$($(1)_HOLD)).10_hold_eco $($(1)_HOLD)/9_clock_slew.odb
 	@mkdir -p $($(1)_HOLD)/logs $($(1)_HOLD)/reports
 	@echo "$($(1)_NAME): 10_hold_eco"
-	@ln -sfn ../phys/eco_final.odb $($(1)_HOLD)/9_finish.odb
-	@ln -sfn ../phys/eco_final.spef $($(1)_HOLD)/9_finish.spef
+	@ln -sfn 9_clock_slew.odb $($(1)_HOLD)/9_finish.odb
+	@ln -sfn 9_clock_slew.spef $($(1)_HOLD)/9_finish.spef
 	@PHYS_DIR=$(abspath $($(1)_HOLD)) RAU_FUNC_SDC=$(abspath $($(1)_FUNC_SDC)) PHYS_SETTINGS=$(abspath $($(1)_SETTINGS)) \
 	  $(if $(PHYS_HOOK),PHYS_HOOK=$(abspath $(PHYS_HOOK))) $(PHYS_RUN) flow_1ghz/hold_eco.tcl \
 	  > $($(1)_HOLD)/logs/10_hold_eco.log 2>&1 || { tail -n 40 $($(1)_HOLD)/logs/10_hold_eco.log; \
@@ -221,10 +242,10 @@ $($(1)_FINAL)/rau.def: $($(1)_HOLD)/10_hold_eco.def
 endif
 
 $($(1)_SUMMARY): flow_eco2/level_summary.py flow_eco/summary.py $($(1)_START_DEF) $($(1)_PHYS)/eco_final.def \
-    $($(1)_HOLD)/10_hold_eco.def $($(1)_HOLD)/reports/timing_final_func.rpt $($(1)_HOLD)/reports/timing_final_shift.rpt
+    $($(1)_HOLD)/9_clock_slew.def $($(1)_HOLD)/10_hold_eco.def $($(1)_HOLD)/reports/timing_final_func.rpt $($(1)_HOLD)/reports/timing_final_shift.rpt
 	@mkdir -p $$(@D)
 	@$(PYTHON) flow_eco2/level_summary.py --name $($(1)_NAME) --start $($(1)_START_DEF) --eco $($(1)_PHYS)/eco_final.def \
-	  --final $($(1)_HOLD)/10_hold_eco.def --eco-reports $($(1)_PHYS)/reports --hold-reports $($(1)_HOLD)/reports --out $$@
+	  --slew $($(1)_HOLD)/9_clock_slew.def --final $($(1)_HOLD)/10_hold_eco.def --eco-reports $($(1)_PHYS)/reports --hold-reports $($(1)_HOLD)/reports --out $$@
 	@cat $$@
 
 $(2)-layout: $(2)-hold

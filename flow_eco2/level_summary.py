@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summary of an ECO level of release 1.5: the ECO stages and the hold repair after them, against the routed
+"""Summary of an ECO level: the ECO stages, the clock slew stage and the hold repair after them, against the routed
 layout that the level starts from."""
 
 import argparse
@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--start", required=True, help="final DEF of the level the ECO starts from")
     parser.add_argument("--eco", required=True, help="DEF after the ECO stages")
+    parser.add_argument("--slew", required=True, help="DEF after the clock slew stage")
     parser.add_argument("--final", required=True, help="DEF after the hold repair")
     parser.add_argument("--eco-reports", required=True, help="reports of the ECO stages")
     parser.add_argument("--hold-reports", required=True, help="reports of the hold repair and its timing")
@@ -53,12 +54,15 @@ def main():
 
     start = eco_summary.read_def(arguments.start)
     eco = eco_summary.read_def(arguments.eco)
+    slew = eco_summary.read_def(arguments.slew)
     final = eco_summary.read_def(arguments.final)
     at_eco = compare(start, eco)
+    at_slew = compare(start, slew)
     at_final = compare(start, final)
-    hold_cells = sorted(set(final[0]) - set(eco[0]))
+    slew_cells = sorted(set(slew[0]) - set(eco[0]))
+    hold_cells = sorted(set(final[0]) - set(slew[0]))
 
-    out = [f"{arguments.name}: ECO stages, then hold repair, against {arguments.start}"]
+    out = [f"{arguments.name}: ECO stages, then clock slew stage and hold repair, against {arguments.start}"]
     cone_log = os.path.join(arguments.eco_reports, "..", "logs", "cone_diff.log")
     if os.path.exists(cone_log):
         out.extend(line for line in eco_summary.lines_of(cone_log, "cone_")
@@ -69,13 +73,19 @@ def main():
         out.extend(eco_summary.lines_of(scan_log, "eco: scan links") + eco_summary.lines_of(scan_log, "eco: drive repair"))
     out.extend(eco_summary.lines_of(os.path.join(arguments.eco_reports, "eco_3_place.rpt"), "eco:"))
     out.extend(eco_summary.lines_of(os.path.join(arguments.eco_reports, "eco_4_route.rpt"), "eco:"))
+    slew_lines = [line for line in eco_summary.lines_of(os.path.join(arguments.hold_reports, "9_clock_slew.rpt"),
+                                                        "clock slew: ") if re.match(r"clock slew: \d", line)]
+    if len(slew_lines) != 2:
+        raise SystemExit(f"level_summary: {len(slew_lines)} summary lines in the clock slew report, 2 expected")
+    out.extend(slew_lines)
     out.extend(eco_summary.lines_of(os.path.join(arguments.hold_reports, "10_hold_eco.rpt"), "hold eco:"))
-    for stage, figures in (("after the ECO stages", at_eco), ("after the hold repair", at_final)):
+    for stage, figures in (("after the ECO stages", at_eco), ("after the clock slew stage", at_slew),
+                           ("after the hold repair", at_final)):
         out.append(f"{arguments.name}: {stage}, cells added {len(figures['added'])}, removed {len(figures['removed'])}, "
                    f"resized {len(figures['resized'])}, moved {len(figures['moved'])}; nets rerouted "
                    f"{len(figures['rerouted'])}, new nets {len(figures['new_nets'])}, nets gone "
                    f"{len(figures['gone_nets'])}")
-    out.append(f"{arguments.name}: the hold repair added {len(hold_cells)} cells")
+    out.append(f"{arguments.name}: the clock slew stage added {len(slew_cells)} cells, the hold repair {len(hold_cells)}")
     if at_final["removed"]:
         out.append(f"{arguments.name}: removed " + " ".join(at_final["removed"]))
     if at_final["resized"]:
