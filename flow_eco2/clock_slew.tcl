@@ -4,11 +4,13 @@
 # grid and clock tree). Each round mends the nets over the target at SS, TT or FF by cells added in free sites, or
 # by a larger driver in place; no placed cell moves. It then routes the touched nets again and extracts again.
 #
-# - Leaf nets whose far loads are the buffers in front of SRAM clock pins: those buffers stand beside their SRAM, up
-#   to 120 um of wire from the leaf driver round the SRAMs, and the long wire slows the edge at them. Each such
-#   buffer, or each group of them within 30 um of one another, gets a chain of repeaters along the shortest path
-#   round the SRAMs (a search on a 1 um grid): the first 20 um from the driver, so that the driver's net keeps
-#   little of the way, the others at most 50 um apart. A net that a repeater drives gets no second chain.
+# - Leaf nets that drive buffers in front of SRAM clock pins: those buffers stand beside their SRAM, up to 120 um of
+#   wire from the leaf driver round the SRAMs, and the long wire slows the edge at them. Each such buffer, or each
+#   group of them within 30 um of one another, gets a chain of repeaters along the shortest path round the SRAMs (a
+#   search on a 1 um grid): the first 20 um from the driver (a third of the way on a short path), so that the
+#   driver's net keeps little of the way, the others at most 50 um apart. The SRAM clock buffers near the driver get
+#   theirs too: left on a net made lighter, their SRAM clock pins, the earliest sinks, would arrive earlier still
+#   and widen the skew. A net that a repeater drives gets no second chain.
 # - Any other net: its driver takes the next larger buffer where that cell fits in the free sites at the same
 #   origin; failing that, the loads farthest from the driver (beyond two thirds of the farthest distance and within
 #   40 um of the farthest load) get a buffer of their own on the way to them, 20 um from the driver. Buffers in front
@@ -46,8 +48,6 @@ set dbu [$block getDbUnitsPerMicron]
 set repeater_cell BUFx12f_ASAP7_75t_L
 set far_cell BUFx12f_ASAP7_75t_L
 set ladder {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-# SRAM clock buffers nearer than this to the driver, in um of Manhattan distance, are left on the net
-set sram_near 40.0
 # SRAM clock buffers within this of one another share a repeater
 set sram_group 30.0
 # the SRAM clock buffers' repeaters: the first this far along the path from the driver (um, at most a third of the
@@ -313,12 +313,11 @@ for {set round 1} {$round <= $rounds && [llength $slow] > 0} {incr round} {
     set driver_inst [$driver getInst]
     lassign [iterm_location $driver] driver_x driver_y
 
-    # the far SRAM clock buffers, in groups that lie close together
+    # the SRAM clock buffers, in groups that lie close together
     set groups {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![drives_sram_clock [$iterm getInst]]} continue
       lassign [iterm_location $iterm] x y
-      if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) < $sram_near} continue
       set placed 0
       for {set i 0} {$i < [llength $groups]} {incr i} {
         lassign [lindex $groups $i] gx gy members
