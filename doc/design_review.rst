@@ -23,7 +23,7 @@ specification and the RTL, and the test or run that covers it.
    "DR-1", "high", "A sweep clears a line while later add-stores carry forwarded copies of it, so a sum leaves twice or is lost", "A sweep is a bank operation under the issue and forwarding rules and leaves an empty line in WB", "bank pipeline model (data check); bench run test=window"
    "DR-2", "high", "Sweeps push a lone add-store past its eight-cycle write", "Only a flag store holds ingress, add-stores win the port, sweeps write no SRAM and do not delay a lone add-store", "latency test at 3, 4 and 5 banks with idle-flush and aging sweeps: 7th edge with 4 banks, 8th with 3 and 5"
    "DR-3", "high", "A reset of one instance clears the through bus and breaks it for the tiles further east", "The through-bus registers have no reset", "bench run test=reset compares every through-bus cycle; pair bench run test=resets (each instance reset alone in mid-traffic, the bus checked in every cycle), which catches a bus cleared in reset (fault through_reset)"
-   "DR-4", "high", "Hold on the shared edge of two instances at FF is hidden by each instance's own run", "Minimum delay of zero on both through-bus ports, so each instance holds its own half", "flat pair timing at SS, TT and FF (make pair-flat-timing): shared-edge hold +57.6 ps at FF; views check of the 272 shared-edge paths"
+   "DR-4", "high", "Hold on the shared edge of two instances at FF is hidden by each instance's own run", "Minimum delay of zero on both through-bus ports, so each instance holds its own half", "flat pair timing at SS, TT and FF (make pair-flat-timing): shared-edge hold +53.7 ps at FF on rau_eco2; views check of the 272 shared-edge paths"
    "DR-5", "medium", "Egress credits returned just after reset are lost in the reset tree", "Link ends reset from the pin register, eg_credit captured without reset", "bench run test=reset; link model (fault: counter on the tree, liveness violated)"
    "DR-6", "medium", "The age epoch wraps before a busy bank's sweeper comes round", "Read-only sweeps, a pass within 16,384 cycles, smallest window 2,048 (4,096 with 3 banks)", "bench run test=window; bank unit test (pass of 15,441 to 15,500 cycles under a blocking stream)"
    "DR-7", "medium", "The bank columns do not fit the width, and five banks do not fit at all", "Side-by-side columns for 3 and 4 banks, tag SRAM under data SRAM for 5", "floorplan check in CI; placement of 4 and 5 banks (run record Bank count)"

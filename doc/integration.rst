@@ -149,22 +149,22 @@ Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
                                    of the mean register   pin of the tree (ps)
                                    arrival (ps)
 ====== ================ ========== ====================== ====================
-SS     271.0            73.6       35.3                   101.4
-TT     207.3            56.8       22.7                   91.4
-FF     172.1            49.3       16.0                   90.8
+SS     279.9            74.5       25.6                   54.6
+TT     211.0            57.9       16.3                   46.3
+FF     173.1            49.9       11.5                   43.4
 ====== ================ ========== ====================== ====================
 
-The slew misses the specification's 60 ps at the inputs of the SRAM clock
-buffers at the far end of three long leaf nets, in the tree that ``rau_eco2``
-keeps from release 1.1's layout; the register and SRAM clock pins themselves
-stay under 35 ps on that tree.
+The tree is release 1.1's, with the repeaters that the ECO's clock slew
+stage added in front of the SRAM clock buffers on long leaf nets and in
+front of the far loads of some gated subtrees (specification, section Idle
+flush ECO, ECO steps).
 
 The timing models carry this insertion delay inside their arcs, so the level
 above times the macro from its ``clk`` pin. A level whose own ports face the
 registers of the instances, as the router's do, counts its port budgets from
 their mean clock arrival: ``rau_pair`` does this with a virtual clock whose
 latency is the mean arrival at the registers of both instances, timed flat at
-each corner (SS 289.2 ps, TT 215.7 ps, FF 174.8 ps for two ``rau_eco2``
+each corner (SS 288.3 ps, TT 215.1 ps, FF 174.3 ps for two ``rau_eco2``
 instances, which includes the pair's own clock buffers).
 
 Clock offset between neighbours
@@ -186,16 +186,16 @@ hold) is already taken from these slacks.
 ===== ====== ========================== =========================
 Mode  Corner Shared edge setup (ps)     Shared edge hold (ps)
 ===== ====== ========================== =========================
-func  SS     646.8                      154.0
-func  TT     798.6                      93.1
-func  FF     884.8                      57.6
-shift SS     9,470.8                    154.0
-shift FF     9,708.8                    57.6
+func  SS     643.3                      134.8
+func  TT     795.4                      83.7
+func  FF     882.1                      53.7
+shift SS     9,467.3                    134.8
+shift FF     9,706.1                    53.7
 ===== ====== ========================== =========================
 
-The offset allowed between neighbours is therefore -646 ps <= *d* <= +57 ps.
-The east instance may be clocked up to 57 ps later than its west neighbour,
-which hold at FF limits, and up to 646 ps earlier. The chip tree must keep
+The offset allowed between neighbours is therefore -643 ps <= *d* <= +53 ps.
+The east instance may be clocked up to 53 ps later than its west neighbour,
+which hold at FF limits, and up to 643 ps earlier. The chip tree must keep
 every pair of neighbours inside that window. The window is one-sided about
 zero, so a tree that delays the clock from west to east along a row uses up
 the hold side first.
@@ -358,15 +358,15 @@ Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
                                    of the mean register   pin of the tree (ps)
                                    arrival (ps)
 ====== ================ ========== ====================== ====================
-SS     267.8            63.8       33.3                   112.2
-TT     195.8            46.3       20.9                   99.5
-FF     158.1            38.8       14.2                   95.8
+SS     279.5            74.8       18.2                   58.8
+TT     205.7            53.5       10.5                   45.9
+FF     165.0            42.3       6.7                    42.6
 ====== ================ ========== ====================== ====================
 
-The slew misses the specification's 60 ps at the input of an SRAM clock
-buffer on a long leaf net of the tree kept from release 1.3's layout. The mean
-register arrival of two abutted ``rau_1ghz_eco`` instances, timed flat, is
-291.2 ps at SS, 216.4 ps at TT and 174.7 ps at FF. Flat timing of the pair
+The tree is release 1.3's, with the repeaters of the ECO's clock slew stage,
+as for ``rau_eco2``. The mean register arrival of two abutted
+``rau_1ghz_eco`` instances, timed flat, is 290.6 ps at SS, 216.2 ps at TT and
+174.5 ps at FF. Flat timing of the pair
 (``make 1ghz-eco-checks``) gives the shared edge +521.8 ps of setup at SS and
 +55.2 ps of hold at FF (+83.7 ps at TT), so the offset between neighbouring
 grade instances must stay within -521 ps <= *d* <= +55 ps. Only two grade
@@ -476,24 +476,22 @@ allowed between two abutted instances of it, from their flat timing:
 Macro          Corner Insertion    Skew (ps)  SRAM lead  Clock      Shared edge setup /
                       (ps)                    (ps)       slew (ps)  hold (ps)
 ============== ====== ============ ========== ========== ========== ===================
-rau_eco2       SS     271.0        73.6       35.3       101.4      646.8 / 154.0
-rau_eco2       TT     207.3        56.8       22.7       91.4       798.6 / 93.1
-rau_eco2       FF     172.1        49.3       16.0       90.8       884.8 / 57.6
-rau_1ghz_eco   SS     267.8        63.8       33.3       112.2      521.8 / 129.8
-rau_1ghz_eco   TT     195.8        46.3       20.9       99.5       662.1 / 83.7
-rau_1ghz_eco   FF     158.1        38.8       14.2       95.8       740.1 / 55.2
+rau_eco2       SS     279.9        74.5       25.6       54.6       643.3 / 134.8
+rau_eco2       TT     211.0        57.9       16.3       46.3       795.4 / 83.7
+rau_eco2       FF     173.1        49.9       11.5       43.4       882.1 / 53.7
+rau_1ghz_eco   SS     279.5        74.8       18.2       58.8       521.8 / 129.8
+rau_1ghz_eco   TT     205.7        53.5       10.5       45.9       662.1 / 83.7
+rau_1ghz_eco   FF     165.0        42.3       6.7        42.6       740.0 / 55.2
 rau_4bank      SS     250.2        63.5       34.5       54.6       731.8 / 117.3
 rau_4bank      TT     181.6        44.0       23.1       46.9       861.0 / 78.9
 rau_4bank      FF     144.4        34.1       17.0       45.9       931.9 / 52.8
 ============== ====== ============ ========== ========== ========== ===================
 
 The clock offset *d* between neighbours (section Clock offset between
-neighbours) must stay within -646 ps <= *d* <= +57 ps for ``rau_eco2``,
+neighbours) must stay within -643 ps <= *d* <= +53 ps for ``rau_eco2``,
 -521 ps <= *d* <= +55 ps for ``rau_1ghz_eco`` and -731 ps <= *d* <= +52 ps for
-``rau_4bank``. The clock slew of ``rau_eco2`` and ``rau_1ghz_eco`` is over the
-specification's 60 ps at the inputs of SRAM clock buffers on long leaf nets
-of the trees kept from their starts; the register and SRAM clock pins stay
-below it.
+``rau_4bank``. Every macro's clock slew is within the specification's 60 ps
+at SS, TT and FF in both modes.
 
 Idle flush and window writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

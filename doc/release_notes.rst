@@ -20,20 +20,24 @@ DR-88):
   period falls due during a flag store, which leaves in cycle 265 at every
   idle count;
 - the project's clock tree check reads the slew at every pin of the tree in
-  both modes and fails over the limit, and ``make signoff`` fails with it.
+  both modes and fails over the limit, and ``make signoff`` fails with it;
+  the two ECO macros, whose trees were over it, gain a clock slew stage
+  before their hold stage.
 
 The mend is delivered in the same three macros as release 1.5, with the same
 cells, pins, pin order and outlines:
 
 - ``rau_eco2``: the idle-flush and pending-sums patches as a functional ECO on
-  release 1.2's routed macro, five banks at 850 MHz;
+  release 1.2's routed macro, five banks at 850 MHz, with a clock slew stage
+  and a hold stage after it;
 - ``rau_1ghz_eco``: the same ECO on release 1.3's routed 1 GHz grade;
 - ``rau_4bank``: the four-bank derivative laid out again from the RTL with all
   three patches, with a clock slew stage before its hold stage.
 
-The macros of release 1.5 carry the four faults and are superseded. Both ECO
-macros keep the clock trees of their starts, whose slew at the inputs of some
-SRAM clock buffers is over the limit (a listed miss, below).
+The macros of release 1.5 carry the four faults and are superseded. The ECO
+macros' trees are those of their starts with the repeaters and buffers that
+the clock slew stage adds, so the clock arrival at the SRAM clock pins and
+behind some gated subtrees moves; the timing models carry it.
 
 Changes since 1.5
 ~~~~~~~~~~~~~~~~~
@@ -59,6 +63,13 @@ Changes since 1.5
   the resynthesized divider decided nothing.
 - The clock tree check reads the slew at every pin in the functional and
   shift modes; the derivative's flow gains a clock slew stage.
+- The ECO levels gain a clock slew stage of their own
+  (``flow_eco2/clock_slew.tcl``) between the ECO's finish stage and the hold
+  stage: each SRAM clock buffer on a slow clock net gets a chain of repeaters
+  along the shortest path round the SRAMs, the first 20 um from the driver,
+  and other slow nets a larger driver in place or a buffer near the driver for
+  their farthest loads. It adds 15 buffers and resizes 5 on ``rau_eco2``,
+  adds 28 and resizes 1 on ``rau_1ghz_eco``, and moves nothing.
 - ``make signoff`` runs each line past a failed step, and its two layout
   chains build their goals in order, which an empty ``build/`` needs.
 - The interface manual, the specification (section Idle flush ECO), the
@@ -68,48 +79,47 @@ Changes since 1.5
 Figures
 ~~~~~~~
 
-From the whole run, ``make signoff`` on a clean clone of commit 7e7edc3 with
-an empty ``build/`` (run record Pending sums):
+``rau_4bank`` from the whole run, ``make signoff`` on a clean clone of commit
+7e7edc3 with an empty ``build/`` (run record Pending sums); the two ECO
+macros laid out again with the clock slew stage and signed off with
+``--record`` in the working checkout at commit 3c669da (same run record,
+section Clock slew stage of the ECO levels):
 
 ================== ===================== ===================== =====================
 Figure             ``rau_eco2``          ``rau_1ghz_eco``      ``rau_4bank``
 ================== ===================== ===================== =====================
 verdict            SIGNOFF PASS, 29      SIGNOFF PASS, 29      SIGNOFF PASS, 28
-                   passed (ec8d7d8)      passed                passed
-setup at SS        +51.6 ps              +21.7 ps              +48.2 ps
-hold at FF         +6.8 ps               +6.7 ps               +2.5 ps
-clock slew, tree   101.4 ps at SS        112.2 ps at SS        54.6 ps at SS
-power at TT        55.7 mW               65.2 mW               44.7 mW
+                   passed                passed                passed
+setup at SS        +48.1 ps              +21.7 ps              +48.2 ps
+hold at FF         +5.8 ps               +5.6 ps               +2.5 ps
+clock slew, tree   54.6 ps at SS         58.8 ps at SS         54.6 ps at SS
+clock skew at SS   74.5 ps               74.8 ps               63.5 ps
+power at TT        55.8 mW               65.3 mW               44.7 mW
 static drop        0.82%                 0.82%                 0.49%
-ECO size           533 / 129 / 0 / 0     516 / 139 / 0 / 0     --
-neighbour window   -646 to +57 ps        -521 to +55 ps        -731 to +52 ps
-array check        OPEN, 28 passed,      OPEN, 28 passed,      FAIL, 27 passed:
-                   parasitics (tool)     parasitics (tool)     faults (compile
-                   (ec8d7d8)                                   time-out), record
-                                                               (ec8d7d8)
+ECO size           749 / 129 / 5 / 0     749 / 139 / 1 / 0     --
+neighbour window   -643 to +53 ps        -521 to +55 ps        -731 to +52 ps
+array check        not run on this       not run on this       FAIL, 27 passed:
+                   layout; before the    layout; before the    faults (compile
+                   clock slew stage:     clock slew stage:     time-out), record
+                   OPEN, 28 passed,      OPEN, 28 passed,      (ec8d7d8)
+                   parasitics (tool)     parasitics (tool)
 ================== ===================== ===================== =====================
-
-``rau_eco2``'s whole-run sign-off had not ended at landing (its equiv check
-against the resynthesized netlist); its sign-off ran again in the same clone
-at commit ec8d7d8, on the same layout, against the ECO-built synthesized
-netlist, and gave the figures above. The array checks of ``rau_eco2`` and
-``rau_4bank`` ran there too, after the whole run.
 
 Open
 ~~~~
 
-- The clock slew of both ECO macros, over the specification's 60 ps at the
-  inputs of SRAM clock buffers on long leaf nets.
 - The derivative's hold at FF, +2.5 ps against the 5 ps planned.
 - The array checks' parasitics tool rows. ``rau_pair_4bank``'s run failed
   on its planted faults, whose benches hit the compile time-out under load,
-  and on its record, since it ran without ``--record``.
+  and on its record, since it ran without ``--record``. The ECO macros' array
+  checks have not run on their layouts with the clock slew stage.
 - Two mutants survive the five-bank pair benches: the adder's rounding-carry
   term, and ``flush_again`` stuck at 0 in one bank, which the pairs' idle runs
   now catch with ``+restart +quiet`` (own run with the fault planted); the
   mutant draw has not run again.
-- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone (SIGNOFF
-  PASS, 30 passed on each), not on ``rau_4bank`` or the pairs.
+- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone, on their
+  layouts before the clock slew stage (SIGNOFF PASS, 30 passed on each), not
+  on their present layouts, ``rau_4bank`` or the pairs.
 
 Release 1.5
 -----------

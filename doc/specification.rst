@@ -884,11 +884,12 @@ window write, delayed), the quiet term (about eight gates a bank and ten at
 the top), the restart of the 16-bit idle counter (about 50 gates) and the
 epoch counter's compare and load (about 150 gates), about 260 cells, and
 replaces the old next-state logic of the idle counter, the fired flag and the
-epoch counter, about 150 gates. The hold stage adds up to about 60 delay
-cells. Both patches together are about 660 cells added and 225 removed. The
-ECO's goals, about twice these counts, bound the cells added at 1,300,
-removed at 450, resized at 50 (the hold repair only), moved at 0 and the nets
-rerouted at 3,000.
+epoch counter, about 150 gates. Both patches together are about 660 cells
+added and 225 removed. The ECO's goals, about twice these counts, bound the
+cells added at 1,300, removed at 450, resized at 50, moved at 0 and the nets
+rerouted at 3,000. The clock slew stage and the hold stage after the patches
+(section ECO steps) add about 15 to 30 clock buffers and about 210 delay
+cells within those bounds, and only the clock slew stage resizes.
 
 ECO steps
 ~~~~~~~~~
@@ -896,9 +897,10 @@ ECO steps
 The steps are those of the exception-status ECO (section Exception status
 ECO), on release 1.2's routed database for ``rau_eco2`` and on release 1.3's
 for ``rau_1ghz_eco``, each with the netlist of its own grade, followed by the
-speed grade's hold repair stage on the routed and extracted database (section
-1 GHz speed grade), which pads every end under 8 ps at SS, TT and FF. Release
-1.2 left 1.7 ps at FF on ``rau_eco``; the stage brings it past 5 ps.
+clock slew stage below and the speed grade's hold repair stage on the routed
+and extracted database (section 1 GHz speed grade), which pads every end
+under 8 ps at SS, TT and FF. Release 1.2 left 1.7 ps at FF on ``rau_eco``;
+the stage brings it past 5 ps.
 
 Sign-off proves each ECO macro's routed netlist equal to a synthesized
 netlist of the patched RTL. For ``rau_1ghz_eco`` that is the resynthesized
@@ -913,13 +915,24 @@ the same way (``make eco2-reference``). Sign-off's RTL check and the
 project's equivalence run prove the routed netlist against the RTL with all
 three patches.
 
-The two ECO macros keep the clock trees of the layouts they start from. The
-project's clock tree check reads slews over 60 ps at the inputs of SRAM clock
-buffers and at clock gates on long leaf nets of those trees (101.4 ps and
-112.2 ps at SS), while on release 1.1's layout, whose tree ``rau_eco2``
-keeps, every register and SRAM clock pin stays under 35 ps. Splitting those nets or copying their drivers on the
-routed databases skewed the registers behind them or loaded the nets above
-them, so the trees are delivered as they are and the slew is a listed miss.
+The two ECO macros start from the clock trees of the layouts they replace,
+which carry slews over the limit at the buffers in front of far SRAM clock
+pins and on the root nets of some gated subtrees (101.6 ps for ``rau_eco2``
+and 112.3 ps for ``rau_1ghz_eco`` at SS, by the flow's extraction). Between
+the ECO's finish stage and the hold stage, a clock slew stage
+(``flow_eco2/clock_slew.tcl``) mends every clock net over 55 ps at SS, TT or
+FF on the routed database, in up to three rounds of placement in free sites,
+routing and extraction. Each SRAM clock buffer on such a net gets a chain of
+repeaters along the shortest path round the SRAMs, the first 20 um from the
+net's driver and the others at most 50 um apart, so that the driver's net
+keeps little of the way. Any other such net gets the next larger driver in
+place where it fits, or else a buffer near the driver for its farthest loads.
+No placed cell moves. The stage adds 15 buffers and makes 5 larger on
+``rau_eco2``, and adds 28 and makes 1 larger on ``rau_1ghz_eco``. The SRAM
+clock pins, the earliest sinks, move by -12 to +34 ps and -6 to +46 ps at SS
+respectively, so the hold stage after it pads about 210 paths on each. The
+project's clock tree check on the final layouts reads at most 54.6 ps and
+58.8 ps of slew at SS, with skews of 74.5 ps and 74.8 ps at SS.
 
 The derivative is laid out by its own flow (section Four-bank derivative)
 from the RTL with all three patches, with every signal pin placed from release

@@ -171,9 +171,127 @@ and with a check of that net's headroom          127.7
 
 Worst slew at SS in ps over the tree's nets, from the stage's own extraction.
 The gated subtrees' root nets and long leaf nets have drivers with no room to
-grow, splitting them skews the registers behind them, and copies load the
-clock gates and the root net. The trees stay as delivered, and the slew is a
-listed miss of both ECO macros.
+grow, splitting them skewed the registers behind them, and copies loaded the
+clock gates and the root net. The release 1.6 whole run (section Whole run)
+delivered the trees as they were, with the slew a listed miss.
+
+Clock slew stage of the ECO levels
+----------------------------------
+
+The slow nets were read pin by pin on ``rau_eco2``'s final layout of the
+whole run (driver, loads, positions, wire). Four nets were over 60 ps at SS:
+three leaf nets whose far load is the buffer in front of an SRAM clock pin,
+74 to 115 um of wire from a BUFx12f that also drives 7 to 9 clock gates and
+two tree buffers (101.6, 97.9 and 77.4 ps at that buffer, 48.9 to 69.8 ps at
+the driver's own output), and one level-4 net with a BUFx8 driver (62.1 ps).
+``rau_1ghz_eco`` had three such leaf nets with two or three SRAM clock buffers
+each (112.3, 103.9 and 88.4 ps, drivers at 72.7 to 76.8 ps) and seven gated
+subtree roots at 60.9 to 65.3 ps. The edge is slow at the far loads because
+of the wire, and at the drivers because the far loads and their wire hang on
+them.
+
+``flow_eco2/clock_slew.tcl`` runs on each level between the ECO's finish
+stage and the hold stage. How each version fared on the whole run's ECO
+databases, by the stage's own extraction (nets over 55 ps at SS, TT or FF
+after three rounds, and the worst of them):
+
+========================================== ======================== ========================
+Version                                    rau_eco2                 rau_1ghz_eco
+========================================== ======================== ========================
+the derivative's stage as it is (repeater  8 nets, 108.1 ps: the    not run
+halfway on the straight line)              point fell in an SRAM
+repeater halfway on an L path checked at   0 nets, but far-load     3 nets, 62.8 ps; SRAM
+its own point only; far loads' buffer a    buffers put in front of  pins up to +58.6 ps
+fifth of the way from them                 repeaters: SRAM pin
+                                           +52.9 ps
+repeater halfway on a path round the SRAMs 3 nets, 75.4 ps; SRAM    3 nets, 65.1 ps; SRAM
+on a 1 um grid with 2 um margins, which    pin +86.6 ps             pins up to +83.7 ps
+closed the channels between the SRAMs
+L path moved out of the SRAMs; far loads   2 nets, 110.1 ps at a    3 nets, 89.1 ps at a
+in one cluster, repeaters never taken      repeater's input         repeater's input
+repeater halfway on a path round the SRAMs 3 nets, 74.4 ps at a     3 nets, 72.5 ps at a
+through the channels                       repeater's input         repeater's input
+chain of repeaters, the first 20 um from   2 nets, 63.4 ps: far-    0 nets
+the driver, the others 50 um apart         load buffers chained
+far loads' buffer 20 um from the driver,   0 nets, setup 34.4 ps    1 net, 58.9 ps; clock
+never taken again                                                   tree check: skew at SS
+                                                                    94.7 ps
+a chain for the SRAM clock buffers near    unchanged                1 net, 58.8 ps; skew at
+the driver as well                                                  SS 74.8 ps
+========================================== ======================== ========================
+
+The repeater's input stayed slow for as long as it stood halfway: the driver
+was already at 50 to 77 ps and half the wire came on top. Put 20 um from the
+driver, the repeater takes the wire off the driver's net. On
+``rau_1ghz_eco``, leaving the tag SRAM clock buffers of banks 0 and 1 on
+driver nets that the stage made lighter brought their SRAM clock pins, the
+earliest sinks, 20 and 26 ps earlier, so the skew rose past the limit; with
+their own repeaters they stay within 6 ps of the start.
+
+The last version is in the flow (commits 0e205a9, 3c669da). Built by ``make
+eco2-layout`` and ``make 1ghz-eco-layout`` in the working checkout at commit
+3c669da, from the whole run's ECO databases:
+
+============================= ======================== ========================
+Figure                        rau_eco2                 rau_1ghz_eco
+============================= ======================== ========================
+clock nets over 55 ps before  11                       12
+buffers added, resized        15, 5                    28, 1
+SRAM clock pins moved at SS   -11.9 to +33.7 ps        -5.6 to +45.6 ps
+after the stage, flow timing  setup 34.4 ps, hold at   setup 14.4 ps, hold at
+                              FF -8.6 ps               FF -2.8 ps
+hold stage                    209 delay cells, hold    212 delay cells, hold
+                              24.3 / 13.5 / 8.1 ps     25.7 / 15.4 / 8.0 ps
+                              SS / TT / FF, setup      SS / TT / FF, setup
+                              34.4 ps                  14.3 ps
+ECO size against the start    749 added, 129 removed,  755 added, 139 removed,
+                              5 resized, 0 moved       1 resized, 0 moved
+clock tree check, insertion   279.9 / 211.0 / 173.1    279.5 / 205.7 / 165.0
+SS / TT / FF (ps)
+skew SS / TT / FF (ps)        74.5 / 57.9 / 49.9       74.8 / 53.5 / 42.3
+SRAM lead SS / TT / FF (ps)   25.6 / 16.3 / 11.5       18.2 / 10.5 / 6.7
+slew SS / TT / FF (ps), both  54.6 / 46.3 / 43.4       58.8 / 45.9 / 42.6
+modes
+============================= ======================== ========================
+
+The flow's setup at SS before the stage was 37.4 ps on ``rau_eco2`` and
+14.4 ps on ``rau_1ghz_eco``. Both clock tree checks pass in both modes.
+
+The same checkout then ran both levels' own checks (``make eco2-checks`` and
+``make 1ghz-eco-checks``: floorplan, views against flat timing, pins and pin
+order against release 1.1's, flat pair timing, targets, scan shift and their
+negative runs, equivalence of the routed netlist with the RTL, clock tree
+check last), all passed, and their sign-off with ``--record`` on 5 jobs each,
+beside the derivative pair's run in the whole run's clone::
+
+   SIGNOFF PASS rau_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rau_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+========================= ======================== ========================
+Figure                    rau_eco2 (01:33-02:32)   rau_1ghz_eco (01:57-03:14)
+========================= ======================== ========================
+setup at SS               +48.1 ps                 +21.7 ps
+hold at SS / TT / FF      +22.0 / +14.2 / +5.8 ps  +24.5 / +14.3 / +5.6 ps
+power at TT               55.8 mW                  65.3 mW
+static drop               0.82% (5.7 mV)           0.82% (5.7 mV)
+clock slew at TT, sinks   28.7 ps                  26.4 ps
+mutants, control          30/30, 20/20             30/30, 20/20
+lines, branches           100%, 99.5%              100%, 99.5%
+RTL check on random       915 of 42,420 (911 bank  904 of 42,420 (bank
+cycles                    queue data registers)    queue data registers)
+ECO goals, added /        749 / 129 / 5 / 0,       749 / 139 / 1 / 0,
+removed / resized /       1,704 nets               1,806 nets
+moved
+flat pair, shared edge    +643.3 ps setup at SS,   +521.8 ps setup at SS,
+                          +53.7 ps hold at FF      +55.2 ps hold at FF
+SLVT share                0%                       8.21% (4,791 of 58,370)
+========================= ======================== ========================
+
+Against the layouts before the stage, setup at SS moved from +51.6 to
++48.1 ps on ``rau_eco2`` and stayed at +21.7 ps on ``rau_1ghz_eco``; hold at
+FF moved from +6.8 to +5.8 ps and from +6.7 to +5.6 ps, still past the 5 ps
+planned. The flat pair window of ``rau_eco2`` narrows from -646 to +57 ps to
+-643 to +53 ps.
 
 Whole run
 ---------
@@ -392,15 +510,22 @@ What failed or went unchecked
 - Mutant 22 (the adder's rounding-carry term) survives the locked five-bank
   pair bench; mutant 107 is caught by the pairs' idle runs since 08e4f0e in
   an own run, but the pairs' mutant draws have not run again.
-- The clock slew of both ECO macros is over the limit (section Clock slew),
-  so their clock tree check fails and ``make signoff`` ends with a failure.
+- In the whole run, the clock slew of both ECO macros was over the limit
+  (section Clock slew), so their clock tree check failed. The clock slew
+  stage mends it (section Clock slew stage of the ECO levels); the layouts
+  with it were built and signed off in the working checkout, not in a whole
+  run on a clean clone.
+- The array checks of the two ECO macros (``rau_pair_eco2``,
+  ``rau_pair_1ghz_eco``) ran on the layouts before the clock slew stage; on
+  the new layouts only their own flat pair timing has run.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned
   (its hold stage reads 8.3 ps at FF in the flow's timing).
 - In the whole run of 7e7edc3, the ECO levels' target check and scan shift
   simulation came after their failing clock tree check in one recipe and did
   not run; they passed on the same layouts in the working checkout, and the
   check order is mended in e86c367.
-- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone.
+- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone, on their
+  layouts before the clock slew stage.
 - The first layouts of the mend were built by hand in the working checkout
   before the whole run; the whole run rebuilt every layout from its commit
   and gave the same final DEFs.

@@ -32,18 +32,18 @@ rau_1ghz,wire_length_um,547989
 rau_1ghz_eco,bench_pair_adds_per_kcycle,1000
 rau_1ghz_eco,bench_single_adds_per_kcycle,500
 rau_1ghz_eco,bench_spread_adds_per_kcycle,1000
-rau_1ghz_eco,cell_area_um2,9384.68
+rau_1ghz_eco,cell_area_um2,9404.73
 rau_1ghz_eco,core_area_um2,32448.1
 rau_1ghz_eco,die_area_um2,33242.4
 rau_1ghz_eco,excepted_endpoints,0
 rau_1ghz_eco,exceptions,2
-rau_1ghz_eco,hold_slack_ns,0.006673
+rau_1ghz_eco,hold_slack_ns,0.005644
 rau_1ghz_eco,period_ns,1
-rau_1ghz_eco,power_mw,65.2083
-rau_1ghz_eco,setup_slack_ns,0.021706
+rau_1ghz_eco,power_mw,65.3292
+rau_1ghz_eco,setup_slack_ns,0.021718
 rau_1ghz_eco,synth_cells,49700
 rau_1ghz_eco,timed_endpoints,57660
-rau_1ghz_eco,wire_length_um,553671
+rau_1ghz_eco,wire_length_um,554451
 rau_4bank,bench_pair_adds_per_kcycle,1000
 rau_4bank,bench_single_adds_per_kcycle,500
 rau_4bank,bench_spread_adds_per_kcycle,1000
@@ -77,18 +77,18 @@ rau_eco,wire_length_um,567803
 rau_eco2,bench_pair_adds_per_kcycle,1000
 rau_eco2,bench_single_adds_per_kcycle,500
 rau_eco2,bench_spread_adds_per_kcycle,1000
-rau_eco2,cell_area_um2,9392.16
+rau_eco2,cell_area_um2,9409.39
 rau_eco2,core_area_um2,32448.1
 rau_eco2,die_area_um2,33242.4
 rau_eco2,excepted_endpoints,0
 rau_eco2,exceptions,2
-rau_eco2,hold_slack_ns,0.006758
+rau_eco2,hold_slack_ns,0.005831
 rau_eco2,period_ns,1.176
-rau_eco2,power_mw,55.6926
-rau_eco2,setup_slack_ns,0.051569
+rau_eco2,power_mw,55.77
+rau_eco2,setup_slack_ns,0.048145
 rau_eco2,synth_cells,50105
 rau_eco2,timed_endpoints,57660
-rau_eco2,wire_length_um,573115
+rau_eco2,wire_length_um,573586
 rau_pair,bench_east_pair_adds_per_kcycle,1000
 rau_pair,bench_east_single_adds_per_kcycle,500
 rau_pair,bench_east_spread_adds_per_kcycle,1000

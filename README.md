@@ -26,13 +26,14 @@ within its period stopped aging, and add-stores held behind a flag store,
 behind same-address add-stores or waiting for eviction room were written
 behind the idle flush pass (design review DR-83 to DR-87; specification,
 section Idle flush ECO). It also measures the specification's clock slew limit
-at every pin of the clock tree at SS, TT and FF (DR-88). Chip integration
-takes three macros:
+at every pin of the clock tree at SS, TT and FF (DR-88), and both ECO macros
+gain a clock slew stage that brings their trees within that limit. Chip
+integration takes three macros:
 
 | Level | Cell | Commit | Replaces | Banks, clock | Outline (um) | Built by | Layout and views |
 |---|---|---|---|---|---|---|---|
-| `rau_eco2` | `rau` | 7e7edc3 | `rau_eco` of release 1.2, as a functional ECO on its routed database | five, 850 MHz | 216.000 x 153.900 | `make eco2-final eco2-views` | `build/rau_eco2/final`, `build/rau_eco2/views` |
-| `rau_1ghz_eco` | `rau` | 7e7edc3 | `rau_1ghz` of release 1.3, as a functional ECO on its routed database | five, 1 GHz | 216.000 x 153.900 | `make 1ghz-eco-final 1ghz-eco-views` | `build/rau_1ghz_eco/final`, `build/rau_1ghz_eco/views` |
+| `rau_eco2` | `rau` | 3c669da | `rau_eco` of release 1.2, as a functional ECO on its routed database | five, 850 MHz | 216.000 x 153.900 | `make eco2-final eco2-views` | `build/rau_eco2/final`, `build/rau_eco2/views` |
+| `rau_1ghz_eco` | `rau` | 3c669da | `rau_1ghz` of release 1.3, as a functional ECO on its routed database | five, 1 GHz | 216.000 x 153.900 | `make 1ghz-eco-final 1ghz-eco-views` | `build/rau_1ghz_eco/final`, `build/rau_1ghz_eco/views` |
 | `rau_4bank` | `rau_4bank` | 7e7edc3 | the derivative of release 1.4, laid out again | four, 850 MHz | 190.080 x 136.890 | `make deriv-final deriv-views` | `build/rau_4bank/final`, `build/rau_4bank/views` |
 
 The ECO macros keep the ports, pins, pin order, outline and placement of the
@@ -53,47 +54,48 @@ and in `runs/`.
 
 ## Targets and results
 
-The figures of the three macros come from the whole run of release 1.6:
-`make signoff` on a clean clone of commit 7e7edc3 with an empty `build/`,
-with `--record` (run record Pending sums, `runs/pending_sums.rst`).
-`rau_eco2`'s sign-off, which had no verdict in that run, and the array checks
-of `rau_eco2` and `rau_4bank` ran afterwards in the same clone at commit
-ec8d7d8, on the same layouts, with `rau_eco2` compared against its ECO-built
-synthesized netlist (specification, section Idle flush ECO). The target
-check and scan shift simulation of the two ECO macros, which that commit's
-check order left unrun after their clock tree check failed, ran on the same
-layouts (equal DEF digests) in the working checkout.
+The figures of `rau_4bank` come from the whole run of release 1.6: `make
+signoff` on a clean clone of commit 7e7edc3 with an empty `build/`, with
+`--record` (run record Pending sums, `runs/pending_sums.rst`); its array check
+ran afterwards in the same clone at commit ec8d7d8, on the same layouts. The
+two ECO macros were laid out again from the whole run's ECO databases with
+their clock slew stage (`make eco2-layout`, `make 1ghz-eco-layout`) in the
+working checkout at commit 3c669da, which also ran their own checks (`make
+eco2-checks`, `make 1ghz-eco-checks`, all passed) and their sign-off with
+`--record` (`make signoff-eco2`, `make signoff-1ghz-eco`, 5 jobs each);
+`rau_eco2` is compared against its ECO-built synthesized netlist
+(specification, section Idle flush ECO).
 
 | Target | Specification | `rau_eco2` | `rau_1ghz_eco` | `rau_4bank` | Status |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS, 29 passed (ec8d7d8) | PASS, 29 passed | PASS, 28 passed | met |
+| sign-off | SIGNOFF PASS | PASS, 29 passed (3c669da) | PASS, 29 passed (3c669da) | PASS, 28 passed | met |
 | outline | 1.4 : 1 at 54% starting utilization, frozen at RTL freeze | release 1.2's, kept (frozen check) | release 1.3's, kept | 190.080 x 136.890 um, 54.85% at its freeze | met |
-| setup at SS | no negative slack at the level's period | +51.6 ps at 1,176 ps | +21.7 ps at 1,000 ps | +48.2 ps at 1,176 ps | met |
-| hold at SS, TT and FF | no negative slack; 5 ps at FF planned | +17.3, +13.3, +6.8 ps | +21.7, +15.6, +6.7 ps | +24.5, +14.1, +2.5 ps | met; the derivative's FF hold is under the planned 5 ps |
-| clock tree, insertion / skew | at most 350 / 80 ps, SRAM pins included | SS 271.0 / 73.6, TT 207.3 / 56.8, FF 172.1 / 49.3 ps | SS 267.8 / 63.8, TT 195.8 / 46.3, FF 158.1 / 38.8 ps | SS 250.2 / 63.5, TT 181.6 / 44.0, FF 144.4 / 34.1 ps | met |
-| clock slew at SS, TT and FF | at most 60 ps | 101.4, 91.4, 90.8 ps at the input of an SRAM clock buffer (28.7 ps at TT at the sinks, sign-off) | 112.2, 99.5, 95.8 ps at the input of an SRAM clock buffer (26.4 ps at TT at the sinks) | 54.6, 46.9, 45.9 ps | missed by both ECO macros |
-| static IR drop | 1.5% in the macro | 0.82% (5.7 mV) | 0.82% (5.8 mV) | 0.49% (3.5 mV) | met |
+| setup at SS | no negative slack at the level's period | +48.1 ps at 1,176 ps | +21.7 ps at 1,000 ps | +48.2 ps at 1,176 ps | met |
+| hold at SS, TT and FF | no negative slack; 5 ps at FF planned | +22.0, +14.2, +5.8 ps | +24.5, +14.3, +5.6 ps | +24.5, +14.1, +2.5 ps | met; the derivative's FF hold is under the planned 5 ps |
+| clock tree, insertion / skew | at most 350 / 80 ps, SRAM pins included | SS 279.9 / 74.5, TT 211.0 / 57.9, FF 173.1 / 49.9 ps | SS 279.5 / 74.8, TT 205.7 / 53.5, FF 165.0 / 42.3 ps | SS 250.2 / 63.5, TT 181.6 / 44.0, FF 144.4 / 34.1 ps | met |
+| clock slew at SS, TT and FF | at most 60 ps | 54.6, 46.3, 43.4 ps (28.7 ps at TT at the sinks, sign-off) | 58.8, 45.9, 42.6 ps (26.4 ps at TT at the sinks) | 54.6, 46.9, 45.9 ps | met |
+| static IR drop | 1.5% in the macro | 0.82% (5.7 mV) | 0.82% (5.7 mV) | 0.49% (3.5 mV) | met |
 | DRC, LVS, routing | kit deck, no open or short | pass, DRC on 71 of 352 windows | pass, DRC on 71 of 352 windows | pass, DRC on 56 of 280 windows | met |
 | spread / single-address throughput | 1,000 / 500 add-stores per 1,000 cycles | 1,000 / 500 | 1,000 / 500 | 1,000 / 500 | met |
 | lone add-store latency | SRAM write within 8 cycles | unchanged logic (8th edge, five banks) | unchanged logic | 7th edge | met |
 | longest pending time, idle flush bound | 2 W + 16,384 + 64 cycles; C + 256 + N + 64 from the first quiet cycle | bench programs `pending_sums` and `idle_restart` in the window and idle runs | same | same | met |
-| SLVT share | at most 28% of cells | 0% | 8.24% (4,791 of 58,137) | 0% | met |
+| SLVT share | at most 28% of cells | 0% | 8.21% (4,791 of 58,370) | 0% | met |
 | Liberty views | within 10 ps of flat timing | port arcs within 1.5 ps, shared edge within 0.6 ps | port arcs within 1.0 ps, shared edge within 0.7 ps | port arcs within 0.5 ps, shared edge within 0.6 ps | met |
 | mutants, coverage | 85% / 70%, 90% lines and branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 20/20, 100% lines, 99.5% branches | 30/30, 18/20, 100% lines, 99.5% branches | met |
 | equivalence | netlist equal to the synthesized netlist and to the RTL | pass against the ECO-built synthesized netlist (every compare point proved), 915 of 42,420 RTL compare points on random cycles (911 of them bank queue data registers), routed netlist equal to the RTL with all patches | pass, 904 of 42,420 compare points on random cycles (bank queue data registers), routed netlist equal to the RTL with all patches | pass, every compare point proved | met |
-| ECO size | goals from the patches | 533 cells added, 129 removed, 0 resized, 0 moved, 1,210 nets | 516 cells added, 139 removed, 0 resized, 0 moved, 1,224 nets | laid out again | met |
-| power at TT on the workload | none | 55.7 mW | 65.2 mW at 1 GHz | 44.7 mW | recorded |
-| shared edge of two instances, flat | meet timing, no electrical violation | setup +646.8 ps at SS, hold +57.6 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.8 ps at SS, hold +52.8 ps at FF | met flat |
-| array check | SIGNOFF PASS | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +139.1 ps SS, +26.4 ps FF, 111.7 mW, 0.12% (ec8d7d8) | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +68.1 ps SS, +26.6 ps FF, 130.8 mW, 0.14% | FAIL, 27 passed: faults (every fault's bench and the clean bench hit the compile time-out under load) and record (run started without `--record`); +225.9 ps SS, +27.4 ps FF, 89.7 mW, 0.14% (ec8d7d8) | open |
+| ECO size | goals from the patches | 749 cells added, 129 removed, 5 resized, 0 moved, 1,704 nets | 749 cells added, 139 removed, 1 resized, 0 moved, 1,806 nets | laid out again | met |
+| power at TT on the workload | none | 55.8 mW | 65.3 mW at 1 GHz | 44.7 mW | recorded |
+| shared edge of two instances, flat | meet timing, no electrical violation | setup +643.3 ps at SS, hold +53.7 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.8 ps at SS, hold +52.8 ps at FF | met flat |
+| array check | SIGNOFF PASS | not yet run on the layout with the clock slew stage; on the layout before it (ec8d7d8): OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +139.1 ps SS, +26.4 ps FF, 111.7 mW, 0.12% | not yet run on the layout with the clock slew stage; on the layout before it: OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +68.1 ps SS, +26.6 ps FF, 130.8 mW, 0.14% | FAIL, 27 passed: faults (every fault's bench and the clean bench hit the compile time-out under load) and record (run started without `--record`); +225.9 ps SS, +27.4 ps FF, 89.7 mW, 0.14% (ec8d7d8) | open |
 
 ## Open items
 
-- Clock slew: the trees that `rau_eco2` and `rau_1ghz_eco` keep from releases 1.1 and 1.3 exceed the specification's 60 ps at the inputs of SRAM clock buffers on long leaf nets and at clock gates (101.4 ps and 112.2 ps at SS), so the project's clock tree check fails on both and `make signoff` ends with a failure. Repairs on their routed databases (splits, drivers resized in place or copied) were tried and left 65 to 167 ps or skewed the registers behind them (run record Pending sums); the trees are delivered as they are. The derivative meets the limit after its clock slew stage.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned at FF (its flow's hold stage reads 8.3 ps).
 - `rau_pair_4bank` ended SIGNOFF FAIL on two checks that say nothing of the design: its planted faults, whose benches (the clean one included) hit the 60-minute compile time-out with three sign-off runs beside them, and its record, since the run was started without `--record` and compared against release 1.5's layout; its rows in `runs/signoff.csv` are still release 1.5's. A run of the faults alone timed out the same way, since single files of the derivative's pair bench compile for over 50 minutes; the pair's configuration now sets patience 10 (commit 4c1af36), and its whole run with `--record` is still to be made.
 - Two mutants survive the five-bank pair benches (`rau_pair_eco2`, `rau_pair_1ghz_eco`): the adder's rounding-carry term, which the locked pair bench has no program for (the derivative's pair bench catches it), and `flush_again` stuck at 0 in one bank of the east instance. The pairs' idle runs now carry `+restart +quiet`, which catch the second in an own run with the fault planted; the pair sign-offs of this release ran before that change, and the mutant draw has not run again.
 - The array checks are open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in.
-- `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). `rau_4bank`'s was not run. The pairs cannot pass it while their parasitics tool rows stand.
+- `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, on their layouts before the clock slew stage, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). It has not run on their layouts with the clock slew stage, nor on `rau_4bank`. The pairs cannot pass it while their parasitics tool rows stand.
+- The array checks of `rau_eco2` and `rau_1ghz_eco` (`rau_pair_eco2`, `rau_pair_1ghz_eco`) have not run on the layouts with the clock slew stage; the figures given are of the layouts before it. Their own flat pair timing (`make eco2-checks`, `1ghz-eco-checks`) ran on the new layouts and passed.
 - The bench cannot see the first quiet cycle of an idle period, so the idle flush cases allow 128 cycles for the block to become quiet after the later of the last flit, a flag store's departure and the credits' return; a count that started up to about 128 cycles late would pass them. The bound's condition on flits that follow the idle period (interface manual, section Idle flush; design review DR-68) is not run in the bench.
 - The bench programs run inside the window and idle runs of each level (`+rewrite`, `+restart`, `+quiet`), not as runs of their own, because the sign-off command takes at most 12 runs and every level has 12.
 - `rau_eco2`'s bank queue data registers keep their routed cones where the ECO's SAT sweep gave up on the resynthesized line divider, so its sign-off compares the routed netlist with an ECO-built synthesized netlist (release 1.2's, with the patches' cone edits; `make eco2-reference`) rather than the resynthesized one, against which 2.5 hours of SAT decided nothing. The sign-off's RTL check rests 915 (`rau_eco2`) and 904 (`rau_1ghz_eco`) compare points on random cycles (most of them bank queue data registers), and `make eco2-checks` and `1ghz-eco-checks` prove the routed netlists equal to the RTL.
@@ -129,7 +131,7 @@ the script ends with a count of passed and failed steps.
 | `make signoff` | checks the lock, builds every layout, checks the three release layouts that the ECOs start from against their digests, then runs the lines of `rau_4bank`, `rau_eco2` and `rau_1ghz_eco` side by side, each with its own checks (clock tree check last) and the sign-off command on the macro and then its pair with `--record`, printing each line's start and end; a line goes on past a failed step and fails at its end |
 | `make release` | the sign-off command with the release bars on the six levels of release 1.6 |
 | `make signoff-frozen` | checks that release 1.1's, release 1.2's and release 1.3's final DEFs are rebuilt byte for byte |
-| `make eco2-final eco2-views`, `make 1ghz-eco-final 1ghz-eco-views` | the idle-flush and pending-sums patches as an ECO on release 1.2's and release 1.3's routed macros, with the hold repair stage, to GDS and views |
+| `make eco2-final eco2-views`, `make 1ghz-eco-final 1ghz-eco-views` | the idle-flush and pending-sums patches as an ECO on release 1.2's and release 1.3's routed macros, with the clock slew and hold repair stages, to GDS and views |
 | `make eco2-checks`, `make 1ghz-eco-checks` | the own checks of each ECO level: floorplan, clock tree, views, pins and pin order, flat pair timing, targets, scan shift, equivalence with the RTL |
 | `make deriv-final deriv-views`, `make deriv-checks` | the four-bank derivative from the RTL with all patches to GDS, with its clock slew and hold stages, its views and its own checks, pins against release 1.4's included |
 | `make test-idle-flush`, `test-idle-flush-negative`, `test-idle-flush-mutants` | the idle flush bound at five and four banks, its failure on the release 1.2 function, and the planted faults of the idle-flush patch |
