@@ -5,7 +5,7 @@
 # by a larger driver in place; no placed cell moves. It then routes the touched nets again and extracts again.
 #
 # - Leaf nets that drive buffers in front of SRAM clock pins: those buffers stand beside their SRAM, up to 120 um of
-#   wire from the leaf driver round the SRAMs, and the long wire slows the edge at them. Each such buffer, or each
+#   wire from the leaf driver, and the long wire slows the edge at them. Each such buffer, or each
 #   group of them within 30 um of one another, gets a chain of repeaters along the shortest path round the SRAMs (a
 #   search on a 1 um grid): the first 20 um from the driver (a third of the way on a short path), so that the
 #   driver's net keeps little of the way, the others at most 50 um apart. The SRAM clock buffers near the driver get
@@ -151,8 +151,10 @@ proc outside_macros {x y} {
 }
 
 # The shortest path from (x0, y0) to (x1, y1), in database units, that runs through no SRAM, as a list of cells of a
-# grid of 1 um over the core from a breadth-first search: it stands in for the router's path, since the clock wires
-# go round the SRAMs and through the channels between them.
+# grid of 1 um over the core from a breadth-first search. The repeaters stand on it, outside the SRAMs. The clock
+# wires themselves also cross the SRAMs on M6 and M7; the path is no model of the router's, but repeaters put along
+# it got inputs within the target where repeaters at the middle of a straight or L-shaped path, moved out of the
+# SRAM they fell on, did not (run record Pending sums).
 set core [$block getCoreArea]
 set grid_x0 [$core xMin]
 set grid_y0 [$core yMin]
