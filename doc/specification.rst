@@ -930,7 +930,7 @@ place where it fits, or else a buffer near the driver for its farthest loads.
 No placed cell moves. The stage adds 15 buffers and makes 5 larger on
 ``rau_eco2``, and adds 28 and makes 1 larger on ``rau_1ghz_eco``. The SRAM
 clock pins, the earliest sinks, move by -12 to +34 ps and -6 to +46 ps at SS
-respectively, so the hold stage after it pads about 210 paths on each. The
+respectively, and the hold stage after it adds about 210 delay cells on each. The
 project's clock tree check on the final layouts reads at most 54.6 ps and
 58.8 ps of slew at SS, with skews of 74.5 ps and 74.8 ps at SS.
 
