@@ -293,6 +293,14 @@ FF moved from +6.8 to +5.8 ps and from +6.7 to +5.6 ps, still past the 5 ps
 planned. The flat pair window of ``rau_eco2`` narrows from -646 to +57 ps to
 -643 to +53 ps.
 
+The whole run's clone, moved to commit d4f2c87 (whose clock slew stage
+differs from 3c669da's in comments only), rebuilt both levels from its own
+ECO databases of the whole run (``make eco2-layout eco2-final``, ``make
+1ghz-eco-layout 1ghz-eco-final``): the final DEFs have the digests of the
+signed-off ones (``e86f7174...`` and ``e3afa7db...``, sha256). The GDS files
+are equal once the dates in their library and structure header records
+(BGNLIB, BGNSTR) are zeroed, and differ in those dates.
+
 Whole run
 ---------
 

@@ -64,7 +64,9 @@ working checkout at commit 3c669da, which also ran their own checks (`make
 eco2-checks`, `make 1ghz-eco-checks`, all passed) and their sign-off with
 `--record` (`make signoff-eco2`, `make signoff-1ghz-eco`, 5 jobs each);
 `rau_eco2` is compared against its ECO-built synthesized netlist
-(specification, section Idle flush ECO).
+(specification, section Idle flush ECO). The whole run's clone, moved to
+commit d4f2c87, rebuilt both layouts from its own ECO databases with the same
+final DEF digests.
 
 | Target | Specification | `rau_eco2` | `rau_1ghz_eco` | `rau_4bank` | Status |
 |---|---|---|---|---|---|
