@@ -98,25 +98,23 @@ power at TT        55.8 mW               65.3 mW               44.7 mW
 static drop        0.82%                 0.82%                 0.49%
 ECO size           749 / 129 / 5 / 0     749 / 139 / 1 / 0     --
 neighbour window   -643 to +53 ps        -521 to +55 ps        -731 to +52 ps
-array check        not run on this       not run on this       FAIL, 27 passed:
-                   layout; before the    layout; before the    faults (compile
-                   clock slew stage:     clock slew stage:     time-out), record
-                   OPEN, 28 passed,      OPEN, 28 passed,      (ec8d7d8)
-                   parasitics (tool)     parasitics (tool)
+array check        OPEN, 28 passed,      faults not decided    faults not decided
+                   parasitics (tool)     at landing, all else  at landing (5 of 5
+                                         passed or open on     caught, clean bench
+                                         parasitics (tool)     compiling)
 ================== ===================== ===================== =====================
 
 Open
 ~~~~
 
 - The derivative's hold at FF, +2.5 ps against the 5 ps planned.
-- The array checks' parasitics tool rows. ``rau_pair_4bank``'s run failed
-  on its planted faults, whose benches hit the compile time-out under load,
-  and on its record, since it ran without ``--record``. The ECO macros' array
-  checks have not run on their layouts with the clock slew stage.
-- Two mutants survive the five-bank pair benches: the adder's rounding-carry
-  term, and ``flush_again`` stuck at 0 in one bank, which the pairs' idle runs
-  now catch with ``+restart +quiet`` (own run with the fault planted); the
-  mutant draw has not run again.
+- The array checks' parasitics tool rows. The verdicts of
+  ``rau_pair_1ghz_eco`` (new layout) and ``rau_pair_4bank`` (whole run with
+  ``--record``) were not in at landing: the clean bench of their planted
+  faults was still compiling.
+- Mutant 22, the adder's rounding-carry term, survives the five-bank pair
+  bench; ``flush_again`` stuck at 0 in one bank is now caught by the pairs'
+  idle runs with ``+restart +quiet``.
 - The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone, on their
   layouts before the clock slew stage (SIGNOFF PASS, 30 passed on each), not
   on their present layouts, ``rau_4bank`` or the pairs.

@@ -61,6 +61,7 @@ given once the stage that measures them has run.
    "release 1.6, rau_1ghz_eco release run", "ec8d7d8", "sign-off, release bars", "5", "+21.7", "0", "+6.7", "0", "0", "58,137", "9,385"
    "release 1.6, rau_eco2 with the clock slew stage", "3c669da", "sign-off (working checkout)", "5", "+48.1", "0", "+5.8", "0", "0", "58,302", "9,409"
    "release 1.6, rau_1ghz_eco with the clock slew stage", "3c669da", "sign-off (working checkout)", "5", "+21.7", "0", "+5.6", "0", "0", "58,370", "9,405"
+   "release 1.6, rau_pair_eco2 with the clock slew stage", "3c669da", "sign-off, pair (working checkout)", "5", "+129.4", "0", "+24.0", "0", "0", "1,199", "--"
    "release 1.6, rau_pair_eco2", "ec8d7d8", "sign-off, pair", "5", "+139.1", "0", "+26.4", "0", "0", "1,199", "--"
    "release 1.6, rau_pair_4bank: faults timed out, no record", "ec8d7d8", "sign-off, pair", "4", "+225.9", "0", "+27.4", "0", "0", "1,199", "--"
 

@@ -500,6 +500,31 @@ lock,design,bench`` in the working checkout passed: 15 of 15 bench items, 12
 runs BENCH PASS, 802 s. The mutant draw and the full pair runs were not run
 again.
 
+Array checks of the layouts with the clock slew stage
+-----------------------------------------------------
+
+``rau_pair_eco2`` ran in the working checkout from 02:32, once
+``rau_eco2``'s report of the same checkout said PASS, with 5 jobs and
+``--record`` (its idle runs with ``+restart +quiet`` since 08e4f0e), beside
+``rau_pair_1ghz_eco`` (from 03:14) and the derivative pair's run in the whole
+run's clone (below)::
+
+   SIGNOFF OPEN rau_pair_eco2 (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+
+Setup at SS +129.4 ps, hold +57.3 / +37.3 / +24.0 ps at SS / TT / FF,
+111.8 mW, 0.12% (0.8 mV), planted faults 4 of 4 caught, mutants 29 of 30
+(mutant 22, the adder's rounding-carry term, survives), control 20 of 20
+(mutant 107, ``flush_again`` stuck at 0 in bank 1 of the east instance, is
+caught by the idle run with ``restart,quiet``), lines and branches 100%. The parasitics row is the standing tool row.
+
+``rau_pair_4bank``'s whole run with ``--record`` and patience 10 started at
+00:43 in the whole run's clone at commit 2500c56, on the layouts of the whole
+run. Every check but ``faults`` and ``record`` had passed, or stood open on
+the parasitics tool row, by 05:20 (setup +225.9 ps at SS, mutants and
+control as before). Its five planted faults compiled for about 90 minutes of
+one core each beside two other pair runs and were all caught (crossed
+credits, rounding carry, shared reset, shorted and reset through bus).
+
 What failed or went unchecked
 -----------------------------
 

@@ -190,10 +190,10 @@ rau_pair_eco2,core_area_um2,76055.1
 rau_pair_eco2,die_area_um2,76907.8
 rau_pair_eco2,excepted_endpoints,0
 rau_pair_eco2,exceptions,2
-rau_pair_eco2,hold_slack_ns,0.026395
+rau_pair_eco2,hold_slack_ns,0.02398
 rau_pair_eco2,period_ns,1.176
-rau_pair_eco2,power_mw,111.69
-rau_pair_eco2,setup_slack_ns,0.139107
+rau_pair_eco2,power_mw,111.845
+rau_pair_eco2,setup_slack_ns,0.129396
 rau_pair_eco2,synth_cells,0
 rau_pair_eco2,timed_endpoints,2844
 rau_pair_eco2,wire_length_um,16351.8
