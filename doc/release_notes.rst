@@ -83,7 +83,8 @@ Figures
 7e7edc3 with an empty ``build/`` (run record Pending sums); the two ECO
 macros laid out again with the clock slew stage and signed off with
 ``--record`` in the working checkout at commit 3c669da (same run record,
-section Clock slew stage of the ECO levels):
+section Clock slew stage of the ECO levels); the array checks of all three
+with ``--record`` after them:
 
 ================== ===================== ===================== =====================
 Figure             ``rau_eco2``          ``rau_1ghz_eco``      ``rau_4bank``
@@ -98,20 +99,16 @@ power at TT        55.8 mW               65.3 mW               44.7 mW
 static drop        0.82%                 0.82%                 0.49%
 ECO size           749 / 129 / 5 / 0     749 / 139 / 1 / 0     --
 neighbour window   -643 to +53 ps        -521 to +55 ps        -731 to +52 ps
-array check        OPEN, 28 passed,      faults not decided    faults not decided
-                   parasitics (tool)     at landing, all else  at landing (5 of 5
-                                         passed or open on     caught, clean bench
-                                         parasitics (tool)     compiling)
+array check        OPEN, 28 passed,      OPEN, 28 passed,      OPEN, 28 passed,
+                   parasitics (tool)     parasitics (tool)     parasitics (tool)
 ================== ===================== ===================== =====================
 
 Open
 ~~~~
 
 - The derivative's hold at FF, +2.5 ps against the 5 ps planned.
-- The array checks' parasitics tool rows. The verdicts of
-  ``rau_pair_1ghz_eco`` (new layout) and ``rau_pair_4bank`` (whole run with
-  ``--record``) were not in at landing: the clean bench of their planted
-  faults was still compiling.
+- The array checks' parasitics tool rows, which keep all three pairs at
+  SIGNOFF OPEN.
 - Mutant 22, the adder's rounding-carry term, survives the five-bank pair
   bench; ``flush_again`` stuck at 0 in one bank is now caught by the pairs'
   idle runs with ``+restart +quiet``.

@@ -517,13 +517,28 @@ Setup at SS +129.4 ps, hold +57.3 / +37.3 / +24.0 ps at SS / TT / FF,
 (mutant 107, ``flush_again`` stuck at 0 in bank 1 of the east instance, is
 caught by the idle run with ``restart,quiet``), lines and branches 100%. The parasitics row is the standing tool row.
 
-``rau_pair_4bank``'s whole run with ``--record`` and patience 10 started at
-00:43 in the whole run's clone at commit 2500c56, on the layouts of the whole
-run. Every check but ``faults`` and ``record`` had passed, or stood open on
-the parasitics tool row, by 05:20 (setup +225.9 ps at SS, mutants and
-control as before). Its five planted faults compiled for about 90 minutes of
-one core each beside two other pair runs and were all caught (crossed
-credits, rounding carry, shared reset, shorted and reset through bus).
+``rau_pair_1ghz_eco`` on the grade's new layout, with ``--record``, from
+03:14 to 05:59::
+
+   SIGNOFF OPEN rau_pair_1ghz_eco (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+
+Setup at SS +73.9 ps, hold +65.7 / +41.5 / +26.8 ps, 131.0 mW, 0.14%
+(1.0 mV), planted faults 4 of 4, mutants 29 of 30 (mutant 22 survives),
+control 20 of 20.
+
+``rau_pair_4bank``'s whole run with ``--record`` and patience 10, in the
+whole run's clone at commit 2500c56 on the whole run's layouts, from 00:43
+to 06:08::
+
+   SIGNOFF OPEN rau_pair_4bank (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+
+Setup at SS +225.9 ps, hold +62.8 / +41.0 / +27.4 ps, 89.7 mW, 0.14%
+(1.0 mV), mutants 30 of 30, control 20 of 20, and all five planted faults
+caught (crossed credits, rounding carry, shared reset, shorted and reset
+through bus). The faults check took 10,696 s: each fault's bench compiled
+for about 90 minutes of one core beside two other pair runs, and the clean
+bench after them for about as long; with the patience of 10 no compile timed
+out. Its rows in ``runs/signoff.csv`` are now this run's.
 
 What failed or went unchecked
 -----------------------------
@@ -535,11 +550,11 @@ What failed or went unchecked
   on random cycles; the equivalence checker proves both routed netlists equal
   to the RTL with all patches.
 - In the whole run, ``rau_pair_eco2`` did not run and ``rau_pair_4bank``
-  was in its planted faults at landing. After it, ``rau_pair_eco2`` ended
-  SIGNOFF OPEN on its parasitics tool row alone, and ``rau_pair_4bank``
+  was in its planted faults at landing. After it, ``rau_pair_4bank`` ended
   SIGNOFF FAIL on its planted faults (compile time-outs under load) and its
-  record (run without ``--record``); a whole run of that pair with
-  ``--record`` on an unloaded machine is still to be made.
+  record (run without ``--record``); its run with patience 10 and
+  ``--record`` (section Array checks of the layouts with the clock slew
+  stage) ended SIGNOFF OPEN on the parasitics tool row alone.
 - Mutant 22 (the adder's rounding-carry term) survives the locked five-bank
   pair bench; mutant 107 is caught by the pairs' idle runs since 08e4f0e in
   an own run, but the pairs' mutant draws have not run again.
@@ -548,9 +563,6 @@ What failed or went unchecked
   stage mends it (section Clock slew stage of the ECO levels); the layouts
   with it were built and signed off in the working checkout, not in a whole
   run on a clean clone.
-- The array checks of the two ECO macros (``rau_pair_eco2``,
-  ``rau_pair_1ghz_eco``) ran on the layouts before the clock slew stage; on
-  the new layouts only their own flat pair timing has run.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned
   (its hold stage reads 8.3 ps at FF in the flow's timing).
 - In the whole run of 7e7edc3, the ECO levels' target check and scan shift

@@ -136,10 +136,10 @@ rau_pair_1ghz_eco,core_area_um2,76055.1
 rau_pair_1ghz_eco,die_area_um2,76907.8
 rau_pair_1ghz_eco,excepted_endpoints,0
 rau_pair_1ghz_eco,exceptions,2
-rau_pair_1ghz_eco,hold_slack_ns,0.026559
+rau_pair_1ghz_eco,hold_slack_ns,0.026799
 rau_pair_1ghz_eco,period_ns,1
-rau_pair_1ghz_eco,power_mw,130.775
-rau_pair_1ghz_eco,setup_slack_ns,0.06813
+rau_pair_1ghz_eco,power_mw,131.017
+rau_pair_1ghz_eco,setup_slack_ns,0.07394
 rau_pair_1ghz_eco,synth_cells,0
 rau_pair_1ghz_eco,timed_endpoints,2844
 rau_pair_1ghz_eco,wire_length_um,16351.8
@@ -154,10 +154,10 @@ rau_pair_4bank,core_area_um2,60513.4
 rau_pair_4bank,die_area_um2,61273.3
 rau_pair_4bank,excepted_endpoints,0
 rau_pair_4bank,exceptions,2
-rau_pair_4bank,hold_slack_ns,0.028234
+rau_pair_4bank,hold_slack_ns,0.027424
 rau_pair_4bank,period_ns,1.176
-rau_pair_4bank,power_mw,89.7104
-rau_pair_4bank,setup_slack_ns,0.286082
+rau_pair_4bank,power_mw,89.6979
+rau_pair_4bank,setup_slack_ns,0.225904
 rau_pair_4bank,synth_cells,0
 rau_pair_4bank,timed_endpoints,2844
 rau_pair_4bank,wire_length_um,16335.1

@@ -57,12 +57,14 @@ and in `runs/`.
 The figures of `rau_4bank` come from the whole run of release 1.6: `make
 signoff` on a clean clone of commit 7e7edc3 with an empty `build/`, with
 `--record` (run record Pending sums, `runs/pending_sums.rst`); its array check
-ran afterwards in the same clone at commit ec8d7d8, on the same layouts. The
+ran afterwards in the same clone at commit 2500c56 with `--record`, on the
+same layouts. The
 two ECO macros were laid out again from the whole run's ECO databases with
 their clock slew stage (`make eco2-layout`, `make 1ghz-eco-layout`) in the
 working checkout at commit 3c669da, which also ran their own checks (`make
 eco2-checks`, `make 1ghz-eco-checks`, all passed) and their sign-off with
-`--record` (`make signoff-eco2`, `make signoff-1ghz-eco`, 5 jobs each);
+`--record` (`make signoff-eco2`, `make signoff-1ghz-eco`, 5 jobs each),
+then their array checks with `--record`;
 `rau_eco2` is compared against its ECO-built synthesized netlist
 (specification, section Idle flush ECO). The whole run's clone, moved to
 commit d4f2c87, rebuilt both layouts from its own ECO databases with the same
@@ -88,16 +90,14 @@ final DEF digests.
 | ECO size | goals from the patches | 749 cells added, 129 removed, 5 resized, 0 moved, 1,704 nets | 749 cells added, 139 removed, 1 resized, 0 moved, 1,806 nets | laid out again | met |
 | power at TT on the workload | none | 55.8 mW | 65.3 mW at 1 GHz | 44.7 mW | recorded |
 | shared edge of two instances, flat | meet timing, no electrical violation | setup +643.3 ps at SS, hold +53.7 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +731.8 ps at SS, hold +52.8 ps at FF | met flat |
-| array check | SIGNOFF PASS | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +129.4 ps SS, +24.0 ps FF, 111.8 mW, 0.12% (3c669da layout) | not decided on the layout with the clock slew stage (run in its planted faults at landing); on the layout before it: OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +68.1 ps SS, +26.6 ps FF, 130.8 mW, 0.14% | whole run with `--record` on the whole run's layouts in its planted faults at landing: every other check passed or stood open on parasitics (tool), all 5 planted faults caught, clean bench still compiling; the run before it FAIL, 27 passed (faults time-out, record) (ec8d7d8) | open |
+| array check | SIGNOFF PASS | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +129.4 ps SS, +24.0 ps FF, 111.8 mW, 0.12% (3c669da layout) | OPEN on parasitics (tool) alone: 28 passed, levels and 4 of 4 planted faults passed; +73.9 ps SS, +26.8 ps FF, 131.0 mW, 0.14% (3c669da layout) | OPEN on parasitics (tool) alone: 28 passed, levels and 5 of 5 planted faults passed, recorded; +225.9 ps SS, +27.4 ps FF, 89.7 mW, 0.14% (2500c56, whole run's layouts) | open |
 
 ## Open items
 
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned at FF (its flow's hold stage reads 8.3 ps).
-- `rau_pair_4bank`'s whole run with `--record` and patience 10 (commit 4c1af36) ran from 00:43 in the whole run's clone: every check but its planted faults passed or stood open on the parasitics tool row, and all five planted faults were caught, but the faults check's clean bench (one file of the derivative's pair bench compiles for over 75 minutes on one core) had not ended at landing, so its verdict and record are not in; its rows in `runs/signoff.csv` are still release 1.5's. The run before it ended SIGNOFF FAIL on the same compile time-out and on a missing `--record`.
-- Mutant 22, the adder's rounding-carry term, survives the five-bank pair benches (`rau_pair_eco2`; also `rau_pair_1ghz_eco`'s draw on its earlier layout), which the locked pair bench has no program for (the derivative's pair bench catches it). `flush_again` stuck at 0 in one bank of the east instance, which survived the earlier pair runs, is caught in `rau_pair_eco2`'s run on the new layout by the idle run with `+restart +quiet`.
+- Mutant 22, the adder's rounding-carry term, survives the five-bank pair benches (`rau_pair_eco2`, `rau_pair_1ghz_eco`), which the locked pair bench has no program for (the derivative's pair bench catches it). `flush_again` stuck at 0 in one bank of the east instance, which survived the earlier pair runs, is caught in both five-bank pairs' runs on the new layouts by the idle run with `+restart +quiet`.
 - The array checks are open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in.
 - `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, on their layouts before the clock slew stage, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). It has not run on their layouts with the clock slew stage, nor on `rau_4bank`. The pairs cannot pass it while their parasitics tool rows stand.
-- `rau_pair_1ghz_eco` on the layout with the clock slew stage had every check but its planted faults decided at landing (all passed but the parasitics tool row); its planted faults' clean bench was still compiling, so its verdict and record are not in. Its own flat pair timing (`make 1ghz-eco-checks`) ran on the new layout and passed.
 - The bench cannot see the first quiet cycle of an idle period, so the idle flush cases allow 128 cycles for the block to become quiet after the later of the last flit, a flag store's departure and the credits' return; a count that started up to about 128 cycles late would pass them. The bound's condition on flits that follow the idle period (interface manual, section Idle flush; design review DR-68) is not run in the bench.
 - The bench programs run inside the window and idle runs of each level (`+rewrite`, `+restart`, `+quiet`), not as runs of their own, because the sign-off command takes at most 12 runs and every level has 12.
 - `rau_eco2`'s bank queue data registers keep their routed cones where the ECO's SAT sweep gave up on the resynthesized line divider, so its sign-off compares the routed netlist with an ECO-built synthesized netlist (release 1.2's, with the patches' cone edits; `make eco2-reference`) rather than the resynthesized one, against which 2.5 hours of SAT decided nothing. The sign-off's RTL check rests 915 (`rau_eco2`) and 904 (`rau_1ghz_eco`) compare points on random cycles (most of them bank queue data registers), and `make eco2-checks` and `1ghz-eco-checks` prove the routed netlists equal to the RTL.
