@@ -112,9 +112,9 @@ Open
 - Mutant 22, the adder's rounding-carry term, survives the five-bank pair
   bench; ``flush_again`` stuck at 0 in one bank is now caught by the pairs'
   idle runs with ``+restart +quiet``.
-- The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone, on their
-  layouts before the clock slew stage (SIGNOFF PASS, 30 passed on each), not
-  on their present layouts, ``rau_4bank`` or the pairs.
+- The release bars ran on ``rau_eco2``'s present layout (SIGNOFF PASS, 30
+  passed) and on both ECO macros' layouts before the clock slew stage, not on
+  ``rau_1ghz_eco``'s present layout, ``rau_4bank`` or the pairs.
 
 Release 1.5
 -----------

@@ -64,6 +64,7 @@ given once the stage that measures them has run.
    "release 1.6, rau_pair_eco2 with the clock slew stage", "3c669da", "sign-off, pair (working checkout)", "5", "+129.4", "0", "+24.0", "0", "0", "1,199", "--"
    "release 1.6, rau_pair_1ghz_eco with the clock slew stage", "3c669da", "sign-off, pair (working checkout)", "5", "+73.9", "0", "+26.8", "0", "0", "1,199", "--"
    "release 1.6, rau_pair_4bank with patience 10 and record", "2500c56", "sign-off, pair (whole run's clone)", "4", "+225.9", "0", "+27.4", "0", "0", "1,199", "--"
+   "release 1.6, rau_eco2 with the clock slew stage, release run", "31d0696", "sign-off, release bars (working checkout)", "5", "+48.1", "0", "+5.8", "0", "0", "58,302", "9,409"
    "release 1.6, rau_pair_eco2", "ec8d7d8", "sign-off, pair", "5", "+139.1", "0", "+26.4", "0", "0", "1,199", "--"
    "release 1.6, rau_pair_4bank: faults timed out, no record", "ec8d7d8", "sign-off, pair", "4", "+225.9", "0", "+27.4", "0", "0", "1,199", "--"
 

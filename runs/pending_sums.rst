@@ -540,6 +540,12 @@ for about 90 minutes of one core beside two other pair runs, and the clean
 bench after them for about as long; with the patience of 10 no compile timed
 out. Its rows in ``runs/signoff.csv`` are now this run's.
 
+The release bars (``make release-eco2``, 4 jobs) then ran on ``rau_eco2``'s
+new layout in the working checkout, 06:13 to 07:15, comparing its figures
+with those its sign-off recorded::
+
+   SIGNOFF PASS rau_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 What failed or went unchecked
 -----------------------------
 
@@ -570,7 +576,8 @@ What failed or went unchecked
   not run; they passed on the same layouts in the working checkout, and the
   check order is mended in e86c367.
 - The release bars ran on ``rau_eco2`` and ``rau_1ghz_eco`` alone, on their
-  layouts before the clock slew stage.
+  layouts before the clock slew stage, and on ``rau_eco2``'s layout with it;
+  not on ``rau_1ghz_eco``'s layout with it or on ``rau_4bank``.
 - The first layouts of the mend were built by hand in the working checkout
   before the whole run; the whole run rebuilt every layout from its commit
   and gave the same final DEFs.

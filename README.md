@@ -97,7 +97,7 @@ final DEF digests.
 - The derivative's hold at FF is +2.5 ps in sign-off, under the 5 ps planned at FF (its flow's hold stage reads 8.3 ps).
 - Mutant 22, the adder's rounding-carry term, survives the five-bank pair benches (`rau_pair_eco2`, `rau_pair_1ghz_eco`), which the locked pair bench has no program for (the derivative's pair bench catches it). `flush_again` stuck at 0 in one bank of the east instance, which survived the earlier pair runs, is caught in both five-bank pairs' runs on the new layouts by the idle run with `+restart +quiet`.
 - The array checks are open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in.
-- `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, on their layouts before the clock slew stage, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). It has not run on their layouts with the clock slew stage, nor on `rau_4bank`. The pairs cannot pass it while their parasitics tool rows stand.
+- `make release` (the release bars) ran on `rau_eco2` and `rau_1ghz_eco` alone, on their layouts before the clock slew stage, in the whole run's clone at ec8d7d8: SIGNOFF PASS, 30 passed on each (their recorded figures compared). On `rau_eco2`'s layout with the clock slew stage it ran in the working checkout after that layout's recorded sign-off: SIGNOFF PASS, 30 passed (record 17 of 17). It has not run on `rau_1ghz_eco`'s new layout, nor on `rau_4bank`. The pairs cannot pass it while their parasitics tool rows stand.
 - The bench cannot see the first quiet cycle of an idle period, so the idle flush cases allow 128 cycles for the block to become quiet after the later of the last flit, a flag store's departure and the credits' return; a count that started up to about 128 cycles late would pass them. The bound's condition on flits that follow the idle period (interface manual, section Idle flush; design review DR-68) is not run in the bench.
 - The bench programs run inside the window and idle runs of each level (`+rewrite`, `+restart`, `+quiet`), not as runs of their own, because the sign-off command takes at most 12 runs and every level has 12.
 - `rau_eco2`'s bank queue data registers keep their routed cones where the ECO's SAT sweep gave up on the resynthesized line divider, so its sign-off compares the routed netlist with an ECO-built synthesized netlist (release 1.2's, with the patches' cone edits; `make eco2-reference`) rather than the resynthesized one, against which 2.5 hours of SAT decided nothing. The sign-off's RTL check rests 915 (`rau_eco2`) and 904 (`rau_1ghz_eco`) compare points on random cycles (most of them bank queue data registers), and `make eco2-checks` and `1ghz-eco-checks` prove the routed netlists equal to the RTL.
