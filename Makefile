@@ -67,6 +67,7 @@ include $(sort $(wildcard tools/*.mk))
 -include tb_4bank/bench.mk
 -include tests/idle_flush/idle_flush.mk
 -include tests/pending_sums/pending_sums.mk
+-include tests/clean_idle/clean_idle.mk
 
 # the last netlist of the layout flow, and what the early sign-off of each level reads
 PLACED_NETLIST ?= $(if $(PHYS_DIR),$(PHYS_DIR)/5_repair.v,build/rau/place/rau.placed.v)

@@ -54,7 +54,7 @@
       "+test=models +seed=8 +banks=4",
       "+test=fp +banks=4",
       "+test=collide +seed=5 +banks=4",
-      "+test=flags +seed=6 +banks=4",
+      "+test=flags +seed=6 +flag_idle +banks=4",
       "+test=exceptions +seed=11 +banks=4"
     ]
   },

@@ -53,7 +53,7 @@
       "+test=models +seed=8 +banks=5",
       "+test=fp +banks=5",
       "+test=collide +seed=5 +banks=5",
-      "+test=flags +seed=6 +banks=5",
+      "+test=flags +seed=6 +flag_idle +banks=5",
       "+test=exceptions +seed=11 +banks=5"
     ]
   },

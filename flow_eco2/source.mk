@@ -1,10 +1,10 @@
 # The delivered function: the frozen RTL and testbench, copied, with the exception-status patch, the idle-flush
-# patch and the pending-sums patch applied to the RTL, and the testbench patches to the testbench. Every delivered
-# level (rau_eco2, rau_1ghz_eco and the four-bank derivative) reads this copy.
+# patch, the pending-sums patch and the clean-idle patch applied to the RTL, and the testbench patches to the
+# testbench. Every delivered level (rau_eco2, rau_1ghz_eco and the four-bank derivative) reads this copy.
 ECO2_DIR ?= build/eco2
 ECO2_SRC := $(ECO2_DIR)/src
-ECO2_PATCHES := eco/exceptions.patch eco/idle_flush.patch eco/pending_sums.patch $(wildcard eco/idle_flush_tb.patch) \
-  $(wildcard eco/pending_sums_tb.patch)
+ECO2_PATCHES := eco/exceptions.patch eco/idle_flush.patch eco/pending_sums.patch eco/clean_idle.patch \
+  $(wildcard eco/idle_flush_tb.patch) $(wildcard eco/pending_sums_tb.patch) $(wildcard eco/clean_idle_tb.patch)
 ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: eco2-source
