@@ -3,9 +3,9 @@ design = "designs/rau_1ghz_eco.json"
 # the last query of the RTL proof needs about an hour on a routed netlist, and its time-out is 2 minutes times this
 patience = 40
 
-# the copy of the frozen RTL with the exception-status, idle-flush and pending-sums patches, synthesized with the
-# grade's libraries and constraints for 1,000 ps, and release 1.3's routed grade after the ECO of the last two and the hold
-# repair on its routed database
+# the copy of the frozen RTL with the exception-status, idle-flush, pending-sums and clean-idle patches, synthesized
+# with the grade's libraries and constraints for 1,000 ps, and release 1.3's routed grade after the ECO of the last
+# three, the clock slew stage and the hold repair on its routed database
 [files]
 synth = "build/rau_1ghz_eco/synth/rau.synth.v"
 def = "build/rau_1ghz_eco/final/rau.def"
@@ -44,16 +44,16 @@ reason = "bits 93 to 72 of the ingress flit are reserved and ignored by the inte
 [frozen]
 start = "build/rau_1ghz/final/rau.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_056287_", "_056295_", "_056298_", "_056299_", "_056300_", "_056301_", "_062584_", "_076369_", "_076370_", "_076371_", "_076374_", "_076375_", "_076376_", "_076377_", "_076378_", "_076379_", "_076380_", "_076381_", "_080339_", "_080340_", "_080341_", "_080342_", "_080343_", "_080344_", "_080345_", "_080346_", "_080347_", "_080348_", "_080349_", "_080350_", "_080352_", "_080353_", "_080354_", "_080355_", "_080356_", "_080357_", "_080358_", "_080359_", "_080360_", "_080361_", "_080362_", "_080364_", "_080367_", "_080368_", "_080369_", "_080373_", "_080374_", "_080376_", "_080377_", "_080378_", "_080382_", "_080383_", "_080384_", "_080387_", "_080388_", "_080389_", "_080391_", "_080392_", "_080393_", "_080394_", "_080395_", "_080396_", "_080397_", "_080399_", "_080400_", "_080401_", "_080403_", "_080404_", "_080405_", "_080408_", "_080409_", "_080410_", "_080413_", "_080414_", "_080415_", "_080419_", "_080420_", "_080421_", "_080422_", "_080424_", "_080425_", "_080426_", "_080430_", "_080431_", "_080432_", "_080435_", "_080436_", "_080437_", "_080440_", "_080441_", "_080457_", "_080458_", "_080459_", "_080460_", "_080461_", "_080462_", "_080463_", "_080465_", "_080467_", "_080468_", "_080471_", "_080473_", "_080476_", "_080477_", "_080478_", "_080481_", "_080482_", "_080483_", "_080486_", "_080487_", "_080490_", "_080491_", "_080492_", "_080495_", "_080496_", "_080500_", "_080501_", "_080505_", "_080506_", "_080508_", "_080509_", "_080512_", "_083624_", "_083625_", "_084189_", "_084190_", "_084191_", "_084692_", "_084694_", "_085284_", "_085285_", "_085287_", "_085288_", "_085856_", "_085857_", "_086274_", "rebuffer2202", "rebuffer2221", "rebuffer3687"]
-reason = "the 139 cells of the old next-state cones of the registers that the two patches change (flush_active in the five banks, the flush sequencer's start register, the idle counter, its fired flag and the epoch counter), with any buffer that timing repair put on them, drive nothing once the patched cones take their place, so the ECO removes them (listed by flow_eco2/removed_cells.py from the start and final DEF); the clock slew stage and the hold repair after it add buffers and delay cells in free sites, the clock slew stage makes a few clock buffers larger in place, and nothing moves"
+except = ["_056287_", "_056295_", "_056298_", "_056299_", "_056300_", "_056301_", "_062584_", "_076369_", "_076370_", "_076371_", "_076374_", "_076377_", "_076378_", "_076379_", "_076380_", "_076381_", "_080339_", "_080340_", "_080341_", "_080342_", "_080343_", "_080344_", "_080345_", "_080346_", "_080347_", "_080348_", "_080349_", "_080350_", "_080352_", "_080353_", "_080354_", "_080356_", "_080357_", "_080358_", "_080359_", "_080360_", "_080361_", "_080362_", "_080364_", "_080367_", "_080368_", "_080369_", "_080373_", "_080374_", "_080376_", "_080377_", "_080378_", "_080382_", "_080383_", "_080384_", "_080387_", "_080388_", "_080389_", "_080391_", "_080392_", "_080393_", "_080394_", "_080395_", "_080396_", "_080397_", "_080399_", "_080400_", "_080401_", "_080403_", "_080404_", "_080405_", "_080408_", "_080409_", "_080410_", "_080413_", "_080414_", "_080415_", "_080419_", "_080420_", "_080421_", "_080422_", "_080424_", "_080425_", "_080426_", "_080430_", "_080431_", "_080432_", "_080435_", "_080436_", "_080437_", "_080440_", "_080441_", "_080457_", "_080458_", "_080459_", "_080460_", "_080461_", "_080462_", "_080463_", "_080465_", "_080467_", "_080468_", "_080471_", "_080473_", "_080476_", "_080477_", "_080478_", "_080482_", "_080483_", "_080486_", "_080487_", "_080490_", "_080491_", "_080492_", "_080495_", "_080496_", "_080499_", "_080500_", "_080501_", "_080505_", "_080506_", "_080508_", "_080509_", "_080512_", "_083624_", "_083625_", "_084189_", "_084190_", "_084191_", "_084547_", "_084692_", "_084694_", "_085284_", "_085285_", "_085287_", "_085288_", "_085856_", "_085857_", "_086255_", "_086256_", "_086257_", "_086258_", "_086259_", "_086260_", "_086261_", "_086265_", "_086267_", "_086268_", "_086274_", "rebuffer2202", "rebuffer2221", "rebuffer3687"]
+reason = "the 147 cells of the old next-state cones of the registers that the three patches change (flush_active in the five banks, the flush sequencer's start register, the idle counter, its fired flag and the epoch counter), with any buffer that timing repair put on them, drive nothing once the patched cones take their place, so the ECO removes them (listed by flow_eco2/removed_cells.py from the start and final DEF); the clock slew stage and the hold repair after it add buffers and delay cells in free sites, the clock slew stage makes a few clock buffers larger in place, and nothing moves"
 
-# Bounds from the size of the two patches and the hold stage after them, about twice the counts that the
-# specification gives (section Idle flush ECO, Size): about 340 cells for the idle-flush patch and 260 for the
-# pending-sums patch, with up to 60 delay cells, so about 660 added and 1,300 allowed; the old next-state logic
-# they replace, about 225 gates, so 450 removed; each added cell brings one new net and touches about one more,
-# so 3,000 rerouted. The clock slew stage adds up to about 30 clock buffers and makes a few larger in place, within
-# these bounds. Every other cell is locked, so nothing moves, and only the clock slew stage and the hold repair may
-# resize (50).
+# Bounds from the size of the patches and the stages after them (specification, section Idle flush ECO, Size):
+# about 340 cells for the idle-flush patch, 260 for the pending-sums patch and 370 for the clean-idle patch, whose
+# cone copies the OR of each bank's 256 dirty flags, which the routed logic computes only merged with other terms;
+# the clock slew stage adds up to about 30 clock buffers and the hold stage about 210 delay cells, so about 1,200
+# added, and 1,300 allowed. The old next-state logic that the patches replace is about 225 gates, so 450 removed;
+# each added cell brings one new net and touches about one more, so 3,000 rerouted. Every other cell is locked, so
+# nothing moves, and only the clock slew stage and the hold repair may resize (50).
 [[goal]]
 figure = "cells_added"
 max = 1300

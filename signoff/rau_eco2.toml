@@ -3,10 +3,10 @@ design = "designs/rau_eco2.json"
 # the last query of the RTL proof needs about an hour on the routed netlist, and its time-out is 2 minutes times this
 patience = 40
 
-# the synthesized netlist of the copy of the frozen RTL with the exception-status, idle-flush and pending-sums
-# patches, built as an ECO: release 1.2's synthesized netlist with the cone edits of the last two patches
-# (flow_eco2/eco2.mk, eco2-reference, which says why), and release 1.2's routed macro after the ECO of those two
-# patches and the hold repair on its routed database
+# the synthesized netlist of the copy of the frozen RTL with the exception-status, idle-flush, pending-sums and
+# clean-idle patches, built as an ECO: release 1.2's synthesized netlist with the cone edits of the last three patches
+# (flow_eco2/eco2.mk, eco2-reference, which says why), and release 1.2's routed macro after the ECO of those three
+# patches, the clock slew stage and the hold repair on its routed database
 [files]
 synth = "build/rau_eco2/reference/rau.synth.v"
 def = "build/rau_eco2/final/rau.def"
@@ -43,16 +43,16 @@ reason = "bits 93 to 72 of the ingress flit are reserved and ignored by the inte
 [frozen]
 start = "build/eco/final/rau.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_062985_", "_063500_", "_063501_", "_063503_", "_076705_", "_076707_", "_076709_", "_076711_", "_080739_", "_080740_", "_080741_", "_080742_", "_080743_", "_080744_", "_080745_", "_080748_", "_080749_", "_080750_", "_080751_", "_080752_", "_080753_", "_080754_", "_080757_", "_080758_", "_080759_", "_080760_", "_080761_", "_080762_", "_080765_", "_080766_", "_080767_", "_080768_", "_080769_", "_080770_", "_080772_", "_080773_", "_080774_", "_080775_", "_080778_", "_080779_", "_080780_", "_080783_", "_080784_", "_080785_", "_080787_", "_080788_", "_080789_", "_080790_", "_080791_", "_080792_", "_080793_", "_080796_", "_080797_", "_080798_", "_080800_", "_080801_", "_080802_", "_080803_", "_080806_", "_080807_", "_080808_", "_080809_", "_080810_", "_080811_", "_080813_", "_080814_", "_080815_", "_080816_", "_080818_", "_080819_", "_080820_", "_080823_", "_080824_", "_080825_", "_080827_", "_080828_", "_080829_", "_080831_", "_080832_", "_080833_", "_080834_", "_080836_", "_080837_", "_080838_", "_080839_", "_080842_", "_080843_", "_080844_", "_080845_", "_080846_", "_080855_", "_080856_", "_080857_", "_080858_", "_080859_", "_080860_", "_080861_", "_080863_", "_080865_", "_080867_", "_080869_", "_080871_", "_080872_", "_080873_", "_080876_", "_080878_", "_080882_", "_080887_", "_080890_", "_080895_", "_080897_", "_080899_", "_081078_", "_084201_", "_084202_", "_084643_", "_084644_", "_085264_", "_085926_", "_085927_", "_085928_", "_086508_", "_087140_", "hold6657", "hold6663", "hold6817", "hold6818", "rebuffer1791", "rebuffer691"]
-reason = "the 129 cells of the old next-state cones of the registers that the two patches change (flush_active in the five banks, the flush sequencer's start register, the idle counter, its fired flag and the epoch counter), with any buffer that timing repair put on them, drive nothing once the patched cones take their place, so the ECO removes them (listed by flow_eco2/removed_cells.py from the start and final DEF); the clock slew stage and the hold repair after it add buffers and delay cells in free sites, the clock slew stage makes a few clock buffers larger in place, and nothing moves"
+except = ["_057135_", "_059394_", "_059417_", "_059418_", "_059419_", "_059420_", "_059421_", "_062985_", "_063500_", "_063501_", "_063503_", "_073279_", "_075537_", "_075539_", "_075540_", "_076705_", "_076707_", "_076709_", "_076711_", "_080739_", "_080740_", "_080741_", "_080742_", "_080743_", "_080744_", "_080745_", "_080748_", "_080749_", "_080750_", "_080751_", "_080752_", "_080753_", "_080754_", "_080757_", "_080758_", "_080759_", "_080760_", "_080761_", "_080762_", "_080765_", "_080766_", "_080767_", "_080768_", "_080769_", "_080770_", "_080772_", "_080773_", "_080774_", "_080775_", "_080778_", "_080779_", "_080780_", "_080783_", "_080784_", "_080785_", "_080787_", "_080788_", "_080789_", "_080790_", "_080791_", "_080792_", "_080793_", "_080796_", "_080797_", "_080798_", "_080800_", "_080801_", "_080802_", "_080803_", "_080806_", "_080807_", "_080808_", "_080809_", "_080810_", "_080811_", "_080813_", "_080814_", "_080815_", "_080816_", "_080818_", "_080819_", "_080820_", "_080821_", "_080822_", "_080823_", "_080824_", "_080825_", "_080827_", "_080828_", "_080829_", "_080831_", "_080832_", "_080833_", "_080834_", "_080836_", "_080837_", "_080838_", "_080839_", "_080841_", "_080842_", "_080843_", "_080844_", "_080845_", "_080846_", "_080855_", "_080856_", "_080857_", "_080858_", "_080859_", "_080860_", "_080861_", "_080863_", "_080865_", "_080867_", "_080869_", "_080871_", "_080872_", "_080873_", "_080875_", "_080876_", "_080878_", "_080882_", "_080887_", "_080890_", "_080895_", "_080897_", "_080899_", "_081078_", "_084201_", "_084202_", "_084643_", "_084644_", "_085264_", "_085926_", "_085927_", "_085928_", "_086508_", "_087134_", "_087140_", "hold6657", "hold6663", "hold6817", "hold6818", "rebuffer1791", "rebuffer691"]
+reason = "the 145 cells of the old next-state cones of the registers that the three patches change (flush_active in the five banks, the flush sequencer's start register, the idle counter, its fired flag and the epoch counter), with any buffer that timing repair put on them, drive nothing once the patched cones take their place, so the ECO removes them (listed by flow_eco2/removed_cells.py from the start and final DEF); the clock slew stage and the hold repair after it add buffers and delay cells in free sites, the clock slew stage makes a few clock buffers larger in place, and nothing moves"
 
-# Bounds from the size of the two patches and the hold stage after them, about twice the counts that the
-# specification gives (section Idle flush ECO, Size): about 340 cells for the idle-flush patch and 260 for the
-# pending-sums patch, with up to 60 delay cells, so about 660 added and 1,300 allowed; the old next-state logic
-# they replace, about 225 gates, so 450 removed; each added cell brings one new net and touches about one more,
-# so 3,000 rerouted. The clock slew stage adds up to about 30 clock buffers and makes a few larger in place, within
-# these bounds. Every other cell is locked, so nothing moves, and only the clock slew stage and the hold repair may
-# resize (50).
+# Bounds from the size of the patches and the stages after them (specification, section Idle flush ECO, Size):
+# about 340 cells for the idle-flush patch, 260 for the pending-sums patch and 370 for the clean-idle patch, whose
+# cone copies the OR of each bank's 256 dirty flags, which the routed logic computes only merged with other terms;
+# the clock slew stage adds up to about 30 clock buffers and the hold stage about 210 delay cells, so about 1,200
+# added, and 1,300 allowed. The old next-state logic that the patches replace is about 225 gates, so 450 removed;
+# each added cell brings one new net and touches about one more, so 3,000 rerouted. Every other cell is locked, so
+# nothing moves, and only the clock slew stage and the hold repair may resize (50).
 [[goal]]
 figure = "cells_added"
 max = 1300
