@@ -12,7 +12,7 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
    endtask
  
    // flag store exit
-@@ -2214,6 +2218,213 @@
+@@ -2214,6 +2218,256 @@
      pending_sums(name);
    endtask
  
@@ -30,12 +30,12 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +  int flag_idle_missed = 0;
 +  string flag_idle_first_miss = "";
 +
-+  task automatic flag_idle_judge(longint flit, longint left, string place);
++  task automatic flag_idle_judge(longint flit, longint left, string place, longint expected = FLAG_EXIT_CYCLES);
 +    string message;
 +    flag_idle_stores++;
-+    if (left - flit == FLAG_EXIT_CYCLES)
++    if (left - flit == expected)
 +      return;
-+    message = $sformatf("flag idle: flag store left after %0d cycles (%s)", left - flit, place);
++    message = $sformatf("flag idle: flag store left after %0d cycles, not %0d (%s)", left - flit, expected, place);
 +    $display("%s", message);
 +    if (flag_idle_missed == 0)
 +      flag_idle_first_miss = message;
@@ -163,6 +163,46 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +    flag_idle_rest();
 +  endtask
 +
++  // A flag store right behind add-stores to a line in set 200 and up of every bank sweeps them out. No idle period
++  // falls due while it is in progress, so it leaves the same number of cycles after its flit with the idle flush
++  // off and at every count; a count that ran during its sweep would extend the sweep past those lines.
++  task automatic flag_idle_dirty(int count, input longint reference, output longint latency);
++    logic [95:0] flits [$];
++    longint first;
++    longint flag_flit;
++    string place;
++    place = $sformatf("count %0d, flag store behind add-stores to %0d lines in sets 200 and up", count, num_banks);
++    watchdog_cycles = cycle + count + FLAG_IDLE_SETTLE + 4000;
++    send(config_write(1, count));
++    wait_quiet(200);
++    repeat (count + FLAG_IDLE_SETTLE)
++      tick();
++    flits = {};
++    for (int bank = 0; bank < num_banks; bank++)
++      flits.push_back(add_store(word_address(bank_line(bank, 200 + 11 * bank, flag_idle_tag), bank % 4), small_value()));
++    flag_idle_tag++;
++    flits.push_back(any_flag());
++    send_together(flits, first, flag_flit);
++    wait_quiet(2000);
++    if (terms.num() != 0)
++      fail($sformatf("flag idle: %0d lines still pending after the flag store (%s)", terms.num(), place));
++    latency = flag_left_at - flag_flit;
++    if (reference >= 0)
++      flag_idle_judge(flag_flit, flag_left_at, place, reference);
++    else
++      $display("flag idle: flag store behind add-stores left after %0d cycles with the idle flush off", latency);
++    flag_idle_runs++;
++    flag_idle_rest();
++  endtask
++
++  task automatic flag_idle_behind(int counts [$]);
++    longint reference;
++    longint latency;
++    flag_idle_dirty(0, -1, reference);
++    foreach (counts[i])
++      flag_idle_dirty(counts[i], reference, latency);
++  endtask
++
 +  task automatic flag_idle_begin();
 +    credit_mode = CREDIT_PROMPT;
 +    ig_rate = 100;
@@ -178,8 +218,8 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +
 +  task automatic flag_idle_end();
 +    if (flag_idle_missed > 0)
-+      fail($sformatf("%s, %0d of %0d flag stores missed %0d cycles", flag_idle_first_miss, flag_idle_missed,
-+                     flag_idle_stores, FLAG_EXIT_CYCLES));
++      fail($sformatf("%s, %0d of %0d flag stores missed their latency", flag_idle_first_miss, flag_idle_missed,
++                     flag_idle_stores));
 +    $display("flag idle: %0d runs at %0d cycles, %0d flag stores", flag_idle_runs, FLAG_EXIT_CYCLES, flag_idle_stores);
 +  endtask
 +
@@ -211,6 +251,8 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +    flag_idle_midpass(3);
 +    flag_idle_midpass(8);
 +    flag_idle_midpass(32);
++
++    flag_idle_behind('{1, 3, 16, 100});
 +    flag_idle_end();
 +  endtask
 +
@@ -220,13 +262,14 @@ diff -ruN a/tb/rau_tests.svh b/tb/rau_tests.svh
 +    flag_idle_pair(32, 40);
 +    flag_idle_pair(3, 200);
 +    flag_idle_restart(8, 1'b1, 60);
++    flag_idle_behind('{16});
 +    flag_idle_end();
 +  endtask
 +
  
    task automatic run_program(string name);
      case (name)
-@@ -2231,6 +2442,7 @@
+@@ -2231,6 +2485,7 @@
        "backlog_skip": run_backlog_skip();
        "idle_restart": run_idle_restart();
        "pending_sums": run_pending_sums();

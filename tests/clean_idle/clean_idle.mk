@@ -1,13 +1,14 @@
 # The bench's flag_idle program (eco/clean_idle_tb.patch) sends a flag store into a clean idle block and a second
 # one at distances across the pass that an idle period over a clean block would start, also after a block made
 # clean by an idle flush, after a configuration write or status read over a clean block, and in a pass that has
-# swept the block clean. Every flag store must leave egress 265 cycles after its flit (interface manual, section
-# Flag stores).
+# swept the block clean. Every such flag store must leave egress 265 cycles after its flit (interface manual,
+# section Flag stores). A flag store right behind add-stores must leave as many cycles after its flit at every idle
+# flush count as with the idle flush off, since no idle period falls due while it is in progress.
 CLEAN_IDLE_BUILD := build/tests/clean_idle
 CLEAN_IDLE_BANKS ?= 5 4 3
 CLEAN_IDLE_TB_PATCHES := eco/idle_flush_tb.patch eco/pending_sums_tb.patch eco/clean_idle_tb.patch
 CLEAN_IDLE_PASSED := ^flag idle: [1-9][0-9]* runs at 265 cycles
-CLEAN_IDLE_MISSED := ^BENCH FAIL.*flag idle: flag store left after [0-9]* cycles (count [0-9]*, k [0-9]*
+CLEAN_IDLE_MISSED := ^BENCH FAIL.*flag idle: flag store left after [0-9]* cycles, not 265 (count [0-9]*, k [0-9]*
 
 # $(call clean_idle_program,FOLDER,BANKS,LOG): the flag_idle program on the copy in FOLDER
 clean_idle_program = $(call pending_sums_bench,$(1),$(2),$(3),+test=flag_idle)

@@ -79,9 +79,9 @@ test-idle-flush-negative: $(ECO_SRC)/applied $(IDLE_FLUSH_TB_PATCH)
 	if [ -n "$$failed" ]; then echo "test-idle-flush-negative: the release 1.2 function passed:$$failed"; exit 1; fi; \
 	echo "test-idle-flush-negative: the release 1.2 function failed every run with lines pending past the bound"
 
-# Each mutant of the fix must fail the bench's idle_restart run at five and at four banks. The run of each kind of
-# case tells which caught it. A mutant under mutants/equivalent changes no output that the bound or the rule can
-# show (its patch says why), so it is run and reported, and not counted.
+# Each mutant of the fix must fail the bench's idle_restart or flag_idle run at five and at four banks. The run of
+# each kind of idle_restart case tells which caught it. A mutant under mutants/equivalent changes no output that the
+# bound or the rule can show (its patch says why), so it is run and reported, and not counted.
 test-idle-flush-mutants: $(ECO2_SRC)/applied
 	$(call idle_flush_copy,$(IDLE_FLUSH_BUILD)/mutants/base,$(ECO2_SRC))
 	$(call idle_flush_derive,$(IDLE_FLUSH_BUILD)/mutants/base)
@@ -92,16 +92,18 @@ test-idle-flush-mutants: $(ECO2_SRC)/applied
 	    { cat $$folder/patch.log; echo "test-idle-flush-mutants: $$mutant does not apply"; exit 1; }; \
 	  verdict=""; caught=0; \
 	  for banks in $(IDLE_FLUSH_BANKS); do \
-	    if $(call idle_flush_bench,$$folder,$$banks,idle_restart.$$banks.log,+test=idle_restart); then \
-	      verdict="$$verdict $$banks banks: passes;"; \
-	    else \
-	      caught=$$((caught + 1)); failing=""; \
+	    failing=""; \
+	    if ! $(call idle_flush_bench,$$folder,$$banks,idle_restart.$$banks.log,+test=idle_restart); then \
+	      moments=""; \
 	      for moment in $(IDLE_FLUSH_MOMENTS); do \
 	        $(call idle_flush_bench,$$folder,$$banks,idle_restart.$$moment.$$banks.log,+test=idle_restart +moment=$$moment) || \
-	          failing="$$failing $$moment"; \
+	          moments="$$moments $$moment"; \
 	      done; \
-	      verdict="$$verdict $$banks banks: fails, +moment=$${failing# };"; \
+	      failing=" idle_restart +moment=$${moments# }"; \
 	    fi; \
+	    $(call idle_flush_bench,$$folder,$$banks,flag_idle.$$banks.log,+test=flag_idle) || failing="$$failing, flag_idle"; \
+	    if [ -n "$$failing" ]; then caught=$$((caught + 1)); verdict="$$verdict $$banks banks: fails$${failing#,};"; \
+	    else verdict="$$verdict $$banks banks: passes;"; fi; \
 	  done; \
 	  case $$mutant in */equivalent/*) echo "$$name (equivalent, not counted):$$verdict";; \
 	    *) echo "$$name:$$verdict"; [ $$caught -eq $(words $(IDLE_FLUSH_BANKS)) ] || survivors="$$survivors $$name";; esac; \
