@@ -50,9 +50,10 @@ reason = "the 145 cells of the old next-state cones of the registers that the th
 # about 340 cells for the idle-flush patch, 260 for the pending-sums patch and 370 for the clean-idle patch, whose
 # cone copies the OR of each bank's 256 dirty flags, which the routed logic computes only merged with other terms;
 # the clock slew stage adds up to about 30 clock buffers and the hold stage about 210 delay cells, so about 1,200
-# added, and 1,300 allowed. The old next-state logic that the patches replace is about 225 gates, so 450 removed;
-# each added cell brings one new net and touches about one more, so 3,000 rerouted. Every other cell is locked, so
-# nothing moves, and only the clock slew stage and the hold repair may resize (50).
+# added, and 1,300 allowed. The old next-state logic that the patches replace is about 225 gates, so 450 removed.
+# Each added cell brings one new net; the copied dirty trees load up to 1,280 dirty-flag nets, and every other added
+# cell touches about one more, so about 3,400 rerouted, and 4,500 allowed. Every other cell is locked, so nothing
+# moves, and only the clock slew stage and the hold repair may resize (50).
 [[goal]]
 figure = "cells_added"
 max = 1300
@@ -71,4 +72,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 4500
