@@ -13,7 +13,8 @@ came from the derivative's testbench. The plan of the idle flush fix (release
 1.5) was reviewed from the requirements, the change request and the plan
 alone, and its findings are DR-64 to DR-82. DR-83 to DR-85 came from the
 testbench of the fix. DR-86 to DR-88 came from cases of sums left pending
-and from the clock tree check's coverage of the specification's slew limit. Each row gives the failing case, its severity, the fix now in the
+and from the clock tree check's coverage of the specification's slew limit.
+DR-89 came from a case of flag store latency after the pending-sums patch. Each row gives the failing case, its severity, the fix now in the
 specification and the RTL, and the test or run that covers it.
 
 .. csv-table::
@@ -100,7 +101,7 @@ specification and the RTL, and the test or run that covers it.
    "DR-78", "medium", "The end compare and the end register's next state add logic after the late advance term", "The advance term is a 2:1 select into the end register, as into the pointer; the end compare replaces a compare with a constant on a path that already held it", "ECO timing reports of the patched ends before and after (run record Idle flush ECO)"
    "DR-79", "medium", "Hold and the clock tree after the ECO are not planned", "New flip-flops take the leaf of the nearest chained flip-flop on the ungated tree; the speed grade's hold repair stage runs on each routed database and pads every end under 8 ps at SS, TT and FF", "clock tree check and sign-off hold at SS, TT and FF of each level; views within 10 ps of flat timing"
    "DR-80", "medium", "Scan stitching of the new flip-flops on the routed databases", "Each new flip-flop joins the chain of its nearest chained flip-flop, as in release 1.2's ECO; the chain lengths are in the integration notes", "scan shift simulation of every chain on each ECO netlist, with its negative run"
-   "DR-81", "low", "How the ECO netlist is made decides whether the routed netlist equals the RTL", "Cones of the registers whose next state changed are copied from the netlist of the fixed RTL, synthesized with the grade's own settings; register names match", "equivalence of each routed netlist with the RTL of both patches, and the sign-off's RTL check"
+   "DR-81", "low", "How the ECO netlist is made decides whether the routed netlist equals the RTL", "Cones of the registers whose next state changed are copied from the netlist of the fixed RTL, synthesized with the grade's own settings; register names match", "equivalence of each routed netlist with the RTL of all patches, and the sign-off's RTL check"
    "DR-82", "low", "The documents do not yet state the rule, the start delay, the pass lengths or the effect on flag stores", "The specification (section Idle flush ECO), the interface manual (section Idle flush) and the integration notes describe them", "the documents of this release"
    "DR-83", "medium", "The idle period is timed from the last flit, so add-stores still in a bank queue or pipeline when the pass passes their sets (behind same-address add-stores at counts up to 16, or waiting for eviction room while egress credits are withheld) are written behind it, and their lines wait for aging, a flag store or a further flit", "The idle count runs only in quiet cycles: no flit arriving or waiting in the ingress buffer or the divide stage, no flag store in progress, and every bank's queue and pipeline free of add-stores; the bound counts from the first quiet cycle", "bench program pending_sums, cases queue and credits, at five, four and three banks (make test-pending-sums); each fails on the release 1.5 function (make test-pending-sums-negative)"
    "DR-84", "medium", "Add-stores held behind a flag store are written after it leaves; if the idle period fell due during the flag store's sweep, no later idle flush comes without a further flit, and their lines wait for aging or a flag store", "A flag store in progress keeps the block from being quiet, so the idle count starts after the flag store has left and its held add-stores are written", "bench program pending_sums, case flag, at idle counts 61 and 259 to 263, at five, four and three banks; fails on the release 1.5 function"
@@ -108,3 +109,4 @@ specification and the RTL, and the test or run that covers it.
    "DR-86", "high", "A window written again within its period restarts the epoch period, so software that writes its configuration more often than once a window switches aging off, and sums stay pending past 2 W + 16,384 + 64 cycles", "A window write keeps the running period unless the new window is shorter than what remains, the window was 0 or the new value is 0; the compare reads the written register a cycle after the write", "bench program pending_sums, case rewrite (the window written again every 1,024 cycles), at five, four and three banks; fails on the release 1.5 function"
    "DR-87", "medium", "An idle period that falls due during a flag store's sweep starts nothing and sets the fired flag, so no later idle period comes without a further flit", "No idle period falls due while a flag store is in progress (DR-84), and the sequencer's guard on the flag sweep is removed", "bench program pending_sums, case flag; idle-flush mutant flag_extended (the count running during a flag store), caught by idle_restart"
    "DR-88", "medium", "The clock tree check reads insertion and skew only, and the sign-off reads clock slew at TT alone, so the specification's 60 ps clock slew limit at SS and FF is not checked", "The clock tree check reads the slew at every pin of the clock network at SS, TT and FF in both modes and fails over the limit; make signoff runs it on each delivered macro's final layout", "make clock-tree-check and its negative run on each delivered macro"
+   "DR-89", "medium", "Once a flag store has left, the quiet cycles after it let the idle period fall due and start a pass over the block that the flag store has just swept clean; a second flag store that meets that pass waits for it and leaves up to 518 cycles after its flit, not 265 (the same after any flit that leaves no line dirty)", "An idle period starts a pass only while a bank holds a dirty line; a quiet block gains none, so an idle period over a clean block starts no pass", "bench program flag_idle at five, four and three banks (make test-clean-idle), which fails on the release 1.6 function (make test-clean-idle-negative); the sign-off bench's flags run with +flag_idle"

@@ -8,9 +8,9 @@ a wire. These notes give what the chip needs to place, join, clock, reset,
 power and time the instances. The port behaviour is specified in the interface
 manual.
 
-Unless a figure names another run, the figures here come from the whole
-sign-off run of release 1.6 (run record Pending sums), on the final layout of
-the macro that the section describes.
+Unless a figure names another run, the figures here come from the runs of
+release 1.7 (run record Clean idle block), on the final layout of the macro
+that the section describes.
 
 Views
 -----
@@ -149,9 +149,9 @@ Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
                                    of the mean register   pin of the tree (ps)
                                    arrival (ps)
 ====== ================ ========== ====================== ====================
-SS     279.9            74.5       25.6                   54.6
-TT     211.0            57.9       16.3                   46.3
-FF     173.1            49.9       11.5                   43.4
+SS     280.2            74.5       25.6                   54.6
+TT     211.2            57.9       16.3                   46.0
+FF     173.2            49.9       11.5                   43.1
 ====== ================ ========== ====================== ====================
 
 The tree is release 1.1's, with the repeaters that the ECO's clock slew
@@ -164,7 +164,7 @@ above times the macro from its ``clk`` pin. A level whose own ports face the
 registers of the instances, as the router's do, counts its port budgets from
 their mean clock arrival: ``rau_pair`` does this with a virtual clock whose
 latency is the mean arrival at the registers of both instances, timed flat at
-each corner (SS 288.3 ps, TT 215.1 ps, FF 174.3 ps for two ``rau_eco2``
+each corner (SS 288.6 ps, TT 215.2 ps, FF 174.4 ps for two ``rau_eco2``
 instances, which includes the pair's own clock buffers).
 
 Clock offset between neighbours
@@ -186,11 +186,11 @@ hold) is already taken from these slacks.
 ===== ====== ========================== =========================
 Mode  Corner Shared edge setup (ps)     Shared edge hold (ps)
 ===== ====== ========================== =========================
-func  SS     643.3                      134.8
-func  TT     795.4                      83.7
-func  FF     882.1                      53.7
-shift SS     9,467.3                    134.8
-shift FF     9,706.1                    53.7
+func  SS     643.4                      134.6
+func  TT     795.5                      83.6
+func  FF     882.2                      53.7
+shift SS     9,467.4                    134.6
+shift FF     9,706.2                    53.7
 ===== ====== ========================== =========================
 
 The offset allowed between neighbours is therefore -643 ps <= *d* <= +53 ps.
@@ -329,7 +329,8 @@ then reads register 5. The interface manual gives the rules and cycles
 The 1 GHz speed grade is a faster bin of the macro for a 1,000 ps clock. Its
 layout was made for release 1.3 (``rau_1ghz``, synthesized for 1,000 ps with
 SLVT cells on 8.27% of its logic), and the grade delivered now is that layout
-with the ECO of the idle-flush and pending-sums patches, ``rau_1ghz_eco``. It
+with the ECO of the idle-flush, pending-sums and clean-idle patches,
+``rau_1ghz_eco``. It
 has the function, the outline, the pins, their layers and the pin order of
 ``rau_eco2``, so it takes the same tile slot, and its LEF compares equal to
 release 1.1's pin for pin (873 pins and 967 pin-order rows). ``make
@@ -358,17 +359,17 @@ Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
                                    of the mean register   pin of the tree (ps)
                                    arrival (ps)
 ====== ================ ========== ====================== ====================
-SS     279.5            74.8       18.2                   58.8
-TT     205.7            53.5       10.5                   45.9
-FF     165.0            42.3       6.7                    42.6
+SS     279.3            74.6       18.2                   58.8
+TT     205.7            53.5       10.5                   46.1
+FF     165.0            42.3       6.7                    42.7
 ====== ================ ========== ====================== ====================
 
 The tree is release 1.3's, with the repeaters of the ECO's clock slew stage,
 as for ``rau_eco2``. The mean register arrival of two abutted
 ``rau_1ghz_eco`` instances, timed flat, is 290.6 ps at SS, 216.2 ps at TT and
-174.5 ps at FF. Flat timing of the pair
+174.6 ps at FF. Flat timing of the pair
 (``make 1ghz-eco-checks``) gives the shared edge +521.8 ps of setup at SS and
-+55.2 ps of hold at FF (+83.7 ps at TT), so the offset between neighbouring
++55.2 ps of hold at FF (+83.8 ps at TT), so the offset between neighbouring
 grade instances must stay within -521 ps <= *d* <= +55 ps. Only two grade
 instances were timed together; a row that mixes the grades was not.
 
@@ -414,7 +415,7 @@ south edge, and the north edge has none.
 
 The figures below come from ``make deriv-checks`` on the derivative's final
 layout. Every port arc of the three models lies within 0.5 ps of flat
-timing, and every path of the shared edge within 0.6 ps. The clock tree
+timing, and every path of the shared edge within 0.5 ps. The clock tree
 check counts 11,164 sinks (11,156 registers and the 8 SRAM clock pins):
 
 ====== ================ ========== ====================== ====================
@@ -422,22 +423,22 @@ Corner Insertion (ps)   Skew (ps)  SRAM clock pins ahead  Clock slew, worst
                                    of the mean register   pin of the tree (ps)
                                    arrival (ps)
 ====== ================ ========== ====================== ====================
-SS     250.2            63.5       34.5                   54.6
-TT     181.6            44.0       23.1                   46.9
-FF     144.4            34.1       17.0                   45.9
+SS     263.4            66.6       29.0                   59.9
+TT     195.3            48.6       18.3                   53.1
+FF     157.7            38.9       12.4                   51.1
 ====== ================ ========== ====================== ====================
 
-The mean register arrival of two abutted derivatives, timed flat, is 273.4 ps
-at SS, 202.8 ps at TT and 163.3 ps at FF. Flat timing of the pair gives the
-shared edge +731.8 ps of setup at SS and +52.8 ps of hold at FF (+78.9 ps at
+The mean register arrival of two abutted derivatives, timed flat, is 277.2 ps
+at SS, 206.7 ps at TT and 167.5 ps at FF. Flat timing of the pair gives the
+shared edge +722.8 ps of setup at SS and +52.6 ps of hold at FF (+80.5 ps at
 TT), so the clock offset between neighbouring derivatives must stay within
--731 ps <= *d* <= +52 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
+-722 ps <= *d* <= +52 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
 um, built by the rules of section Array check. Two abutted derivatives of
 release 1.5's layout drew 89.7 mW at TT on the workload, with a static drop of
 0.14% at the pair's level; the pair's run on this layout had not ended. Each
 macro draws 44.7 mW in its own run, with 0.49% of static drop inside it.
 
-The derivative delivered now is laid out from the RTL with all three patches
+The derivative delivered now is laid out from the RTL with all four patches
 (section Delivered macros). Its outline, pins, pin order and file names are
 those of release 1.4, so a floorplan made with release 1.4's abstract takes
 it unchanged.
@@ -446,8 +447,8 @@ Delivered macros
 ----------------
 
 Chip integration takes three macros, all with the function of the interface
-manual, that is the frozen RTL with the exception-status, idle-flush and
-pending-sums patches:
+manual, that is the frozen RTL with the exception-status, idle-flush,
+pending-sums and clean-idle patches:
 
 ============================ ============================== ==================================
 Macro                        Layout                         Built by
@@ -476,20 +477,20 @@ allowed between two abutted instances of it, from their flat timing:
 Macro          Corner Insertion    Skew (ps)  SRAM lead  Clock      Shared edge setup /
                       (ps)                    (ps)       slew (ps)  hold (ps)
 ============== ====== ============ ========== ========== ========== ===================
-rau_eco2       SS     279.9        74.5       25.6       54.6       643.3 / 134.8
-rau_eco2       TT     211.0        57.9       16.3       46.3       795.4 / 83.7
-rau_eco2       FF     173.1        49.9       11.5       43.4       882.1 / 53.7
-rau_1ghz_eco   SS     279.5        74.8       18.2       58.8       521.8 / 129.8
-rau_1ghz_eco   TT     205.7        53.5       10.5       45.9       662.1 / 83.7
-rau_1ghz_eco   FF     165.0        42.3       6.7        42.6       740.0 / 55.2
-rau_4bank      SS     250.2        63.5       34.5       54.6       731.8 / 117.3
-rau_4bank      TT     181.6        44.0       23.1       46.9       861.0 / 78.9
-rau_4bank      FF     144.4        34.1       17.0       45.9       931.9 / 52.8
+rau_eco2       SS     280.2        74.5       25.6       54.6       643.4 / 134.6
+rau_eco2       TT     211.2        57.9       16.3       46.0       795.5 / 83.6
+rau_eco2       FF     173.2        49.9       11.5       43.1       882.2 / 53.7
+rau_1ghz_eco   SS     279.3        74.6       18.2       58.8       521.8 / 129.9
+rau_1ghz_eco   TT     205.7        53.5       10.5       46.1       662.1 / 83.8
+rau_1ghz_eco   FF     165.0        42.3       6.7        42.7       740.0 / 55.2
+rau_4bank      SS     263.4        66.6       29.0       59.9       722.8 / 123.9
+rau_4bank      TT     195.3        48.6       18.3       53.1       855.9 / 80.5
+rau_4bank      FF     157.7        38.9       12.4       51.1       927.5 / 52.6
 ============== ====== ============ ========== ========== ========== ===================
 
 The clock offset *d* between neighbours (section Clock offset between
 neighbours) must stay within -643 ps <= *d* <= +53 ps for ``rau_eco2``,
--521 ps <= *d* <= +55 ps for ``rau_1ghz_eco`` and -731 ps <= *d* <= +52 ps for
+-521 ps <= *d* <= +55 ps for ``rau_1ghz_eco`` and -722 ps <= *d* <= +52 ps for
 ``rau_4bank``. Every macro's clock slew is within the specification's 60 ps
 at SS, TT and FF in both modes.
 
@@ -498,18 +499,24 @@ Idle flush and window writes
 
 The idle flush count runs over quiet cycles only, so an idle flush starts
 once every add-store of the flits before the idle period has been written,
-and no idle flush falls due while a flag store is in progress. A flag store
-into an idle block leaves in cycle 265 at every idle flush count. A window
-write keeps the running epoch period, or shortens it to a smaller window, so
-software may write its configuration at every job start. The interface
-manual gives the rules and bounds (sections Configuration registers and Idle
-flush).
+and no idle flush falls due while a flag store is in progress. An idle period
+starts a pass only while a line is dirty, so a flag store into an idle block
+with no dirty line leaves in cycle 265 at every idle flush count, also right
+after another flag store, a configuration write or a status read. A flag
+store that arrives while an idle flush pass sweeps dirty lines waits for that
+pass, up to about 256 cycles more. A window write keeps the running epoch
+period, or shortens it to a smaller window, so software may write its
+configuration at every job start. The interface manual gives the rules and
+bounds (sections Flag stores, Configuration registers and Idle flush).
 
 Earlier macros, ``rau`` of releases 1.1 to 1.5 and the derivatives of
 releases 1.4 and 1.5, can leave sums pending for good: after window writes
 less than a window apart, behind a flag store, behind same-address
 add-stores, or after a wait for eviction room. Software that needs every sum
-at home memory within a bounded time sends a flag store to them.
+at home memory within a bounded time sends a flag store to them. The macros
+of release 1.6 start an idle flush pass over a clean block after a flag store,
+a configuration write or a status read, so a flag store that follows within
+the pass leaves up to 253 cycles late (518 cycles after its flit).
 
 Estimates
 ---------

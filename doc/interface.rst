@@ -209,10 +209,13 @@ empty, no dirty line remains, and every line evicted before it has been
 placed into the egress output register. It is then sent as the next flit
 after those lines, and ingress resumes in the cycle after it is sent. A flag
 store costs at least 256 cycles of sweep in each bank. In an idle block with
-no dirty line, no running idle flush pass and egress credits, a flag store
-whose flit is on ingress in cycle 0 leaves egress in cycle 265, with three,
-four or five banks, at every idle flush count. A flag store that meets a running pass starts its sweep when that pass has
-ended.
+no dirty line and with egress credits, a flag store whose flit is on ingress
+in cycle 0 leaves egress in cycle 265, with three, four or five banks, at
+every idle flush count, because an idle period over a block with no dirty line
+starts no pass (section `Idle flush`_). A flag store meets a running idle
+flush pass only where a line was dirty when the idle period fell due. It then
+starts its sweep when that pass has ended, so it leaves up to about 256
+cycles later, and later still where the pass waits for eviction room.
 
 Status reads are held behind a flag store like every other flit.
 
@@ -348,14 +351,19 @@ restarts in every other cycle, so an idle block flushes once per idle period,
 and only after the add-stores of the flits before the idle period have been
 written, also where they waited behind a flag store, behind add-stores to the
 same line or for eviction room. No idle flush falls due while a flag store is
-in progress. A pass over the 256 sets of a bank runs to its end: the flit that ends the idle
+in progress. An idle period that falls due while no bank holds a dirty line
+starts no pass, since a quiet block gains no dirty line. A flag store leaves
+no dirty line, nor does an idle flush pass during which no add-store arrives,
+so the idle periods after them, also those that a configuration write or a
+status read starts again, start no pass until an add-store arrives. A pass
+over the 256 sets of a bank runs to its end: the flit that ends the idle
 period does not stop it, so sparse flits cannot keep the flush away from the
-upper sets. An idle period that falls due while a pass still runs extends the
-pass instead of starting a new one. The pass goes on from the set that it has
+upper sets. An idle period that falls due while a pass still runs and a bank
+holds a dirty line extends the pass instead of starting a new one. The pass goes on from the set that it has
 reached, wraps from set 255 to set 0, and ends at the set before the one that
 it had reached. Each set is so visited exactly once after the later idle
-period falls due, as in a pass from rest. An idle flush does not hold
-ingress and sends no flag store.
+period falls due, as in a pass from rest. An idle flush does not hold ingress
+and sends no flag store.
 
 With an idle flush count of *C*, egress credits returned promptly and *N*
 dirty lines in the block, each of these lines has left egress within

@@ -758,25 +758,28 @@ three well-founded attempts stays in ``tb/pending`` with its best figure.
 Idle flush ECO
 --------------
 
-The delivered function is the frozen RTL with three patches (``eco/``),
-applied in turn to a copy of it: exception status, the idle-flush patch and
-the pending-sums patch. The idle-flush patch lets a flush start that arrives
-while a pass runs extend the pass (design review DR-63). The pending-sums
-patch times the idle period over quiet cycles only and keeps the epoch period
-across window writes (DR-83, DR-84, DR-86, DR-87). Patches of the testbench
-copy add the runs of both. No locked file changes.
+The delivered function is the frozen RTL with four patches (``eco/``),
+applied in turn to a copy of it: exception status, the idle-flush patch, the
+pending-sums patch and the clean-idle patch. The idle-flush patch lets a flush
+start that arrives while a pass runs extend the pass (design review DR-63).
+The pending-sums patch times the idle period over quiet cycles only and keeps
+the epoch period across window writes (DR-83, DR-84, DR-86, DR-87). The
+clean-idle patch lets an idle period start a pass only while a bank holds a
+dirty line (DR-89). Patches of the testbench copy add the runs of each. No
+locked file changes.
 
 ============================ ======================================================
 Level and pair               What it is
 ============================ ======================================================
-``rau_eco2``,                both patches as a functional ECO on release 1.2's
-``rau_pair_eco2``            routed database, five banks at 850 MHz, under the
-                             limits of ``rau`` and ``rau_pair``
-``rau_1ghz_eco``,            both patches as a functional ECO on release 1.3's
-``rau_pair_1ghz_eco``        routed speed grade, under the limits of ``rau_1ghz``
-                             and ``rau_pair_1ghz``
+``rau_eco2``,                the last three patches as a functional ECO on
+``rau_pair_eco2``            release 1.2's routed database, five banks at
+                             850 MHz, under the limits of ``rau`` and
+                             ``rau_pair``
+``rau_1ghz_eco``,            the last three patches as a functional ECO on
+``rau_pair_1ghz_eco``        release 1.3's routed speed grade, under the limits
+                             of ``rau_1ghz`` and ``rau_pair_1ghz``
 ``rau_4bank``,               the derivative laid out again from the RTL with all
-``rau_pair_4bank``           three patches, in its locked outline and with
+``rau_pair_4bank``           four patches, in its locked outline and with
                              release 1.4's pins
 ============================ ======================================================
 
@@ -806,8 +809,16 @@ idle, and every bank's ``adds_written`` is high: its queue is empty and no
 pipeline stage holds an add-store (sweeps do not count). Any other cycle
 clears the count and the fired flag, so a start is issued only when every
 add-store of the earlier flits has set its line dirty. A quiet cycle needs
-the flag state idle, so no idle start meets a flag store, and a flag store in
-an idle block is sent in cycle 265 at every idle count.
+the flag state idle, so no idle start meets a flag store.
+
+An idle start also needs a dirty line: the sequencer's idle term is qualified
+by the OR of the banks' ``dirty_any`` outputs, which the flag store's release
+condition already reads. A quiet block gains no dirty line, so an idle period
+that falls due over a clean block starts no pass, and the fired flag stays
+clear until the next flit restarts the count. A flag store into an idle block
+with no dirty line is therefore sent in cycle 265 at every idle count. It can
+still meet a pass that an idle period started over dirty lines, and then
+starts its sweep when that pass ends.
 
 Window writes
 ~~~~~~~~~~~~~
@@ -884,12 +895,20 @@ window write, delayed), the quiet term (about eight gates a bank and ten at
 the top), the restart of the 16-bit idle counter (about 50 gates) and the
 epoch counter's compare and load (about 150 gates), about 260 cells, and
 replaces the old next-state logic of the idle counter, the fired flag and the
-epoch counter, about 150 gates. Both patches together are about 660 cells
-added and 225 removed. The ECO's goals, about twice these counts, bound the
-cells added at 1,300, removed at 450, resized at 50, moved at 0 and the nets
-rerouted at 3,000. The clock slew stage and the hold stage after the patches
-(section ECO steps) add about 15 to 30 clock buffers and about 210 delay
-cells within those bounds, and only the clock slew stage resizes.
+epoch counter, about 150 gates. The clean-idle patch adds one term to the
+start register's next state, the OR of the five banks' dirty flags. The routed
+logic builds the same conjunction for the flag store's release in another
+grouping, so the ECO copies the AND trees over each bank's 256 inverted dirty
+flags where it finds no routed net of the same function: 292 cells on
+``rau_eco2`` and 366 on ``rau_1ghz_eco``. The three patches are about 900 to 970 cells
+added and 225 removed.
+The clock slew stage and the hold stage after the patches (section ECO steps)
+add about 15 to 30 clock buffers and about 210 delay cells, and only the clock
+slew stage resizes. Each added cell brings a net, the copied trees load up to
+1,280 dirty-flag nets, and every other added cell touches about one more net,
+so about 3,400 nets are routed again. The ECO's goals bound the cells added at
+1,300, removed at 450, resized at 50, moved at 0 and the nets rerouted at
+4,500.
 
 ECO steps
 ~~~~~~~~~
@@ -910,10 +929,10 @@ keeps for 560 bank queue data registers where its SAT sweep leaves them
 unproven, and sign-off's SAT sweep left the same registers undecided.
 ``rau_eco2``'s synthesized netlist is therefore built as an ECO as well:
 release 1.2's synthesized netlist, which release 1.2's sign-off proved equal
-to its layout, with the cone edits of the two patches computed against it in
-the same way (``make eco2-reference``). Sign-off's RTL check and the
+to its layout, with the cone edits of the last three patches computed against
+it in the same way (``make eco2-reference``). Sign-off's RTL check and the
 project's equivalence run prove the routed netlist against the RTL with all
-three patches.
+four patches.
 
 The two ECO macros start from the clock trees of the layouts they replace,
 which carry slews over the limit at the buffers in front of far SRAM clock
@@ -932,10 +951,10 @@ No placed cell moves. The stage adds 15 buffers and makes 5 larger on
 clock pins, the earliest sinks, move by -12 to +34 ps and -6 to +46 ps at SS
 respectively, and the hold stage after it adds about 210 delay cells on each. The
 project's clock tree check on the final layouts reads at most 54.6 ps and
-58.8 ps of slew at SS, with skews of 74.5 ps and 74.8 ps at SS.
+58.8 ps of slew at SS, with skews of 74.5 ps and 74.6 ps at SS.
 
 The derivative is laid out by its own flow (section Four-bank derivative)
-from the RTL with all three patches, with every signal pin placed from release
+from the RTL with all four patches, with every signal pin placed from release
 1.4's pin table, and the project's pin check holds its pins and pin order to
 release 1.4's. Its outline was fixed at its RTL freeze for 54% starting
 utilization (54.85% with release 1.4's netlist), and the patches' cells come
