@@ -1,6 +1,92 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 mends a flag store latency fault of release 1.6 (design review
+DR-89). Once a flag store had left, the quiet cycles after it let the idle
+period fall due and start a pass over the block that the flag store had just
+swept clean, and a second flag store that met the pass waited for it, up to
+518 cycles after its flit instead of 265. A configuration write or a status
+read over a clean block started the same pass. An idle period now starts a
+pass only while a bank holds a dirty line, so a flag store into an idle block
+with no dirty line leaves in cycle 265 at every idle flush count. A flag store
+still meets a pass that an idle period started over dirty lines, and waits
+for it. No sum was lost.
+
+The mend is delivered in the same three macros, with the same cells, pins,
+pin order and outlines:
+
+- ``rau_eco2``: the idle-flush, pending-sums and clean-idle patches as a
+  functional ECO on release 1.2's routed macro, five banks at 850 MHz, with
+  the clock slew stage and the hold stage after it;
+- ``rau_1ghz_eco``: the same ECO on release 1.3's routed 1 GHz grade;
+- ``rau_4bank``: the four-bank derivative laid out again from the RTL with all
+  four patches, with its clock slew stage before its hold stage.
+
+The macros of release 1.6 are superseded.
+
+Changes since 1.6
+~~~~~~~~~~~~~~~~~
+
+- ``eco/clean_idle.patch`` after the pending-sums patch: the sequencer's idle
+  start is qualified by the OR of the banks' ``dirty_any`` flags.
+- ``eco/clean_idle_tb.patch``: the bench program ``flag_idle`` (flag stores
+  into a clean idle block across the pass, after an idle flush, after a
+  configuration write or a status read, in a pass over a clean block, and
+  behind add-stores at counts 0 to 100), carried by the sign-off benches'
+  flags run as a short subset (``+flag_idle``); ``make test-clean-idle``, its
+  negative run on the release 1.6 function and five planted faults of the
+  mend (``make test-clean-idle-mutants``, one of them equivalent). The
+  idle-flush mutants are judged by ``flag_idle`` as well as ``idle_restart``.
+- The ECO of both five-bank macros copies the AND trees over every bank's
+  inverted dirty flags (292 and 366 cells), which the routed logic builds in
+  another grouping; they load up to 1,280 dirty-flag nets, and the goal on
+  nets rerouted is raised from 3,000 to 4,500 to count them.
+- The interface manual (sections Flag stores and Idle flush), the
+  specification (section Idle flush ECO), the design review and the
+  integration notes describe the mended function and give the new layouts'
+  clock tree figures and neighbour windows.
+
+Figures
+~~~~~~~
+
+The three macros laid out again and signed off with ``--record`` in the
+working checkout (run record Clean idle block): ``rau_4bank`` at commit
+534bdf3, both ECO macros at commit 534f085; the array checks after them:
+
+================== ===================== ===================== =====================
+Figure             ``rau_eco2``          ``rau_1ghz_eco``      ``rau_4bank``
+================== ===================== ===================== =====================
+verdict            SIGNOFF PASS, 29      SIGNOFF PASS, 29      SIGNOFF PASS, 28
+                   passed                passed                passed
+setup at SS        +48.1 ps              +21.7 ps              +54.0 ps
+hold at FF         +5.8 ps               +5.7 ps               +5.6 ps
+clock slew, tree   54.6 ps at SS         58.8 ps at SS         59.9 ps at SS
+clock skew at SS   74.5 ps               74.6 ps               66.6 ps
+power at TT        55.8 mW               65.3 mW               44.7 mW
+static drop        0.82%                 0.82%                 0.49%
+ECO size           1,033 / 145 / 5 / 0   1,117 / 147 / 1 / 0   --
+nets rerouted      3,065                 3,691                 --
+neighbour window   -643 to +53 ps        -521 to +55 ps        -722 to +52 ps
+array check        no verdict at         partial, 21 passed    no verdict at
+                   landing, 27 passed                          landing, 27 passed
+================== ===================== ===================== =====================
+
+Open
+~~~~
+
+- The array checks of the three pairs have no verdict yet: two ran up to
+  their planted faults (27 passed each, parasitics open on the tool row),
+  and ``rau_pair_1ghz_eco`` ran only in part.
+- The parasitics tool rows of the array checks (272 of 2,668 nets, tried
+  again).
+- Mutant 22, the adder's rounding-carry term, survives the five-bank pair
+  bench (``rau_pair_eco2``'s run of this release as well).
+- The release bars on the layouts of release 1.7.
+- The ECO's copied dirty-flag trees (292 and 366 cells).
+
 Release 1.6
 -----------
 

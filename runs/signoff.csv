@@ -32,33 +32,33 @@ rau_1ghz,wire_length_um,547989
 rau_1ghz_eco,bench_pair_adds_per_kcycle,1000
 rau_1ghz_eco,bench_single_adds_per_kcycle,500
 rau_1ghz_eco,bench_spread_adds_per_kcycle,1000
-rau_1ghz_eco,cell_area_um2,9404.73
+rau_1ghz_eco,cell_area_um2,9443.66
 rau_1ghz_eco,core_area_um2,32448.1
 rau_1ghz_eco,die_area_um2,33242.4
 rau_1ghz_eco,excepted_endpoints,0
 rau_1ghz_eco,exceptions,2
-rau_1ghz_eco,hold_slack_ns,0.005644
+rau_1ghz_eco,hold_slack_ns,0.005697
 rau_1ghz_eco,period_ns,1
-rau_1ghz_eco,power_mw,65.3292
-rau_1ghz_eco,setup_slack_ns,0.021718
-rau_1ghz_eco,synth_cells,49700
+rau_1ghz_eco,power_mw,65.3329
+rau_1ghz_eco,setup_slack_ns,0.021674
+rau_1ghz_eco,synth_cells,49605
 rau_1ghz_eco,timed_endpoints,57660
-rau_1ghz_eco,wire_length_um,554451
+rau_1ghz_eco,wire_length_um,558956
 rau_4bank,bench_pair_adds_per_kcycle,1000
 rau_4bank,bench_single_adds_per_kcycle,500
 rau_4bank,bench_spread_adds_per_kcycle,1000
-rau_4bank,cell_area_um2,7294.29
+rau_4bank,cell_area_um2,7286.87
 rau_4bank,core_area_um2,25318.5
 rau_4bank,die_area_um2,26020.1
 rau_4bank,excepted_endpoints,0
 rau_4bank,exceptions,2
-rau_4bank,hold_slack_ns,0.002515
+rau_4bank,hold_slack_ns,0.005554
 rau_4bank,period_ns,1.176
-rau_4bank,power_mw,44.6996
-rau_4bank,setup_slack_ns,0.048172
-rau_4bank,synth_cells,38651
+rau_4bank,power_mw,44.7156
+rau_4bank,setup_slack_ns,0.054021
+rau_4bank,synth_cells,38356
 rau_4bank,timed_endpoints,47170
-rau_4bank,wire_length_um,410685
+rau_4bank,wire_length_um,407687
 rau_eco,bench_pair_adds_per_kcycle,1000
 rau_eco,bench_single_adds_per_kcycle,500
 rau_eco,bench_spread_adds_per_kcycle,1000
@@ -77,18 +77,18 @@ rau_eco,wire_length_um,567803
 rau_eco2,bench_pair_adds_per_kcycle,1000
 rau_eco2,bench_single_adds_per_kcycle,500
 rau_eco2,bench_spread_adds_per_kcycle,1000
-rau_eco2,cell_area_um2,9409.39
+rau_eco2,cell_area_um2,9437.78
 rau_eco2,core_area_um2,32448.1
 rau_eco2,die_area_um2,33242.4
 rau_eco2,excepted_endpoints,0
 rau_eco2,exceptions,2
-rau_eco2,hold_slack_ns,0.005831
+rau_eco2,hold_slack_ns,0.005825
 rau_eco2,period_ns,1.176
-rau_eco2,power_mw,55.77
-rau_eco2,setup_slack_ns,0.048145
-rau_eco2,synth_cells,50105
+rau_eco2,power_mw,55.774
+rau_eco2,setup_slack_ns,0.048138
+rau_eco2,synth_cells,50431
 rau_eco2,timed_endpoints,57660
-rau_eco2,wire_length_um,573586
+rau_eco2,wire_length_um,576969
 rau_pair,bench_east_pair_adds_per_kcycle,1000
 rau_pair,bench_east_single_adds_per_kcycle,500
 rau_pair,bench_east_spread_adds_per_kcycle,1000

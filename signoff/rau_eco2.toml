@@ -47,8 +47,8 @@ except = ["_057135_", "_059394_", "_059417_", "_059418_", "_059419_", "_059420_"
 reason = "the 145 cells of the old next-state cones of the registers that the three patches change (flush_active in the five banks, the flush sequencer's start register, the idle counter, its fired flag and the epoch counter), with any buffer that timing repair put on them, drive nothing once the patched cones take their place, so the ECO removes them (listed by flow_eco2/removed_cells.py from the start and final DEF); the clock slew stage and the hold repair after it add buffers and delay cells in free sites, the clock slew stage makes a few clock buffers larger in place, and nothing moves"
 
 # Bounds from the size of the patches and the stages after them (specification, section Idle flush ECO, Size):
-# about 340 cells for the idle-flush patch, 260 for the pending-sums patch and 370 for the clean-idle patch, whose
-# cone copies the OR of each bank's 256 dirty flags, which the routed logic computes only merged with other terms;
+# about 340 cells for the idle-flush patch, 260 for the pending-sums patch and up to 370 for the clean-idle patch,
+# whose cone copies the AND trees over each bank's 256 inverted dirty flags, which the routed logic groups otherwise;
 # the clock slew stage adds up to about 30 clock buffers and the hold stage about 210 delay cells, so about 1,200
 # added, and 1,300 allowed. The old next-state logic that the patches replace is about 225 gates, so 450 removed.
 # Each added cell brings one new net; the copied dirty trees load up to 1,280 dirty-flag nets, and every other added
