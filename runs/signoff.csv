@@ -136,10 +136,10 @@ rau_pair_1ghz_eco,core_area_um2,76055.1
 rau_pair_1ghz_eco,die_area_um2,76907.8
 rau_pair_1ghz_eco,excepted_endpoints,0
 rau_pair_1ghz_eco,exceptions,2
-rau_pair_1ghz_eco,hold_slack_ns,0.026799
+rau_pair_1ghz_eco,hold_slack_ns,0.026763
 rau_pair_1ghz_eco,period_ns,1
-rau_pair_1ghz_eco,power_mw,131.017
-rau_pair_1ghz_eco,setup_slack_ns,0.07394
+rau_pair_1ghz_eco,power_mw,131.025
+rau_pair_1ghz_eco,setup_slack_ns,0.085358
 rau_pair_1ghz_eco,synth_cells,0
 rau_pair_1ghz_eco,timed_endpoints,2844
 rau_pair_1ghz_eco,wire_length_um,16351.8
@@ -190,10 +190,10 @@ rau_pair_eco2,core_area_um2,76055.1
 rau_pair_eco2,die_area_um2,76907.8
 rau_pair_eco2,excepted_endpoints,0
 rau_pair_eco2,exceptions,2
-rau_pair_eco2,hold_slack_ns,0.02398
+rau_pair_eco2,hold_slack_ns,0.023966
 rau_pair_eco2,period_ns,1.176
-rau_pair_eco2,power_mw,111.845
-rau_pair_eco2,setup_slack_ns,0.129396
+rau_pair_eco2,power_mw,111.853
+rau_pair_eco2,setup_slack_ns,0.120726
 rau_pair_eco2,synth_cells,0
 rau_pair_eco2,timed_endpoints,2844
 rau_pair_eco2,wire_length_um,16351.8
