@@ -109,4 +109,4 @@ specification and the RTL, and the test or run that covers it.
    "DR-86", "high", "A window written again within its period restarts the epoch period, so software that writes its configuration more often than once a window switches aging off, and sums stay pending past 2 W + 16,384 + 64 cycles", "A window write keeps the running period unless the new window is shorter than what remains, the window was 0 or the new value is 0; the compare reads the written register a cycle after the write", "bench program pending_sums, case rewrite (the window written again every 1,024 cycles), at five, four and three banks; fails on the release 1.5 function"
    "DR-87", "medium", "An idle period that falls due during a flag store's sweep starts nothing and sets the fired flag, so no later idle period comes without a further flit", "No idle period falls due while a flag store is in progress (DR-84), and the sequencer's guard on the flag sweep is removed", "bench program pending_sums, case flag; idle-flush mutant flag_extended (the count running during a flag store), caught by idle_restart"
    "DR-88", "medium", "The clock tree check reads insertion and skew only, and the sign-off reads clock slew at TT alone, so the specification's 60 ps clock slew limit at SS and FF is not checked", "The clock tree check reads the slew at every pin of the clock network at SS, TT and FF in both modes and fails over the limit; make signoff runs it on each delivered macro's final layout", "make clock-tree-check and its negative run on each delivered macro"
-   "DR-89", "medium", "Once a flag store has left, the quiet cycles after it let the idle period fall due and start a pass over the block that the flag store has just swept clean; a second flag store that meets that pass waits for it and leaves up to 518 cycles after its flit, not 265 (the same after any flit that leaves no line dirty)", "An idle period starts a pass only while a bank holds a dirty line; a quiet block gains none, so an idle period over a clean block starts no pass", "bench program flag_idle at five, four and three banks (make test-clean-idle), which fails on the release 1.6 function (make test-clean-idle-negative); four planted faults of the mend (make test-clean-idle-mutants); the sign-off benches' flags run with +flag_idle"
+   "DR-89", "medium", "Once a flag store has left, the quiet cycles after it let the idle period fall due and start a pass over the block that the flag store has just swept clean; a second flag store that meets that pass waits for it and leaves up to 518 cycles after its flit, not 265 (the same after any flit that leaves no line dirty)", "An idle period starts a pass only while a bank holds a dirty line; a quiet block gains none, so an idle period over a clean block starts no pass", "bench program flag_idle at five, four and three banks (make test-clean-idle), which fails on the release 1.6 function (make test-clean-idle-negative); five planted faults of the mend (make test-clean-idle-mutants); the sign-off benches' flags run with +flag_idle"

@@ -37,7 +37,7 @@ Changes since 1.6
   configuration write or a status read, in a pass over a clean block, and
   behind add-stores at counts 0 to 100), carried by the sign-off benches'
   flags run as a short subset (``+flag_idle``); ``make test-clean-idle``, its
-  negative run on the release 1.6 function and five planted faults of the
+  negative run on the release 1.6 function and six planted faults of the
   mend (``make test-clean-idle-mutants``, one of them equivalent). The
   idle-flush mutants are judged by ``flag_idle`` as well as ``idle_restart``.
 - The ECO of both five-bank macros copies the AND trees over every bank's
@@ -54,7 +54,8 @@ Figures
 
 The three macros laid out again and signed off with ``--record`` in the
 working checkout (run record Clean idle block): ``rau_4bank`` at commit
-534bdf3, both ECO macros at commit 534f085; the array checks after them:
+534bdf3, both ECO macros at commit 534f085; the array checks (with
+``--record``) and the macros' release bars after them, at commit 964809e:
 
 ================== ===================== ===================== =====================
 Figure             ``rau_eco2``          ``rau_1ghz_eco``      ``rau_4bank``
@@ -70,21 +71,26 @@ static drop        0.82%                 0.82%                 0.49%
 ECO size           1,033 / 145 / 5 / 0   1,117 / 147 / 1 / 0   --
 nets rerouted      3,065                 3,691                 --
 neighbour window   -643 to +53 ps        -521 to +55 ps        -722 to +52 ps
-array check        no verdict at         partial, 21 passed    no verdict at
-                   landing, 27 passed                          landing, 27 passed
+array check        SIGNOFF OPEN, 28      SIGNOFF OPEN, 28      SIGNOFF OPEN, 28
+                   passed, parasitics    passed, parasitics    passed, parasitics
+                   (tool row)            (tool row)            (tool row)
+pair setup at SS   +120.7 ps             +85.4 ps              +247.0 ps
+pair hold at FF    +24.0 ps              +26.8 ps              +28.8 ps
+pair power at TT   111.9 mW              131.0 mW              89.7 mW
+release bars       SIGNOFF PASS, 30      SIGNOFF PASS, 30      SIGNOFF PASS, 29
+                   passed                passed                passed
 ================== ===================== ===================== =====================
 
 Open
 ~~~~
 
-- The array checks of the three pairs have no verdict yet: two ran up to
-  their planted faults (27 passed each, parasitics open on the tool row),
-  and ``rau_pair_1ghz_eco`` ran only in part.
-- The parasitics tool rows of the array checks (272 of 2,668 nets, tried
-  again).
-- Mutant 22, the adder's rounding-carry term, survives the five-bank pair
-  bench (``rau_pair_eco2``'s run of this release as well).
-- The release bars on the layouts of release 1.7.
+- The array checks end SIGNOFF OPEN on their parasitics tool rows alone
+  (272 of 2,668 nets, the shared edge's nets, which join by abutment; tried
+  again in each run); flat timing of each pair stands in and passed.
+- Mutant 22, the adder's rounding-carry term, survives both five-bank pair
+  benches; control mutant 97 (the idle fired flag stuck at 0) survives the
+  derivative's pair bench, and the project's own bench catches it.
+- The pairs' release bars were not run, since the tool rows stand.
 - The ECO's copied dirty-flag trees (292 and 366 cells).
 
 Release 1.6

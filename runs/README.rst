@@ -75,11 +75,18 @@ given once the stage that measures them has run.
    "release 1.7, rau_1ghz_eco", "534f085", "sign-off (working checkout)", "5", "+21.7", "0", "+5.7", "0", "0", "58,730", "9,444"
    "release 1.7, rau_pair_4bank", "534bdf3", "sign-off, pair, stopped in its planted faults at landing", "4", "--", "--", "--", "0", "0", "1,199", "--"
    "release 1.7, rau_pair_eco2", "534f085", "sign-off, pair, stopped in its planted faults at landing", "5", "--", "--", "--", "0", "0", "1,199", "--"
+   "release 1.7, rau_pair_eco2, second run", "964809e", "sign-off, pair (working checkout)", "5", "+120.7", "0", "+24.0", "0", "0", "1,199", "--"
+   "release 1.7, rau_pair_1ghz_eco", "964809e", "sign-off, pair (working checkout)", "5", "+85.4", "0", "+26.8", "0", "0", "1,199", "--"
+   "release 1.7, rau_pair_4bank, second run", "964809e", "sign-off, pair (working checkout)", "4", "+247.0", "0", "+28.8", "0", "0", "1,199", "--"
+   "release 1.7, rau_eco2 release run", "964809e", "sign-off, release bars (working checkout)", "5", "+48.1", "0", "+5.8", "0", "0", "58,570", "9,438"
+   "release 1.7, rau_1ghz_eco release run, first: killed out of memory", "964809e", "sign-off, release bars, stopped in its bench and DRC", "5", "--", "--", "--", "--", "--", "--", "--"
+   "release 1.7, rau_1ghz_eco release run", "964809e", "sign-off, release bars (working checkout)", "5", "+21.7", "0", "+5.7", "0", "0", "58,730", "9,444"
+   "release 1.7, rau_4bank release run", "964809e", "sign-off, release bars (working checkout)", "4", "+54.0", "0", "+5.6", "0", "0", "43,320", "7,287"
 
 Records: ``clean_idle.rst`` (a flag store delayed by an idle pass over a
 clean block, the mend, its tests, the three macros laid out again, their
 checks and sign-off, the goal of nets rerouted and the run killed out of
-memory, and the array checks), ``pending_sums.rst`` (the four cases of sums left pending, the mend,
+memory, the array checks and the release bars), ``pending_sums.rst`` (the four cases of sums left pending, the mend,
 its ECO and the clock slew measured at every pin, with the whole run of
 release 1.6), ``idle_flush.rst`` (the dropped idle flush fixed: the failing case, the rule and the model's counterexample to its first form, the tests, the ECO stages on releases 1.2 and 1.3, the derivative laid out again, sign-off of the three macros and their pairs, and what failed on the way), ``four_bank.rst`` (the four-bank derivative: plan and review, the outline changed after its first placement, layout runs, own checks, benches, the dropped idle flush its bench found, and its sign-off runs), ``release_1_3.rst`` (the whole run of all six levels at one commit, its lines' times and peak memory, and the release runs of release 1.3), ``speed_grade.rst`` (the 1 GHz speed grade: plan and review, the layout runs and what failed on the way, worst paths before and after, the SLVT share, hold at FF, own checks and sign-off), ``eco_exceptions.rst`` (status register 5 as a functional ECO on the routed macro: review, cone comparison, scan links, layout and sign-off of ``rau_eco``, mutant draws 8 and 9, and the whole run and release runs of release 1.2), ``release_1_1.rst`` (the array check under its corrected limits,
 the names of the shared edge, the stop without the array latency, the

@@ -62,12 +62,14 @@ Check                                Result
 ``make test-clean-idle-negative``    fails on the release 1.6 function at 5, 4
                                      and 3 banks (518 cycles at count 3, *k* 4;
                                      55 of 163 flag stores late)
-``make test-clean-idle-mutants``     4 of 4 planted faults of the mend caught at
+``make test-clean-idle-mutants``     5 of 5 planted faults of the mend caught at
                                      every bank count (the OR taken from one
                                      bank, an AND over the banks, the term put
                                      on the flag store's start, a running pass
-                                     extended over a clean block); 1
-                                     equivalent one run and not counted
+                                     extended over a clean block, and the fired
+                                     flag never set, added after the array
+                                     checks below); 1 equivalent one run and
+                                     not counted
 ``make test-idle-flush-mutants``     10 of 10 caught at 5 and 4 banks, judged by
                                      ``idle_restart`` and ``flag_idle``
 ``make test-pending-sums``,          pass; 9 of 9 caught, 4 equivalent ones run
@@ -247,24 +249,92 @@ passed 40 of 40 steps in 4,041 s.
 Array checks
 ------------
 
-The array checks started once each macro's report said PASS, with 5 jobs
-and ``--record``: ``rau_pair_4bank`` at 09:35 and ``rau_pair_eco2`` at 11:02.
-When the work landed, at 13:45, both were compiling the benches of their
-planted faults, and neither had a verdict. Every check that had ended passed
-but the standing parasitics tool row, tried again (272 of 2,668 loaded nets at
-SS, TT and FF, the shared edge's ``middle_data`` nets)::
+The first array checks started once each macro's report said PASS, with 5
+jobs and ``--record``: ``rau_pair_4bank`` at 09:35 and ``rau_pair_eco2`` at
+11:02. When the work landed, at 13:45, both were compiling the benches of
+their planted faults (27 passed each, the parasitics tool row open), and
+``rau_pair_1ghz_eco`` had run only in part (21 passed, stopped in DRC at
+13:10, when the three runs' bench compiles left 3 GB of memory free). The
+runs ended with the work, so none of them has a verdict.
 
-   rau_pair_4bank: 27 passed, 1 open (parasitics), faults running
-   rau_pair_eco2:  27 passed, 1 open (parasitics), faults running
+All three ran again from 14:47, side by side with 5 jobs each and
+``--record``, in the working checkout at commit 964809e on the same layouts
+and macro reports (the sign-off runs above)::
 
-Among the passed checks are levels (each macro's report of PASS on the same
-GDS and RTL), slack, electrical, clocks, power (each macro counted with its
-own 44.72 mW and 55.77 mW), drop, DRC, LVS, bench, coverage, gate simulation
-and mutants. ``rau_pair_1ghz_eco`` could start only after its macro's third
-run at 12:22; a run of its checks without the bench, coverage, mutants, gate
-simulation, faults and record (``--only``, 4 jobs) passed 21, left the
-parasitics tool row open, and was stopped in DRC at 13:10, when the three
-runs' bench compiles left 3 GB of memory free.
+   SIGNOFF OPEN rau_pair_eco2 (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+   SIGNOFF OPEN rau_pair_1ghz_eco (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+   SIGNOFF OPEN rau_pair_4bank (not signed off): 28 passed; open: parasitics; not applicable: frozen, antenna, rebuilt, goals, record
+
+Each failed only on the parasitics check, under the standing tool row, tried
+again: 272 of 2,668 loaded nets at SS, TT and FF, the shared edge's
+``middle_data`` nets, which join by abutment and carry no wire at the pair
+level. ``make pair-flat-timing``, which stands in, passed on all three
+layouts (section Layouts). ``record`` wrote each pair's figures to
+``runs/signoff.csv`` and compared none, since the pairs' rows there came from
+runs on other layouts.
+
+================== ===================== ===================== =====================
+Figure             ``rau_pair_eco2``     ``rau_pair_1ghz_eco`` ``rau_pair_4bank``
+================== ===================== ===================== =====================
+setup at SS        +120.7 ps             +85.4 ps              +247.0 ps
+hold SS / TT / FF  +57.2 / +37.3 / +24.0 +65.8 / +41.6 / +26.8 +64.5 / +42.3 / +28.8
+power at TT        111.9 mW (55.77 mW    131.0 mW (65.33 mW    89.7 mW (44.72 mW
+                   each)                 each)                 each)
+static drop        0.12% (0.8 mV)        0.14% (1.0 mV)        0.14% (1.0 mV)
+DRC windows        162 of 810            162 of 810            128 of 640
+planted faults     4 of 4                4 of 4                5 of 5
+mutants, control   29/30, 20/20          29/30, 20/20          30/30, 19/20
+coverage, lines    100%, 100%            100%, 100%            100%, 100%
+and branches
+================== ===================== ===================== =====================
+
+The five-bank pairs' planted faults are the crossed credits, shared reset,
+shorted through bus and reset through bus; the derivative's pair adds the
+rounding carry. Mutant 22, ``stage_sum[2]`` inverted in the all-ones term of
+the adder's rounding carry in bank 1 of the east instance, survived both
+five-bank pair benches again; mutants 3, 10, 14 and control mutant 103 were
+set aside by the command's rule and redrawn. The five-bank pairs' runs
+ended at 17:21 (``rau_pair_eco2``) and 17:20 (``rau_pair_1ghz_eco``), their
+planted faults 4,363 s and 4,422 s of it; ``rau_pair_4bank``'s ended at 19:52,
+its planted faults 10,107 s of it (each fault's bench compiled for about 80
+minutes of one core, and the clean bench after them for about as long).
+
+Control mutant 97 of ``rau_pair_4bank``, ``idle_fired_q`` of the east
+instance's flush sequencer stuck at 0, survived the derivative's pair bench
+(19 of 20, above the bar). With the flag never set, an idle period that has
+started a pass starts it again in each quiet cycle while a line is dirty, so
+the pass is followed by a second one over the block that it has cleaned. No
+sum is lost, and the pair bench's runs did not tell it apart; which of their
+cases could was not analysed. The project's own bench catches the same fault: it was added to
+``make test-clean-idle-mutants`` (``fired_cleared``), which fails it on
+``flag_idle`` and ``idle_restart`` at 5, 4 and 3 banks (5 of 5 caught). The
+pair bench itself has no new case.
+
+Release bars
+------------
+
+The macros' release bars ran in the working checkout at commit 964809e
+(``signoff run signoff/NAME.toml --release``, as ``make release`` runs it),
+comparing their figures with those their sign-off recorded: ``rau_eco2``
+from 15:17 to 16:08 and ``rau_4bank`` from 16:44 to 17:20, with 3 jobs each beside
+the array checks, and ``rau_1ghz_eco`` as below::
+
+   SIGNOFF PASS rau_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rau_1ghz_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rau_4bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rau_1ghz_eco``'s first release run, started at 16:15 beside the three
+array checks, was killed by the kernel's out-of-memory killer at 16:26, in its
+bench and DRC steps (48 GB in use while the pairs compiled their benches); it
+ran again from 18:41 with 8 jobs, beside the derivative pair's last compile.
+Every figure matched the recorded one (``record``: 17 of 17 items each).
+The pairs' release bars did not run, since their parasitics tool rows stand
+and the bars allow no open item.
+
+The landing checks' trial of these records (``bash .ci/run`` on a clean clone
+of commit 5282286 with an emptied environment, held to 7 cores with
+``taskset`` beside the derivative pair's planted faults) passed 40 of 40
+steps in 2,419 s.
 
 What failed or went unchecked
 -----------------------------
@@ -274,7 +344,11 @@ What failed or went unchecked
 - ``rau_1ghz_eco``'s second sign-off was killed out of memory when the
   landing checks' trial started beside two sign-off runs and a pair run; the trial was
   then held by a script that stops it below 3 GB of free memory.
-- The release bars did not run on these layouts.
+- ``rau_1ghz_eco``'s first release run was killed out of memory beside the
+  three array checks.
+- The release bars did not run on the pairs, which cannot pass them while
+  their parasitics tool rows stand.
+- Mutant 22 survives both five-bank pair benches.
 - The two flag stores into a clean block run from idle flush count 3; counts
   1 and 2 run only in the case behind add-stores.
 - The ECO copies 292 and 366 cells of dirty-flag trees that the routed

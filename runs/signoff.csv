@@ -154,10 +154,10 @@ rau_pair_4bank,core_area_um2,60513.4
 rau_pair_4bank,die_area_um2,61273.3
 rau_pair_4bank,excepted_endpoints,0
 rau_pair_4bank,exceptions,2
-rau_pair_4bank,hold_slack_ns,0.027424
+rau_pair_4bank,hold_slack_ns,0.028818
 rau_pair_4bank,period_ns,1.176
-rau_pair_4bank,power_mw,89.6979
-rau_pair_4bank,setup_slack_ns,0.225904
+rau_pair_4bank,power_mw,89.7299
+rau_pair_4bank,setup_slack_ns,0.247012
 rau_pair_4bank,synth_cells,0
 rau_pair_4bank,timed_endpoints,2844
 rau_pair_4bank,wire_length_um,16335.1

@@ -65,7 +65,8 @@ their sign-off with `--record`, 5 jobs each: `rau_4bank` at commit 534bdf3,
 had failed on the goal of nets rerouted alone (run record Clean idle block,
 `runs/clean_idle.rst`). `rau_eco2` is compared against its ECO-built
 synthesized netlist (specification, section Idle flush ECO). The array
-checks ran afterwards on the same layouts.
+checks and the macros' release bars ran afterwards on the same layouts, in
+the working checkout at commit 964809e.
 
 | Target | Specification | `rau_eco2` | `rau_1ghz_eco` | `rau_4bank` | Status |
 |---|---|---|---|---|---|
@@ -88,7 +89,7 @@ checks ran afterwards on the same layouts.
 | ECO size | goals from the patches | 1,033 cells added, 145 removed, 5 resized, 0 moved, 3,065 nets | 1,117 cells added, 147 removed, 1 resized, 0 moved, 3,691 nets | laid out again | met |
 | power at TT on the workload | none | 55.8 mW | 65.3 mW at 1 GHz | 44.7 mW | recorded |
 | shared edge of two instances, flat | meet timing, no electrical violation | setup +643.4 ps at SS, hold +53.7 ps at FF | setup +521.8 ps at SS, hold +55.2 ps at FF | setup +722.8 ps at SS, hold +52.6 ps at FF | met flat |
-| array check | SIGNOFF PASS | not ended at landing: 27 passed (levels, timing, power, drop, DRC, LVS, bench, mutants), parasitics open (tool), planted faults running | partial run without the bench checks and faults: 21 passed, parasitics open (tool) | not ended at landing: 27 passed (levels, timing, power, drop, DRC, LVS, bench, mutants), parasitics open (tool), planted faults running | open |
+| array check | SIGNOFF PASS | SIGNOFF OPEN: 28 passed (levels, timing, power, drop, DRC, LVS, bench, mutants, planted faults 4 of 4), parasitics open on its tool row | SIGNOFF OPEN: 28 passed (same, planted faults 4 of 4), parasitics open on its tool row | SIGNOFF OPEN: 28 passed (same, planted faults 5 of 5), parasitics open on its tool row | open (tool row) |
 
 No delivered macro misses a target of the specification. The derivative's
 clock slew, 59.9 ps at SS at the input of one leaf buffer, is 0.1 ps inside
@@ -96,10 +97,11 @@ the limit.
 
 ## Open items
 
-- The array checks of the new layouts have no verdict. `rau_pair_4bank` (from 09:35) and `rau_pair_eco2` (from 11:02) ran with `--record` until the work landed: 27 checks passed each, among them levels, slack, power, drop, DRC, LVS, bench, coverage and mutants, the parasitics tool row stayed open, and their planted faults were still compiling. `rau_pair_1ghz_eco` could start only after its macro's third sign-off run; a run of its checks other than bench, coverage, mutants, gate simulation, DRC, faults and record passed 21 and was stopped in DRC to keep memory for the other two. The pairs' flat timing (`make pair-flat-timing`) passed on all three.
+- The array checks of the release 1.7 layouts end SIGNOFF OPEN, each with 28 checks passed and only the parasitics check failing, under its 'tool:' row (next item): `rau_pair_eco2` (setup +120.7 ps at SS, hold +24.0 ps at FF, 111.9 mW, planted faults 4 of 4), `rau_pair_1ghz_eco` (+85.4 ps, +26.8 ps, 131.0 mW, 4 of 4) and `rau_pair_4bank` (+247.0 ps, +28.8 ps, 89.7 mW, 5 of 5), with `--record` at commit 964809e (run record Clean idle block, section Array checks).
 - The array checks are open on the parasitics 'tool:' rows of `tb/pending`: the 272 shared-edge nets join by abutment and carry no wire at the pair level, so extraction gives them no parasitics. `make pair-flat-timing`, which reads their wire from each macro's own extraction and fails if the shared edge misses, stands in, and passed on all three new layouts.
-- Mutant 22, the adder's rounding-carry term, survives the five-bank pair benches (again in `rau_pair_eco2`'s run of this release), which the locked pair bench has no program for (the derivative's pair bench catches it).
-- The release bars (`make release`) have not run on the layouts of release 1.7. They passed on `rau_eco2`'s and `rau_1ghz_eco`'s layouts of release 1.6 (30 passed each). The pairs cannot pass them while their parasitics tool rows stand.
+- Mutant 22, the adder's rounding-carry term, survives the five-bank pair benches (again in both five-bank pairs' runs of this release), which the locked pair bench has no program for (the derivative's pair bench catches it).
+- Control mutant 97 of `rau_pair_4bank` (the east instance's idle fired flag stuck at 0, which lets an idle pass be followed by a second one over the cleaned block) survives the derivative's pair bench; the project's bench catches it at 5, 4 and 3 banks (`make test-clean-idle-mutants`), and the pair bench has no new case.
+- The release bars passed on the three macros of release 1.7 (`rau_eco2` 30 passed, `rau_1ghz_eco` 30 passed, `rau_4bank` 29 passed, each figure equal to its recorded one). The pairs cannot pass them while their parasitics tool rows stand, and were not run.
 - The ECO of the clean-idle patch copies 292 (`rau_eco2`) and 366 (`rau_1ghz_eco`) cells of AND trees over the banks' dirty flags and loads up to 1,244 dirty-flag nets, since the cone reuse reads a routed net only where its function is the same and the routed netlists group the same conjunction otherwise; the ECO is larger than the one term of the patch needs.
 - The bench runs the two flag stores into a clean block from idle flush count 3; counts 1 and 2 are run only for a flag store behind add-stores.
 - The bench cannot see the first quiet cycle of an idle period, so the idle flush cases allow 128 cycles for the block to become quiet after the later of the last flit, a flag store's departure and the credits' return; a count that started up to about 128 cycles late would pass them. The bound's condition on flits that follow the idle period (interface manual, section Idle flush; design review DR-68) is not run in the bench.
