@@ -238,8 +238,8 @@ the level above 0.5%. The macro's own drop, fed from its M9 pins with ideal
 supplies at its workload power, is given in the README. The worst drop lies
 at the top rows of the bank channels, about 9 um above the last M8 pair,
 beside the data SRAM pins. The array check counts each instance at the power
-of the macro's own run and measures the drop of its own level. For two
-``rau_eco2`` (``rau_pair_eco2``) that is 111.9 mW at TT on the pair's workload
+of the macro's own run and measures the drop of its own level. In the array
+checks of release 1.7, for two ``rau_eco2`` (``rau_pair_eco2``) that is 111.9 mW at TT on the pair's workload
 (55.77 mW each), and 0.117% of the supply (0.82 mV) at the pair's clock root
 buffer against that level's 0.5%, fed from the pair's M9 pins with ideal
 supplies; for two ``rau_1ghz_eco`` (``rau_pair_1ghz_eco``), 131.0 mW (65.33 mW
@@ -435,10 +435,10 @@ at SS, 206.7 ps at TT and 167.5 ps at FF. Flat timing of the pair gives the
 shared edge +722.8 ps of setup at SS and +52.6 ps of hold at FF (+80.5 ps at
 TT), so the clock offset between neighbouring derivatives must stay within
 -722 ps <= *d* <= +52 ps. The pair ``rau_pair_4bank`` is 397.440 x 154.170
-um, built by the rules of section Array check. Two abutted
-derivatives drew 89.7 mW at TT on the workload (44.72 mW each), with a static
-drop of 0.138% (0.97 mV) at the pair's level. Each
-macro draws 44.7 mW in its own run, with 0.49% of static drop inside it.
+um, built by the rules of section Array check. Two abutted derivatives drew
+89.7 mW at TT on the workload in the pair's array check of release 1.7, with a
+static drop of 0.138% (0.97 mV) at the pair's level. Each macro draws 44.7 mW
+in its own run, with 0.49% of static drop inside it.
 
 The derivative delivered now is laid out from the RTL with all four patches
 (section Delivered macros). Its outline, pins, pin order and file names are
